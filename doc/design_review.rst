@@ -1,0 +1,97 @@
+.. ==========================================================================
+.. design_review.rst : review findings and their coverage
+.. ==========================================================================
+
+==================================
+Cloudberry-RAST design review table
+==================================
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and a second time later by reading the plan and
+the requirements. Each finding below was shown with a failing case. The table
+gives the case, its severity, the fix now in the specification and the test
+or run that covers it. Bench runs are named by their plusargs
+(verification plan). A finding whose run has not been made yet says so.
+
+1. First review
+===============
+
+.. table:: First review findings
+
+   ===  ==============================================  ========  ==============================================  =============================================
+   ID   Failing case                                    Severity  Fix                                             Covered by
+   ===  ==============================================  ========  ==============================================  =============================================
+   R1   A point near a group edge sends a piece to the  serious   Binned input with group markers that carry     bench ``test=straddle``; ``test=workload``
+        next group's tile, so the partition swaps                 the current and next group. The binner clips
+        early and misses on the next point. A front               pieces to the marked group, markers reach all
+        end listing the point in both groups blends it            partitions, and a slot is retired only on a
+        twice.                                                    marker.
+   R2   P1 ends with quad (6,6) covering only (12,12),  serious   Write mask is the half select ANDed with each   bench ``test=uncovered``; Murphi model
+        P2 starts with quad (6,6) covering only                   sample's coverage. The scoreboard is keyed on   ``blend_pipe``
+        (13,13). P2 writes all four SRAMs with data               slot, word, half and quad position.
+        read before P1's write and loses P1's blend.
+   R3   A falloff-table write behind a diameter-32      serious   Markers, table writes, flushes and              bench ``test=commands``
+        point changes the coverage of most of it. A               configuration changes travel as items through
+        flush behind a point writes back before the               the stepper and distance stage. The table is
+        point's last blend.                                       written at the lookup stage.
+   R4   Gaps between pieces and head-of-line blocking   serious   No idle cycle between points in the stepper,    cycle model (run record); bench
+        at the shared broadcast cut throughput below              credits that count the broadcast slices,        ``test=workload`` figure
+        0.35 points per cycle.                                    empty pieces cost nothing, the first marker
+                                                                  loads two groups. Cycle model must reach 0.37.
+   R5   A one-cycle core event is gone before the next  serious   Counters and event records stay in the core     bench ``test=phases``
+        ``reg_clk`` edge. A one-cycle register strobe             domain and are read as held values. Register
+        is seen on two ``clk`` edges and queues two               commands and core events cross as toggles.
+        flushes.
+   R6   ``rst_n`` asserted with read and write bursts   serious   ``rst_n`` is the ARESETn of the AXI4 master and  bench ``test=core_reset``
+        half done. The L2 port still owes beats, so               the L2 port ends the master's open
+        the next read gets stale data.                            transactions. Ready outputs are low in reset.
+   R7   A point near the screen edge touches tiles      serious   The binner clamps the tile range to the         bench ``test=edges``
+        outside the screen, which alias to other                  programmed screen. The stepper clips to the
+        memory or to another partition's tile.                    tile.
+   R8   A table write during ``rst_n`` is answered      serious   The register domain replays the configuration   bench ``test=core_reset``,
+        OKAY and dropped. A queued flush is lost, so              and table after ``rst_n``. A flush during the   ``test=reg_reset``
+        ``irq`` never rises. ``reg_rst_n`` alone                  core reset gets SLVERR. ``reg_rst_n`` alone
+        changes the screen under the running core.                sends its reset values in order with points.
+   R9   Horizontal top routing over the partitions is   serious   A north strip of about 24 um carries both tile  top global route, zero M4 and M6 overflow
+        missing. The tile buses need about 650 tracks             buses. The middle channel carries only the      (not run yet)
+        where a 10 um strip gives 273.                            point bus, clock, reset and drops.
+   R10  A 110 um partition holds 26,000 cells only at   serious   The partition is sized from its synthesized     partition utilization measured on the
+        55 to 66% once scan, hold buffers and repair              area, first estimate 120 x 115 um. HB delay     placed database (run record)
+        growth are counted.                                       cells are freed for hold.
+   R11  The insertion budget of 560 ps becomes 614 ps   serious   Nominal budget of 540 ps: 320 ps top and 200    flat insertion delay after both clock trees
+        at sign-off, over the 595 ps cap.                         ps in the partition.                            (not run yet)
+   R12  ``rst_n`` crosses the die in one cycle with     minor     ``rst_n`` is registered at the corner, the      placed timing from ``rst_n`` at SS (run
+        only 550 ps left after its budget.                        H-tree centre and each partition pin.           record)
+   R13  The top grid reaches M6 only over the           minor     Rails and M5 and M6 straps in the strips and    top grid check and M7 overflow at global
+        partitions, so strip and channel cells have               channels stacked to M8. M7 straps take at most  route (not run yet)
+        no rails.                                                 20% of the tracks.
+   ===  ==============================================  ========  ==============================================  =============================================
+
+2. Second review
+================
+
+.. table:: Second review findings
+
+   ===  ==============================================  ========  ==============================================  =============================================
+   ID   Failing case                                    Severity  Fix                                             Covered by
+   ===  ==============================================  ========  ==============================================  =============================================
+   S1   The last marker of a frame prefetches the next  serious   A flush writes back dirty tiles, waits for the  bench ``test=review``; Murphi model
+        frame's first tile. After a flush and a clear             write responses and then invalidates both       ``tile_slot``
+        of the frame buffer, the next frame renders on            slots, loading ones included, before
+        the stale prefetched tile.                                ``FLUSH_DONE`` is set.
+   S2   A marker right behind a one-quad point into a   serious   A marker, a flush and a configuration change    bench ``test=review``; Murphi model
+        clean tile sees the slot still clean and skips            act only after every earlier blend has been     ``tile_slot``
+        the write-back, so the point is lost.                     written. Demand swaps follow the same rule.
+   S3   ``reg_rst_n`` or a base change leaves a dirty   serious   A configuration change writes back every dirty  bench ``test=reg_reset``,
+        tile resident. Its write-back then uses the new           tile to the address it was loaded from and      ``test=review``
+        base and lands in the wrong buffer.                       invalidates both slots before the new values
+                                                                  apply.
+   S4   The port budgets count from the clock pin in    serious   Port budgets count from the mean clock arrival  sign-off timing with the budgets at the
+        the plan, which leaves no room after 520 ps of            at the port registers. The neighbours' latency  mean arrival; integration notes, section 2
+        insertion, or else assume equal latency                   is stated to the integrator as a requirement.
+        outside without saying so.
+   S5   A marker naming its own group as next loads     serious   No tile is loaded while the other slot holds    bench ``test=review``; Murphi model
+        one tile into both slots, and the second copy             it. A marker that reopens the current group     ``tile_slot``
+        later overwrites the first copy's blends in L2.           keeps the current slot. A marker bit marks
+                                                                  "no next group".
+   ===  ==============================================  ========  ==============================================  =============================================

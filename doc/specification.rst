@@ -1,0 +1,362 @@
+.. ==========================================================================
+.. specification.rst : block specification, floorplan and clocking
+.. ==========================================================================
+
+=================================
+Cloudberry-RAST block specification
+=================================
+
+Cloudberry-RAST is the smooth-point and point-sprite raster stage of one
+graphics cluster. Points arrive from the geometry stage on a 128-bit link, are
+set up once at the top, and are broadcast to eight identical partitions. Each
+partition owns a fixed set of 32x32 screen tiles, steps the 2x2 quads that a
+point covers, looks up coverage from a programmable falloff table and blends
+RGBA8 samples into a tile buffer of eight SRAMs. Tiles move between the
+partitions and L2 over one 256-bit AXI4 master, and registers sit behind a
+32-bit AXI4-Lite port. The ports, registers and rendering rules are given in
+the interface document (Cloudberry-RAST interface). This document gives the
+structure, the sizes and margins derived from it, the floorplan and the
+clocking.
+
+The block is built on ASAP7 with the restricted cell list and signed off at
+the SS corner (0.63 V, 100 C).
+
+1. Performance
+==============
+
+The figures below set the design. They follow from the cluster's fill rate.
+
+.. table:: Performance figures
+
+   ==============================  ==================================
+   Figure                          Value
+   ==============================  ==================================
+   Core clock                      1.0 GHz
+   Register clock                  500 MHz, 2:1 from the same source
+   Scan shift                      100 MHz
+   Peak fill                       32 samples per cycle (8 x 1 quad)
+   Sustained workload              at least 0.35 points per cycle
+   Re-blend latency                at most 4 cycles
+   First-write latency             at most 28 cycles
+   ==============================  ==================================
+
+The sustained workload is 8,192 points of 8 pixels diameter with random
+RGBA8 colour, with centres uniform over a screen of 4x2 tile groups
+(512x128 pixels), binned by group in walk order. A point that touches two
+groups is listed in both. The figure counts distinct points per 1,000 cycles
+from the first accepted word to the last sample written, with the first
+group's loads and every tile swap inside the window.
+
+2. Structure
+============
+
+2.1 Levels
+----------
+
+The block is closed in two levels. The partition is hardened once and placed
+eight times.
+
+.. table:: Levels
+
+   =========  =============  =========  ================  =====================
+   Level      Module         Instances  Planned cells     Memories
+   =========  =============  =========  ================  =====================
+   Top        ``rast_top``   1          15,000            none
+   Partition  ``rast_part``  8          26,000            8 fakeregfile_128x64
+   =========  =============  =========  ================  =====================
+
+The planned cell counts are estimates made before synthesis. The measured
+counts are kept in the run records.
+
+2.2 Data flow
+-------------
+
+A point is accepted at the link register, set up, binned and broadcast, then
+queued in every partition that owns a tile it touches.
+
+Setup computes the reciprocals of w and of the point size in parallel (seed
+table and one Newton step), scales the size by 1/w, clamps the diameter to 1
+to 32 pixels and derives the sprite step from the clamped size. Points with a
+w of zero, below zero, a NaN or an infinity are dropped and counted.
+
+The binner finds the tiles under the bounding box (at most 2x2) and their
+owners. The four tiles of any 2x2 block belong to four different partitions.
+The tile range is clamped to the programmed screen and, after a group
+marker, clipped to that group's tiles.
+
+The broadcast is one shared bus with a valid bit for each partition, carried
+by two register slices in the middle channel. Flow control uses credits that
+count the slices, so all 16 queue entries of a partition are usable. The
+binner stalls only while a target partition has no credit.
+
+In each partition the point queue holds 16 entries in flip-flops. Markers,
+falloff-table writes, flushes and configuration changes travel as items
+through the queue, the stepper and the distance stage. The quad stepper clips
+the point to the partition's tile and emits only quads with a covered sample,
+one per cycle, with no idle cycle between rows or between points. The
+distance stage computes each sample's normalized squared radial distance, the
+falloff table gives its coverage, and coverage scales the point's alpha. The
+blender has ``BLEND_LANES`` lanes, each doing an exactly rounded source-over
+blend on one RGBA8 sample. A scoreboard keyed on slot, word, half and quad
+position tracks the samples in flight and forwards a result to a second blend
+of the same sample.
+
+2.3 Latency budget
+------------------
+
+The two latencies of section 1 are upper bounds without contention. The
+first-write budget is divided as follows.
+
+.. table:: Point latency to the first sample write
+
+   ===============================================  ======
+   Stage                                            Cycles
+   ===============================================  ======
+   Link register                                    1
+   Setup                                            7
+   Binner                                           1
+   Broadcast slices and partition input register    3
+   Queue (bypass when empty)                        1
+   Stepper to first quad                            3
+   Distance and falloff                             2
+   Tile-buffer read                                 2
+   Blend                                            3
+   Tile-buffer write                                1
+   Total (limit 28)                                 24
+   ===============================================  ======
+
+2.4 Tile buffer
+---------------
+
+Each partition has eight two-port SRAMs of 128 words of 64 bits, with a
+64-bit write mask, both ports on ``clk``. SRAMs 0 to 3 form slot A and SRAMs
+4 to 7 form slot B, so each slot holds one 32x32 RGBA8 tile (4 KB). SRAM b
+of a slot holds quad position b, and word k holds that position of quads 2k
+and 2k + 1. A blend of one quad reads and writes one word in each of the four
+SRAMs of its slot, and the write mask selects the half and the covered
+samples. One slot renders while the other loads or writes back, and the two
+never share an SRAM port.
+
+2.5 Throughput
+--------------
+
+The expected load of the sustained workload is given below (sampled point
+positions, 20,000 points).
+
+.. table:: Sustained workload load
+
+   ==========================================  ===========================
+   Quantity                                    Value
+   ==========================================  ===========================
+   Covered pixels per point                    50.2
+   Quads with a covered sample, per point      16.8 (20.2 for the box)
+   Tiles touched per point                     1.47
+   Quad rate needed at 0.35 points per cycle   5.9 of 8 per cycle (74%)
+   AXI beats per group, each direction         1,024 in 2,926 cycles (35%)
+   ==========================================  ===========================
+
+Most quads carry four covered samples, so fewer than four blend lanes cannot
+reach 0.35 points per cycle, and ``BLEND_LANES`` is 4. The average of 74%
+hides head-of-line blocking at the shared broadcast. The microarchitecture is
+therefore held to 0.37 points per cycle in a cycle model of the binner,
+credits, queues, stepper, slot swaps and first loads, and to 0.35 in the
+testbench on the RTL.
+
+3. Clocks, resets and modes
+===========================
+
+3.1 Clocks
+----------
+
+.. table:: Clocks by mode
+
+   ============  =========  ===========  ============  ==================
+   Clock         Port       Mode func    Mode shift    Reaches
+   ============  =========  ===========  ============  ==================
+   Core clock    ``clk``    1.0 ns       10 ns         top and partitions
+   Register      ``reg_clk``  2.0 ns     10 ns         top register file
+   ============  =========  ===========  ============  ==================
+
+Both clock pins sit at the southwest corner. ``reg_clk`` comes from the
+cluster's clock generator as its own pin, with every rising edge aligned to a
+rising edge of ``clk``, so the two clocks are timed together as related
+clocks and no crossing needs a synchronizer. Setup uncertainty is 30 ps and
+hold uncertainty 8 ps in both modes. Mode ``shift`` holds ``scan_en`` at 1.
+
+3.2 Crossings between the clocks
+--------------------------------
+
+The two clocks cross only as levels or as events kept on the core side. Each
+crossing is a timed path between related clocks.
+
+.. table:: Crossings
+
+   ===================================  =========  =====================================
+   Signal                               Direction  Encoding
+   ===================================  =========  =====================================
+   Command (table, flush, config)       reg to clk  toggle with data held until taken
+   Command taken                        clk to reg  toggle
+   Flush complete, AXI error            clk to reg  toggle per event
+   Counters, status                     clk to reg  held values, read directly
+   Core reset and replay state          clk to reg  level
+   ===================================  =========  =====================================
+
+A register-domain strobe therefore reaches the core as exactly one ``clk``
+pulse, and a one-cycle core event is never lost or counted twice.
+
+3.3 Resets
+----------
+
+Each clock domain has its own synchronous, active-low reset, driven by the
+cluster's reset synchronizers, so both are timed inputs. No flip-flop uses an
+asynchronous reset, because no ASAP7 scan flip-flop has one. Only control
+state is reset. ``rst_n`` is registered at the southwest corner, at the
+centre of the clock H-tree and at each partition's pin before it fans out,
+because the far partitions lie over 400 um from the corner pin. The outcome of
+each reset alone is given in the interface document, section 6.3.
+
+4. Cell list
+============
+
+The yield review of the previous part withdrew three groups of cells: every
+xp33 drive, every AOI, OAI, AO and OA cell with more than six inputs, and every
+SLVT flip-flop, latch and clock gate. A build-time script derives the
+restricted set from the installed kit and feeds the flow's dont-use list, and
+a check counts withdrawn cells in every netlist and database at both levels.
+The HB delay cells (xp67 drive) are allowed and are freed from the platform's
+default exclusion, because every SRAM input needs about 50 ps of hold. LVT is
+the primary threshold, so flip-flops and clock buffers are LVT. SLVT is held
+to 25% of the cells at each level.
+
+5. Floorplan
+============
+
+5.1 Partition
+-------------
+
+The partition is sized from its synthesized area for 53% utilization (cells,
+taps and SRAMs over the core). The first estimate, before synthesis, is
+derived below.
+
+.. table:: Partition size estimate
+
+   =====================================  =================
+   Item                                   Area
+   =====================================  =================
+   26,000 cells with scan flip-flops      about 4,200 um2
+   Eight SRAMs (8.36 x 33.6 um)           2,250 um2
+   Repair and hold growth (8 to 24%)      340 to 1,000 um2
+   Core at 53%                            about 13,800 um2
+   =====================================  =================
+
+This gives a core of about 120 x 115 um. A 110 um partition cannot stay at
+53%, because the SRAMs leave too little room for the cells, scan and hold
+buffers. The eight SRAMs stand in a row along the edge away from the pins,
+in back-to-back pairs with their pin edges facing routing channels, and blend
+lane b sits next to SRAMs b and b + 4. The partition's pins sit on the edge
+that faces the middle channel, with the clock pin at the middle of that edge.
+Partitions route on M1 to M6.
+
+5.2 Top
+-------
+
+The partitions sit in two rows of four. The top row is mirrored about the x
+axis, so that every partition's pins face the middle channel.
+
+.. table:: Top floorplan
+
+   =====================================  ============================
+   Region                                 Size
+   =====================================  ============================
+   Channel between the rows               12 um
+   Channels between columns               6 um
+   West strip (link, setup, binner,       about 12 um
+   register file)
+   North strip (AXI4 master)              about 24 um
+   Outline                                about 530 x 270 um
+   =====================================  ============================
+
+Both channel widths are within the specification's 12 um cap. The north strip
+carries the read broadcast and the write-back gather along the die on M4 and
+M6, about 520 wires on about 650 tracks. The middle channel carries only the
+point bus, the clock H-tree, the reset pipeline and the short drops to the
+pins. The tile buses drop from the north strip to the pins on M7 across the
+top row, about 830 wires on 1,718 tracks per column. The point link and
+AXI4-Lite sit on the west edge, the AXI4 master on the north edge, the clocks
+and resets at the southwest corner and the scan ports on the south edge. The
+top routes on M1 to M7, and M8 and M9 carry power.
+
+6. Power grid
+=============
+
+The partition grid has M1 and M2 rails with M5 and M6 straps, placed
+symmetrically about the partition's mid-height, so that mirrored copies line
+up with the top grid. The top grid is M8 and M9 over the whole die, joined to
+the partitions' M6 straps by via stacks. The strips and channels have their
+own rails and M5 and M6 straps stacked up to M8. M7 straps take at most 20%
+of the M7 tracks. The 3% static drop limit is shared out as 2.0% for the top
+and 1.0% for the partition, because the drops of the two levels add. The SRAMs
+are counted at 1.0 mW each at full load.
+
+7. Clock structure
+==================
+
+The core clock enters at the southwest corner. A buffered trunk on M6 and M7
+runs to the centre of the middle channel, and an H-tree there feeds the eight
+partition clock pins, which sit at the middle of each partition's pin edge.
+Every partition therefore sees the same path length.
+
+The insertion delay is capped at 595 ps from the corner pin at SS, measured as
+sign-off times it, with the 5% late derate and the clock port's driving cell
+(about 25 ps). The nominal budget is therefore 595 / 1.05 - 25 = 542 ps,
+divided as below.
+
+.. table:: Core clock insertion budget
+
+   ==================================  =======
+   Part                                Budget
+   ==================================  =======
+   Top trunk and H-tree                320 ps
+   Inside a partition                  200 ps
+   Margin                              20 ps
+   Total, nominal                      540 ps
+   ==================================  =======
+
+The top's own registers are balanced to the mean latency of the partitions'
+registers, and the skew over every flip-flop and SRAM clock pin of both
+levels is held to 100 ps. The register clock's tree is balanced to the core
+clock's latency in the west strip.
+
+8. Port budgets
+===============
+
+The budgets below are counted from the mean clock arrival at the port
+registers, so the block expects the cluster's neighbouring registers to be
+clocked with the same insertion delay (integration notes, section 2).
+
+.. table:: Port budgets
+
+   ===========================  ===========  =====================
+   Interface                    Clock        Input and output delay
+   ===========================  ===========  =====================
+   Point link                   ``clk``      400 ps
+   AXI4 master                  ``clk``      550 ps
+   AXI4-Lite, ``irq``           ``reg_clk``  900 ps of 2 ns
+   Resets                       own clock    400 ps
+   Scan, mode shift             both         3.0 ns
+   ===========================  ===========  =====================
+
+9. Scan and verification
+========================
+
+Flip-flops are swapped to SDFH scan flip-flops and stitched by the flow. Each
+partition has eight chains, and the top threads them with its own chains
+(interface document, section 8). Clock gates take their test enable from
+``scan_en``.
+
+The interface document and a bit-exact Python reference model come before the
+RTL. A cycle model gives the throughput of the microarchitecture. The
+tile-slot protocol and the blend pipeline's scoreboard are model-checked in
+Murphi. The self-checking testbench drives the top, compares the L2 image
+with the reference model and reads the performance counters for the two
+latency bounds. The verification plan lists each run.
