@@ -394,7 +394,8 @@ replayed. A flush written during the core reset answers SLVERR. A command that
 was waiting for the core when ``rst_n`` was asserted answers SLVERR if it was
 a flush and is replayed otherwise. The counters and ``STATUS`` restart from 0.
 
-``reg_rst_n`` alone returns every register to its reset value. The core keeps
+``reg_rst_n`` alone returns every register to its reset value. The counters
+and ``STATUS`` are kept in the core domain and are not affected. The core keeps
 running and receives the reset values of the configuration and the falloff
 table as commands, in order with points, as if they had been written. A flush
 that completes after the register reset sets ``FLUSH_DONE`` as usual.

@@ -406,9 +406,8 @@ class RastModel:
         self.replay()
 
     def reg_reset(self):
-        # Counters are registers of the map and return to 0 with the rest.
+        # Counters live in the core domain and keep counting.
         self.reset_registers()
-        self.clear_counters()
         if not self.in_reset:
             self.replay()
 
