@@ -97,7 +97,8 @@ module rast_slot_ctrl (
     wire [11:0] n_tile = {n_y[5:0], n_x[5:0]};
 
     wire [1:0]  hold_t = {slot_valid[1] && (tile[1] == t_tile), slot_valid[0] && (tile[0] == t_tile)};
-    wire [1:0]  hold_n = {slot_valid[1] && (tile[1] == n_tile), slot_valid[0] && (tile[0] == n_tile)};
+    wire [1:0]  hold_n = {2{n_ok}} &
+                         {slot_valid[1] && (tile[1] == n_tile), slot_valid[0] && (tile[0] == n_tile)};
 
     // Invalid slot first, else the one rendered least recently
     wire        victim = !slot_valid[0] ? 1'b0 : !slot_valid[1] ? 1'b1 : !recent;
@@ -105,7 +106,8 @@ module rast_slot_ctrl (
     wire        render = hold_t[0] ? 1'b0 : hold_t[1] ? 1'b1 :
                          hold_n[0] ? 1'b1 : hold_n[1] ? 1'b0 : victim;
     wire        render_load = (hold_t == 2'b00);
-    wire        other_load  = n_ok && (n_tile != t_tile) && !hold_n[!render];
+    wire        other_evict = !hold_n[!render];
+    wire        other_load  = n_ok && (n_tile != t_tile);
     wire        lone_load   = n_ok && (hold_n == 2'b00);
 
     // ======================================================================
@@ -180,9 +182,11 @@ module rast_slot_ctrl (
                         case (job_type)
                             JOB_MARKER: begin
                                 mode <= MODE_OPS;
+                                // The slot not rendering is written back unless it holds N,
+                                // and loads N only when N differs from T
                                 if (t_ok) begin
-                                    op_valid   <= {other_load, render_load};
-                                    op_load    <= 2'b11;
+                                    op_valid   <= {other_evict, render_load};
+                                    op_load    <= {other_load, 1'b1};
                                     op_slot[0] <= render;
                                     op_slot[1] <= !render;
                                     op_tile[0] <= t_tile;
@@ -192,7 +196,7 @@ module rast_slot_ctrl (
                                         claimed[render]    <= 1'b1;
                                         slot_ready[render] <= 1'b0;
                                     end
-                                    if (other_load) begin
+                                    if (other_evict) begin
                                         claimed[!render]    <= 1'b1;
                                         slot_ready[!render] <= 1'b0;
                                     end
@@ -304,13 +308,20 @@ module rast_slot_ctrl (
                         state             <= S_NEXT;
                     end
 
-                S_NEXT:
+                // A slot that was only written back can render again
+                S_NEXT: begin
+                    if ((mode == MODE_OPS) && op_valid[op_index] && !op_load[op_index]) begin
+                        claimed[cur_slot]    <= 1'b0;
+                        slot_ready[cur_slot] <= slot_valid[cur_slot] &&
+                                                !(load_busy && (load_slot == cur_slot));
+                    end
                     if (!op_index) begin
                         op_index <= 1'b1;
                         state    <= S_OP;
                     end else begin
                         state <= (mode == MODE_OPS) ? S_IDLE : S_FL_END;
                     end
+                end
 
                 S_FL_END:
                     if (!write_pending && back_idle && !start_back) begin
