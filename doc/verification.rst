@@ -1,0 +1,263 @@
+.. ==========================================================================
+.. verification.rst : testbench, runs and what they cover
+.. ==========================================================================
+
+===============================
+Cloudberry-RAST verification plan
+===============================
+
+The self-checking testbench drives ``rast_top`` at its ports only. It is
+written from the interface document (Cloudberry-RAST interface), and its
+expected results come from the bit-exact reference model, never from the RTL.
+Every run feeds the point link from an operation list, programs the block
+over AXI4-Lite, serves the AXI4 master from an L2 model that holds the frame
+buffers between guard pages, and ends with a flush, the interrupt and a
+comparison of the whole L2 window with the model's image.
+
+1. Structure
+============
+
+The bench has two modules and reads its stimulus from files. A generator
+drives the reference model with the same operations and writes the expected
+register values and images into the operation list and the image files.
+
+.. table:: Files
+
+   ==========================  ===============================================
+   File                        Content
+   ==========================  ===============================================
+   ``tb/rast_tb.sv``           bench top: clocks, resets, point link,
+                               AXI4-Lite master, operation engine, port checks
+   ``tb/rast_tb_l2.sv``        AXI4 L2 slave model, memory, AXI4 checks,
+                               image comparison
+   ``tests/gen_cases.py``      generator of every run, beside the model
+   ``tests/cases/RUN/``        ``cfg.hex``, ``ops.hex`` and ``expN.hex`` of
+                               each run, each with a header naming the
+                               generator
+   ==========================  ===============================================
+
+``clk`` has the period given by ``+period_ns`` and ``reg_clk`` twice that
+period, with every rising edge of ``reg_clk`` on a rising edge of ``clk``.
+Both resets are asserted for 20 ``clk`` cycles at the start and released
+together on a ``reg_clk`` edge. Inputs change 0.2 periods after a rising
+edge, and outputs are sampled on the edge. Port checks start 12 cycles into
+the first reset, so nothing is judged before the reset has acted.
+
+1.1 Stimulus files
+------------------
+
+``cfg.hex`` gives the L2 window (base address and size, at most 256 pages of
+4 KB), the seed of the initial content, the watchdog in ``clk`` cycles, up to
+four frame buffers (base, ``Wt`` and ``Ht``) and the seed of the L2 model's
+random choices. ``ops.hex`` holds one 160-bit operation a line: an 8-bit code,
+a 24-bit argument and 128 bits of data. The operations are listed below.
+
+.. table:: Operations
+
+   ================  =========================================================
+   Operation         Action
+   ================  =========================================================
+   point             idle cycles, then one link word held until accepted
+   write             AXI4-Lite write with its expected response, waited for
+                     or left open
+   read              AXI4-Lite read compared under a mask, saved, compared
+                     as a difference or a range, or printed
+   wait b, wait r    finish an open write or read and check it
+   poll              read until a masked value appears, with a limit
+   wait irq          wait for ``irq`` with a limit
+   idle, quiet       wait, with ``irq`` required low in a quiet interval
+   irq level         ``irq`` must have the given level
+   irq allow         from now on ``irq`` may rise, or must fall within 4
+                     ``reg_clk`` cycles
+   fill              write a value into L2 behind the block's back
+   core reset        assert ``rst_n`` at once or when a read or write burst
+                     reaches a given beat, release after a minimum time
+   register reset    assert ``reg_rst_n`` on a ``reg_clk`` edge, release after
+                     a minimum time
+   L2 setting        latency, back-pressure, reordering, interleaving and
+                     error injection
+   compare           compare the whole window with image N
+   figure            read ``FIRST_ACCEPT`` and ``LAST_WRITE`` and print the
+                     throughput figures
+   end               check that no transfer is open, then print the verdict
+   ================  =========================================================
+
+Every 32-bit word of the window starts as a hash of its byte address and the
+run's seed, so blends see varied old pixels and stray writes are visible. An
+image file lists only the beats that differ from that content, each with a
+mask of the words to compare. The generator masks out tiles whose content
+depends on timing (section 4).
+
+1.2 L2 model
+------------
+
+The L2 model accepts read and write bursts and serves them after a set
+latency plus a random part. Read data of different IDs may be reordered and
+interleaved beat by beat. Write responses may be reordered. The ready outputs
+and the read beats have random gaps, and one read beat and one write response
+can be answered with SLVERR. A write beat lands in memory when it is taken.
+While ``rst_n`` is asserted the model ends every open transaction and holds
+its valid and ready outputs low.
+
+2. Checks
+=========
+
+The checks below run in every run. A failure prints a line starting with
+``ERROR`` and makes the run end with ``BENCH FAIL``. The run stops after 20
+errors or at its watchdog.
+
+.. table:: Port checks
+
+   ==============  ===========================================================
+   Interface       Rule
+   ==============  ===========================================================
+   Point link      ``pt_ready`` low from the second edge of ``rst_n``. After a
+                   core reset alone it stays low for at least 9 cycles, since
+                   the replay inserts at least one configuration item and
+                   eight table words at the link register.
+   AXI4 master     No VALID, ``m_axi_rready`` or ``m_axi_bready`` from the
+                   second edge of ``rst_n``. VALID held with a stable payload
+                   until READY. ``m_axi_rready`` and ``m_axi_bready`` high
+                   whenever a beat or response is offered. Bursts of 128
+                   beats of 32 bytes, INCR, 4 KB aligned, with the owning
+                   partition as ID. At most one read and one write open per
+                   ID. No access outside the frame buffers, so guard pages
+                   are never read or written. No read of a tile whose
+                   write-back awaits its response. WSTRB all ones, WLAST on
+                   the 128th beat and only there.
+   AXI4-Lite       No ready or valid output from the second edge of
+                   ``reg_rst_n``. ``s_axil_awready`` equal to
+                   ``s_axil_wready``. Responses held until taken, never
+                   without an open access. Response codes and data as the
+                   model gives them.
+   Interrupt       ``irq`` high only while the run expects a flush or an
+                   error interrupt, low within 4 ``reg_clk`` cycles of the
+                   clear.
+   L2 image        Equal to the model's image at every compare, including
+                   the guard pages. The first 12 differing words are printed
+                   with their pixel coordinates.
+   ==============  ===========================================================
+
+Counters are compared with the model only after ``STATUS`` reads idle, since
+the model has no time. ``LINK_STALLS``, ``CYCLES``, ``FIRST_ACCEPT``,
+``LAST_WRITE``, ``LAT_FIRST`` and ``LAT_REBLEND`` have no model value and are
+checked against bounds.
+
+3. Runs
+=======
+
+Each run is named by its plusargs. ``+period_ns=1.0`` is added last. The
+table gives what each run adds to the checks of section 2 and the review
+finding it covers (R for the first review, S for the second).
+
+.. table:: Runs
+
+   =====================  =====================================================  ========
+   Plusargs               Content                                                Covers
+   =====================  =====================================================  ========
+   ``+test=workload``     The sustained workload: 8,192 points of size 8 and     R1, R4
+                          w 1, random colour, centres uniform over 512x128,
+                          binned by group in row-major walk order, a point
+                          touching two groups listed in both. Prints
+                          ``FIGURE points_per_kcycle`` and ``FIGURE cycles``
+                          from ``FIRST_ACCEPT`` and ``LAST_WRITE``.
+   ``+test=straddle``     Points across the vertical and horizontal group        R1
+                          edges and the four-group corner of an 8x4 screen,
+                          in a row walk, a column walk, and listed in one
+                          group only (clipped to it). Slow write channel.
+   ``+test=uncovered``    The P1 and P2 case and its variants (same quad,        R2
+                          same word, other half), chains of blends into one
+                          pixel and into both halves of a word, overlapping
+                          points back to back. ``LAT_REBLEND`` from 1 to 4.
+   ``+test=commands``     A diameter-32 point followed by a rewrite of the       R3
+                          whole table, byte-strobed table writes behind
+                          points, points on tile corners followed by a flush
+                          and a compare, a configuration write behind a large
+                          point.
+   ``+test=phases``       Reset values, DECERR, strobes and reserved bits.       R5
+                          Points with gaps of 0 to 3 cycles so events fall on
+                          both ``clk`` phases, counters against the model,
+                          ``CYCLES`` advancing by 400 to 460 in 400 cycles, a
+                          masked flush interrupt, and one flush write giving
+                          exactly one ``FLUSH_DONE``.
+   ``+test=core_reset``   ``rst_n`` alone 64 beats into a load, then 40 beats    R6, R8
+                          into a write-back. During the reset: ``STATUS``
+                          reads 4, new base, screen and table are written
+                          (OKAY), a flush answers SLVERR. After it: a point
+                          in the first cycle ``pt_ready`` allows, which must
+                          render with the values written during the reset,
+                          and AXI4-Lite accesses in the first ``reg_clk``
+                          cycle.
+   ``+test=reg_reset``    ``reg_rst_n`` alone while points stream and a flush    R8, S3
+                          writes back through a slow write channel, with a
+                          table write open. After it: accesses in the first
+                          ``reg_clk`` cycle, reset values read back,
+                          ``FLUSH_DONE`` set by the flush that ends after the
+                          reset, and rendering into base 0 with the reset
+                          screen.
+   ``+test=edges``        Points of diameter 1, 8 and 32 on every edge and       R7
+                          corner and beyond, on a 5x3 screen (unbinned, then
+                          binned with groups partly and wholly off the
+                          screen), a 64x1 screen out to x = 2047.9 and a 1x64
+                          screen out to y = 2047.9.
+   ``+test=setup``        w zero, negative, NaN, infinite and denormal, the      setup
+                          NaN ``16'hFFA5``, size NaN, infinite, zero, negative
+                          and denormal, clamps at 1 and 32 through size and
+                          through w, extreme exponent differences, random
+                          sizes and w, diameter 1 on pixel corners.
+   ``+test=demand``       Unbinned points rotating over three tiles of each of   R6
+                          four partitions, so every piece needs a demand swap,
+                          with a slow, reordered, interleaved L2, a SLVERR read
+                          beat and a SLVERR write response (``AXI_ERROR`` and
+                          its interrupt).
+   ``+test=latency``      A point accepted while idle onto a resident tile:      R4
+                          ``LAT_FIRST`` from 1 to 28, also after a busy
+                          stream, and ``LAT_REBLEND`` from 1 to 4.
+   ``+test=review``       A flush, a clear of L2 behind the block, and the next  S1, S2,
+                          frame's markers loading the cleared tiles. A marker    S3, S5
+                          right behind a one-quad point into a clean tile. A
+                          marker naming its own group as next and one naming
+                          the current group again (``TILE_LOADS`` against the
+                          model). A base change to a second buffer without a
+                          flush. The last group with no next.
+   =====================  =====================================================  ========
+
+4. Reset runs
+=============
+
+Where a reset meets traffic, the outcome of the tiles in flight depends on
+the cycle of the reset. The generator marks every tile touched since the last
+completed flush as excluded when ``rst_n`` is asserted, and every tile that a
+point streamed during ``reg_rst_n`` may reach under the old or the reset
+configuration. Excluded tiles are left out of the comparison. The run checks
+instead that the tiles rendered after the reset are exact, which shows that
+the configuration and table written during the reset were replayed before
+``pt_ready`` rose and that no stale beat or write reached L2.
+
+5. Running
+==========
+
+The bench is built by Verilator (``--binary --timing``) with the RTL files
+``rtl/macros/fakeregfile_128x64.v``, ``rtl/part/*.v`` and ``rtl/top/*.v``,
+then the two bench files, with ``rast_tb`` as top. Each run is started from
+the root of the checkout. The generator rewrites ``tests/cases`` from the
+model (``python3 tests/gen_cases.py``).
+
+6. Not checked
+==============
+
+The following are outside the bench:
+
+- the scan ports, which stay at 0, and the order of the chains
+- unknown values, since Verilator has two states
+- screens whose frame buffer exceeds 256 pages, so no run uses a 64x64 screen
+- a command waiting for the core when ``rst_n`` is asserted, whose outcome
+  depends on the cycle of the reset
+- the order of a command against a point accepted between the command's
+  address handshake and its response, which the interface leaves free
+- exact values of ``LINK_STALLS``, ``LAT_FIRST`` and ``LAT_REBLEND``, and
+  ``STATUS`` while the block is busy
+- the release latency of ``pt_ready`` beyond its lower bound, and of the AXI4
+  ready outputs after ``rst_n``
+- DECERR from L2, since the model injects SLVERR only
+- ``rast_part`` at its own ports, which are reached only through the top

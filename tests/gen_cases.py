@@ -1,0 +1,1114 @@
+#!/usr/bin/env python3
+# ==========================================================================
+# gen_cases.py : stimulus and expected L2 images for the testbench
+# ==========================================================================
+
+import argparse
+import os
+import random
+import struct
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.join(ROOT, 'model'))
+
+from rast_model import (  # noqa: E402
+    RastModel, f32_bits, marker_word, point_word, point_word_raw, setup,
+)
+
+M32  = 0xFFFFFFFF
+PAGE = 4096
+BEAT = 32
+
+# ==========================================================================
+# Register map
+# ==========================================================================
+
+ID           = 0x000
+STATUS       = 0x004
+IRQ_STATUS   = 0x008
+IRQ_ENABLE   = 0x00C
+FB_BASE_LO   = 0x010
+FB_BASE_HI   = 0x014
+SCREEN       = 0x018
+FLUSH        = 0x01C
+FALLOFF      = 0x040
+LINK_STALLS  = 0x0A0
+LAT_FIRST    = 0x0A4
+LAT_REBLEND  = 0x0A8
+PERF_CLEAR   = 0x0AC
+CYCLES       = 0x0B0
+FIRST_ACCEPT = 0x0B4
+LAST_WRITE   = 0x0B8
+
+COUNTERS = (
+    (0x080, 'POINTS_IN'),
+    (0x084, 'POINTS_DROPPED'),
+    (0x088, 'POINTS_CULLED'),
+    (0x08C, 'MARKERS'),
+    (0x090, 'QUADS'),
+    (0x094, 'SAMPLES'),
+    (0x098, 'TILE_LOADS'),
+    (0x09C, 'TILE_WRITES'),
+)
+
+OKAY, SLVERR, DECERR = 0, 2, 3
+
+# ==========================================================================
+# Bench operations (one 160-bit word each: code, 24-bit argument, 128-bit data)
+# ==========================================================================
+
+OP_END          = 0x00
+OP_POINT        = 0x01
+OP_WRITE        = 0x02
+OP_READ         = 0x03
+OP_WAIT_B       = 0x04
+OP_WAIT_R       = 0x05
+OP_WAIT_IRQ     = 0x06
+OP_POLL         = 0x07
+OP_IDLE         = 0x08
+OP_FILL         = 0x09
+OP_CRST_ASSERT  = 0x0A
+OP_CRST_RELEASE = 0x0B
+OP_RRST_ASSERT  = 0x0C
+OP_RRST_RELEASE = 0x0D
+OP_L2_CONFIG    = 0x0E
+OP_COMPARE      = 0x0F
+OP_QUIET        = 0x10
+OP_FIGURE       = 0x11
+OP_MARK         = 0x12
+OP_IRQ_LEVEL    = 0x13
+OP_IRQ_ALLOW    = 0x14
+
+READ_COMPARE, READ_SAVE, READ_DELTA, READ_RANGE, READ_SHOW = range(5)
+
+TRIGGER_NOW, TRIGGER_R_BEAT, TRIGGER_W_BEAT = range(3)
+
+
+# ==========================================================================
+# Initial L2 content
+# ==========================================================================
+
+def pattern_word(addr, seed):
+    """Initial content of the 32-bit word at byte address addr."""
+    x = ((addr >> 2) ^ seed) & M32
+    x ^= x >> 16
+    x = (x * 0x7FEB352D) & M32
+    x ^= x >> 15
+    x = (x * 0x846CA68B) & M32
+    x ^= x >> 16
+    return x
+
+
+class Image:
+    """The bench's L2 window: guard pages and frame buffers, as the model sees it."""
+
+    def __init__(self, base, pages, seed):
+        self.base = base
+        self.pages = pages
+        self.seed = seed
+        words = [pattern_word(base + 4 * i, seed) for i in range(pages * 1024)]
+        self.initial = struct.pack('<%dI' % len(words), *words)
+        self.data = bytearray(self.initial)
+        self.legal = set()
+
+    def page(self, addr):
+        return (addr - self.base) // PAGE
+
+    def check(self, addr, n, what):
+        first, last = self.page(addr), self.page(addr + n - 1)
+        for page in range(first, last + 1):
+            if page not in self.legal:
+                raise RuntimeError('model %s of 0x%010x reaches a guard page' % (what, addr))
+
+    def read(self, addr, n):
+        self.check(addr, n, 'read')
+        offset = addr - self.base
+        return bytes(self.data[offset:offset + n])
+
+    def write(self, addr, data):
+        self.check(addr, len(data), 'write')
+        offset = addr - self.base
+        self.data[offset:offset + len(data)] = data
+
+    def fill(self, addr, beats, value):
+        offset = addr - self.base
+        self.data[offset:offset + beats * BEAT] = struct.pack('<I', value) * (beats * 8)
+
+
+# ==========================================================================
+# A run: its operations, the model beside them, and its files
+# ==========================================================================
+
+class Case:
+    def __init__(self, name, seed, frames, origin, guard=2, watchdog=100000):
+        self.name = name
+        self.seed = seed
+        self.rng = random.Random(seed)
+        self.watchdog = watchdog
+
+        first = min(base for base, _, _ in frames)
+        last = max(base + wt * ht * PAGE for base, wt, ht in frames)
+        self.mem_base = max(first - guard * PAGE, origin)
+        self.mem_pages = (last - self.mem_base) // PAGE + guard
+        if self.mem_pages > 256:
+            raise RuntimeError('%s: L2 window of %d pages' % (name, self.mem_pages))
+
+        self.image = Image(self.mem_base, self.mem_pages, seed & M32)
+        self.frames = frames
+        for base, wt, ht in frames:
+            first_page = self.image.page(base)
+            self.image.legal.update(range(first_page, first_page + wt * ht))
+
+        self.model = RastModel(l2=self.image)
+        self.ops = []
+        self.excluded = set()
+        self.unsynced = set()
+        self.snapshots = []
+        self.irq_allowed = False
+        self.extra_status = 0
+        self.marks = 0
+
+    # ---------------------------------------------------------- encoding
+    def op(self, code, arg=0, data=0):
+        assert 0 <= arg < 1 << 24 and 0 <= data < 1 << 128
+        self.ops.append(code << 152 | arg << 128 | data)
+
+    def mark(self):
+        self.marks += 1
+        self.op(OP_MARK, self.marks)
+
+    def allow_irq(self, allowed):
+        if allowed != self.irq_allowed:
+            self.irq_allowed = allowed
+            self.op(OP_IRQ_ALLOW, 1 if allowed else 0)
+
+    # -------------------------------------------------------- registers
+    def write(self, addr, data, strb=0xF, resp=None, posted=False, check=True, to_model=True):
+        if to_model:
+            got = self.model.reg_write(addr, data, strb)
+            resp = got if resp is None else resp
+        if addr == IRQ_STATUS:
+            self.extra_status &= ~data
+        if resp is None:
+            resp = OKAY
+
+        # An interrupt may rise before the response that enables it, and falls only after it
+        allowed = self.irq_allowed
+        if to_model:
+            allowed = self.model.irq or bool(self.extra_status & self.model.irq_enable)
+        if allowed:
+            self.allow_irq(True)
+        flags = (1 if posted else 0) | (0 if check else 2)
+        self.op(OP_WRITE, flags, (addr & 0xFFF) | (data & M32) << 32 | strb << 64 | resp << 72)
+        if not allowed:
+            self.allow_irq(False)
+
+    def wait_b(self):
+        self.op(OP_WAIT_B)
+
+    def read(self, addr, expect=None, mask=M32, resp=None, posted=False):
+        value, got = self.model.reg_read(addr)
+        if expect is None:
+            if value is None:
+                raise RuntimeError('%s: register 0x%03x has no model value' % (self.name, addr))
+            expect = value
+            if addr == IRQ_STATUS:
+                expect |= self.extra_status
+        resp = got if resp is None else resp
+        if resp != OKAY:
+            mask = 0
+        self.read_op(addr, READ_COMPARE, expect & mask, mask, resp, posted)
+
+    def read_op(self, addr, mode, low, high, resp=OKAY, posted=False):
+        arg = mode | (8 if posted else 0)
+        self.op(OP_READ, arg, (addr & 0xFFF) | (low & M32) << 32 | (high & M32) << 64 | resp << 96)
+
+    def read_range(self, addr, low, high):
+        self.read_op(addr, READ_RANGE, low, high)
+
+    def read_save(self, addr):
+        self.read_op(addr, READ_SAVE, 0, 0)
+
+    def read_delta(self, addr, low, high):
+        self.read_op(addr, READ_DELTA, low, high)
+
+    def read_show(self, addr):
+        self.read_op(addr, READ_SHOW, 0, 0)
+
+    def wait_r(self):
+        self.op(OP_WAIT_R)
+
+    def poll(self, addr, value, mask, polls=4000):
+        self.op(OP_POLL, 0, (addr & 0xFFF) | value << 32 | mask << 64 | polls << 96)
+
+    def program(self, base, wt, ht, table=None, irq_enable=1):
+        self.write(FB_BASE_LO, base & 0xFFFFF000)
+        self.write(FB_BASE_HI, (base >> 32) & 0xFF)
+        self.write(SCREEN, (wt - 1) | (ht - 1) << 16)
+        if table is not None:
+            self.table(table)
+        self.write(IRQ_ENABLE, irq_enable)
+
+    def table(self, entries, strb=0xF):
+        for n in range(8):
+            word = 0
+            for j in range(4):
+                word |= (entries[4 * n + j] & 0xFF) << (8 * j)
+            self.write(FALLOFF + 4 * n, word, strb)
+
+    # ------------------------------------------------------------ link
+    def pieces(self, word, base, wt, ht, group):
+        info = setup(word, screen=(wt, ht), group=group)
+        return [self.image.page(base + (ty * wt + tx) * PAGE) for tx, ty in info.get('tiles', [])]
+
+    def word(self, word, gap=0):
+        m = self.model
+        group = m.group if m.binned else None
+        self.unsynced.update(self.pieces(word, m.core_base, m.core_width, m.core_height, group))
+        m.link(word)
+        self.op(OP_POINT, gap, word)
+
+    def ambiguous(self, word, configs, gap=0):
+        """A word whose order against a command depends on timing: its tiles leave the comparison."""
+        for base, wt, ht, group in configs:
+            self.excluded.update(self.pieces(word, base, wt, ht, group))
+        self.op(OP_POINT, gap, word)
+
+    def point(self, x, y, size, w=1.0, rgba=None, gap=0):
+        self.word(point_word(x, y, size, w, rgba or self.colour()), gap)
+
+    def marker(self, gx, gy, next_gx=0, next_gy=0, no_next=False, gap=0):
+        self.word(marker_word(gx, gy, next_gx, next_gy, no_next), gap)
+
+    def colour(self):
+        return tuple(self.rng.randrange(256) for _ in range(4))
+
+    # ---------------------------------------------------------- control
+    def idle(self, cycles):
+        while cycles > 0:
+            step = min(cycles, (1 << 24) - 1)
+            self.op(OP_IDLE, step)
+            cycles -= step
+
+    def quiet(self, cycles):
+        self.op(OP_QUIET, cycles)
+
+    def irq_level(self, level):
+        self.op(OP_IRQ_LEVEL, level)
+
+    def wait_irq(self, timeout=40000):
+        assert self.irq_allowed, 'waiting for an interrupt that is not enabled'
+        self.op(OP_WAIT_IRQ, 0, timeout)
+
+    def wait_idle(self):
+        self.idle(2)
+        self.poll(STATUS, 0, 0x7)
+
+    def flush_sync(self, timeout=40000):
+        self.write(FLUSH, 1)
+        if self.model.irq_enable & 1:
+            self.wait_irq(timeout)
+        else:
+            self.poll(IRQ_STATUS, 1, 1)
+        self.read(IRQ_STATUS)
+        self.write(IRQ_STATUS, 1)
+        self.unsynced.clear()
+
+    def check_counters(self, names=None):
+        self.wait_idle()
+        for addr, name in COUNTERS:
+            if names is None or name in names:
+                self.read(addr, self.model.counters[name])
+
+    def fill(self, addr, beats, value):
+        self.image.fill(addr, beats, value)
+        self.op(OP_FILL, 0, (addr & ((1 << 40) - 1)) | beats << 48 | (value & M32) << 96)
+
+    def l2(self, rd_lat=24, rd_extra=0, ar_stall=0, r_gap=0, aw_stall=0, w_stall=0,
+           b_lat=12, b_extra=0, reorder=False, interleave=False, b_reorder=False,
+           err_read=0, err_beat=0, err_write=0, err_code=SLVERR):
+        data = (rd_lat | rd_extra << 12 | ar_stall << 24 | r_gap << 32 | aw_stall << 40
+                | w_stall << 48 | b_lat << 56 | b_extra << 68 | int(reorder) << 80
+                | int(interleave) << 81 | int(b_reorder) << 82 | err_beat << 88
+                | err_read << 96 | err_write << 104 | err_code << 112)
+        self.op(OP_L2_CONFIG, 0, data)
+
+    def core_reset_assert(self, trigger=TRIGGER_NOW, count=0, timeout=30000):
+        self.excluded.update(self.unsynced)
+        self.unsynced.clear()
+        self.model.core_reset_assert()
+        self.op(OP_CRST_ASSERT, trigger, count | timeout << 32)
+
+    def core_reset_release(self, hold=8):
+        self.model.core_reset_release()
+        self.op(OP_CRST_RELEASE, 0, hold)
+
+    def reg_reset_assert(self):
+        self.model.reg_reset()
+        self.extra_status = 0
+        self.irq_allowed = False
+        self.op(OP_RRST_ASSERT)
+
+    def reg_reset_release(self, hold=8):
+        self.op(OP_RRST_RELEASE, 0, hold)
+
+    def figure(self, points):
+        self.op(OP_FIGURE, 0, points)
+
+    def compare(self):
+        self.snapshots.append(self.snapshot())
+        self.op(OP_COMPARE, len(self.snapshots) - 1)
+
+    def finish(self, counters=True):
+        self.flush_sync()
+        if counters:
+            self.check_counters()
+        self.compare()
+        self.op(OP_END)
+
+    # ------------------------------------------------------------ files
+    def snapshot(self):
+        lines = []
+        expected = None
+        image = self.image
+        for page in range(image.pages):
+            start = page * PAGE
+            if page in self.excluded:
+                rows = [(page * 128 + k, 0, 0) for k in range(128)]
+            elif image.data[start:start + PAGE] == image.initial[start:start + PAGE]:
+                continue
+            else:
+                rows = []
+                for k in range(128):
+                    offset = start + k * BEAT
+                    beat = image.data[offset:offset + BEAT]
+                    if beat != image.initial[offset:offset + BEAT]:
+                        rows.append((page * 128 + k, 0xFF, int.from_bytes(beat, 'little')))
+            for index, mask, value in rows:
+                if expected != index:
+                    lines.append('@%x' % index)
+                lines.append('%02x%064x' % (mask, value))
+                expected = index + 1
+        return lines
+
+    def write_files(self, folder):
+        os.makedirs(folder, exist_ok=True)
+        for old in os.listdir(folder):
+            if old.endswith('.hex'):
+                os.remove(os.path.join(folder, old))
+        header = '// generated by tests/gen_cases.py (run %s, seed %d)' % (self.name, self.seed)
+
+        cfg = [self.mem_base, self.mem_pages, self.seed & M32, self.watchdog, len(self.frames)]
+        for base, wt, ht in (self.frames + [(0, 0, 0)] * 4)[:4]:
+            page = (base >> 12) if wt else 0
+            cfg.append(page | wt << 32 | ht << 40)
+        cfg.append((self.seed * 2654435761) & M32 | 1)
+        cfg.append(len(self.ops))
+        write_lines(os.path.join(folder, 'cfg.hex'), header, ['%016x' % v for v in cfg])
+        write_lines(os.path.join(folder, 'ops.hex'), header, ['%040x' % v for v in self.ops])
+        for n, lines in enumerate(self.snapshots):
+            write_lines(os.path.join(folder, 'exp%d.hex' % n), header, lines)
+
+
+def write_lines(path, header, lines):
+    with open(path, 'w') as handle:
+        handle.write(header + '\n')
+        for line in lines:
+            handle.write(line + '\n')
+
+
+# ==========================================================================
+# Shared stimulus pieces
+# ==========================================================================
+
+def ramp_table(rng, falling=True):
+    values = sorted((rng.randrange(256) for _ in range(32)), reverse=falling)
+    return values
+
+
+def groups_touched(word, wt, ht):
+    info = setup(word, screen=(wt, ht))
+    return sorted({(tx // 4, ty // 2) for tx, ty in info['tiles']}, key=lambda g: (g[1], g[0]))
+
+
+def binned_stream(case, words, walk, wt, ht, gaps=None):
+    """Markers in walk order, each followed by the words that touch its group."""
+    listed = {group: [] for group in walk}
+    for index, word in enumerate(words):
+        for group in groups_touched(word, wt, ht):
+            if group in listed:
+                listed[group].append(index)
+    for position, group in enumerate(walk):
+        last = position == len(walk) - 1
+        following = walk[position + 1] if not last else (0, 0)
+        case.marker(group[0], group[1], following[0], following[1], no_next=last)
+        for index in listed[group]:
+            case.word(words[index], gaps[index] if gaps else 0)
+    return sum(len(v) for v in listed.values())
+
+
+def by_tile(words):
+    return sorted(words, key=lambda w: ((w >> 16 & 0xFFFF) >> 9, (w & 0xFFFF) >> 9))
+
+
+def random_point(case, x_range, y_range, size, w=1.0):
+    x = case.rng.randrange(x_range[0] * 16, x_range[1] * 16)
+    y = case.rng.randrange(y_range[0] * 16, y_range[1] * 16)
+    return point_word_raw(x, y, f32_bits(size), f32_bits(w), case.colour())
+
+
+# ==========================================================================
+# Runs
+# ==========================================================================
+
+def case_workload():
+    base = 0x5C_1234_0000
+    case = Case('workload', 101, [(base, 16, 4)], origin=base - 2 * PAGE, watchdog=120000)
+    case.l2(rd_lat=40, b_lat=20)
+    case.program(base, 16, 4)
+    case.write(PERF_CLEAR, 1)
+
+    words = [random_point(case, (0, 512), (0, 128), 8.0) for _ in range(8192)]
+    walk = [(gx, gy) for gy in range(2) for gx in range(4)]
+    binned_stream(case, words, walk, 16, 4)
+
+    case.wait_idle()
+    case.figure(8192)
+    case.read_show(LINK_STALLS)
+    case.finish()
+    return case
+
+
+def case_straddle():
+    base = 0x21_0000_0000
+    case = Case('straddle', 102, [(base, 8, 4)], origin=base - 2 * PAGE)
+    case.l2(rd_lat=30, r_gap=40, w_stall=40, b_lat=20, b_extra=30, b_reorder=True)
+    case.program(base, 8, 4, table=ramp_table(case.rng))
+    rng = case.rng
+
+    # Points on the vertical and horizontal group edges and on the four-group corner
+    words = []
+    for _ in range(14):
+        size = rng.choice((8.0, 32.0, 5.5, 17.0))
+        x = 128 + rng.uniform(-size / 2 + 0.2, size / 2 - 0.2)
+        words.append(point_word(x, rng.uniform(2, 126), size, 1.0, case.colour()))
+    for _ in range(14):
+        size = rng.choice((8.0, 32.0, 12.0))
+        y = 64 + rng.uniform(-size / 2 + 0.2, size / 2 - 0.2)
+        words.append(point_word(rng.uniform(2, 254), y, size, 1.0, case.colour()))
+    for size in (8.0, 32.0, 3.0, 20.0):
+        words.append(point_word(128 + rng.uniform(-1, 1), 64 + rng.uniform(-1, 1),
+                                size, 1.0, case.colour()))
+    for _ in range(24):
+        words.append(random_point(case, (0, 256), (0, 128), rng.choice((8.0, 20.0))))
+    rng.shuffle(words)
+
+    # Row-major walk, every point listed in each group it touches
+    walk = [(0, 0), (1, 0), (0, 1), (1, 1)]
+    binned_stream(case, words, walk, 8, 4)
+    case.check_counters()
+    case.flush_sync()
+
+    # Column walk over the same points
+    walk = [(0, 0), (0, 1), (1, 1), (1, 0)]
+    binned_stream(case, words, walk, 8, 4)
+    case.flush_sync()
+
+    # Straddlers listed in one group only are clipped to it
+    straddlers = [w for w in words if len(groups_touched(w, 8, 4)) > 1][:16]
+    chosen = [groups_touched(w, 8, 4)[i % len(groups_touched(w, 8, 4))]
+              for i, w in enumerate(straddlers)]
+    for position, group in enumerate(walk):
+        following = walk[(position + 1) % 4]
+        case.marker(group[0], group[1], following[0], following[1], no_next=position == 3)
+        for word, home in zip(straddlers, chosen):
+            if home == group:
+                case.word(word)
+    case.finish()
+    return case
+
+
+def case_uncovered():
+    base = 0x03_0040_0000
+    case = Case('uncovered', 103, [(base, 4, 2)], origin=base - 2 * PAGE)
+    case.l2(rd_lat=20, b_lat=10)
+    case.program(base, 4, 2)
+    case.write(PERF_CLEAR, 1)
+    rng = case.rng
+
+    def pixel(px, py, gap=0):
+        case.point(px + 0.5, py + 0.5, 1.0, gap=gap)
+
+    # Covered pixels of one quad, one after the other
+    for first, second in (((12, 12), (13, 13)), ((12, 12), (13, 12)), ((12, 12), (12, 13)),
+                          ((12, 12), (14, 12)), ((12, 12), (12, 14)), ((13, 13), (12, 12)),
+                          ((44, 12), (45, 13)), ((77, 45), (76, 44))):
+        pixel(*first)
+        pixel(*second)
+    case.idle(40)
+
+    # Chains into one pixel and into the two halves of one word
+    for px, py in ((20, 20), (51, 9), (100, 40)):
+        for _ in range(6):
+            pixel(px, py)
+    for _ in range(4):
+        pixel(24, 24)
+        pixel(26, 24)
+    for _ in range(4):
+        pixel(30, 30)
+        pixel(31, 31)
+        pixel(30, 31)
+    case.idle(40)
+
+    # Overlapping points back to back
+    for size in (8.0, 3.0, 2.2):
+        cx, cy = rng.uniform(8, 120), rng.uniform(8, 56)
+        for _ in range(4):
+            case.point(cx, cy, size)
+        for _ in range(4):
+            case.point(cx + rng.uniform(-1.5, 1.5), cy + rng.uniform(-1.5, 1.5), size)
+
+    # The same pixels with gaps of one to five cycles
+    for gap in range(1, 6):
+        pixel(60, 20)
+        pixel(60, 20, gap=gap)
+
+    case.wait_idle()
+    case.read_range(LAT_REBLEND, 1, 4)
+    case.finish()
+    return case
+
+
+def case_commands():
+    base = 0x00_7FF0_0000
+    case = Case('commands', 104, [(base, 4, 2)], origin=base - 2 * PAGE)
+    case.l2(rd_lat=24, b_lat=16)
+    case.program(base, 4, 2, table=ramp_table(case.rng))
+    rng = case.rng
+
+    # A large point, then the whole table rewritten behind it
+    case.point(60.3, 30.6, 32.0)
+    case.table(ramp_table(rng, falling=False))
+    case.point(61.7, 33.2, 32.0)
+    case.table([rng.randrange(256) for _ in range(32)])
+    case.point(20.2, 41.9, 32.0)
+    case.point(100.5, 20.1, 25.0)
+
+    # Byte strobes on table words
+    for n, strb in ((0, 0x1), (1, 0x6), (2, 0x8), (7, 0x5)):
+        case.write(FALLOFF + 4 * n, rng.randrange(1 << 32), strb)
+        case.point(rng.uniform(10, 118), rng.uniform(10, 54), 16.0)
+    for n in range(8):
+        case.read(FALLOFF + 4 * n)
+
+    # A point on a tile corner, then a flush that must include it
+    case.point(32.0, 32.0, 8.0)
+    case.flush_sync()
+    case.compare()
+    case.point(96.0, 32.0, 32.0)
+    case.flush_sync()
+    case.compare()
+
+    # A configuration write behind a large point drains it first
+    case.point(64.0, 32.0, 32.0)
+    case.write(SCREEN, 0x00010003)
+    case.point(64.5, 31.5, 32.0)
+    case.point(5.0, 5.0, 1.0)
+    case.table([255] * 32)
+    case.point(70.0, 40.0, 9.0)
+    case.finish()
+    return case
+
+
+def case_phases():
+    base = 0x10_0000_0000
+    case = Case('phases', 105, [(base, 4, 2)], origin=base - 2 * PAGE)
+    case.l2(rd_lat=16, b_lat=8)
+    rng = case.rng
+
+    # Reset values once the replay after reset is over, decode and byte strobes
+    case.wait_idle()
+    case.read(ID)
+    for addr in (STATUS, IRQ_STATUS, IRQ_ENABLE, FB_BASE_LO, FB_BASE_HI, SCREEN):
+        case.read(addr)
+    for n in range(8):
+        case.read(FALLOFF + 4 * n)
+    for addr in (0x020, 0x03C, 0x060, 0x0BC, 0x100, 0x800, 0xFFC):
+        case.read(addr, 0, resp=DECERR)
+        case.write(addr, 0x12345678, resp=DECERR, to_model=False)
+    case.write(ID, 0)
+    case.read(ID)
+    case.write(SCREEN, M32)
+    case.read(SCREEN)
+    case.write(FB_BASE_LO, M32)
+    case.write(FB_BASE_HI, M32)
+    case.read(FB_BASE_LO)
+    case.read(FB_BASE_HI)
+    case.write(FB_BASE_HI, 0x00, strb=0x2)
+    case.read(FB_BASE_HI)
+    case.write(IRQ_ENABLE, M32)
+    case.read(IRQ_ENABLE)
+    case.write(IRQ_ENABLE, 0)
+    case.program(base, 4, 2, irq_enable=0)
+    case.write(FB_BASE_LO, 0xABCDE000, strb=0x0)
+    case.read(FB_BASE_LO)
+
+    # Points accepted on both clk phases
+    case.write(PERF_CLEAR, 1)
+    for _ in range(48):
+        case.word(random_point(case, (0, 128), (0, 64), rng.choice((1.0, 4.0, 8.0))),
+                  gap=rng.randrange(4))
+    case.check_counters()
+
+    # Counters count clk cycles
+    case.read_save(CYCLES)
+    case.idle(400)
+    case.read_delta(CYCLES, 400, 460)
+
+    # A flush with its interrupt masked, then enabled
+    case.write(FLUSH, 1)
+    case.poll(IRQ_STATUS, 1, 1)
+    case.quiet(100)
+    case.write(IRQ_ENABLE, 1)
+    case.idle(8)
+    case.irq_level(1)
+    case.write(IRQ_STATUS, 1)
+    case.idle(8)
+    case.irq_level(0)
+    case.unsynced.clear()
+
+    # One flush write gives exactly one flush
+    case.write(PERF_CLEAR, 1)
+    for _ in range(24):
+        case.word(random_point(case, (0, 128), (0, 64), 6.0), gap=rng.randrange(3))
+    case.write(FLUSH, 1)
+    case.wait_irq()
+    case.read(IRQ_STATUS)
+    case.write(IRQ_STATUS, 1)
+    case.quiet(600)
+    case.read(IRQ_STATUS, 0)
+    case.check_counters()
+    case.write(FLUSH, 0)
+    case.quiet(300)
+    case.read(IRQ_STATUS, 0)
+
+    # Clear, then count again
+    case.write(PERF_CLEAR, 1)
+    case.check_counters()
+    for _ in range(16):
+        case.word(random_point(case, (0, 128), (0, 64), 3.0), gap=rng.randrange(2))
+    case.check_counters()
+    case.finish()
+    return case
+
+
+def case_core_reset():
+    first = 0x3A_0010_0000
+    second = first + 20 * PAGE
+    frames = [(first, 8, 2), (second, 8, 4)]
+    case = Case('core_reset', 106, frames, origin=first - 2 * PAGE, watchdog=150000)
+    rng = case.rng
+    case.l2(rd_lat=60, r_gap=0, w_stall=60, b_lat=40)
+    case.program(first, 8, 2, table=ramp_table(rng))
+
+    def rotation(tiles, rounds, size=6.0):
+        for _ in range(rounds):
+            for tx, ty in tiles:
+                case.point(32 * tx + rng.uniform(8, 24), 32 * ty + rng.uniform(8, 24), size)
+
+    # Demand swaps on partitions 0 and 5, then the reset 64 beats into a load
+    rotation([(0, 0), (4, 0), (1, 1), (5, 1)], 6)
+    case.core_reset_assert(TRIGGER_R_BEAT, 64)
+    case.read(STATUS, 4, 0x7)
+    case.write(FB_BASE_LO, second & 0xFFFFF000)
+    case.write(FB_BASE_HI, second >> 32)
+    case.write(SCREEN, 0x00030007)
+    case.table(ramp_table(rng, falling=False))
+    case.write(FLUSH, 1)
+    case.read(IRQ_STATUS, 0)
+    case.idle(10)
+    case.core_reset_release()
+
+    # A point in the first cycle pt_ready allows, and a read in the first reg_clk cycle
+    case.write(IRQ_ENABLE, 1, posted=True)
+    case.read(FALLOFF + 12, posted=True)
+    case.point(40.5, 40.5, 12.0)
+    case.wait_b()
+    case.wait_r()
+    for _ in range(6):
+        case.point(rng.uniform(4, 124), rng.uniform(4, 124), 8.0)
+    case.check_counters()
+    case.flush_sync()
+    case.compare()
+
+    # Write-backs in flight, then the reset 40 beats into a write burst
+    rotation([(0, 0), (4, 0), (0, 2), (1, 1), (5, 1), (1, 3)], 5)
+    case.core_reset_assert(TRIGGER_W_BEAT, 40)
+    case.write(FALLOFF + 8, 0x10204080)
+    case.write(FLUSH, 1)
+    case.write(FALLOFF + 16, 0xFF00FF00, strb=0x3)
+    case.core_reset_release(hold=12)
+    case.read(STATUS, posted=True, expect=0, mask=0)
+    case.point(70.5, 10.5, 8.0)
+    case.wait_r()
+    for tx, ty in ((1, 0), (3, 0), (1, 2), (3, 2)):
+        for _ in range(3):
+            case.point(32 * tx + rng.uniform(6, 26), 32 * ty + rng.uniform(6, 26), 10.0)
+    case.finish()
+    return case
+
+
+def case_reg_reset():
+    old = 0x00_0005_0000
+    frames = [(0, 16, 4), (old, 16, 4)]
+    case = Case('reg_reset', 107, frames, origin=0, watchdog=150000)
+    rng = case.rng
+    case.l2(rd_lat=30, b_lat=20)
+    case.program(old, 16, 4, table=ramp_table(rng))
+
+    # Deterministic traffic on the left half, in tile order to keep swaps few
+    for word in by_tile([random_point(case, (4, 124), (4, 60), 8.0) for _ in range(40)]):
+        case.word(word)
+
+    # A flush still writing back when the register reset arrives
+    case.l2(rd_lat=30, b_lat=300)
+    case.write(FLUSH, 1)
+    case.unsynced.clear()
+    case.allow_irq(False)
+    case.write(FALLOFF + 12, 0x01020304, posted=True, check=False, to_model=False)
+    case.reg_reset_assert()
+
+    # Traffic during the reset on the right half: order against the reset values is free
+    configs = [(old, 16, 4, None), (0, 16, 4, None)]
+    for _ in range(24):
+        word = random_point(case, (270, 380), (4, 60), 8.0)
+        case.ambiguous(word, configs)
+    case.reg_reset_release()
+
+    # Accesses in the first reg_clk cycle after the reset
+    case.write(FALLOFF, 0x80C0E0F0, posted=True)
+    case.read(SCREEN, posted=True)
+    case.wait_b()
+    case.wait_r()
+    for _ in range(4):
+        case.ambiguous(random_point(case, (270, 380), (4, 60), 8.0), configs)
+    case.read(FALLOFF)
+    case.read(IRQ_ENABLE)
+
+    # The flush completes after the reset and sets FLUSH_DONE as usual
+    case.l2(rd_lat=30, b_lat=20)
+    case.poll(IRQ_STATUS, 1, 1, polls=8000)
+    case.irq_level(0)
+    case.write(IRQ_STATUS, 1)
+    case.write(IRQ_ENABLE, 1)
+    case.flush_sync()
+
+    # Reset values are in force: base 0, 16x4 tiles, and the new table word
+    case.write(PERF_CLEAR, 1)
+    for word in by_tile([random_point(case, (4, 124), (4, 60), 10.0) for _ in range(30)]):
+        case.word(word)
+    case.finish()
+    return case
+
+
+def case_edges():
+    small = 0x44_0000_0000
+    wide = small + 24 * PAGE
+    tall = wide + 72 * PAGE
+    frames = [(small, 5, 3), (wide, 64, 1), (tall, 1, 64)]
+    case = Case('edges', 108, frames, origin=small - 2 * PAGE, watchdog=150000)
+    case.l2(rd_lat=20, b_lat=10)
+    rng = case.rng
+
+    def edge_points(width, height, offsets):
+        words = []
+        xs = [0, width // 2, width]
+        ys = [0, height // 2, height]
+        for x in xs:
+            for y in ys:
+                if x == width // 2 and y == height // 2:
+                    continue
+                for size in (1.0, 8.0, 32.0):
+                    for dx, dy in offsets:
+                        px, py = x + dx, y + dy
+                        if -2048 <= px < 2048 and -2048 <= py < 2048:
+                            words.append(point_word(px, py, size, 1.0, case.colour()))
+        return words
+
+    offsets = [(0.5, 0.5), (-0.5, -0.5), (3.2, -2.7), (-7.9, 7.6), (15.5, 15.5),
+               (-16.5, -16.5), (-40, 5), (5, 40)]
+
+    # Small screen, unbinned, then binned with groups beyond the screen
+    case.program(small, 5, 3)
+    words = edge_points(160, 96, offsets)
+    words.append(point_word_raw(-0x8000, -0x8000, f32_bits(32.0), f32_bits(1.0), case.colour()))
+    words.append(point_word_raw(0x7FFF, 0x7FFF, f32_bits(32.0), f32_bits(1.0), case.colour()))
+    words.append(point_word_raw(0x7FFF, 0x0100, f32_bits(32.0), f32_bits(1.0), case.colour()))
+    for word in words:
+        case.word(word)
+    case.check_counters()
+    case.flush_sync()
+    walk = [(0, 0), (1, 0), (0, 1), (1, 1)]
+    for position, group in enumerate(walk):
+        following = walk[position + 1] if position < 3 else (7, 7)
+        case.marker(group[0], group[1], following[0], following[1])
+        others = [w for w in words if group not in groups_touched(w, 5, 3)]
+        for word in words:
+            if group in groups_touched(word, 5, 3):
+                case.word(word)
+        for word in rng.sample(others, 8):
+            case.word(word)
+    case.marker(3, 3, 2, 2)
+    for word in words[:12]:
+        case.word(word)
+    case.check_counters()
+    case.flush_sync()
+
+    # One row of 64 tiles: the right edge of the coordinate range
+    case.program(wide, 64, 1)
+    words = edge_points(2048, 32, [(0.5, 0.5), (-0.5, -0.5), (-3.3, 2.1), (-15.5, 9.5),
+                                   (7.7, -7.7), (-30, 3)])
+    words.append(point_word_raw(0x7FFF, 0x0080, f32_bits(32.0), f32_bits(1.0), case.colour()))
+    for word in words:
+        case.word(word)
+    case.flush_sync()
+    walk = [15, 14, 0]
+    for position, gx in enumerate(walk):
+        last = position == len(walk) - 1
+        case.marker(gx, 0, 0 if last else walk[position + 1], 0, no_next=last)
+        for word in words:
+            if gx in {g[0] for g in groups_touched(word, 64, 1)}:
+                case.word(word)
+    case.flush_sync()
+
+    # One column of 64 tiles: the bottom edge
+    case.program(tall, 1, 64)
+    words = edge_points(32, 2048, [(0.5, 0.5), (-0.5, -0.5), (2.1, -3.3), (9.5, -15.5),
+                                   (-7.7, 7.7), (3, -30)])
+    for word in words:
+        case.word(word)
+    case.finish()
+    return case
+
+
+def case_setup():
+    base = 0x2B_CD00_0000
+    case = Case('setup', 109, [(base, 4, 2)], origin=base - 2 * PAGE)
+    case.l2(rd_lat=20, b_lat=10)
+    case.program(base, 4, 2, table=ramp_table(case.rng))
+    rng = case.rng
+
+    def raw(x, y, size_bits, w_bits):
+        case.word(point_word_raw(int(x * 16), int(y * 16), size_bits, w_bits, case.colour()))
+
+    one = f32_bits(1.0)
+    eight = f32_bits(8.0)
+
+    # w that drops the point
+    for w_bits in (0x00000000, 0x80000000, f32_bits(-1.0), f32_bits(-1e-30), 0x7F800000,
+                   0xFF800000, 0x7FC00000, 0x7F800001, 0xFFA50000, 0xFFA5FFFF, 0x7FA4FFFF,
+                   0x00000001, 0x007FFFFF, 0x80000001):
+        raw(rng.uniform(8, 120), rng.uniform(8, 56), eight, w_bits)
+
+    # size that drops the point, or gives one pixel
+    for size_bits in (0x7F800000, 0xFF800000, 0x7FC00000, 0xFFFFFFFF):
+        raw(rng.uniform(8, 120), rng.uniform(8, 56), size_bits, one)
+    for size_bits in (0x00000000, 0x80000000, f32_bits(-5.0), f32_bits(-1e30), 0x00000001,
+                      0x007FFFFF, 0x80400000):
+        raw(rng.uniform(8, 120), rng.uniform(8, 56), size_bits, one)
+
+    # Clamping both ways, through size and through w
+    for size, w in ((1e30, 1.0), (40.0, 1.0), (33.0, 1.0), (32.0, 1.0), (31.99, 1.0),
+                    (8.0, 1e-30), (8.0, 0.2), (8.0, 0.25), (8.0, 0.26), (1.0, 1.0),
+                    (0.999, 1.0), (1.001, 1.0), (0.5, 1.0), (1e-30, 1.0), (8.0, 1e30),
+                    (8.0, 8.0), (8.0, 9.0), (3.0e-39, 1.0), (2.0 ** 23, 1.0), (1.0, 2.0 ** -23),
+                    (2.0 ** -8, 2.0 ** -12), (2.0 ** 20, 2.0 ** 16), (32.0, 1.0000001)):
+        raw(rng.uniform(16, 112), rng.uniform(16, 48), f32_bits(size), f32_bits(w))
+
+    # Random mantissas over the exponent range that stays within the clamps
+    for _ in range(160):
+        w = 2.0 ** rng.uniform(-6, 6)
+        size = w * 2.0 ** rng.uniform(0, 5.1)
+        raw(rng.uniform(0, 128), rng.uniform(0, 64), f32_bits(size), f32_bits(w))
+    for _ in range(60):
+        size_bits = rng.randrange(0x3F000000, 0x42400000)
+        w_bits = rng.randrange(0x3E000000, 0x40800000)
+        raw(rng.uniform(0, 128), rng.uniform(0, 64), size_bits, w_bits)
+
+    # Diameter 1 on pixel corners (empty box) and centres, in sixteenths
+    for fx in range(16):
+        case.word(point_word_raw(16 * 70 + fx, 16 * 21 + (15 - fx), one, one, case.colour()))
+    for fx in (0, 8, 15):
+        for fy in (0, 8, 15):
+            case.word(point_word_raw(16 * 90 + fx, 16 * 30 + fy, f32_bits(1.01), one,
+                                     case.colour()))
+    for fx in range(0, 16, 3):
+        case.word(point_word_raw(16 * 40 + fx, 16 * 40 + fx, f32_bits(32.0), one, case.colour()))
+
+    case.check_counters()
+    case.finish()
+    return case
+
+
+def case_demand():
+    base = 0x0F_FFF0_0000
+    case = Case('demand', 110, [(base, 12, 2)], origin=base - 2 * PAGE, watchdog=150000)
+    case.program(base, 12, 2, irq_enable=3)
+    rng = case.rng
+
+    # Slow, reordered and interleaved L2 with one read beat and one write in error
+    case.l2(rd_lat=60, rd_extra=80, ar_stall=90, r_gap=60, aw_stall=90, w_stall=90,
+            b_lat=30, b_extra=90, reorder=True, interleave=True, b_reorder=True,
+            err_read=3, err_beat=77, err_write=2)
+    case.extra_status = 2
+    case.allow_irq(True)
+
+    # Three tiles of each of four partitions, in rotation
+    tiles = {0: [(0, 0), (4, 0), (8, 0)], 3: [(3, 0), (7, 0), (11, 0)],
+             5: [(1, 1), (5, 1), (9, 1)], 6: [(2, 1), (6, 1), (10, 1)]}
+    for round_ in range(2):
+        for index in range(3):
+            for part in (0, 3, 5, 6):
+                tx, ty = tiles[part][(index + round_) % 3]
+                case.point(32 * tx + rng.uniform(6, 26), 32 * ty + rng.uniform(6, 26),
+                           rng.choice((6.0, 10.0)))
+    case.check_counters()
+    case.read(IRQ_STATUS, 2, 2)
+    case.write(IRQ_STATUS, 2)
+    case.allow_irq(False)
+    case.idle(8)
+    case.irq_level(0)
+    case.read(IRQ_STATUS, 0, 2)
+
+    # A point straddling four tiles that all need a swap
+    case.l2(rd_lat=20, rd_extra=40, r_gap=30, reorder=True, interleave=True, b_lat=10,
+            b_extra=40, b_reorder=True)
+    for _ in range(3):
+        case.point(256.0 + rng.uniform(-2, 2), 32.0 + rng.uniform(-2, 2), 20.0)
+        case.point(128.0 + rng.uniform(-2, 2), 32.0 + rng.uniform(-2, 2), 20.0)
+        case.point(rng.uniform(10, 370), rng.uniform(10, 54), 12.0)
+    case.check_counters()
+    case.finish()
+    return case
+
+
+def case_latency():
+    base = 0x01_0000_0000
+    case = Case('latency', 111, [(base, 4, 2)], origin=base - 2 * PAGE)
+    case.l2(rd_lat=20, b_lat=10)
+    case.program(base, 4, 2)
+
+    # Make tiles resident, then measure from idle
+    case.point(16.5, 16.5, 8.0)
+    case.point(80.5, 48.5, 8.0)
+    case.wait_idle()
+    case.write(PERF_CLEAR, 1)
+    case.idle(20)
+    case.point(17.5, 15.5, 8.0)
+    case.wait_idle()
+    case.read_range(LAT_FIRST, 1, 28)
+    case.idle(20)
+    case.point(81.0, 47.0, 1.0)
+    case.wait_idle()
+    case.read_range(LAT_FIRST, 1, 28)
+
+    # Busy points are not measured, and re-blends stay within 4 cycles
+    case.write(PERF_CLEAR, 1)
+    for _ in range(12):
+        case.point(16.5, 16.5, 1.0)
+    for _ in range(12):
+        case.point(20.0, 20.0, 6.0)
+    case.wait_idle()
+    case.read_range(LAT_REBLEND, 1, 4)
+    case.read_range(LAT_FIRST, 1, 28)
+    case.finish()
+    return case
+
+
+def case_review():
+    first = 0x6E_0000_0000
+    second = first + 24 * PAGE
+    frames = [(first, 8, 2), (second, 8, 2)]
+    case = Case('review', 112, frames, origin=first - 2 * PAGE)
+    case.l2(rd_lat=24, b_lat=16)
+    case.program(first, 8, 2)
+    rng = case.rng
+
+    def scatter(count, size=8.0):
+        return [random_point(case, (0, 256), (0, 64), size) for _ in range(count)]
+
+    # Frame one, flushed, then cleared behind the bench's back
+    binned_stream(case, scatter(40), [(0, 0), (1, 0)], 8, 2)
+    case.flush_sync()
+    case.compare()
+    case.fill(first, 16 * 128, 0x00000000)
+
+    # Frame two must load the cleared tiles; a one-quad point right before a marker
+    case.marker(0, 0, 1, 0)
+    for word in scatter(10):
+        if (0, 0) in groups_touched(word, 8, 2):
+            case.word(word)
+    case.point(40.5, 8.5, 1.0)
+    case.marker(1, 0, 0, 0, no_next=True)
+    for word in scatter(10):
+        if (1, 0) in groups_touched(word, 8, 2):
+            case.word(word)
+    case.point(200.5, 50.5, 1.0)
+    case.check_counters()
+    case.flush_sync()
+    case.compare()
+
+    # A marker naming its own group as next, and one naming the current group again
+    case.write(PERF_CLEAR, 1)
+    case.marker(1, 0, 1, 0)
+    case.point(150.5, 20.5, 8.0)
+    case.marker(1, 0, 0, 0)
+    case.point(151.5, 21.5, 8.0)
+    case.marker(0, 0, 0, 0, no_next=True)
+    case.point(20.5, 20.5, 8.0)
+    case.check_counters()
+
+    # Base change to the second buffer without a flush
+    case.write(FB_BASE_LO, second & 0xFFFFF000)
+    case.write(FB_BASE_HI, second >> 32)
+    for word in scatter(12, 6.0):
+        case.word(word)
+    binned_stream(case, scatter(20), [(1, 0), (0, 0)], 8, 2)
+    case.check_counters()
+    case.finish()
+    return case
+
+
+CASES = {
+    'workload':   case_workload,
+    'straddle':   case_straddle,
+    'uncovered':  case_uncovered,
+    'commands':   case_commands,
+    'phases':     case_phases,
+    'core_reset': case_core_reset,
+    'reg_reset':  case_reg_reset,
+    'edges':      case_edges,
+    'setup':      case_setup,
+    'demand':     case_demand,
+    'latency':    case_latency,
+    'review':     case_review,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument('names', nargs='*', help='runs to generate (default: all)')
+    parser.add_argument('--out', default=os.path.join(ROOT, 'tests', 'cases'))
+    args = parser.parse_args()
+    for name in args.names or CASES:
+        case = CASES[name]()
+        case.write_files(os.path.join(args.out, name))
+        points = sum(1 for op in case.ops if op >> 152 == OP_POINT)
+        print('%-10s %6d ops %5d link words %3d pages %d images, %d pages excluded'
+              % (name, len(case.ops), points, case.mem_pages, len(case.snapshots),
+                 len(case.excluded)))
+
+
+if __name__ == '__main__':
+    main()
