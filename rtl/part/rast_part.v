@@ -46,12 +46,17 @@ module rast_part #(
     assign scan_out = 8'd0;
 
     // ======================================================================
-    // Reset register at the pin
+    // Reset and partition number registered at the pins
     // ======================================================================
-    reg reset_n;
+    reg       reset_n;
+    reg [2:0] part;
 
     always @(posedge clk)
         reset_n <= rst_n;
+
+    // The tied partition number is registered so that no logic path starts at the pin
+    always @(posedge clk)
+        part <= part_id;
 
     // ======================================================================
     // Point queue
@@ -75,7 +80,7 @@ module rast_part #(
     rast_queue u_queue (
         .clk         (clk),
         .rst_n       (reset_n),
-        .part_id     (part_id),
+        .part_id     (part),
         .pt_valid    (pt_valid),
         .pt_data     (pt_data),
         .pt_ready    (pt_ready),
@@ -264,7 +269,7 @@ module rast_part #(
     rast_slot_ctrl u_slot_ctrl (
         .clk              (clk),
         .rst_n            (reset_n),
-        .part_id          (part_id),
+        .part_id          (part),
         .job_valid        (job_valid),
         .job_type         (job_type),
         .job_data         (job_data),

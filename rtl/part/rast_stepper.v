@@ -167,19 +167,21 @@ module rast_stepper (
     wire [PW-1:0] k48 = {4'd0, scan_k48};
     wire [PW-1:0] k64 = {4'd0, scan_step, 6'd0};
 
-    // FIFO room for every pair in flight plus this one
+    // The end of a row and of the point are known a cycle ahead, and the FIFO
+    // entries plus two for every pair in flight are kept as one count, so the
+    // dispatch decision starts from registers
     wire [3:0] fifo_count;
     reg        r1_valid;
     reg        r2_valid;
-    wire [4:0] committed = {1'b0, fifo_count} + {2'd0, r1_valid, 1'b0} +
-                           {2'd0, r2_valid, 1'b0};
-    wire       credit    = (committed <= 5'd6);
+    reg  [4:0] committed;
+    reg        row_end;
+    reg        last;
+    reg        row_single;
 
-    wire [4:0] qx_next1 = {1'b0, qx} + 5'd1;
-    wire       row_end  = (qx_next1 >= {1'b0, qx_high});
-    wire       last     = row_end && (qy == qy_high);
-    wire       scan_go  = scan_active && credit;
+    wire       credit    = (committed <= 5'd6);
+    wire       scan_go   = scan_active && credit;
     wire       scan_free = !scan_active || (scan_go && last);
+    wire [4:0] qx_next1  = {1'b0, qx} + 5'd1;
 
     // ======================================================================
     // Dispatch
@@ -198,6 +200,18 @@ module rast_stepper (
 
     wire start_point  = m_valid && m_point && !m_empty && resident_hit && scan_free;
     wire inject_table = m_valid && m_table && !scan_active && credit;
+
+    wire       next_r1 = scan_go || inject_table;
+    wire       fifo_write0;
+    wire       fifo_write1;
+    wire       fifo_taken = quad_pop && quad_valid;
+
+    always @(posedge clk)
+        if (!rst_n)
+            committed <= 5'd0;
+        else
+            committed <= {1'b0, fifo_count} + {4'd0, fifo_write0} + {4'd0, fifo_write1} -
+                         {4'd0, fifo_taken} + {3'd0, r1_valid, 1'b0} + {3'd0, next_r1, 1'b0};
     wire send_command = m_valid && m_command && may_act;
     wire send_demand  = m_valid && m_point && !m_empty && resident_miss && may_act;
 
@@ -240,6 +254,10 @@ module rast_stepper (
         else if (scan_go && last)
             scan_active <= 1'b0;
 
+    wire [4:0] qx_next3     = {1'b0, qx} + 5'd3;
+    wire [3:0] qy_plus      = qy + 4'd1;
+    wire       start_single = ({1'b0, m_x_low[4:1]} + 5'd1 >= {1'b0, m_x_high[4:1]});
+
     always @(posedge clk)
         if (start_point) begin
             column_sum      <= m_x_start_sum;
@@ -262,15 +280,22 @@ module rast_stepper (
             bottom_even     <= !m_y_high[0];
             scan_slot       <= resident_slot;
             scan_colour     <= m_colour;
+            row_single      <= start_single;
+            row_end         <= start_single;
+            last            <= start_single && (m_y_low[4:1] == m_y_high[4:1]);
         end else if (scan_go) begin
             if (row_end) begin
+                row_end      <= row_single;
+                last         <= row_single && (qy_plus == qy_high);
                 qx           <= qx_low;
-                qy           <= qy + 4'd1;
+                qy           <= qy_plus;
                 column_sum   <= row_start_sum;
                 column_carry <= row_start_carry;
                 row_sum      <= row_step_sum;
                 row_carry    <= row_step_carry;
             end else begin
+                row_end      <= (qx_next3 >= {1'b0, qx_high});
+                last         <= (qx_next3 >= {1'b0, qx_high}) && (qy == qy_high);
                 qx           <= qx + 4'd2;
                 column_sum   <= column_step_sum;
                 column_carry <= column_step_carry;
@@ -431,15 +456,15 @@ module rast_stepper (
 
     wire [65:0] entry0 = {r2_table, r2_slot, r2_qy, r2_qx, quad_mask[0], quad_index[0], r2_colour};
     wire [65:0] entry1 = {1'b0, r2_slot, r2_qy, r2_qx + 4'd1, quad_mask[1], quad_index[1], r2_colour};
-    wire        write0 = r2_valid && (r2_table || (quad_mask[0] != 4'd0));
-    wire        write1 = r2_valid && !r2_table && (quad_mask[1] != 4'd0);
+    assign fifo_write0 = r2_valid && (r2_table || (quad_mask[0] != 4'd0));
+    assign fifo_write1 = r2_valid && !r2_table && (quad_mask[1] != 4'd0);
 
     rast_quad_fifo #(.WIDTH(66)) u_quad_fifo (
         .clk        (clk),
         .rst_n      (rst_n),
-        .write0     (write0),
+        .write0     (fifo_write0),
         .data0      (entry0),
-        .write1     (write1),
+        .write1     (fifo_write1),
         .data1      (entry1),
         .pop        (quad_pop),
         .head_valid (quad_valid),
