@@ -305,8 +305,10 @@ class Case:
         self.idle(2)
         self.poll(STATUS, 0, 0x7)
 
-    def flush_sync(self, timeout=40000):
+    def flush_sync(self, timeout=40000, in_progress=False):
         self.write(FLUSH, 1)
+        if in_progress:
+            self.read(STATUS, 0x3, 0x3)
         if self.model.irq_enable & 1:
             self.wait_irq(timeout)
         else:
@@ -926,6 +928,12 @@ def case_setup():
                     (2.0 ** -8, 2.0 ** -12), (2.0 ** 20, 2.0 ** 16), (32.0, 1.0000001)):
         raw(rng.uniform(16, 112), rng.uniform(16, 48), f32_bits(size), f32_bits(w))
 
+    # Diameters just under 32 whose step falls under its lower clamp
+    for size_bits, w_bits in ((0x42FDD9F3, 0x407DD9F1), (0x41EF23F0, 0x3F6F23EE),
+                              (0x4375A7F9, 0x40F5A7F8), (0x409DB38B, 0x3E1DB38B),
+                              (0x417F07A5, 0x3EFF07A8), (0x41209DA1, 0x3EA09DA2)):
+        raw(rng.uniform(16, 112), rng.uniform(16, 48), size_bits, w_bits)
+
     # Random mantissas over the exponent range that stays within the clamps
     for _ in range(160):
         w = 2.0 ** rng.uniform(-6, 6)
@@ -1013,6 +1021,15 @@ def case_latency():
     case.wait_idle()
     case.read_range(LAT_FIRST, 1, 28)
 
+    # A point onto a tile still to be loaded counts the load, and STATUS shows it busy
+    case.l2(rd_lat=300, b_lat=10)
+    case.write(PERF_CLEAR, 1)
+    case.point(40.5, 10.5, 4.0)
+    case.read(STATUS, 1, 0x1)
+    case.wait_idle()
+    case.read_range(LAT_FIRST, 300 + 128, 600)
+    case.l2(rd_lat=20, b_lat=10)
+
     # Busy points are not measured, and re-blends stay within 4 cycles
     case.write(PERF_CLEAR, 1)
     for _ in range(12):
@@ -1038,9 +1055,11 @@ def case_review():
     def scatter(count, size=8.0):
         return [random_point(case, (0, 256), (0, 64), size) for _ in range(count)]
 
-    # Frame one, flushed, then cleared behind the bench's back
+    # Frame one, flushed through slow write responses, then cleared behind the bench's back
     binned_stream(case, scatter(40), [(0, 0), (1, 0)], 8, 2)
-    case.flush_sync()
+    case.l2(rd_lat=24, b_lat=200)
+    case.flush_sync(in_progress=True)
+    case.l2(rd_lat=24, b_lat=16)
     case.compare()
     case.fill(first, 16 * 128, 0x00000000)
 
