@@ -670,6 +670,8 @@ module rast_tb;
             end_run();
           end
         end
+        if (l2.writes_open() != 0)
+          fail($sformatf("irq rose with %0d write-backs awaiting their response", l2.writes_open()));
       end
 
       OP_POLL: begin

@@ -234,6 +234,15 @@ module rast_tb_l2 (
       $display("ERROR image %s: %0d words differ", file, mismatches);
   endtask
 
+  function automatic int writes_open();
+    int count;
+    count = 0;
+    for (int s = 0; s < SLOTS; s++)
+      if (wr_busy[s])
+        count++;
+    return count;
+  endfunction
+
   function automatic bit quiet();
     for (int s = 0; s < SLOTS; s++)
       if (rd_busy[s] || wr_busy[s])

@@ -314,7 +314,11 @@ class Case:
         else:
             self.poll(IRQ_STATUS, 1, 1)
         self.read(IRQ_STATUS)
+        if self.model.irq_enable & 1:
+            self.irq_level(1)
         self.write(IRQ_STATUS, 1)
+        self.idle(8)
+        self.irq_level(0)
         self.unsynced.clear()
 
     def check_counters(self, names=None):
@@ -697,6 +701,10 @@ def case_phases():
 
     # Clear, then count again
     case.write(PERF_CLEAR, 1)
+    case.read_range(CYCLES, 1, 200)
+    case.read(LINK_STALLS, 0)
+    case.read(LAT_FIRST, 0)
+    case.read(LAT_REBLEND, 0)
     case.check_counters()
     for _ in range(16):
         case.word(random_point(case, (0, 128), (0, 64), 3.0), gap=rng.randrange(2))
@@ -1029,6 +1037,15 @@ def case_latency():
     case.wait_idle()
     case.read_range(LAT_FIRST, 300 + 128, 600)
     case.l2(rd_lat=20, b_lat=10)
+
+    # Points that never meet on a sample leave LAT_REBLEND at 0
+    case.write(PERF_CLEAR, 1)
+    for n in range(12):
+        case.point(4.5 + 10 * n, 4.5 + 4 * (n % 3), 1.0)
+    for n in range(6):
+        case.point(8.0 + 20 * n, 40.0, 8.0)
+    case.wait_idle()
+    case.read(LAT_REBLEND, 0)
 
     # Busy points are not measured, and re-blends stay within 4 cycles
     case.write(PERF_CLEAR, 1)
