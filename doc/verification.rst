@@ -2,9 +2,9 @@
 .. verification.rst : testbench, runs and what they cover
 .. ==========================================================================
 
-===============================
+=================================
 Cloudberry-RAST verification plan
-===============================
+=================================
 
 The self-checking testbench drives ``rast_top`` at its ports only. It is
 written from the interface document (Cloudberry-RAST interface), and its
@@ -131,8 +131,9 @@ errors or at its watchdog.
                    without an open access. Response codes and data as the
                    model gives them.
    Interrupt       ``irq`` high only while the run expects a flush or an
-                   error interrupt, low within 4 ``reg_clk`` cycles of the
-                   clear.
+                   error interrupt, held until the clear and low within 4
+                   ``reg_clk`` cycles of it. When ``irq`` rises for a flush,
+                   no write-back may still await its response.
    L2 image        Equal to the model's image at every compare, including
                    the guard pages. The first 12 differing words are printed
                    with their pixel coordinates.
@@ -177,9 +178,10 @@ finding it covers (R for the first review, S for the second).
    ``+test=phases``       Reset values, DECERR, strobes and reserved bits.       R5
                           Points with gaps of 0 to 3 cycles so events fall on
                           both ``clk`` phases, counters against the model,
-                          ``CYCLES`` advancing by 400 to 460 in 400 cycles, a
-                          masked flush interrupt, and one flush write giving
-                          exactly one ``FLUSH_DONE``.
+                          ``CYCLES`` advancing by 400 to 460 in 400 cycles,
+                          ``PERF_CLEAR`` zeroing the counters, a masked flush
+                          interrupt, and one flush write giving exactly one
+                          ``FLUSH_DONE``.
    ``+test=core_reset``   ``rst_n`` alone 64 beats into a load, then 40 beats    R6, R8
                           into a write-back. During the reset: ``STATUS``
                           reads 4, new base, screen and table are written
@@ -212,10 +214,14 @@ finding it covers (R for the first review, S for the second).
                           its interrupt).
    ``+test=latency``      A point accepted while idle onto a resident tile:      R4
                           ``LAT_FIRST`` from 1 to 28, also after a busy
-                          stream, and ``LAT_REBLEND`` from 1 to 4.
-   ``+test=review``       A flush, a clear of L2 behind the block, and the next  S1, S2,
-                          frame's markers loading the cleared tiles. A marker    S3, S5
-                          right behind a one-quad point into a clean tile. A
+                          stream, and ``LAT_REBLEND`` from 1 to 4. A point
+                          onto a tile behind a 300-cycle load: ``STATUS``
+                          busy and ``LAT_FIRST`` from 428 to 600. Points that
+                          never meet on a sample leave ``LAT_REBLEND`` at 0.
+   ``+test=review``       A flush (``STATUS`` read while it runs), a clear of    S1, S2,
+                          L2 behind the block, and the next frame's markers      S3, S5
+                          loading the cleared tiles. A marker right behind a
+                          one-quad point into a clean tile. A
                           marker naming its own group as next and one naming
                           the current group again (``TILE_LOADS`` against the
                           model). A base change to a second buffer without a
