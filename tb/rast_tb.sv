@@ -301,8 +301,8 @@ module rast_tb;
       return;
     ended = 1;
     total = errors + l2.errors;
-    $display("bench: %s, %0d clk cycles, %0d link words, %0d loads, %0d write-backs, %0d errors",
-             test, cycle, accepted, l2.loads, l2.stores, total);
+    $display("bench: %s, %0d clk cycles, %0d link words, %0d loads, %0d write-backs, %0d error responses, %0d errors",
+             test, cycle, accepted, l2.loads, l2.stores, l2.error_beats + l2.error_bresps, total);
     if (total == 0)
       $display("BENCH PASS");
     else
