@@ -201,17 +201,6 @@ module rast_stepper (
     wire start_point  = m_valid && m_point && !m_empty && resident_hit && scan_free;
     wire inject_table = m_valid && m_table && !scan_active && credit;
 
-    wire       next_r1 = scan_go || inject_table;
-    wire       fifo_write0;
-    wire       fifo_write1;
-    wire       fifo_taken = quad_pop && quad_valid;
-
-    always @(posedge clk)
-        if (!rst_n)
-            committed <= 5'd0;
-        else
-            committed <= {1'b0, fifo_count} + {4'd0, fifo_write0} + {4'd0, fifo_write1} -
-                         {4'd0, fifo_taken} + {3'd0, r1_valid, 1'b0} + {3'd0, next_r1, 1'b0};
     wire send_command = m_valid && m_command && may_act;
     wire send_demand  = m_valid && m_point && !m_empty && resident_miss && may_act;
 
@@ -226,6 +215,19 @@ module rast_stepper (
 
     assign dispatch_valid = start_point;
     assign dispatch_slot  = resident_slot;
+
+    // FIFO commitment for the next cycle
+    wire next_r1 = scan_go || inject_table;
+    wire fifo_write0;
+    wire fifo_write1;
+    wire fifo_taken = quad_pop && quad_valid;
+
+    always @(posedge clk)
+        if (!rst_n)
+            committed <= 5'd0;
+        else
+            committed <= {1'b0, fifo_count} + {4'd0, fifo_write0} + {4'd0, fifo_write1} -
+                         {4'd0, fifo_taken} + {3'd0, r1_valid, 1'b0} + {3'd0, next_r1, 1'b0};
 
     // ======================================================================
     // Scanner stepping: two quads of one row per cycle

@@ -139,8 +139,11 @@ module rast_transfer (
     always @(posedge clk)
         if (!rst_n) begin
             wb_valid   <= 1'b0;
+            wb_last    <= 1'b0;
             skid_valid <= 1'b0;
         end else begin
+            if (to_out)
+                wb_last <= skid_valid ? skid_last : held_last;
             if (out_free)
                 wb_valid <= skid_valid || take;
             if (to_skid)
@@ -150,10 +153,8 @@ module rast_transfer (
         end
 
     always @(posedge clk)
-        if (to_out) begin
+        if (to_out)
             wb_data <= skid_valid ? skid_data : held_data;
-            wb_last <= skid_valid ? skid_last : held_last;
-        end
 
     always @(posedge clk)
         if (to_skid) begin
