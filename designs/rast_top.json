@@ -1,0 +1,100 @@
+{
+  "top": "rast_top",
+  "files": [
+    "rtl/macros/fakeregfile_128x64.v",
+    "rtl/part/rast_bbox.v",
+    "rtl/part/rast_bbox_axis.v",
+    "rtl/part/rast_blend.v",
+    "rtl/part/rast_blend_lane.v",
+    "rtl/part/rast_falloff.v",
+    "rtl/part/rast_part.v",
+    "rtl/part/rast_quad_fifo.v",
+    "rtl/part/rast_queue.v",
+    "rtl/part/rast_slot_ctrl.v",
+    "rtl/part/rast_stepper.v",
+    "rtl/part/rast_tile_buffer.v",
+    "rtl/part/rast_transfer.v",
+    "rtl/top/rast_axi_master.v",
+    "rtl/top/rast_bcast_slice.v",
+    "rtl/top/rast_binner.v",
+    "rtl/top/rast_csa_tree.v",
+    "rtl/top/rast_link.v",
+    "rtl/top/rast_perf.v",
+    "rtl/top/rast_reciprocal.v",
+    "rtl/top/rast_regfile.v",
+    "rtl/top/rast_reset_stage.v",
+    "rtl/top/rast_setup.v",
+    "rtl/top/rast_top.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "rast_tb",
+    "files": [
+      "tb/rast_tb_l2.sv",
+      "tb/rast_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=commands",
+      "+test=core_reset",
+      "+test=demand",
+      "+test=edges",
+      "+test=latency",
+      "+test=phases",
+      "+test=reg_reset",
+      "+test=review",
+      "+test=setup",
+      "+test=straddle",
+      "+test=uncovered",
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/rast_model.py",
+  "macros": [
+    "fakeregfile_128x64",
+    "rast_part"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/rast_top/config.mk",
+    "sdc": [
+      "constraints/rast_top.sdc",
+      "constraints/rast_top_scan.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,81 @@
+# ==========================================================================
+# config.mk : OpenROAD-flow-scripts settings of the top level
+# ==========================================================================
+
+TOP_ROOT            := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+export FLOW_COMMON  := $(TOP_ROOT)/flow/common
+export TOP_FLOW_DIR := $(TOP_ROOT)/flow/rast_top
+
+export PLATFORM        = asap7
+export DESIGN_NAME     = rast_top
+export DESIGN_NICKNAME = rast_top
+
+# ==========================================================================
+# Sources and views
+# ==========================================================================
+
+export VERILOG_FILES = $(sort $(wildcard $(TOP_ROOT)/rtl/top/*.v))
+export SDC_FILE      = $(WORK_HOME)/rast_top.sdc
+
+# partition abstract, one Liberty view per corner
+export PART_ABSTRACT_DIR ?= $(WORK_HOME)/abstract
+export ADDITIONAL_LEFS    = $(PART_ABSTRACT_DIR)/rast_part.lef
+export ADDITIONAL_LIBS    = $(PART_ABSTRACT_DIR)/rast_part_slow.lib
+
+# ==========================================================================
+# Corners and cells
+# ==========================================================================
+
+# LVT first: flops and clock buffers take the first threshold named.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER       = WC
+
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PART_ABSTRACT_DIR)/rast_part_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PART_ABSTRACT_DIR)/rast_part_fast.lib
+
+# ==========================================================================
+# Synthesis
+# ==========================================================================
+
+# Flat synthesis with clock gates, as for the partition. Registers keep
+# their RTL names (u_axi.*), which the placement regions match.
+export SYNTH_SCRIPT           = $(FLOW_COMMON)/synth.tcl
+export SYNTH_ARGS             = -noabc
+export ADDER_MAP_FILE        :=
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+export DFF_LIB_FILE           = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+export CLOCK_GATE_CELL        = ICGx1_ASAP7_75t_L
+export CLOCK_GATE_MIN_FLOPS   = 4
+export CLOCK_GATE_TEST_PORT   = scan_en
+export SCAN_ENABLE_PORT       = scan_en
+
+# ==========================================================================
+# Floorplan
+# ==========================================================================
+
+export DIE_AREA  = $(shell tclsh $(TOP_FLOW_DIR)/outline.tcl die  $(ADDITIONAL_LEFS))
+export CORE_AREA = $(shell tclsh $(TOP_FLOW_DIR)/outline.tcl core $(ADDITIONAL_LEFS))
+
+export POST_FLOORPLAN_TCL  = $(FLOW_COMMON)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macros.tcl
+export MACRO_ROWS_HALO_X   = 0.54
+export MACRO_ROWS_HALO_Y   = 0.54
+export PDN_TCL             = $(TOP_FLOW_DIR)/pdn.tcl
+
+# Synthesis buffers are removed and placement buffers afresh.
+export REMOVE_ABC_BUFFERS = 1
+
+export IO_CONSTRAINTS       = $(TOP_FLOW_DIR)/pins.tcl
+export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/pins.tcl
+
+# ==========================================================================
+# Placement
+# ==========================================================================
+
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/regions.tcl
+export PLACE_DENSITY                = 0.60
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_COMMON)/dont_use.tcl
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,46 @@
+# ==========================================================================
+# timing.tcl : placed top-level timing at the slow corner
+# ==========================================================================
+# Runs inside the top's flow settings (ORFS 'run') on TIMING_DB, with its
+# SDC beside it and both corners loaded.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+set stem [file rootname [file tail $::env(TIMING_DB)]]
+load_design $stem.odb $stem.sdc
+estimate_parasitics -placement
+
+set report $::env(REPORTS_DIR)/timing_$stem.rpt
+close [open $report w]
+
+proc section {title body} {
+    global report
+    sta::redirect_file_append_begin $report
+    puts "\n==== $title"
+    uplevel 1 $body
+    sta::redirect_file_end
+}
+
+section "slow corner summary" {
+    report_worst_slack -max -corner slow
+    report_tns -corner slow
+    report_worst_slack -min -corner fast
+}
+
+# path groups by boundary
+section "worst input paths, slow" {
+    report_checks -path_delay max -corner slow -from [all_inputs] -group_path_count 3 \
+        -fields {slew cap fanout} -digits 1
+}
+section "worst output paths, slow" {
+    report_checks -path_delay max -corner slow -to [all_outputs] -group_path_count 3 \
+        -fields {slew cap fanout} -digits 1
+}
+section "worst paths, slow" {
+    report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 \
+        -fields {slew cap fanout} -digits 1
+}
+section "failing endpoints, slow" {
+    report_check_types -max_delay -violators -corner slow
+}
+
+puts "timing: report in $report"

@@ -1,0 +1,51 @@
+# ==========================================================================
+# rast_top.toml : sign-off configuration of the top level
+# ==========================================================================
+include        = "signoff/rast_top.limits.toml"
+design         = "designs/rast_top.json"
+related_clocks = [["clk", "reg_clk"]]
+
+[vars]
+views = "build/rast_top/abstract"
+
+[files]
+synth = "build/rast_top/results/asap7/rast_top/base/1_2_yosys.v"
+odb   = "build/rast_top/results/asap7/rast_top/base/6_final.odb"
+gds   = "build/rast_top/results/asap7/rast_top/base/6_final.gds"
+
+# --------------------------------------------------------------------------
+# Hardened partition and its SRAM
+# --------------------------------------------------------------------------
+# The partition's views are written from its placed database, one corner a
+# session (flow/rast_top/abstract.tcl); its GDS comes with its routed run.
+[[macro]]
+name = "rast_part"
+lef  = "$views/rast_part.lef"
+lib  = { slow = "$views/rast_part_slow.lib", typical = "$views/rast_part_typ.lib", fast = "$views/rast_part_fast.lib" }
+
+[[macro]]
+name  = "fakeregfile_128x64"
+lef   = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib   = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["rtl/macros/fakeregfile_128x64.v"]
+
+# --------------------------------------------------------------------------
+# Modes
+# --------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/rast_top.sdc", "constraints/rast_top_scan.sdc"]
+vars = { SCAN_EN = "0" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/rast_top_shift.sdc", "constraints/rast_top_scan.sdc"]
+
+# --------------------------------------------------------------------------
+# Scan
+# --------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and the chains through the top and the partitions are added by the flow after synthesis; clock gates take scan_en on SE"
