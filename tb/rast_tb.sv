@@ -26,7 +26,6 @@ module rast_tb;
   localparam logic [7:0] OP_COMPARE      = 8'h0F;
   localparam logic [7:0] OP_QUIET        = 8'h10;
   localparam logic [7:0] OP_FIGURE       = 8'h11;
-  localparam logic [7:0] OP_MARK         = 8'h12;
   localparam logic [7:0] OP_IRQ_LEVEL    = 8'h13;
   localparam logic [7:0] OP_IRQ_ALLOW    = 8'h14;
 
@@ -785,9 +784,6 @@ module rast_tb;
 
       OP_FIGURE:
         do_figure(int'(data[31:0]));
-
-      OP_MARK:
-        $display("bench: step %0d at cycle %0d", arg, cycle);
 
       OP_IRQ_LEVEL: begin
         @(posedge clk);

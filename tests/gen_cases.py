@@ -76,7 +76,6 @@ OP_L2_CONFIG    = 0x0E
 OP_COMPARE      = 0x0F
 OP_QUIET        = 0x10
 OP_FIGURE       = 0x11
-OP_MARK         = 0x12
 OP_IRQ_LEVEL    = 0x13
 OP_IRQ_ALLOW    = 0x14
 
@@ -167,16 +166,11 @@ class Case:
         self.snapshots = []
         self.irq_allowed = False
         self.extra_status = 0
-        self.marks = 0
 
     # ---------------------------------------------------------- encoding
     def op(self, code, arg=0, data=0):
         assert 0 <= arg < 1 << 24 and 0 <= data < 1 << 128
         self.ops.append(code << 152 | arg << 128 | data)
-
-    def mark(self):
-        self.marks += 1
-        self.op(OP_MARK, self.marks)
 
     def allow_irq(self, allowed):
         if allowed != self.irq_allowed:
