@@ -82,6 +82,7 @@ module rast_regfile (
     reg [5:0]   screen_w_q;
     reg [5:0]   screen_h_q;
     reg [255:0] falloff_q;
+    integer     slot_word;
 
     function is_falloff;
         input [9:0] index;
@@ -96,6 +97,24 @@ module rast_regfile (
     function is_mapped;
         input [9:0] index;
         is_mapped = (index[9:3] == 7'd0) | is_falloff(index) | (is_counter(index) | (index == IDX_PERF_CLEAR));
+    endfunction
+
+    // one word of the falloff master copy
+    function [31:0] falloff_select;
+        input [255:0] falloff;
+        input [2:0]   word;
+        begin
+            case (word)
+                3'd0:    falloff_select = falloff[31:0];
+                3'd1:    falloff_select = falloff[63:32];
+                3'd2:    falloff_select = falloff[95:64];
+                3'd3:    falloff_select = falloff[127:96];
+                3'd4:    falloff_select = falloff[159:128];
+                3'd5:    falloff_select = falloff[191:160];
+                3'd6:    falloff_select = falloff[223:192];
+                default: falloff_select = falloff[255:224];
+            endcase
+        end
     endfunction
 
     // value of a register held in this domain
@@ -116,7 +135,7 @@ module rast_regfile (
                 IDX_FB_BASE_LO: local_value = {fb_base_lo, 12'd0};
                 IDX_FB_BASE_HI: local_value = {24'd0, fb_base_hi};
                 IDX_SCREEN:     local_value = {10'd0, screen_h, 10'd0, screen_w};
-                default:        local_value = is_falloff(index) ? falloff[32*index[2:0] +: 32] : 32'd0;
+                default:        local_value = is_falloff(index) ? falloff_select(falloff, index[2:0]) : 32'd0;
             endcase
         end
     endfunction
@@ -248,7 +267,9 @@ module rast_regfile (
             if (w_index_q == IDX_IRQ_ENABLE)
                 irq_enable_q <= w_merged[1:0];
             if (sel_falloff)
-                falloff_q[32*w_index_q[2:0] +: 32] <= w_merged;
+                for (slot_word = 0; slot_word < 8; slot_word = slot_word + 1)
+                    if (w_index_q[2:0] == slot_word[2:0])
+                        falloff_q[32*slot_word +: 32] <= w_merged;
         end
 
     // ======================================================================
@@ -261,7 +282,7 @@ module rast_regfile (
                              & (w_state_q != W_TAKE) & (w_state_q != W_EXEC) & (w_state_q != W_WAIT);
     wire        replay_table = (replay_step_q != 4'd0);
     wire [2:0]  replay_word  = replay_step_q[2:0] - 3'd1;
-    wire [39:0] replay_data  = replay_table ? {1'b0, 4'hF, replay_word, falloff_q[32*replay_word +: 32]}
+    wire [39:0] replay_data  = replay_table ? {1'b0, 4'hF, replay_word, falloff_select(falloff_q, replay_word)}
                                             : {screen_h_q, screen_w_q, fb_base_hi_q, fb_base_lo_q};
     wire        replay_done  = replay_wait_q & ~pending;
 
