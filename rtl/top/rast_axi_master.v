@@ -168,15 +168,23 @@ module rast_axi_master (
                 aw_last_q <= aw_grant;
         end
 
+    // IDs are reset so that no AXI control output is unknown after reset
+    always @(posedge clk)
+        if (!rst_n) begin
+            port_ar_id_q <= 4'd0;
+            port_aw_id_q <= 4'd0;
+        end else begin
+            if (|ar_grant)
+                port_ar_id_q <= {1'b0, encode(ar_grant)};
+            if (|aw_grant)
+                port_aw_id_q <= {1'b0, encode(aw_grant)};
+        end
+
     always @(posedge clk) begin
-        if (|ar_grant) begin
-            port_ar_id_q   <= {1'b0, encode(ar_grant)};
+        if (|ar_grant)
             port_ar_addr_q <= select_addr(ar_grant, req_addr_q);
-        end
-        if (|aw_grant) begin
-            port_aw_id_q   <= {1'b0, encode(aw_grant)};
+        if (|aw_grant)
             port_aw_addr_q <= select_addr(aw_grant, req_addr_q);
-        end
     end
 
     // ======================================================================
@@ -256,14 +264,19 @@ module rast_axi_master (
             wb_ready_q     <= (8'd1 << order_head_next) & {8{(order_count_next != 4'd0) & w_room_next}};
         end
 
-    always @(posedge clk) begin
-        if (w_pop && skid_w_valid_q) begin
-            port_w_data_q <= skid_w_data_q;
+    always @(posedge clk)
+        if (!rst_n)
+            port_w_last_q <= 1'b0;
+        else if (w_pop && skid_w_valid_q)
             port_w_last_q <= skid_w_last_q;
-        end else if (beat_take && (w_pop || !port_w_valid_q)) begin
-            port_w_data_q <= beat_data;
+        else if (beat_take && (w_pop || !port_w_valid_q))
             port_w_last_q <= beat_last;
-        end
+
+    always @(posedge clk) begin
+        if (w_pop && skid_w_valid_q)
+            port_w_data_q <= skid_w_data_q;
+        else if (beat_take && (w_pop || !port_w_valid_q))
+            port_w_data_q <= beat_data;
         if (beat_take && port_w_valid_q && (skid_w_valid_q || !w_pop)) begin
             skid_w_data_q <= beat_data;
             skid_w_last_q <= beat_last;

@@ -231,13 +231,18 @@ module rast_regfile (
                 bvalid_q <= 1'b0;
         end
 
-    always @(posedge reg_clk) begin
+    always @(posedge reg_clk)
         if (w_state_q == W_TAKE) begin
             w_index_q <= s_axil_awaddr[11:2];
             w_data_q  <= s_axil_wdata;
             w_strb_q  <= s_axil_wstrb;
         end
-        if (exec) begin
+
+    always @(posedge reg_clk)
+        if (!reg_rst_n) begin
+            w_flush_q <= 1'b0;
+            bresp_q   <= RESP_OKAY;
+        end else if (exec) begin
             w_flush_q <= sel_flush;
             if (w_unmapped)
                 bresp_q <= RESP_DECERR;
@@ -248,7 +253,6 @@ module rast_regfile (
         end else if (w_state_q == W_WAIT && !pending && w_flush_q && (cmd_drop_q || core_in_reset)) begin
             bresp_q <= RESP_SLVERR;
         end
-    end
 
     // register updates
     always @(posedge reg_clk)
@@ -415,11 +419,15 @@ module rast_regfile (
     always @(posedge reg_clk) begin
         if (r_state_q == R_TAKE)
             r_index_q <= s_axil_araddr[11:2];
-        if (r_state_q == R_DATA) begin
+        if (r_state_q == R_DATA)
             rdata_q <= is_mapped(r_index_q) ? r_value : 32'd0;
-            rresp_q <= is_mapped(r_index_q) ? RESP_OKAY : RESP_DECERR;
-        end
     end
+
+    always @(posedge reg_clk)
+        if (!reg_rst_n)
+            rresp_q <= RESP_OKAY;
+        else if (r_state_q == R_DATA)
+            rresp_q <= is_mapped(r_index_q) ? RESP_OKAY : RESP_DECERR;
 
     // ======================================================================
     // Outputs
