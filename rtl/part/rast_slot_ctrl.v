@@ -85,7 +85,7 @@ module rast_slot_ctrl (
     assign slot_tile_b = tile[1];
 
     // ======================================================================
-    // Marker plan
+    // Slot choice for a marker
     // ======================================================================
     wire [9:0]  t_x    = {job_data[7:0], part_id[1:0]};
     wire [8:0]  t_y    = {job_data[15:8], part_id[2]};
