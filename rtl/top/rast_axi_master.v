@@ -73,13 +73,13 @@ module rast_axi_master (
     // Round-robin arbitration helpers
     // ======================================================================
 
-    function [7:0] lowest_one;
+    function automatic [7:0] lowest_one;
         input [7:0] bits;
         lowest_one = bits & (~bits + 8'd1);
     endfunction
 
     // first request above the last grant, else the lowest request
-    function [7:0] round_robin;
+    function automatic [7:0] round_robin;
         input [7:0] request;
         input [7:0] last_grant;
         reg   [7:0] above;
@@ -89,12 +89,12 @@ module rast_axi_master (
         end
     endfunction
 
-    function [2:0] encode;
+    function automatic [2:0] encode;
         input [7:0] onehot;
         encode = {|(onehot & 8'hF0), |(onehot & 8'hCC), |(onehot & 8'hAA)};
     endfunction
 
-    function [27:0] select_addr;
+    function automatic [27:0] select_addr;
         input [7:0]   onehot;
         input [223:0] addr;
         integer k;

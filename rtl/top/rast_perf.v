@@ -71,7 +71,7 @@ module rast_perf (
     // Sums over the partitions
     // ======================================================================
 
-    function [3:0] count_ones;
+    function automatic [3:0] count_ones;
         input [7:0] bits;
         reg   [1:0] pair0, pair1, pair2, pair3;
         begin

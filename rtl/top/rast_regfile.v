@@ -84,23 +84,23 @@ module rast_regfile (
     reg [255:0] falloff_q;
     integer     slot_word;
 
-    function is_falloff;
+    function automatic is_falloff;
         input [9:0] index;
         is_falloff = (index >= 10'h010) & (index <= 10'h017);
     endfunction
 
-    function is_counter;
+    function automatic is_counter;
         input [9:0] index;
         is_counter = (index[9:4] == 6'b00_0010) & (index[3:0] != 4'hF) & (index != IDX_PERF_CLEAR);
     endfunction
 
-    function is_mapped;
+    function automatic is_mapped;
         input [9:0] index;
         is_mapped = (index[9:3] == 7'd0) | is_falloff(index) | (is_counter(index) | (index == IDX_PERF_CLEAR));
     endfunction
 
     // one word of the falloff master copy
-    function [31:0] falloff_select;
+    function automatic [31:0] falloff_select;
         input [255:0] falloff;
         input [2:0]   word;
         begin
@@ -118,7 +118,7 @@ module rast_regfile (
     endfunction
 
     // value of a register held in this domain
-    function [31:0] local_value;
+    function automatic [31:0] local_value;
         input [9:0]   index;
         input [1:0]   irq_status;
         input [1:0]   irq_enable;
