@@ -414,8 +414,9 @@ module rast_regfile (
                 rvalid_q <= 1'b0;
         end
 
-    // The counter value is taken two register-clock edges after the address,
-    // once the core-side read register has followed the index.
+    // The core-side read register follows the new index on the clk edge
+    // between two register-clock edges, so the value is taken one
+    // register-clock cycle after the address.
     always @(posedge reg_clk) begin
         if (r_state_q == R_TAKE)
             r_index_q <= s_axil_araddr[11:2];
