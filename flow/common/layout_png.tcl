@@ -1,0 +1,56 @@
+# ==========================================================================
+# layout_png.tcl : layout picture of a placed database
+# ==========================================================================
+# LAYOUT_ODB=DB.odb LAYOUT_PNG=OUT.png LAYOUT_GROUPS="GROUP..." openroad
+# -exit layout_png.tcl. Flops and clock gates are coloured by the first
+# GROUP that their name starts with, SRAMs are grey and pins black.
+foreach name {LAYOUT_ODB LAYOUT_PNG} {
+  if { ![info exists ::env($name)] } {
+    error "layout_png: $name is not set"
+  }
+}
+set odb    $::env(LAYOUT_ODB)
+set png    $::env(LAYOUT_PNG)
+set groups [expr { [info exists ::env(LAYOUT_GROUPS)] ? $::env(LAYOUT_GROUPS) : {} }]
+read_db $odb
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set boxes [file rootname $png].boxes
+
+set out [open $boxes w]
+set die [$block getDieArea]
+puts $out "die [$die xMin] [$die yMin] [$die xMax] [$die yMax] 0"
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set box    [$inst getBBox]
+  set kind   cell
+  set colour 0
+  if { [$master isBlock] } {
+    set kind macro
+  } elseif { [$master getType] eq "CORE_WELLTAP" } {
+    set kind tap
+  } elseif { [regexp {^(SDF|DFF|ICG)} [$master getName]] } {
+    set kind flop
+    set name [string map {\\ ""} [$inst getName]]
+    for { set i 0 } { $i < [llength $groups] } { incr i } {
+      if { [string first [lindex $groups $i] $name] == 0 } {
+        set colour [expr { $i + 1 }]
+        break
+      }
+    }
+  }
+  puts $out "$kind [$box xMin] [$box yMin] [$box xMax] [$box yMax] $colour"
+}
+foreach bterm [$block getBTerms] {
+  if { [$bterm getSigType] in {POWER GROUND} } {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      puts $out "pin [$box xMin] [$box yMin] [$box xMax] [$box yMax] 0"
+    }
+  }
+}
+close $out
+exec $::env(PYTHON_EXE) [file join [file dirname [info script]] layout_png.py] $boxes $png
+file delete $boxes
