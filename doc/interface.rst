@@ -202,8 +202,10 @@ Each partition holds two tiles, in slots A and B, each with its L2 address, a
 valid flag and a dirty flag. A tile is loaded with one read burst and written
 back with one write burst. A write-back always writes the whole tile and uses
 the address that the tile was loaded from. No tile is loaded while the other
-slot holds it, and no tile is read from L2 while a write-back of it is
-awaiting its response.
+slot holds it. No tile is read from L2 while a write-back of it is waiting to
+be issued or awaiting its response. A slot is written back, evicted or given
+a new tile only after every earlier blend into it has been written and its own
+load, if one is open, has completed.
 
 4.1 Unbinned mode
 -----------------
@@ -223,10 +225,16 @@ been written into the tile buffer. For the partition's tile T of the marker's
 group and N of the next group (none when ``no_next`` is set or the tile lies
 outside the screen):
 
-* If a slot holds or is loading T, it becomes the rendering slot. Otherwise
-  the slot that does not hold N is evicted (written back if dirty) and loads T.
+An N equal to T counts as none.
+
+* If a slot holds or is loading T, it becomes the rendering slot. Otherwise a
+  slot that does not hold N is evicted (written back if dirty) and loads T.
+  Of two such slots an invalid one is taken first, else the one rendered
+  least recently.
 * The other slot is left alone if it holds N. Otherwise it is written back if
-  dirty and then loads N, if N exists.
+  dirty and then loads N, if N exists. With no N it stays valid.
+* If T is none (its tile lies outside the screen), no slot renders, and N is
+  loaded by the rule above into a slot that does not hold it.
 * Pieces wait until the rendering slot's load has completed.
 
 A marker that names the current group again therefore keeps the current slot,
@@ -388,7 +396,8 @@ reserved bit is ignored.
 writing them back. The master's open transactions end with it. The register
 domain is not reset. After ``rst_n`` ends it replays ``FB_BASE_LO``,
 ``FB_BASE_HI``, ``SCREEN`` and the eight ``FALLOFF`` words to the core as
-commands, and ``pt_ready`` rises only after the last of them. Writes of
+commands, and ``pt_ready`` rises only after the last of them. The replay is one
+configuration command followed by the eight table commands. Writes of
 configuration or falloff registers during the core reset answer OKAY and are
 replayed. A flush written during the core reset answers SLVERR. A command that
 was waiting for the core when ``rst_n`` was asserted answers SLVERR if it was
@@ -407,8 +416,8 @@ that completes after the register reset sets ``FLUSH_DONE`` as usual.
 the acceptance of a point word while the core was idle to the first sample
 write after it. A point accepted while the core is busy is not measured.
 ``LAT_REBLEND`` holds the largest issue distance, in cycles, between two
-blends of one sample that reached the blend stage back to back, since the last
-clear. With no contention the specification bounds them at 28 and 4 cycles.
+blends of one sample whose quads the stepper emitted in consecutive cycles,
+since the last clear. With no contention the specification bounds them at 28 and 4 cycles.
 
 7. Partition ports
 ==================
