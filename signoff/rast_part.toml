@@ -21,6 +21,32 @@ lib   = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib"
 model = ["rtl/macros/fakeregfile_128x64.v"]
 
 # --------------------------------------------------------------------------
+# Port budgets
+# --------------------------------------------------------------------------
+# The top registers every signal that it sends to the partition or takes
+# from it, and the partition registers its inputs at the pins, so each side
+# of a boundary path gets half of the period. Shift gives every port 3.0 ns.
+[[timing.port]]
+name   = "clk"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+# --------------------------------------------------------------------------
 # Modes
 # --------------------------------------------------------------------------
 [[mode]]

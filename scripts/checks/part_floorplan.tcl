@@ -232,7 +232,7 @@ if { $pairs_ok } {
   }
 }
 verdict tile_bus_columns [expr { $pairs_ok && [llength $strays] == 0 }] \
-  "tile bus slices not over their pair: [expr { [llength $strays] ? $strays : "none" }]"
+  [expr { !$pairs_ok ? "SRAM pairs out of place" : "tile bus slices not over their pair: [expr { [llength $strays] ? $strays : "none" }]" }]
 
 # Blend lane b works on quad position b, which SRAMs b and b + 4 hold
 set lane_strays {}
@@ -264,7 +264,7 @@ if { $pairs_ok } {
   }
 }
 verdict lane_columns [expr { $pairs_ok && $lane_flops > 0 && [llength $lane_strays] == 0 }] \
-  "$lane_flops blend lane registers, lanes not over their pair: [expr { [llength $lane_strays] ? $lane_strays : "none" }]"
+  [expr { !$pairs_ok ? "SRAM pairs out of place" : "$lane_flops blend lane registers, lanes not over their pair: [expr { [llength $lane_strays] ? $lane_strays : "none" }]" }]
 
 # --------------------------------------------------------------------------
 # Routing layers
