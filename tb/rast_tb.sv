@@ -28,6 +28,8 @@ module rast_tb;
   localparam logic [7:0] OP_FIGURE       = 8'h11;
   localparam logic [7:0] OP_IRQ_LEVEL    = 8'h13;
   localparam logic [7:0] OP_IRQ_ALLOW    = 8'h14;
+  localparam logic [7:0] OP_L2_COUNT     = 8'h15;
+  localparam logic [7:0] OP_CHAIN        = 8'h16;
 
   // Commands replayed after rst_n: one configuration item and eight table words at least
   localparam int REPLAY_MIN = 9;
@@ -601,6 +603,29 @@ module rast_tb;
     $display("FIGURE window_end_ns %0d", longint'(first_accept_ns + real'(window) * period_ns));
   endtask
 
+  // A chain of blends into one sample, accepted from idle after a clear: the
+  // spread of its writes cannot exceed one LAT_REBLEND per pair of blends
+  task automatic check_chain(input int blends);
+    logic [31:0] first;
+    logic [31:0] last;
+    logic [31:0] latency;
+    logic [31:0] reblend;
+    logic [1:0]  resp;
+    longint      spread;
+    read_now(12'h0B4, first, resp);
+    read_now(12'h0B8, last, resp);
+    read_now(12'h0A4, latency, resp);
+    read_now(12'h0A8, reblend, resp);
+    spread = longint'(last) - longint'(first) - longint'(latency);
+    $display("bench: %0d blends of one sample written over %0d cycles, LAT_FIRST %0d, LAT_REBLEND %0d",
+             blends, spread + 1, latency, reblend);
+    if (reblend < 1 || reblend > 4)
+      fail($sformatf("LAT_REBLEND %0d after a chain of %0d blends, expected 1 to 4", reblend, blends));
+    else if (spread < longint'(blends - 1) - 2 || spread > longint'(reblend) * longint'(blends - 1) + 2)
+      fail($sformatf("%0d blends of one sample spread over %0d cycles after the first write, but LAT_REBLEND is %0d",
+                     blends, spread, reblend));
+  endtask
+
   task automatic run_op(input logic [159:0] op);
     logic [7:0]   code;
     logic [23:0]  arg;
@@ -784,6 +809,14 @@ module rast_tb;
 
       OP_FIGURE:
         do_figure(int'(data[31:0]));
+
+      OP_L2_COUNT:
+        if (l2.loads != int'(data[31:0]) || l2.stores != int'(data[63:32]))
+          fail($sformatf("L2 saw %0d read bursts and %0d write responses, expected %0d and %0d",
+                         l2.loads, l2.stores, data[31:0], data[63:32]));
+
+      OP_CHAIN:
+        check_chain(int'(data[31:0]));
 
       OP_IRQ_LEVEL: begin
         @(posedge clk);

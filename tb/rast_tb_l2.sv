@@ -508,6 +508,10 @@ module rast_tb_l2 (
           fail($sformatf("AW id %0d writes 0x%010h, a tile of partition %0d", awid, awaddr, owner_of(f, awaddr)));
         if (wr_open[awid])
           fail($sformatf("AW id %0d with a write of that id still open", awid));
+        for (int k = 0; k < SLOTS; k++)
+          if (rd_busy[k] && rd_addr[k][39:12] == awaddr[39:12])
+            fail($sformatf("AW id %0d writes 0x%010h back while a load of it is open, so two slots hold it",
+                           awid, awaddr));
         s = free_slot(1);
         if (s < 0)
           fail("more than 16 writes open");

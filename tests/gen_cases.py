@@ -15,6 +15,9 @@ sys.path.insert(0, os.path.join(ROOT, 'model'))
 from rast_model import (  # noqa: E402
     RastModel, f32_bits, marker_word, point_word, point_word_raw, setup,
 )
+from rast_arith import (  # noqa: E402
+    DN2_LIMIT, SEED, div255, mantissa_d, norm_axis, reciprocal, shift_right,
+)
 
 M32  = 0xFFFFFFFF
 PAGE = 4096
@@ -78,6 +81,8 @@ OP_QUIET        = 0x10
 OP_FIGURE       = 0x11
 OP_IRQ_LEVEL    = 0x13
 OP_IRQ_ALLOW    = 0x14
+OP_L2_COUNT     = 0x15
+OP_CHAIN        = 0x16
 
 READ_COMPARE, READ_SAVE, READ_DELTA, READ_RANGE, READ_SHOW = range(5)
 
@@ -167,6 +172,12 @@ class Case:
         self.irq_allowed = False
         self.extra_status = 0
 
+        # Bursts the L2 model must have seen: counts before each PERF_CLEAR,
+        # kept until a core reset cuts bursts short or a word of free order
+        # leaves the model
+        self.cleared = {'TILE_LOADS': 0, 'TILE_WRITES': 0}
+        self.l2_exact = True
+
     # ---------------------------------------------------------- encoding
     def op(self, code, arg=0, data=0):
         assert 0 <= arg < 1 << 24 and 0 <= data < 1 << 128
@@ -179,6 +190,9 @@ class Case:
 
     # -------------------------------------------------------- registers
     def write(self, addr, data, strb=0xF, resp=None, posted=False, check=True, to_model=True):
+        if to_model and addr == PERF_CLEAR and data & 1:
+            for name in self.cleared:
+                self.cleared[name] += self.model.counters[name]
         if to_model:
             got = self.model.reg_write(addr, data, strb)
             resp = got if resp is None else resp
@@ -265,6 +279,7 @@ class Case:
 
     def ambiguous(self, word, configs, gap=0):
         """A word whose order against a command depends on timing: its tiles leave the comparison."""
+        self.l2_exact = False
         for base, wt, ht, group in configs:
             self.excluded.update(self.pieces(word, base, wt, ht, group))
         self.op(OP_POINT, gap, word)
@@ -320,6 +335,13 @@ class Case:
         for addr, name in COUNTERS:
             if names is None or name in names:
                 self.read(addr, self.model.counters[name])
+        if self.l2_exact:
+            loads, writes = (self.cleared[name] + self.model.counters[name]
+                             for name in ('TILE_LOADS', 'TILE_WRITES'))
+            self.op(OP_L2_COUNT, 0, loads | writes << 32)
+
+    def check_chain(self, blends):
+        self.op(OP_CHAIN, 0, blends)
 
     def fill(self, addr, beats, value):
         self.image.fill(addr, beats, value)
@@ -337,6 +359,7 @@ class Case:
     def core_reset_assert(self, trigger=TRIGGER_NOW, count=0, timeout=30000):
         self.excluded.update(self.unsynced)
         self.unsynced.clear()
+        self.l2_exact = False
         self.model.core_reset_assert()
         self.op(OP_CRST_ASSERT, trigger, count | timeout << 32)
 
@@ -432,7 +455,7 @@ def groups_touched(word, wt, ht):
     return sorted({(tx // 4, ty // 2) for tx, ty in info['tiles']}, key=lambda g: (g[1], g[0]))
 
 
-def binned_stream(case, words, walk, wt, ht, gaps=None):
+def binned_stream(case, words, walk, wt, ht, gaps=None, check_after=()):
     """Markers in walk order, each followed by the words that touch its group."""
     listed = {group: [] for group in walk}
     for index, word in enumerate(words):
@@ -445,11 +468,93 @@ def binned_stream(case, words, walk, wt, ht, gaps=None):
         case.marker(group[0], group[1], following[0], following[1], no_next=last)
         for index in listed[group]:
             case.word(words[index], gaps[index] if gaps else 0)
+        if position in check_after:
+            case.check_counters()
     return sum(len(v) for v in listed.values())
 
 
 def by_tile(words):
     return sorted(words, key=lambda w: ((w >> 16 & 0xFFFF) >> 9, (w & 0xFFFF) >> 9))
+
+
+def blend_pixel(old, rgba, cov):
+    k = div255(rgba[3] * cov)
+    new = 0
+    for lane in range(4):
+        source = 255 if lane == 3 else rgba[lane]
+        new |= div255(source * k + ((old >> (8 * lane)) & 0xFF) * (255 - k)) << (8 * lane)
+    return new
+
+
+def step_with(size_bits, w_bits, change):
+    """STEP when the reciprocal of the size mantissa is off by change."""
+    size_exp = (size_bits >> 23) & 0xFF
+    w_exp = (w_bits >> 23) & 0xFF
+    ds = mantissa_d(size_bits & 0x7FFFFF)
+    dw = mantissa_d(w_bits & 0x7FFFFF)
+    step_raw = shift_right(dw * (reciprocal(ds) + change), 15 + size_exp - w_exp)
+    return min(max(step_raw, 2048), 65536)
+
+
+def step_sensitive(case, word, change, table):
+    """True when an error of change in rs changes a pixel that the point writes."""
+    info = setup(word)
+    if info['dropped'] or info['box_empty'] or not 256 <= info['S_raw'] <= 8192:
+        return False
+    other = step_with(word >> 32 & M32, word >> 64 & M32, change)
+    if other == info['STEP']:
+        return False
+    px_min, px_max, py_min, py_max = info['bbox']
+    columns = {step: norm_axis(info['x'], step, px_min, px_max) for step in (info['STEP'], other)}
+    rows = {step: norm_axis(info['y'], step, py_min, py_max) for step in (info['STEP'], other)}
+    for row in range(py_max - py_min + 1):
+        for column in range(px_max - px_min + 1):
+            written = []
+            for step in (info['STEP'], other):
+                dn2 = columns[step][column] + rows[step][row]
+                written.append(table[dn2 >> 15] if dn2 < DN2_LIMIT else None)
+            if written[0] != written[1]:
+                old = case.model.pixel(px_min + column, py_min + row)
+                seen = [old if cov is None else blend_pixel(old, info['rgba'], cov) for cov in written]
+                if seen[0] != seen[1]:
+                    return True
+    return False
+
+
+def fragile_size_points(case, table, window=512, cell=8, columns=48):
+    """Size mantissas whose Newton product r0 x t lies within window of a
+    multiple of 2^16, so that a small error in the product moves rs by one.
+    Each is drawn once, in its own cell, with a w and a sub-pixel offset at
+    which that error changes a written pixel."""
+    rng = case.rng
+    words = []
+    missed = 0
+    for fraction in range(1 << 15):
+        d = 0x8000 | fraction
+        r0 = SEED[(d >> 9) & 63]
+        low = (r0 * ((1 << 17) - ((d * r0) >> 15))) & 0xFFFF
+        if window <= low < 0x10000 - window:
+            continue
+        change = 1 if low >= window else -1
+        centre_x = 16 * (cell * (len(words) % columns) + cell // 2)
+        centre_y = 16 * (cell * (len(words) // columns) + cell // 2)
+        rgba = (rng.randrange(256), rng.randrange(256), rng.randrange(256), 255)
+
+        # Diameters of 2 to 7 pixels: size 4 to 8 over w 1 to 2
+        found = None
+        for _ in range(5000):
+            size_bits = 129 << 23 | fraction << 8 | rng.randrange(256)
+            w_bits = 127 << 23 | rng.randrange(1 << 23)
+            word = point_word_raw(centre_x + rng.randrange(16), centre_y + rng.randrange(16),
+                                  size_bits, w_bits, rgba)
+            if setup(word)['S'] <= 256 * (cell - 2) and step_sensitive(case, word, change, table):
+                found = word
+                break
+        if found is None:
+            missed += 1
+        else:
+            words.append(found)
+    return words, missed
 
 
 def random_point(case, x_range, y_range, size, w=1.0):
@@ -476,6 +581,15 @@ def case_workload():
     case.wait_idle()
     case.figure(8192)
     case.read_show(LINK_STALLS)
+
+    # Both stamps hold while the block is idle, and LAST_WRITE stays behind CYCLES
+    case.read_save(FIRST_ACCEPT)
+    case.idle(200)
+    case.read_delta(FIRST_ACCEPT, 0, 0)
+    case.read_save(LAST_WRITE)
+    case.idle(200)
+    case.read_delta(LAST_WRITE, 0, 0)
+    case.read_delta(CYCLES, 200, M32 >> 1)
     case.finish()
     return case
 
@@ -504,15 +618,20 @@ def case_straddle():
         words.append(random_point(case, (0, 256), (0, 128), rng.choice((8.0, 20.0))))
     rng.shuffle(words)
 
-    # Row-major walk, every point listed in each group it touches
+    # Unbinned points leave tiles resident, so the first marker must evict
+    for tx, ty in ((0, 0), (2, 1), (5, 0), (6, 3), (3, 2), (1, 1)):
+        case.point(32 * tx + rng.uniform(6, 26), 32 * ty + rng.uniform(6, 26), 6.0)
+
+    # Row-major walk, every point listed in each group it touches. Every
+    # marker with a next group loads it, so loads are counted group by group.
     walk = [(0, 0), (1, 0), (0, 1), (1, 1)]
-    binned_stream(case, words, walk, 8, 4)
+    binned_stream(case, words, walk, 8, 4, check_after=(0, 1, 2))
     case.check_counters()
     case.flush_sync()
 
     # Column walk over the same points
     walk = [(0, 0), (0, 1), (1, 1), (1, 0)]
-    binned_stream(case, words, walk, 8, 4)
+    binned_stream(case, words, walk, 8, 4, check_after=(1,))
     case.flush_sync()
 
     # Straddlers listed in one group only are clipped to it
@@ -816,6 +935,22 @@ def case_reg_reset():
     case.write(PERF_CLEAR, 1)
     for word in by_tile([random_point(case, (4, 124), (4, 60), 10.0) for _ in range(30)]):
         case.word(word)
+
+    # A base change with tiles dirty writes them back to base 0
+    case.write(FB_BASE_LO, old & 0xFFFFF000)
+    for word in by_tile([random_point(case, (4, 124), (4, 60), 10.0) for _ in range(20)]):
+        case.word(word)
+    case.check_counters()
+
+    # reg_rst_n alone with tiles dirty: they go back to the old base, and
+    # what follows renders at base 0
+    case.reg_reset_assert()
+    case.reg_reset_release()
+    case.read(FB_BASE_LO)
+    case.read(SCREEN)
+    case.idle(100)
+    for word in by_tile([random_point(case, (4, 124), (4, 60), 10.0) for _ in range(10)]):
+        case.word(word)
     case.finish()
     return case
 
@@ -902,7 +1037,8 @@ def case_edges():
 
 def case_setup():
     base = 0x2B_CD00_0000
-    case = Case('setup', 109, [(base, 4, 2)], origin=base - 2 * PAGE)
+    sweep = base + 12 * PAGE
+    case = Case('setup', 109, [(base, 4, 2), (sweep, 12, 4)], origin=base - 2 * PAGE)
     case.l2(rd_lat=20, b_lat=10)
     case.program(base, 4, 2, table=ramp_table(case.rng))
     rng = case.rng
@@ -961,6 +1097,18 @@ def case_setup():
         case.word(point_word_raw(16 * 40 + fx, 16 * 40 + fx, f32_bits(32.0), one, case.colour()))
 
     case.check_counters()
+    case.flush_sync()
+    case.compare()
+
+    # Size mantissas where a small error in the size reciprocal shows, on a
+    # falloff table whose entries all differ
+    table = [255 - 8 * i for i in range(32)]
+    case.program(sweep, 12, 4, table=table)
+    words, missed = fragile_size_points(case, table)
+    if missed:
+        raise RuntimeError('setup: %d fragile size mantissas have no sensitive point' % missed)
+    for word in by_tile(words):
+        case.word(word)
     case.finish()
     return case
 
@@ -1045,6 +1193,16 @@ def case_latency():
     case.wait_idle()
     case.read(LAT_REBLEND, 0)
 
+    # A chain of one-sample blends into one pixel, accepted back to back from
+    # idle, in each partition's tile
+    for part in range(8):
+        case.write(PERF_CLEAR, 1)
+        case.idle(20)
+        for _ in range(12):
+            case.point(32 * (part % 4) + 16.5, 32 * (part // 4) + 16.5, 1.0)
+        case.wait_idle()
+        case.check_chain(12)
+
     # Busy points are not measured, and re-blends stay within 4 cycles
     case.write(PERF_CLEAR, 1)
     for _ in range(12):
@@ -1060,35 +1218,51 @@ def case_latency():
 
 def case_review():
     first = 0x6E_0000_0000
-    second = first + 24 * PAGE
-    frames = [(first, 8, 2), (second, 8, 2)]
+    second = first + 28 * PAGE
+    frames = [(first, 12, 2), (second, 12, 2)]
     case = Case('review', 112, frames, origin=first - 2 * PAGE)
     case.l2(rd_lat=24, b_lat=16)
-    case.program(first, 8, 2)
-    rng = case.rng
+    case.program(first, 12, 2)
+    walk = [(0, 0), (1, 0), (2, 0)]
 
     def scatter(count, size=8.0):
-        return [random_point(case, (0, 256), (0, 64), size) for _ in range(count)]
+        return [random_point(case, (0, 384), (0, 64), size) for _ in range(count)]
 
-    # Frame one, flushed through slow write responses, then cleared behind the bench's back
-    binned_stream(case, scatter(40), [(0, 0), (1, 0)], 8, 2)
-    case.l2(rd_lat=24, b_lat=200)
+    def listed(words, group, avoid=()):
+        return [word for word in words if group in groups_touched(word, 12, 2)
+                and not set(setup(word, screen=(12, 2))['tiles']) & set(avoid)]
+
+    # Frame one ends with a marker whose next group opens frame two, and the
+    # flush arrives while that tile is still loading from a slow L2
+    words = scatter(60)
+    for position, group in enumerate(walk):
+        following = walk[(position + 1) % 3]
+        if position == 2:
+            case.l2(rd_lat=600, b_lat=200)
+        case.marker(group[0], group[1], following[0], following[1])
+        for word in listed(words, group):
+            case.word(word)
     case.flush_sync(in_progress=True)
     case.l2(rd_lat=24, b_lat=16)
     case.compare()
-    case.fill(first, 16 * 128, 0x00000000)
 
-    # Frame two must load the cleared tiles; a one-quad point right before a marker
+    # L2 cleared behind the block, so frame two must load the cleared tiles
+    case.fill(first, 24 * 128, 0x00000000)
+    words = scatter(60)
     case.marker(0, 0, 1, 0)
-    for word in scatter(10):
-        if (0, 0) in groups_touched(word, 8, 2):
-            case.word(word)
+    for word in listed(words, (0, 0), avoid=[(1, 0)]):
+        case.word(word)
+
+    # A one-quad point into a clean tile, and right behind it a marker that
+    # evicts that tile and loads the next group's into its slot
     case.point(40.5, 8.5, 1.0)
-    case.marker(1, 0, 0, 0, no_next=True)
-    for word in scatter(10):
-        if (1, 0) in groups_touched(word, 8, 2):
-            case.word(word)
-    case.point(200.5, 50.5, 1.0)
+    case.marker(1, 0, 2, 0)
+    for word in listed(words, (1, 0), avoid=[(5, 1)]):
+        case.word(word)
+    case.point(176.5, 40.5, 1.0)
+    case.marker(2, 0, 0, 0, no_next=True)
+    for word in listed(words, (2, 0)):
+        case.word(word)
     case.check_counters()
     case.flush_sync()
     case.compare()
@@ -1103,12 +1277,12 @@ def case_review():
     case.point(20.5, 20.5, 8.0)
     case.check_counters()
 
-    # Base change to the second buffer without a flush
+    # Base change to the second buffer without a flush, with tiles dirty
     case.write(FB_BASE_LO, second & 0xFFFFF000)
     case.write(FB_BASE_HI, second >> 32)
     for word in scatter(12, 6.0):
         case.word(word)
-    binned_stream(case, scatter(20), [(1, 0), (0, 0)], 8, 2)
+    binned_stream(case, scatter(30), [(1, 0), (0, 0), (2, 0)], 12, 2)
     case.check_counters()
     case.finish()
     return case
