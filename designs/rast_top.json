@@ -17,7 +17,7 @@
     "rtl/top/rast_axi_master.v",
     "rtl/top/rast_bcast_slice.v",
     "rtl/top/rast_binner.v",
-    "rtl/top/rast_csa_tree.v",
+    "rtl/top/rast_csa_multiply.v",
     "rtl/top/rast_link.v",
     "rtl/top/rast_perf.v",
     "rtl/top/rast_reciprocal.v",
