@@ -2,16 +2,18 @@
 .. design_review.rst : review findings and their coverage
 .. ==========================================================================
 
-==================================
+===================================
 Cloudberry-RAST design review table
-==================================
+===================================
 
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and a second time later by reading the plan and
 the requirements. Each finding below was shown with a failing case. The table
 gives the case, its severity, the fix now in the specification and the test
 or run that covers it. Bench runs are named by their plusargs
-(verification plan). A finding whose run has not been made yet says so.
+(verification plan). A fault is a patch that removes the fix from the RTL and
+that the bench must catch (verification plan, section 5). A finding whose run
+has not been made yet says so.
 
 1. First review
 ===============
@@ -21,14 +23,14 @@ or run that covers it. Bench runs are named by their plusargs
    ===  ==============================================  ========  ==============================================  =============================================
    ID   Failing case                                    Severity  Fix                                             Covered by
    ===  ==============================================  ========  ==============================================  =============================================
-   R1   A point near a group edge sends a piece to the  serious   Binned input with group markers that carry     bench ``test=straddle``; ``test=workload``
+   R1   A point near a group edge sends a piece to the  serious   Binned input with group markers that carry      bench ``test=straddle``; ``test=workload``
         next group's tile, so the partition swaps                 the current and next group. The binner clips
         early and misses on the next point. A front               pieces to the marked group, markers reach all
         end listing the point in both groups blends it            partitions, and a slot is retired only on a
         twice.                                                    marker.
    R2   P1 ends with quad (6,6) covering only (12,12),  serious   Write mask is the half select ANDed with each   bench ``test=uncovered``; Murphi model
-        P2 starts with quad (6,6) covering only                   sample's coverage. The scoreboard is keyed on   ``blend_pipe``
-        (13,13). P2 writes all four SRAMs with data               slot, word, half and quad position.
+        P2 starts with quad (6,6) covering only                   sample's coverage. The scoreboard is keyed on   ``blend_pipe``; fault
+        (13,13). P2 writes all four SRAMs with data               slot, word, half and quad position.             ``r2_mask_without_coverage``
         read before P1's write and loses P1's blend.
    R3   A falloff-table write behind a diameter-32      serious   Markers, table writes, flushes and              bench ``test=commands``
         point changes the coverage of most of it. A               configuration changes travel as items through
@@ -42,8 +44,8 @@ or run that covers it. Bench runs are named by their plusargs
         ``reg_clk`` edge. A one-cycle register strobe             domain and are read as held values. Register
         is seen on two ``clk`` edges and queues two               commands and core events cross as toggles.
         flushes.
-   R6   ``rst_n`` asserted with read and write bursts   serious   ``rst_n`` is the ARESETn of the AXI4 master and  bench ``test=core_reset``
-        half done. The L2 port still owes beats, so               the L2 port ends the master's open
+   R6   ``rst_n`` asserted with read and write bursts   serious   ``rst_n`` is the ARESETn of the AXI4 master     bench ``test=core_reset``
+        half done. The L2 port still owes beats, so               and the L2 port ends the master's open
         the next read gets stale data.                            transactions. Ready outputs are low in reset.
    R7   A point near the screen edge touches tiles      serious   The binner clamps the tile range to the         bench ``test=edges``
         outside the screen, which alias to other                  programmed screen. The stepper clips to the
@@ -76,22 +78,22 @@ or run that covers it. Bench runs are named by their plusargs
    ID   Failing case                                    Severity  Fix                                             Covered by
    ===  ==============================================  ========  ==============================================  =============================================
    S1   The last marker of a frame prefetches the next  serious   A flush writes back dirty tiles, waits for the  bench ``test=review``; Murphi model
-        frame's first tile. After a flush and a clear             write responses and then invalidates both       ``tile_slot``
+        frame's first tile. After a flush and a clear             write responses and then invalidates both       ``tile_slot``; fault ``s1_flush_keeps_tiles``
         of the frame buffer, the next frame renders on            slots, loading ones included, before
         the stale prefetched tile.                                ``FLUSH_DONE`` is set.
    S2   A marker right behind a one-quad point into a   serious   A marker, a flush and a configuration change    bench ``test=review``; Murphi model
-        clean tile sees the slot still clean and skips            act only after every earlier blend has been     ``tile_slot``
-        the write-back, so the point is lost.                     written. Demand swaps follow the same rule.
-   S3   ``reg_rst_n`` or a base change leaves a dirty   serious   A configuration change writes back every dirty  bench ``test=reg_reset``,
-        tile resident. Its write-back then uses the new           tile to the address it was loaded from and      ``test=review``
-        base and lands in the wrong buffer.                       invalidates both slots before the new values
+        clean tile sees the slot still clean and skips            act only after every earlier blend has been     ``tile_slot``; fault
+        the write-back, so the point is lost.                     written. Demand swaps follow the same rule.     ``s2_marker_skips_blends``
+   S3   ``reg_rst_n`` or a base change leaves a dirty   serious   A configuration change writes back every dirty  bench ``test=reg_reset``, ``test=review``;
+        tile resident. Its write-back then uses the               tile to the address it was loaded from and      fault ``s3_writeback_new_base``
+        new base and lands in the wrong buffer.                   invalidates both slots before the new values
                                                                   apply.
    S4   The port budgets count from the clock pin in    serious   Port budgets count from the mean clock arrival  sign-off timing with the budgets at the
         the plan, which leaves no room after 520 ps of            at the port registers. The neighbours' latency  mean arrival; integration notes, section 2
         insertion, or else assume equal latency                   is stated to the integrator as a requirement.
         outside without saying so.
    S5   A marker naming its own group as next loads     serious   No tile is loaded while the other slot holds    bench ``test=review``; Murphi model
-        one tile into both slots, and the second copy             it. A marker that reopens the current group     ``tile_slot``
-        later overwrites the first copy's blends in L2.           keeps the current slot. A marker bit marks
-                                                                  "no next group".
+        one tile into both slots, and the second copy             it. A marker that reopens the current group     ``tile_slot``; faults ``s5_own_group_next``,
+        later overwrites the first copy's blends in               keeps the current slot. A marker bit marks      ``s5_current_group_again``
+        L2.                                                       "no next group".
    ===  ==============================================  ========  ==============================================  =============================================

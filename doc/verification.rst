@@ -79,6 +79,10 @@ a 24-bit argument and 128 bits of data. The operations are listed below.
    compare           compare the whole window with image N
    figure            read ``FIRST_ACCEPT`` and ``LAST_WRITE`` and print the
                      throughput figures
+   L2 count          compare the read bursts and write responses that the L2
+                     model has seen with the model's totals
+   chain             check a chain of blends into one sample against
+                     ``LAT_REBLEND`` (section 2)
    end               check that no transfer is open, then print the verdict
    ================  =========================================================
 
@@ -123,8 +127,10 @@ errors or at its watchdog.
                    partition as ID. At most one read and one write open per
                    ID. No access outside the frame buffers, so guard pages
                    are never read or written. No read of a tile whose
-                   write-back awaits its response. WSTRB all ones, WLAST on
-                   the 128th beat and only there.
+                   write-back awaits its response, and no write-back of a
+                   tile while a load of it is open, since two slots would
+                   then hold it. WSTRB all ones, WLAST on the 128th beat and
+                   only there.
    AXI4-Lite       No ready or valid output from the second edge of
                    ``reg_rst_n``. ``s_axil_awready`` equal to
                    ``s_axil_wready``. Responses held until taken, never
@@ -140,9 +146,20 @@ errors or at its watchdog.
    ==============  ===========================================================
 
 Counters are compared with the model only after ``STATUS`` reads idle, since
-the model has no time. ``LINK_STALLS``, ``CYCLES``, ``FIRST_ACCEPT``,
-``LAST_WRITE``, ``LAT_FIRST`` and ``LAT_REBLEND`` have no model value and are
-checked against bounds.
+the model has no time. Where no core reset has cut a burst short and every
+link word is in the model, the read bursts and write responses counted by the
+L2 model are compared with the model's totals at the same points.
+``LINK_STALLS``, ``CYCLES``, ``FIRST_ACCEPT``, ``LAST_WRITE``, ``LAT_FIRST``
+and ``LAT_REBLEND`` have no model value and are checked against bounds.
+``FIRST_ACCEPT`` and ``LAST_WRITE`` must hold while the block is idle, and
+``CYCLES`` must run ahead of ``LAST_WRITE``.
+
+For a chain of N blends into one sample, accepted back to back from idle
+after ``PERF_CLEAR``, each pair of successive blends reaches the blend stage
+back to back. The writes after the first (at ``FIRST_ACCEPT`` plus
+``LAT_FIRST``) therefore span at least N - 1 and at most
+(N - 1) x ``LAT_REBLEND`` cycles, with 2 cycles allowed for the counting of
+the stamps, and ``LAT_REBLEND`` lies from 1 to 4.
 
 3. Runs
 =======
@@ -161,11 +178,16 @@ finding it covers (R for the first review, S for the second).
                           binned by group in row-major walk order, a point
                           touching two groups listed in both. Prints
                           ``FIGURE points_per_kcycle`` and ``FIGURE cycles``
-                          from ``FIRST_ACCEPT`` and ``LAST_WRITE``.
+                          from ``FIRST_ACCEPT`` and ``LAST_WRITE``, which
+                          must then hold for 200 idle cycles each.
    ``+test=straddle``     Points across the vertical and horizontal group        R1
                           edges and the four-group corner of an 8x4 screen,
                           in a row walk, a column walk, and listed in one
                           group only (clipped to it). Slow write channel.
+                          Unbinned points leave tiles resident before the
+                          first marker, and counters are compared after each
+                          marker that names a next group, so every prefetch
+                          is counted when it is due.
    ``+test=uncovered``    The P1 and P2 case and its variants (same quad,        R2
                           same word, other half), chains of blends into one
                           pixel and into both halves of a word, overlapping
@@ -196,7 +218,9 @@ finding it covers (R for the first review, S for the second).
                           ``reg_clk`` cycle, reset values read back,
                           ``FLUSH_DONE`` set by the flush that ends after the
                           reset, and rendering into base 0 with the reset
-                          screen.
+                          screen. Then a base change with tiles dirty, and
+                          ``reg_rst_n`` alone with tiles dirty at the old
+                          base, each without a flush.
    ``+test=edges``        Points of diameter 1, 8 and 32 on every edge and       R7
                           corner and beyond, on a 5x3 screen (unbinned, then
                           binned with groups partly and wholly off the
@@ -206,7 +230,13 @@ finding it covers (R for the first review, S for the second).
                           NaN ``16'hFFA5``, size NaN, infinite, zero, negative
                           and denormal, clamps at 1 and 32 through size and
                           through w, extreme exponent differences, random
-                          sizes and w, diameter 1 on pixel corners.
+                          sizes and w, diameter 1 on pixel corners. Then a
+                          sweep of the 529 size mantissas whose Newton
+                          product r0 x t lies within 512 of a multiple of
+                          2^16, so that a small error in it moves rs by one.
+                          Each is drawn once, in its own 8x8 cell, with a w
+                          and an offset at which that error changes a written
+                          pixel, on a table whose entries all differ.
    ``+test=demand``       Unbinned points rotating over three tiles of each of   R6
                           four partitions, so every piece needs a demand swap,
                           with a slow, reordered, interleaved L2, a SLVERR read
@@ -218,13 +248,19 @@ finding it covers (R for the first review, S for the second).
                           onto a tile behind a 300-cycle load: ``STATUS``
                           busy and ``LAT_FIRST`` from 428 to 600. Points that
                           never meet on a sample leave ``LAT_REBLEND`` at 0.
-   ``+test=review``       A flush (``STATUS`` read while it runs), a clear of    S1, S2,
-                          L2 behind the block, and the next frame's markers      S3, S5
-                          loading the cleared tiles. A marker right behind a
-                          one-quad point into a clean tile. A
-                          marker naming its own group as next and one naming
-                          the current group again (``TILE_LOADS`` against the
-                          model). A base change to a second buffer without a
+                          A chain of 12 blends into one pixel of each
+                          partition's tile (section 2).
+   ``+test=review``       Frames of three groups. Frame one ends with a marker   S1, S2,
+                          whose next group opens frame two, and the flush        S3, S5
+                          (``STATUS`` read while it runs) arrives while that
+                          tile loads from a slow L2. L2 is then cleared behind
+                          the block, and frame two must render on the cleared
+                          tiles. A one-quad point into a clean tile, right
+                          behind it a marker that evicts that tile and loads
+                          the next group's into its slot. A marker naming its
+                          own group as next and one naming the current group
+                          again (``TILE_LOADS`` against the model). A base
+                          change to a second buffer with tiles dirty and no
                           flush. The last group with no next.
    =====================  =====================================================  ========
 
@@ -240,7 +276,32 @@ instead that the tiles rendered after the reset are exact, which shows that
 the configuration and table written during the reset were replayed before
 ``pt_ready`` rose and that no stale beat or write reached L2.
 
-5. Running
+5. Deliberate faults
+====================
+
+Each review finding whose protection lies in the RTL has a patch under
+``tests/faults/`` that removes that protection. The sign-off faults check
+applies each patch to a copy of the checkout and requires the bench to fail.
+The table gives each patch and the first failure that the sign-off faults
+check reported for it (run of 2026-12-22, ``--only faults``). The check stops
+at the first run that fails, so later runs may fail as well; that was not
+recorded.
+
+.. table:: Fault patches
+
+   ==============================  =====  ======================  =================================================
+   Patch                           Case   First run that failed   Check that failed
+   ==============================  =====  ======================  =================================================
+   ``r2_mask_without_coverage``    R2     ``test=commands``       L2 image: pixel (28, 28) of the first frame
+   ``s1_flush_keeps_tiles``        S1     ``test=commands``       ``TILE_LOADS`` read 12, expected 20
+   ``s2_marker_skips_blends``      S2     ``test=review``         ``TILE_WRITES`` read 36, expected 38
+   ``s3_writeback_new_base``       S3     ``test=reg_reset``      L2 image: pixel (26, 7) of the frame at base 0
+   ``s5_own_group_next``           S5     ``test=review``         ``TILE_LOADS`` read 24, expected 16
+   ``s5_current_group_again``      S5     ``test=review``         L2 model: write-back of a tile while a load of
+                                                                  it is open
+   ==============================  =====  ======================  =================================================
+
+6. Running
 ==========
 
 The bench is built by Verilator (``--binary --timing``) with the RTL files
@@ -249,7 +310,7 @@ then the two bench files, with ``rast_tb`` as top. Each run is started from
 the root of the checkout. The generator rewrites ``tests/cases`` from the
 model (``python3 tests/gen_cases.py``).
 
-6. Not checked
+7. Not checked
 ==============
 
 The following are outside the bench:

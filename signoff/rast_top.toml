@@ -49,3 +49,31 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and the chains through the top and the partitions are added by the flow after synthesis; clock gates take scan_en on SE"
+
+# --------------------------------------------------------------------------
+# Deliberate faults the bench must catch
+# --------------------------------------------------------------------------
+# Each patch removes the protection of one review finding from the RTL.
+[[fault]]
+patch = "tests/faults/r2_mask_without_coverage.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/s1_flush_keeps_tiles.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/s2_marker_skips_blends.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/s3_writeback_new_base.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/s5_own_group_next.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/s5_current_group_again.patch"
+fails = "bench"
