@@ -301,7 +301,27 @@ recorded.
                                                                   it is open
    ==============================  =====  ======================  =================================================
 
-6. Running
+6. Mutants and coverage
+=======================
+
+The sign-off mutants check plants 30 mutants in the RTL and 20 in its
+control logic, and the bench must catch them. On 2026-12-22 (commit
+93c4ccf, ``--only coverage,mutants``) it caught 28 of 30 (93.3%, at least
+85 needed) and 20 of 20 control mutants. Lines were 99.2% covered (1,337 of
+1,348) and branches 98.2% (648 of 660).
+
+The two survivors are in the hold branch of the stepper's first scan stage
+(``rast_stepper.v``, the ``if (scan_go)`` block): ``r1_row_far[1]``
+inverted and ``r1_column_in[3]`` held at 0 while ``scan_go`` is low. In
+that branch the stage holds its sample fields, and the only item that then
+enters the next stage is a falloff-table write (``inject_table``). A
+table write carries its quad mask into the quad FIFO, but the falloff unit
+applies a table entry from its position and colour fields alone and never
+reads its mask. No output depends on these held values, so no test can
+catch the two mutants. This was found by reading the RTL, and it was not
+proved by a tool.
+
+7. Running
 ==========
 
 The bench is built by Verilator (``--binary --timing``) with the RTL files
@@ -310,7 +330,7 @@ then the two bench files, with ``rast_tb`` as top. Each run is started from
 the root of the checkout. The generator rewrites ``tests/cases`` from the
 model (``python3 tests/gen_cases.py``).
 
-7. Not checked
+8. Not checked
 ==============
 
 The following are outside the bench:

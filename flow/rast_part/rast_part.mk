@@ -72,3 +72,11 @@ part-ci:
 
 part-clean:
 	rm -rf $(PART_WORK)
+
+# --------------------------------------------------------------------------
+# Reports
+# --------------------------------------------------------------------------
+part-timing:
+	$(call orfs,$(PART_CONFIG),$(PART_WORK),run \
+	  RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/placed_timing.tcl RUN_LOG_NAME_STEM=timing \
+	  TIMING_DB=$(PART_PLACED))

@@ -1,7 +1,7 @@
 # ==========================================================================
-# timing.tcl : placed top-level timing at the slow corner
+# placed_timing.tcl : placed timing of a level at the slow corner
 # ==========================================================================
-# Runs inside the top's flow settings (ORFS 'run') on TIMING_DB, with its
+# Runs inside a level's flow settings (ORFS 'run') on TIMING_DB, with its
 # SDC beside it and both corners loaded.
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -20,27 +20,29 @@ proc section {title body} {
     sta::redirect_file_end
 }
 
-section "slow corner summary" {
-    report_worst_slack -max -corner slow
-    report_tns -corner slow
-    report_worst_slack -min -corner fast
+# Worst slack and TNS are over both corners: setup binds at the slow one,
+# hold at the fast one.
+section "summary" {
+    report_worst_slack -max
+    report_tns -max
+    report_worst_slack -min
 }
 
 # path groups by boundary
 section "worst input paths, slow" {
-    report_checks -path_delay max -corner slow -from [all_inputs] -group_path_count 3 \
+    report_checks -path_delay max -scenes slow -from [all_inputs] -group_path_count 3 \
         -fields {slew cap fanout} -digits 1
 }
 section "worst output paths, slow" {
-    report_checks -path_delay max -corner slow -to [all_outputs] -group_path_count 3 \
+    report_checks -path_delay max -scenes slow -to [all_outputs] -group_path_count 3 \
         -fields {slew cap fanout} -digits 1
 }
 section "worst paths, slow" {
-    report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 \
+    report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 \
         -fields {slew cap fanout} -digits 1
 }
-section "failing endpoints, slow" {
-    report_check_types -max_delay -violators -corner slow
+section "failing endpoints" {
+    report_check_types -max_delay -violators
 }
 
 puts "timing: report in $report"
