@@ -19,6 +19,7 @@
     "rtl/top/rast_binner.v",
     "rtl/top/rast_csa_multiply.v",
     "rtl/top/rast_link.v",
+    "rtl/top/rast_load_slice.v",
     "rtl/top/rast_perf.v",
     "rtl/top/rast_reciprocal.v",
     "rtl/top/rast_regfile.v",

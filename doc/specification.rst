@@ -137,6 +137,13 @@ SRAMs of its slot, and the write mask selects the half and the covered
 samples. One slot renders while the other loads or writes back, and the two
 never share an SRAM port.
 
+Tile loads leave the AXI4 master's read register on the north edge and are
+registered once more in the north strip above each column, because one
+register cannot reach all eight partitions within a cycle. The master holds
+outgoing write beats in two entries used in turn, so ``m_axi_wready``, which
+arrives late from L2, reaches only the entry flags and the read pointer and
+not the 256 data enables.
+
 2.5 Throughput
 --------------
 
@@ -212,7 +219,11 @@ cluster's reset synchronizers, so both are timed inputs. No flip-flop uses an
 asynchronous reset, because no ASAP7 scan flip-flop has one. Only control
 state is reset. ``rst_n`` is registered at the southwest corner, at the
 centre of the clock H-tree and at each partition's pin before it fans out,
-because the far partitions lie over 400 um from the corner pin. The outcome of
+because the far partitions lie over 400 um from the corner pin. The AXI4
+master and the column load registers in the north strip take a stage of
+their own after the corner, and the counters take the stage at the centre.
+The AXI4 ready and valid outputs also take the pin itself, so they fall on
+the first edge of a reset. The outcome of
 each reset alone is given in the interface document, section 6.3.
 
 4. Cell list

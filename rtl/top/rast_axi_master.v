@@ -226,12 +226,17 @@ module rast_axi_master (
     // Write data
     // ======================================================================
 
-    reg         port_w_valid_q;
-    reg [255:0] port_w_data_q;
-    reg         port_w_last_q;
-    reg         skid_w_valid_q;
-    reg [255:0] skid_w_data_q;
-    reg         skid_w_last_q;
+    // Two beat entries used in turn. m_axi_wready reaches only the entry
+    // flags and the read pointer, not the 256 data enables, because it
+    // arrives late from L2 and the data flops span the north strip. The read
+    // pointer has one copy for each 32-bit lane of m_axi_wdata.
+    reg [1:0]   w_valid_q;
+    reg [1:0]   w_last_q;
+    reg [255:0] w_data0_q;
+    reg [255:0] w_data1_q;
+    reg         w_wptr_q;
+    (* keep *)
+    reg [7:0]   w_rptr_q;
     reg [7:0]   wb_ready_q;
 
     reg [255:0] beat_data;
@@ -244,44 +249,48 @@ module rast_axi_master (
     assign beat_take = |(wb_valid & wb_ready_q);
     assign beat_last = |(wb_valid & wb_ready_q & wb_last);
 
-    wire w_pop            = port_w_valid_q & m_axi_wready;
-    wire w_head_valid_next = skid_w_valid_q | (port_w_valid_q & ~w_pop) | beat_take;
-    wire w_skid_valid_next = (skid_w_valid_q & ~w_pop) | (beat_take & port_w_valid_q & (skid_w_valid_q | ~w_pop));
-    wire w_room_next       = ~(w_head_valid_next & w_skid_valid_next);
+    wire       w_rptr      = w_rptr_q[0];
+    wire       w_head      = w_rptr ? w_valid_q[1] : w_valid_q[0];
+    wire       w_pop       = w_head & m_axi_wready;
+    wire [1:0] w_pop_mask  = {w_pop & w_rptr, w_pop & ~w_rptr};
+    wire [1:0] w_push_mask = {beat_take & w_wptr_q, beat_take & ~w_wptr_q};
+    wire [1:0] w_valid_next = (w_valid_q & ~w_pop_mask) | w_push_mask;
+    wire       w_room_next  = ~(&w_valid_next);
 
     always @(posedge clk)
-        if (!port_rst_n)
-            port_w_valid_q <= 1'b0;
-        else
-            port_w_valid_q <= w_head_valid_next;
-
-    always @(posedge clk)
-        if (!rst_n) begin
-            skid_w_valid_q <= 1'b0;
-            wb_ready_q     <= 8'd0;
+        if (!port_rst_n) begin
+            w_valid_q <= 2'b00;
+            w_last_q  <= 2'b00;
+            w_wptr_q  <= 1'b0;
+            w_rptr_q  <= 8'd0;
         end else begin
-            skid_w_valid_q <= w_skid_valid_next;
-            wb_ready_q     <= (8'd1 << order_head_next) & {8{(order_count_next != 4'd0) & w_room_next}};
+            w_valid_q <= w_valid_next;
+            if (w_push_mask[0])
+                w_last_q[0] <= beat_last;
+            if (w_push_mask[1])
+                w_last_q[1] <= beat_last;
+            w_wptr_q  <= w_wptr_q ^ beat_take;
+            w_rptr_q  <= w_rptr_q ^ {8{w_pop}};
         end
 
     always @(posedge clk)
         if (!rst_n)
-            port_w_last_q <= 1'b0;
-        else if (w_pop && skid_w_valid_q)
-            port_w_last_q <= skid_w_last_q;
-        else if (beat_take && (w_pop || !port_w_valid_q))
-            port_w_last_q <= beat_last;
+            wb_ready_q <= 8'd0;
+        else
+            wb_ready_q <= (8'd1 << order_head_next) & {8{(order_count_next != 4'd0) & w_room_next}};
 
     always @(posedge clk) begin
-        if (w_pop && skid_w_valid_q)
-            port_w_data_q <= skid_w_data_q;
-        else if (beat_take && (w_pop || !port_w_valid_q))
-            port_w_data_q <= beat_data;
-        if (beat_take && port_w_valid_q && (skid_w_valid_q || !w_pop)) begin
-            skid_w_data_q <= beat_data;
-            skid_w_last_q <= beat_last;
-        end
+        if (w_push_mask[0])
+            w_data0_q <= beat_data;
+        if (w_push_mask[1])
+            w_data1_q <= beat_data;
     end
+
+    reg [255:0] w_data_out;
+    always @(*)
+        for (beat_index = 0; beat_index < 8; beat_index = beat_index + 1)
+            w_data_out[32*beat_index +: 32] = w_rptr_q[beat_index] ? w_data1_q[32*beat_index +: 32]
+                                                                   : w_data0_q[32*beat_index +: 32];
 
     // ======================================================================
     // Read data and write response
@@ -337,10 +346,10 @@ module rast_axi_master (
     assign m_axi_awsize  = 3'd5;
     assign m_axi_awburst = 2'd1;
     assign m_axi_awvalid = port_aw_valid_q;
-    assign m_axi_wdata   = port_w_data_q;
+    assign m_axi_wdata   = w_data_out;
     assign m_axi_wstrb   = 32'hFFFF_FFFF;
-    assign m_axi_wlast   = port_w_last_q;
-    assign m_axi_wvalid  = port_w_valid_q;
+    assign m_axi_wlast   = w_rptr ? w_last_q[1] : w_last_q[0];
+    assign m_axi_wvalid  = w_head;
     assign m_axi_bready  = port_b_ready_q;
 
     assign tr_ready = ~req_valid_q;
@@ -353,6 +362,6 @@ module rast_axi_master (
     assign ev_write_done = port_b_valid_q;
     assign ev_error      = (port_r_valid_q & (port_r_resp_q != 2'd0)) | (port_b_valid_q & (port_b_resp_q != 2'd0));
     assign busy          = (|req_valid_q) | port_ar_valid_q | port_aw_valid_q | (order_count_q != 4'd0)
-                         | port_w_valid_q | skid_w_valid_q;
+                         | (|w_valid_q);
 
 endmodule

@@ -77,6 +77,7 @@ module rast_top (
 
     wire rst_core_n;
     wire rst_part_n;
+    wire rst_north_n;
     wire reg_rst_core_n;
 
     rast_reset_stage u_rst_corner (
@@ -91,6 +92,14 @@ module rast_top (
         .rst_out_n (rst_part_n)
     );
 
+    // The AXI4 master in the north strip is too far from the corner for one
+    // cycle, so it takes a stage of its own.
+    rast_reset_stage u_rst_north (
+        .clk       (clk),
+        .rst_in_n  (rst_core_n),
+        .rst_out_n (rst_north_n)
+    );
+
     rast_reset_stage u_rst_reg (
         .clk       (reg_clk),
         .rst_in_n  (reg_rst_n),
@@ -100,6 +109,7 @@ module rast_top (
     // Port handshake flops also take the raw pin, so the ports close on the
     // first edge of a reset.
     wire port_rst_n     = rst_n & rst_core_n;
+    wire axi_port_rst_n = rst_n & rst_north_n;
     wire reg_port_rst_n = reg_rst_n & reg_rst_core_n;
 
     // ======================================================================
@@ -299,8 +309,8 @@ module rast_top (
 
     rast_axi_master u_axi (
         .clk           (clk),
-        .rst_n         (rst_core_n),
-        .port_rst_n    (port_rst_n),
+        .rst_n         (rst_north_n),
+        .port_rst_n    (axi_port_rst_n),
         .m_axi_arid    (m_axi_arid),
         .m_axi_araddr  (m_axi_araddr),
         .m_axi_arlen   (m_axi_arlen),
@@ -347,6 +357,57 @@ module rast_top (
         .busy          (axi_busy)
     );
 
+    // Tile loads are registered again above each column, because one
+    // register on the north edge cannot reach all eight partitions in a
+    // cycle. Column c feeds partitions c and c + 4.
+    wire [7:0]    column_ld_valid;
+    wire [1023:0] column_ld_data;
+    wire [3:0]    column_ld_last;
+
+    rast_load_slice u_load_slice0 (
+        .clk       (clk),
+        .rst_n     (rst_north_n),
+        .in_valid  ({ld_valid[4], ld_valid[0]}),
+        .in_data   (ld_data),
+        .in_last   (ld_last),
+        .out_valid ({column_ld_valid[4], column_ld_valid[0]}),
+        .out_data  (column_ld_data[255:0]),
+        .out_last  (column_ld_last[0])
+    );
+
+    rast_load_slice u_load_slice1 (
+        .clk       (clk),
+        .rst_n     (rst_north_n),
+        .in_valid  ({ld_valid[5], ld_valid[1]}),
+        .in_data   (ld_data),
+        .in_last   (ld_last),
+        .out_valid ({column_ld_valid[5], column_ld_valid[1]}),
+        .out_data  (column_ld_data[511:256]),
+        .out_last  (column_ld_last[1])
+    );
+
+    rast_load_slice u_load_slice2 (
+        .clk       (clk),
+        .rst_n     (rst_north_n),
+        .in_valid  ({ld_valid[6], ld_valid[2]}),
+        .in_data   (ld_data),
+        .in_last   (ld_last),
+        .out_valid ({column_ld_valid[6], column_ld_valid[2]}),
+        .out_data  (column_ld_data[767:512]),
+        .out_last  (column_ld_last[2])
+    );
+
+    rast_load_slice u_load_slice3 (
+        .clk       (clk),
+        .rst_n     (rst_north_n),
+        .in_valid  ({ld_valid[7], ld_valid[3]}),
+        .in_data   (ld_data),
+        .in_last   (ld_last),
+        .out_valid ({column_ld_valid[7], column_ld_valid[3]}),
+        .out_data  (column_ld_data[1023:768]),
+        .out_last  (column_ld_last[3])
+    );
+
     // ======================================================================
     // Counters and status
     // ======================================================================
@@ -360,7 +421,7 @@ module rast_top (
 
     rast_perf u_perf (
         .clk           (clk),
-        .rst_n         (rst_core_n),
+        .rst_n         (rst_part_n),
         .perf_clear    (perf_clear),
         .ev_word       (ev_word),
         .ev_point      (ev_point),
@@ -406,9 +467,9 @@ module rast_top (
         .pt_valid      (part_pt_valid[0]),
         .pt_data       (part_pt_data),
         .pt_ready      (part_pt_ready[0]),
-        .ld_valid      (ld_valid[0]),
-        .ld_data       (ld_data),
-        .ld_last       (ld_last),
+        .ld_valid      (column_ld_valid[0]),
+        .ld_data       (column_ld_data[255:0]),
+        .ld_last       (column_ld_last[0]),
         .wb_valid      (wb_valid[0]),
         .wb_ready      (wb_ready[0]),
         .wb_data       (wb_data[255:0]),
@@ -436,9 +497,9 @@ module rast_top (
         .pt_valid      (part_pt_valid[1]),
         .pt_data       (part_pt_data),
         .pt_ready      (part_pt_ready[1]),
-        .ld_valid      (ld_valid[1]),
-        .ld_data       (ld_data),
-        .ld_last       (ld_last),
+        .ld_valid      (column_ld_valid[1]),
+        .ld_data       (column_ld_data[511:256]),
+        .ld_last       (column_ld_last[1]),
         .wb_valid      (wb_valid[1]),
         .wb_ready      (wb_ready[1]),
         .wb_data       (wb_data[511:256]),
@@ -466,9 +527,9 @@ module rast_top (
         .pt_valid      (part_pt_valid[2]),
         .pt_data       (part_pt_data),
         .pt_ready      (part_pt_ready[2]),
-        .ld_valid      (ld_valid[2]),
-        .ld_data       (ld_data),
-        .ld_last       (ld_last),
+        .ld_valid      (column_ld_valid[2]),
+        .ld_data       (column_ld_data[767:512]),
+        .ld_last       (column_ld_last[2]),
         .wb_valid      (wb_valid[2]),
         .wb_ready      (wb_ready[2]),
         .wb_data       (wb_data[767:512]),
@@ -496,9 +557,9 @@ module rast_top (
         .pt_valid      (part_pt_valid[3]),
         .pt_data       (part_pt_data),
         .pt_ready      (part_pt_ready[3]),
-        .ld_valid      (ld_valid[3]),
-        .ld_data       (ld_data),
-        .ld_last       (ld_last),
+        .ld_valid      (column_ld_valid[3]),
+        .ld_data       (column_ld_data[1023:768]),
+        .ld_last       (column_ld_last[3]),
         .wb_valid      (wb_valid[3]),
         .wb_ready      (wb_ready[3]),
         .wb_data       (wb_data[1023:768]),
@@ -526,9 +587,9 @@ module rast_top (
         .pt_valid      (part_pt_valid[4]),
         .pt_data       (part_pt_data),
         .pt_ready      (part_pt_ready[4]),
-        .ld_valid      (ld_valid[4]),
-        .ld_data       (ld_data),
-        .ld_last       (ld_last),
+        .ld_valid      (column_ld_valid[4]),
+        .ld_data       (column_ld_data[255:0]),
+        .ld_last       (column_ld_last[0]),
         .wb_valid      (wb_valid[4]),
         .wb_ready      (wb_ready[4]),
         .wb_data       (wb_data[1279:1024]),
@@ -556,9 +617,9 @@ module rast_top (
         .pt_valid      (part_pt_valid[5]),
         .pt_data       (part_pt_data),
         .pt_ready      (part_pt_ready[5]),
-        .ld_valid      (ld_valid[5]),
-        .ld_data       (ld_data),
-        .ld_last       (ld_last),
+        .ld_valid      (column_ld_valid[5]),
+        .ld_data       (column_ld_data[511:256]),
+        .ld_last       (column_ld_last[1]),
         .wb_valid      (wb_valid[5]),
         .wb_ready      (wb_ready[5]),
         .wb_data       (wb_data[1535:1280]),
@@ -586,9 +647,9 @@ module rast_top (
         .pt_valid      (part_pt_valid[6]),
         .pt_data       (part_pt_data),
         .pt_ready      (part_pt_ready[6]),
-        .ld_valid      (ld_valid[6]),
-        .ld_data       (ld_data),
-        .ld_last       (ld_last),
+        .ld_valid      (column_ld_valid[6]),
+        .ld_data       (column_ld_data[767:512]),
+        .ld_last       (column_ld_last[2]),
         .wb_valid      (wb_valid[6]),
         .wb_ready      (wb_ready[6]),
         .wb_data       (wb_data[1791:1536]),
@@ -616,9 +677,9 @@ module rast_top (
         .pt_valid      (part_pt_valid[7]),
         .pt_data       (part_pt_data),
         .pt_ready      (part_pt_ready[7]),
-        .ld_valid      (ld_valid[7]),
-        .ld_data       (ld_data),
-        .ld_last       (ld_last),
+        .ld_valid      (column_ld_valid[7]),
+        .ld_data       (column_ld_data[1023:768]),
+        .ld_last       (column_ld_last[3]),
         .wb_valid      (wb_valid[7]),
         .wb_ready      (wb_ready[7]),
         .wb_data       (wb_data[2047:1792]),
