@@ -71,5 +71,6 @@ failed.
 In mode shift OpenSTA times no register behind a clock gate, because SE is
 held at 1 (8,989 unconstrained endpoints in this check). The flow check is
 therefore run on mode func only, and mode shift is left to the sign-off's
-own timing. Scan chains are not stitched yet, so the chain trace of
-part_floorplan.tcl has only been run on the looped state.
+own timing. The chain trace of part_floorplan.tcl was run on stitched
+chains with two chain ends swapped and one flop taken out (part-04), and
+failed.

@@ -87,7 +87,11 @@ export PLACE_DENSITY          = 0.60
 export GPL_ROUTABILITY_DRIVEN = 0
 export GLOBAL_PLACEMENT_ARGS  = -timing_driven_net_reweight_overflow 50
 export SKIP_REPORT_METRICS    = 1
-export POST_GLOBAL_PLACE_TCL  = $(FLOW_COMMON)/supplies.tcl
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_PART)/stitch.tcl
 export POST_RESIZE_TCL        = $(FLOW_COMMON)/supplies.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_COMMON)/supplies.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_COMMON)/dont_use.tcl
+
+# Eight chains by location, stitched once the flops have their places
+export SCAN_CHAINS      = 8
+export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L

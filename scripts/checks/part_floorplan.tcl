@@ -377,47 +377,76 @@ verdict scan_flops [expr { $flops > 0 && $scan_flops == $flops }] \
 verdict scan_enables [expr { [llength $loose_enables] == 0 }] \
   "[llength $loose_enables] scan flops or clock gates without scan_en on SE"
 
-# Until the chains are stitched every SI is looped to its own QN; once they
-# are, each scan_in[i] must reach scan_out[i] through its share of flops.
+# Until the chains are stitched every SI is looped to its own QN. Once they
+# are, each scan_in[i] must reach scan_out[i] through its share of flops,
+# and no chain may be more than 1% longer than the shortest.
+proc chain_loads { net } {
+  set loads {}
+  set nets [list $net]
+  for { set hops 0 } { $hops < 32 && [llength $nets] } { incr hops } {
+    set next {}
+    foreach net $nets {
+      foreach bterm [$net getBTerms] {
+        if { [string match {scan_out\[*\]} [$bterm getName]] } {
+          lappend loads [list port [$bterm getName]]
+        }
+      }
+      foreach term [$net getITerms] {
+        set inst [$term getInst]
+        if { [[$term getMTerm] getName] eq "SI" } {
+          lappend loads [list flop $inst]
+        } elseif { [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] && [$term isInputSignal] } {
+          lappend next [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    set nets $next
+  }
+  return $loads
+}
+
+set chain_ports [llength [lsearch -all [lmap bterm [$block getBTerms] { $bterm getName }] {scan_in\[*\]}]]
 if { $looped == $scan_flops } {
   verdict scan_chains 1 "not stitched yet: all $looped SI pins looped to their own QN"
 } else {
-  set reached 0
-  set broken {}
+  set lengths {}
+  set broken  {}
+  set visited {}
   for { set i 0 } { $i < 8 } { incr i } {
-    set net [[$block findBTerm "scan_in\[$i\]"] getNet]
-    set steps 0
-    set end "NULL"
-    while { $net ne "NULL" && $steps <= $scan_flops } {
-      set next "NULL"
-      foreach term [$net getITerms] {
-        set inst [$term getInst]
-        set pin  [[$term getMTerm] getName]
-        if { $pin eq "SI" } {
-          set next [[$inst findITerm QN] getNet]
-          incr reached
-          break
-        }
-        if { [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] && [$term isInputSignal] } {
-          set next [[$inst findITerm Y] getNet]
-          break
-        }
-      }
-      if { $next eq "NULL" } {
-        foreach bterm [$net getBTerms] {
-          set end [$bterm getName]
-        }
+    set port [$block findBTerm "scan_in\[$i\]"]
+    set net  [expr { $port eq "NULL" ? "NULL" : [$port getNet] }]
+    set length 0
+    set end    none
+    while { $net ne "NULL" } {
+      set loads [chain_loads $net]
+      if { [llength $loads] != 1 } {
+        set end "[llength $loads] loads"
         break
       }
-      set net $next
-      incr steps
+      lassign [lindex $loads 0] kind item
+      if { $kind eq "port" } {
+        set end $item
+        break
+      }
+      if { [dict exists $visited $item] } {
+        set end "a loop"
+        break
+      }
+      dict set visited $item 1
+      incr length
+      set net [[$item findITerm QN] getNet]
     }
+    lappend lengths $length
     if { $end ne "scan_out\[$i\]" } {
-      lappend broken $i
+      lappend broken "$i ($end)"
     }
   }
-  verdict scan_chains [expr { [llength $broken] == 0 && $reached == $scan_flops }] \
-    "$reached of $scan_flops scan flops on chains, broken chains: [expr { [llength $broken] ? $broken : "none" }]"
+  set reached  [tcl::mathop::+ {*}$lengths]
+  set shortest [tcl::mathfunc::min {*}$lengths]
+  set longest  [tcl::mathfunc::max {*}$lengths]
+  set balanced [expr { $shortest > 0 && $longest <= 1.01 * $shortest }]
+  verdict scan_chains [expr { $chain_ports == 8 && [llength $broken] == 0 && $reached == $scan_flops && $balanced }] \
+    "$chain_ports chain inputs, $reached of $scan_flops scan flops on chains of $shortest to $longest, broken chains: [expr { [llength $broken] ? [join $broken {, }] : "none" }]"
 }
 
 puts "PART_FLOORPLAN [expr { $failures ? "FAIL" : "PASS" }]"
