@@ -29,9 +29,14 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # Sign-off holds scan_en low in this mode (SCAN_EN of the mode). The flow leaves
-# it free, so that repair also sees the shift paths at the functional clock.
+# it free, so that hold repair also sees the shift paths. Its paths are bounded
+# by the 10 ns shift period there, because scan_en switches only in mode shift;
+# timed at 1 ns, the repair chained buffers across the die for nothing.
 if {[info exists ::env(SCAN_EN)]} {
     set_case_analysis $::env(SCAN_EN) [get_ports scan_en]
+} else {
+    set_max_delay 10000 -from [get_ports scan_en]
+    set_min_delay 0     -from [get_ports scan_en]
 }
 
 set core_outside [at_mean_arrival clk]

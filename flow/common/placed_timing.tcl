@@ -6,7 +6,8 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set stem [file rootname [file tail $::env(TIMING_DB)]]
-load_design $stem.odb $stem.sdc
+set sdc  [expr {[info exists ::env(TIMING_SDC)] ? $::env(TIMING_SDC) : "$stem.sdc"}]
+load_design $stem.odb $sdc
 estimate_parasitics -placement
 
 set report $::env(REPORTS_DIR)/timing_$stem.rpt

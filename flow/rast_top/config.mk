@@ -38,9 +38,12 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PART_ABSTRACT_DIR)/rast_part_fast
 # Synthesis
 # ==========================================================================
 
-# Flat synthesis with clock gates, as for the partition. Registers keep
-# their RTL names (u_axi.*), which the placement regions match.
-export SYNTH_SCRIPT           = $(FLOW_COMMON)/synth.tcl
+# The partition's synthesis with the units kept as modules (synth.tcl), so
+# that their cells carry the unit's name (u_axi/*) for the placement regions.
+export SYNTH_SCRIPT           = $(TOP_FLOW_DIR)/synth.tcl
+export SYNTH_KEEP_MODULES     = rast_link rast_setup rast_binner rast_bcast_slice \
+                                rast_axi_master rast_regfile rast_perf rast_reset_stage \
+                                rast_load_slice
 export SYNTH_ARGS             = -noabc
 export ADDER_MAP_FILE        :=
 export ABC_CLOCK_PERIOD_IN_PS = 1000
@@ -57,7 +60,7 @@ export SCAN_ENABLE_PORT       = scan_en
 export DIE_AREA  = $(shell tclsh $(TOP_FLOW_DIR)/outline.tcl die  $(ADDITIONAL_LEFS))
 export CORE_AREA = $(shell tclsh $(TOP_FLOW_DIR)/outline.tcl core $(ADDITIONAL_LEFS))
 
-export POST_FLOORPLAN_TCL  = $(FLOW_COMMON)/scan_swap.tcl
+export POST_FLOORPLAN_TCL  = $(TOP_FLOW_DIR)/scan.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macros.tcl
 export MACRO_ROWS_HALO_X   = 0.54
 export MACRO_ROWS_HALO_Y   = 0.54
@@ -74,7 +77,21 @@ export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/pins.tcl
 # ==========================================================================
 
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/regions.tcl
+export PRE_RESIZE_TCL               = $(TOP_FLOW_DIR)/release_regions.tcl
 export PLACE_DENSITY                = 0.60
+
+# Timing-driven placement buffers while the regions still hold the units,
+# and its buffers cannot join them. Placement is wirelength driven here, and
+# the resizer and a timing repair after detailed placement take over.
+export GPL_TIMING_DRIVEN = 0
+
+# Over the partitions only M7 is free, so the placer's congestion estimate
+# counts every net that spans a partition as overflow and inflates the
+# strips' cells for nothing. Congestion is judged at global routing.
+export GPL_ROUTABILITY_DRIVEN = 0
+
+# The default port buffer is a delay cell (HB3xp67) once those are freed.
+export BUFFER_PORTS_ARGS = -buffer_cell BUFx4_ASAP7_75t_L
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_COMMON)/dont_use.tcl
 
 export MIN_ROUTING_LAYER = M2

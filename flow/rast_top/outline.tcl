@@ -4,7 +4,7 @@
 
 namespace eval outline {
     variable margin      1.08
-    variable west_strip  12.0
+    variable west_strip  18.0
     variable north_strip 24.0
     variable mid_channel 12.0
     variable col_channel 6.0

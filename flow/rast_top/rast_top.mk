@@ -8,14 +8,15 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../common/common.mk
 TOP_CONFIG   := $(PROJECT_ROOT)/flow/rast_top/config.mk
 TOP_WORK     := $(PROJECT_ROOT)/build/rast_top
 TOP_RESULTS  := $(TOP_WORK)/results/asap7/rast_top/base
-TOP_ABSTRACT := $(TOP_WORK)/abstract
+TOP_ABSTRACT ?= $(TOP_WORK)/abstract
+TOP_SYNTH    := $(TOP_RESULTS)/1_2_yosys.v
 TOP_SDC      := $(TOP_WORK)/rast_top.sdc
-TOP_PLACED   := $(TOP_RESULTS)/3_place.odb
+TOP_PLACED   := $(TOP_RESULTS)/3_6_place_repair_timing.odb
 
 TOP_FUNC_SDC := $(PROJECT_ROOT)/constraints/rast_top.sdc \
                 $(PROJECT_ROOT)/constraints/rast_top_scan.sdc
 
-.PHONY: top-abstract top-synth top-floorplan top-place top-timing top-early
+.PHONY: top-abstract top-views top-synth top-synth-only top-floorplan top-place top-timing top-early top-ci
 
 # --------------------------------------------------------------------------
 # Inputs
@@ -25,32 +26,50 @@ $(TOP_SDC): $(TOP_FUNC_SDC)
 	mkdir -p $(dir $@)
 	cat $^ > $@
 
-# Partition views from its placed database, one OpenROAD session a corner
-$(TOP_ABSTRACT)/rast_part.lef: $(PART_PLACED) $(PART_SDC) $(PROJECT_ROOT)/flow/rast_top/abstract.tcl
+# Partition views from its placed database (VIEW_SOURCE), one OpenROAD
+# session a corner. CI writes them from the global placement instead, which
+# has the same outline and pins and serves synthesis and the early checks.
+VIEW_SOURCE ?= $(PART_PLACED)
+
+top-views:
 	mkdir -p $(TOP_ABSTRACT)
 	for corner in slow fast typ; do \
 	  $(call orfs,$(PART_CONFIG),$(TOP_WORK)/abstract_run,run \
 	    RUN_SCRIPT=$(PROJECT_ROOT)/flow/rast_top/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
-	    VIEW_CORNER=$$corner VIEW_DB=$(PART_PLACED) VIEW_SDC=$(PART_SDC) VIEW_DIR=$(TOP_ABSTRACT)) \
-	    > $(TOP_ABSTRACT)/$$corner.log 2>&1 || exit 1; \
+	    VIEW_CORNER=$$corner VIEW_DB=$(abspath $(VIEW_SOURCE)) VIEW_SDC=$(PART_SDC) \
+	    VIEW_DIR=$(abspath $(TOP_ABSTRACT))) \
+	    > $(TOP_ABSTRACT)/$$corner.log 2>&1 || { tail -20 $(TOP_ABSTRACT)/$$corner.log; exit 1; }; \
+	  test -s $(TOP_ABSTRACT)/rast_part_$$corner.lib || { echo "no $$corner view"; exit 1; }; \
 	done
+	test -s $(TOP_ABSTRACT)/rast_part.lef
 
-top-abstract: part-place
-	$(MAKE) --no-print-directory $(TOP_ABSTRACT)/rast_part.lef
+# The views follow the placed partition; make place the partition only when
+# its database is missing, so that a top run never rebuilds it on its own.
+$(TOP_ABSTRACT)/rast_part.lef: | $(VIEW_SOURCE)
+	$(MAKE) --no-print-directory top-views
+
+$(PART_PLACED):
+	$(MAKE) --no-print-directory part-place
+
+top-abstract: $(TOP_ABSTRACT)/rast_part.lef
 
 # --------------------------------------------------------------------------
 # Flow stages
 # --------------------------------------------------------------------------
-top-synth: $(CELLS_DIR)/dont_use.txt $(TOP_SDC) top-abstract
-	$(call orfs,$(TOP_CONFIG),$(TOP_WORK),synth PART_ABSTRACT_DIR=$(TOP_ABSTRACT))
-	$(PYTHON) $(PROJECT_ROOT)/scripts/cells/count_cells.py $(TOP_RESULTS)/1_2_yosys.v \
+top-synth: top-abstract
+	$(MAKE) --no-print-directory top-synth-only
+
+top-synth-only: $(CELLS_DIR)/dont_use.txt $(TOP_SDC)
+	$(call orfs,$(TOP_CONFIG),$(TOP_WORK),synth PART_ABSTRACT_DIR=$(abspath $(TOP_ABSTRACT)))
+	$(PYTHON) $(PROJECT_ROOT)/scripts/cells/count_cells.py $(TOP_SYNTH) --slvt-max 100 \
 	  --withdrawn $(CELLS_DIR)/withdrawn.txt
 
 top-floorplan: top-synth
 	$(call orfs,$(TOP_CONFIG),$(TOP_WORK),floorplan PART_ABSTRACT_DIR=$(TOP_ABSTRACT))
 
+# Placement is wirelength driven at the top, so a timing repair follows it.
 top-place: top-floorplan
-	$(call orfs,$(TOP_CONFIG),$(TOP_WORK),place PART_ABSTRACT_DIR=$(TOP_ABSTRACT))
+	$(call orfs,$(TOP_CONFIG),$(TOP_WORK),place place_repair_timing PART_ABSTRACT_DIR=$(TOP_ABSTRACT))
 	$(PYTHON) $(PROJECT_ROOT)/scripts/cells/count_cells.py $(TOP_PLACED) \
 	  --withdrawn $(CELLS_DIR)/withdrawn.txt
 
@@ -59,8 +78,21 @@ top-place: top-floorplan
 # --------------------------------------------------------------------------
 top-timing:
 	$(call orfs,$(TOP_CONFIG),$(TOP_WORK),run PART_ABSTRACT_DIR=$(TOP_ABSTRACT) \
-	  RUN_SCRIPT=$(PROJECT_ROOT)/flow/rast_top/timing.tcl RUN_LOG_NAME_STEM=timing \
-	  TIMING_DB=$(TOP_PLACED))
+	  RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/placed_timing.tcl RUN_LOG_NAME_STEM=timing \
+	  TIMING_DB=$(TOP_PLACED) TIMING_SDC=3_place.sdc)
 
 top-early:
-	signoff run signoff/rast_top.toml --early $(TOP_PLACED)
+	cd $(PROJECT_ROOT) && signoff run signoff/rast_top.toml --early $(TOP_PLACED)
+
+# CI: views from the partition's global placement, top synthesis, and the
+# early checks on the synthesized top, which CI does not place.
+TOP_CI_VIEWS := $(PROJECT_ROOT)/build/ci/abstract
+
+top-ci:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory top-views TOP_ABSTRACT=$(TOP_CI_VIEWS) VIEW_SOURCE=$(PART_GP) && \
+	$(MAKE) --no-print-directory top-synth-only TOP_ABSTRACT=$(TOP_CI_VIEWS) && \
+	( cd $(PROJECT_ROOT) && signoff run signoff/rast_top.toml --early $(TOP_SYNTH) -D views=build/ci/abstract ); \
+	status=$$?; \
+	echo "top-ci: $$(( $$(date +%s) - start )) s wall time"; \
+	exit $$status

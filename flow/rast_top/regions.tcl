@@ -1,6 +1,8 @@
 # ==========================================================================
-# regions.tcl : placement regions of the top's own logic
+# regions.tcl : placement regions of the top's own units
 # ==========================================================================
+# The regions hold each unit in its strip during global placement and are
+# removed again before the resizer runs (release_regions.tcl).
 
 source $::env(TOP_FLOW_DIR)/outline.tcl
 
@@ -11,8 +13,6 @@ set part_width  [expr {double([$master getWidth]) / $dbu}]
 set part_height [expr {double([$master getHeight]) / $dbu}]
 set layout [outline::layout $part_width $part_height]
 
-# Puts every instance whose name matches one of the patterns into an
-# inclusive region of the given boxes (um); other cells may share them.
 proc region {name boxes patterns} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -39,15 +39,24 @@ proc region {name boxes patterns} {
     foreach inst $members {
         $group addInst $inst
     }
-    puts "regions: $name holds [llength $members] instances"
+    utl::info FLW 951 "regions: $name holds [llength $members] instances"
 }
+
+# ==========================================================================
+# Areas
+# ==========================================================================
 
 lassign [dict get $layout west]   west_x0 west_y0 west_x1 west_y1
 lassign [dict get $layout north]  north_x0 north_y0 north_x1 north_y1
 lassign [dict get $layout middle] middle_x0 middle_y0 middle_x1 middle_y1
-set middle_y [expr {($middle_y0 + $middle_y1) / 2}]
 
-# H-tree centre: midway between the pin-edge centres of the two middle columns
+# A band along the die edge stays outside the regions for the port buffers,
+# which belong to no unit.
+set band 2.16
+set west_x0  [expr {$west_x0 + $band}]
+set north_y1 [expr {$north_y1 - $band}]
+
+# H-tree centre: midway between the pin-edge centres of the middle columns
 set column1_x [lindex [dict get $layout p1] 0]
 set column2_x [lindex [dict get $layout p2] 0]
 set centre_x [expr {($column1_x + $column2_x + $part_width) / 2}]
@@ -56,16 +65,18 @@ set centre_x [expr {($column1_x + $column2_x + $part_width) / 2}]
 # West strip: link, setup, binner and register file
 # ==========================================================================
 
-# Flat synthesis keeps the RTL names of registers (u_setup.*) but not of
-# gates, so the regions hold the registers and the gates follow them.
-region west [list [list $west_x0 $west_y0 $west_x1 $west_y1]] \
-    {u_link.* u_setup.* u_binner.* u_regs.*}
+# The reset registers take the strip's bottom 10 um, and regions must not
+# overlap, so the west region starts above them.
+set corner_y1 [expr {$west_y0 + 10}]
+region west [list [list $west_x0 $corner_y1 $west_x1 $west_y1]] \
+    {u_link/* u_setup/* u_binner/* u_regs/* scan_en_west}
 
 # ==========================================================================
 # North strip: AXI4 master
 # ==========================================================================
 
-region north [list [list $north_x0 $north_y0 $north_x1 $north_y1]] {u_axi.*}
+region north [list [list $north_x0 $north_y0 $north_x1 $north_y1]] \
+    {u_axi/* u_load_slice*/* u_rst_north/* scan_en_north}
 
 # ==========================================================================
 # Middle channel: broadcast slices and reset pipeline
@@ -76,12 +87,15 @@ region north [list [list $north_x0 $north_y0 $north_x1 $north_y1]] {u_axi.*}
 # partition pins are each 120 to 200 um apart.
 set first_x [expr {($middle_x0 + $centre_x) / 2}]
 region bcast_first [list [list [expr {$first_x - 20}] $middle_y0 [expr {$first_x + 20}] $middle_y1]] \
-    {u_bcast_slice0.*}
-region bcast_second [list [list [expr {$centre_x - 20}] $middle_y0 [expr {$centre_x + 20}] $middle_y1]] \
-    {u_bcast_slice1.*}
+    {u_bcast_slice0/*}
+region bcast_second [list \
+    [list [expr {$centre_x - 25}] $middle_y0 [expr {$centre_x - 5}] $middle_y1] \
+    [list [expr {$centre_x + 5}] $middle_y0 [expr {$centre_x + 25}] $middle_y1]] \
+    {u_bcast_slice1/* scan_en_middle}
 
-# reset registers at the southwest corner and at the H-tree centre
-region rst_corner [list [list $west_x0 $west_y0 $west_x1 [expr {$west_y0 + 10}]]] \
-    {u_rst_corner.* u_rst_reg.*}
+# reset registers and the scan-enable root at the southwest corner, and the
+# second reset stage at the H-tree centre
+region rst_corner [list [list $west_x0 $west_y0 $west_x1 $corner_y1]] \
+    {u_rst_corner/* u_rst_reg/* scan_en_root}
 region rst_centre [list [list [expr {$centre_x - 5}] $middle_y0 [expr {$centre_x + 5}] $middle_y1]] \
-    {u_rst_centre.*}
+    {u_rst_centre/*}
