@@ -306,9 +306,9 @@ recorded.
 
 The sign-off mutants check plants 30 mutants in the RTL and 20 in its
 control logic, and the bench must catch them. On 2026-12-22 (commit
-93c4ccf, ``--only coverage,mutants``) it caught 28 of 30 (93.3%, at least
-85 needed) and 20 of 20 control mutants. Lines were 99.2% covered (1,337 of
-1,348) and branches 98.2% (648 of 660).
+8a10e53, ``--only coverage,mutants,faults``) it caught 28 of 30 (93.3%, at
+least 85 needed) and 20 of 20 control mutants. Lines were 99.2% covered
+(1,348 of 1,359) and branches 98.2% (657 of 669).
 
 The two survivors are in the hold branch of the stepper's first scan stage
 (``rast_stepper.v``, the ``if (scan_go)`` block): ``r1_row_far[1]``
