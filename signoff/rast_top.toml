@@ -44,6 +44,16 @@ sdc  = ["constraints/rast_top_shift.sdc", "constraints/rast_top_scan.sdc"]
 # --------------------------------------------------------------------------
 # Scan
 # --------------------------------------------------------------------------
+# In mode func scan_en is held at 0, so the chain ports carry no function;
+# the SDC gives them the shift share of the period (0.3 of 1 ns) there.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.300]
+output_ns = [0.0, 0.300]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
