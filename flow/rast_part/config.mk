@@ -95,3 +95,31 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_COMMON)/dont_use.tcl
 # Eight chains by location, stitched once the flops have their places
 export SCAN_CHAINS      = 8
 export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
+
+# --------------------------------------------------------------------------
+# Clock tree
+# --------------------------------------------------------------------------
+# Port budgets count from the tree's mean arrival, so the timing repair
+# runs in POST_CTS_TCL, after the SDC is read again with the tree built.
+# SDC_FILE is unset in that step and FUNC_SDC_FILE carries its path.
+export LAYER_PARASITICS_FILE  = $(FLOW_COMMON)/wire_rc.tcl
+export PRE_CTS_TCL            = $(FLOW_PART)/tree_pre.tcl
+export POST_CTS_TCL           = $(FLOW_PART)/tree_post.tcl
+export FUNC_SDC_FILE          = $(WORK_HOME)/rast_part_func.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+export SETUP_SLACK_MARGIN     = 0
+
+# Hold keeps 5 ps for the top's flat timing, which reads hold inside a
+# block a few ps worse than the block alone. A 10 ps margin put hold
+# buffers on 3,156 chain links and took utilization to 52.9% at the tree.
+export HOLD_SLACK_MARGIN      = 5
+
+# LVT buffers from x8 up and an x24 root. Smaller lists (x4 to x12) gave
+# the same mean latency with 20 ps more skew.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -root_buf BUFx24_ASAP7_75t_L \
+                  -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+
+# --------------------------------------------------------------------------
+# Routing
+# --------------------------------------------------------------------------
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_PART)/route_layers.tcl

@@ -1,5 +1,5 @@
 # ==========================================================================
-# rast_part.mk : partition build through placement, and its CI checks
+# rast_part.mk : partition build to global route, and its CI checks
 # ==========================================================================
 include $(dir $(lastword $(MAKEFILE_LIST)))../common/common.mk
 
@@ -10,11 +10,14 @@ PART_REPORTS := $(PART_WORK)/reports/asap7/rast_part/base
 PART_SDC     := $(PART_WORK)/rast_part_func.sdc
 PART_PLACED  := $(PART_RESULTS)/3_place.odb
 PART_GP      := $(PART_RESULTS)/3_3_place_gp.odb
+PART_CTS     := $(PART_RESULTS)/4_cts.odb
+PART_GRT     := $(PART_RESULTS)/5_1_grt.odb
 
 PART_FUNC_SDC := $(PROJECT_ROOT)/constraints/rast_part.sdc \
                  $(PROJECT_ROOT)/constraints/rast_part_scan.sdc
 
-.PHONY: part-cells part-synth part-floorplan part-gp part-place part-checks part-early part-ci part-clean
+.PHONY: part-cells part-synth part-floorplan part-gp part-place part-cts part-grt \
+        part-checks part-early part-ci part-clean part-timing
 
 # --------------------------------------------------------------------------
 # Inputs
@@ -44,6 +47,14 @@ part-place: part-gp
 	$(call orfs,$(PART_CONFIG),$(PART_WORK),place)
 	$(PYTHON) $(PROJECT_ROOT)/scripts/cells/count_cells.py $(PART_PLACED) \
 	  --withdrawn $(CELLS_DIR)/withdrawn.txt
+
+part-cts: part-place
+	$(call orfs,$(PART_CONFIG),$(PART_WORK),cts)
+	$(PYTHON) $(PROJECT_ROOT)/scripts/cells/count_cells.py $(PART_CTS) \
+	  --withdrawn $(CELLS_DIR)/withdrawn.txt
+
+part-grt: part-cts
+	$(call orfs,$(PART_CONFIG),$(PART_WORK),grt)
 
 # --------------------------------------------------------------------------
 # Checks
