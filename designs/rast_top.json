@@ -17,6 +17,7 @@
     "rtl/top/rast_axi_master.v",
     "rtl/top/rast_bcast_slice.v",
     "rtl/top/rast_binner.v",
+    "rtl/top/rast_credit_slice.v",
     "rtl/top/rast_csa_multiply.v",
     "rtl/top/rast_link.v",
     "rtl/top/rast_load_slice.v",

@@ -238,6 +238,7 @@ module rast_top (
     // ======================================================================
 
     wire [7:0]  part_pt_ready;
+    wire [7:0]  credit_return;
     wire [7:0]  bcast_valid;
     wire [97:0] bcast_item;
     wire [7:0]  slice0_valid;
@@ -261,7 +262,7 @@ module rast_top (
         .out_px_max     (setup_px_max),
         .out_py_min     (setup_py_min),
         .out_py_max     (setup_py_max),
-        .part_ready     (part_pt_ready),
+        .part_ready     (credit_return),
         .bcast_valid    (bcast_valid),
         .bcast_item     (bcast_item),
         .ev_dropped     (ev_dropped),
@@ -285,6 +286,16 @@ module rast_top (
         .in_item   (slice0_item),
         .out_valid (part_pt_valid),
         .out_item  (part_pt_data)
+    );
+
+    // Credits from the far partitions cannot reach the binner in the west
+    // strip within a cycle, so they are registered at the H-tree centre. A
+    // credit then returns one cycle later, which never overfills a queue.
+    rast_credit_slice u_credit_slice (
+        .clk        (clk),
+        .rst_n      (rst_core_n),
+        .in_credit  (part_pt_ready),
+        .out_credit (credit_return)
     );
 
     // ======================================================================
