@@ -87,7 +87,9 @@ marker, clipped to that group's tiles.
 The broadcast is one shared bus with a valid bit for each partition, carried
 by two register slices in the middle channel. Flow control uses credits that
 count the slices, so all 16 queue entries of a partition are usable. The
-binner stalls only while a target partition has no credit.
+binner stalls only while a target partition has no credit. Credits return
+through a register at the centre of the middle channel, because the far
+partitions lie too far from the binner for one cycle.
 
 In each partition the point queue holds 16 entries in flip-flops. Markers,
 falloff-table writes, flushes and configuration changes travel as items
