@@ -1,0 +1,27 @@
+# ==========================================================================
+# tiny_shift.sdc : test case constraints at the shift period
+# ==========================================================================
+# Times in ps, capacitance in fF.
+
+source /opt/signoff/sdc.tcl
+
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold  8  [all_clocks]
+
+set_timing_derate -early 0.95
+set_timing_derate -late  1.05
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# scan shift
+set_case_analysis 1 [get_ports scan_en]
+
+set outside [at_mean_arrival clk]
+set_input_delay  {*}$outside -max 400  [get_ports din]
+set_input_delay  {*}$outside -min 50   [get_ports din]
+set_output_delay {*}$outside -max 400  [get_ports dout]
+set_output_delay {*}$outside -min 0    [get_ports dout]
+set_input_delay  {*}$outside -max 3000 [get_ports scan_en]
+set_input_delay  {*}$outside -min 0    [get_ports scan_en]
