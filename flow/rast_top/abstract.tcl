@@ -57,4 +57,20 @@ estimate_parasitics -placement
 write_timing_model -library_name rast_part_$corner $::env(VIEW_DIR)/rast_part_$corner.lib
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/rast_part.lef
+
+    # Mean clock latency inside the partition, from its pin to every
+    # register clock pin, for the top's tree to balance against.
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -clock_pins] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival eq ""} {
+            continue
+        }
+        set total [expr {$total + $arrival}]
+        incr count
+    }
+    set handle [open $::env(VIEW_DIR)/rast_part_latency.txt w]
+    puts $handle [format "%.1f %d" [expr {$count ? $total / $count : 0.0}] $count]
+    close $handle
 }

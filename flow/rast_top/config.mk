@@ -21,6 +21,8 @@ export SDC_FILE      = $(WORK_HOME)/rast_top.sdc
 export PART_ABSTRACT_DIR ?= $(WORK_HOME)/abstract
 export ADDITIONAL_LEFS    = $(PART_ABSTRACT_DIR)/rast_part.lef
 export ADDITIONAL_LIBS    = $(PART_ABSTRACT_DIR)/rast_part_slow.lib
+export ADDITIONAL_GDS     = $(TOP_ROOT)/build/rast_part/results/asap7/rast_part/base/6_final.gds
+export GDS_ALLOW_EMPTY    = fake.*
 
 # ==========================================================================
 # Corners and cells
@@ -43,7 +45,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PART_ABSTRACT_DIR)/rast_part_fast
 export SYNTH_SCRIPT           = $(TOP_FLOW_DIR)/synth.tcl
 export SYNTH_KEEP_MODULES     = rast_link rast_setup rast_binner rast_bcast_slice \
                                 rast_axi_master rast_regfile rast_perf rast_reset_stage \
-                                rast_load_slice
+                                rast_load_slice rast_credit_slice
 export SYNTH_ARGS             = -noabc
 export ADDER_MAP_FILE        :=
 export ABC_CLOCK_PERIOD_IN_PS = 1000
@@ -77,8 +79,11 @@ export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/pins.tcl
 # ==========================================================================
 
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/regions.tcl
+export POST_GLOBAL_PLACE_TCL        = $(TOP_FLOW_DIR)/scan_stitch.tcl
 export PRE_RESIZE_TCL               = $(TOP_FLOW_DIR)/release_regions.tcl
-export PLACE_DENSITY                = 0.60
+# The west region holds its units at 58% of its area, so a target density
+# of 0.60 left global placement at 15% overflow until it diverged.
+export PLACE_DENSITY                = 0.66
 
 # Timing-driven placement buffers while the regions still hold the units,
 # and its buffers cannot join them. Placement is wirelength driven here, and
@@ -96,3 +101,28 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_COMMON)/dont_use.tcl
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# ==========================================================================
+# Clock tree
+# ==========================================================================
+
+# clock.tcl builds the trunk, the H-tree and the top tap; the tree builder
+# buffers only the tap and the register clock (-clk_nets, added there).
+# Port budgets count from the tree's mean arrival, so the timing repair runs
+# in POST_CTS_TCL once the SDC is read again with the tree built.
+export LAYER_PARASITICS_FILE  = $(FLOW_COMMON)/wire_rc.tcl
+export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/clock.tcl
+export POST_CTS_TCL           = $(TOP_FLOW_DIR)/clock_post.tcl
+export FUNC_SDC_FILE          = $(WORK_HOME)/rast_top.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+export SETUP_SLACK_MARGIN     = 0
+export HOLD_SLACK_MARGIN      = 5
+export MIN_CLK_ROUTING_LAYER  = M4
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -root_buf BUFx24_ASAP7_75t_L \
+                  -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+
+# ==========================================================================
+# Routing
+# ==========================================================================
+
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_layers.tcl

@@ -16,7 +16,8 @@ TOP_PLACED   := $(TOP_RESULTS)/3_6_place_repair_timing.odb
 TOP_FUNC_SDC := $(PROJECT_ROOT)/constraints/rast_top.sdc \
                 $(PROJECT_ROOT)/constraints/rast_top_scan.sdc
 
-.PHONY: top-abstract top-views top-synth top-synth-only top-floorplan top-place top-timing top-early top-ci
+.PHONY: top-abstract top-views top-synth top-synth-only top-floorplan top-place top-cts top-route top-final \
+        top-timing top-early top-ci
 
 # --------------------------------------------------------------------------
 # Inputs
@@ -68,9 +69,24 @@ top-floorplan: top-synth
 	$(call orfs,$(TOP_CONFIG),$(TOP_WORK),floorplan PART_ABSTRACT_DIR=$(TOP_ABSTRACT))
 
 # Placement is wirelength driven at the top, so a timing repair follows it.
+# The clock tree step reads 3_place.odb, so the repaired database takes
+# its name.
 top-place: top-floorplan
 	$(call orfs,$(TOP_CONFIG),$(TOP_WORK),place place_repair_timing PART_ABSTRACT_DIR=$(TOP_ABSTRACT))
+	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb
 	$(PYTHON) $(PROJECT_ROOT)/scripts/cells/count_cells.py $(TOP_PLACED) \
+	  --withdrawn $(CELLS_DIR)/withdrawn.txt
+
+top-cts: top-place
+	$(call orfs,$(TOP_CONFIG),$(TOP_WORK),cts PART_ABSTRACT_DIR=$(TOP_ABSTRACT))
+
+top-route: top-cts
+	$(call orfs,$(TOP_CONFIG),$(TOP_WORK),route PART_ABSTRACT_DIR=$(TOP_ABSTRACT))
+
+# The final step merges the partition's GDS into the top's.
+top-final: top-route
+	$(call orfs,$(TOP_CONFIG),$(TOP_WORK),finish PART_ABSTRACT_DIR=$(TOP_ABSTRACT))
+	$(PYTHON) $(PROJECT_ROOT)/scripts/cells/count_cells.py $(TOP_RESULTS)/6_final.odb \
 	  --withdrawn $(CELLS_DIR)/withdrawn.txt
 
 # --------------------------------------------------------------------------

@@ -91,7 +91,7 @@ region bcast_first [list [list [expr {$first_x - 20}] $middle_y0 [expr {$first_x
 region bcast_second [list \
     [list [expr {$centre_x - 25}] $middle_y0 [expr {$centre_x - 5}] $middle_y1] \
     [list [expr {$centre_x + 5}] $middle_y0 [expr {$centre_x + 25}] $middle_y1]] \
-    {u_bcast_slice1/* scan_en_middle}
+    {u_bcast_slice1/* u_credit_slice/* scan_en_middle}
 
 # reset registers and the scan-enable root at the southwest corner, and the
 # second reset stage at the H-tree centre

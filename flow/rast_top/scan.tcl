@@ -57,7 +57,7 @@ foreach term [$port_net getITerms] {
 [$root findITerm Y] connect $trunk
 
 dict for {strip terms} $sinks {
-    set branch [odb::dbNet_create $block scan_en_$strip]
+    set branch [odb::dbNet_create $block scan_en_${strip}_branch]
     set buffer [odb::dbInst_create $block $buffer_master scan_en_$strip]
     [$buffer findITerm A] connect $trunk
     [$buffer findITerm Y] connect $branch

@@ -1,0 +1,196 @@
+# ==========================================================================
+# clock.tcl : core clock trunk, H-tree and top tap
+# ==========================================================================
+# The core clock runs from the southwest corner pin up the west strip and
+# east along the middle channel to the H-tree centre, which lies midway
+# between the eight partition clock pins. The H-tree has three levels, the
+# last one a buffer a column between the column's two pins. The top's own
+# registers hang on a tap at the centre, and the tree builder buffers only
+# that tap, the gated nets behind it and the register clock.
+
+set ::kept_nets {}
+set ::block [ord::get_db_block]
+set ::dbu   [$::block getDbUnitsPerMicron]
+set block   $::block
+
+set trunk_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set tree_master  [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set step         70.0
+
+proc um {value} {
+    return [expr {double($value) / $::dbu}]
+}
+
+proc clock_buffer {name master x y input_net {keep_net 1}} {
+    set inst [odb::dbInst_create $::block $master $name]
+    $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input_net
+    set output [odb::dbNet_create $::block ${name}_out]
+    $output setSigType CLOCK
+    [$inst findITerm Y] connect $output
+    $inst setDoNotTouch 1
+    if {$keep_net} {
+        lappend ::kept_nets $output
+    }
+    return $output
+}
+
+# ==========================================================================
+# Sinks
+# ==========================================================================
+
+set port      [$block findBTerm clk]
+set port_net  [$port getNet]
+set part_pins {}
+set top_sinks {}
+foreach iterm [$port_net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        lappend part_pins $iterm
+    } else {
+        lappend top_sinks $iterm
+    }
+}
+if {[llength $part_pins] != 8} {
+    utl::error FLW 960 "clock: [llength $part_pins] partition clock pins on clk, 8 expected"
+}
+
+# partition pins by column, and the channel's middle line
+set columns [dict create]
+set pin_y   0.0
+foreach iterm $part_pins {
+    set box [$iterm getBBox]
+    set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+    dict lappend columns [format %.3f $x] $iterm
+    set pin_y [expr {$pin_y + $y / 8}]
+}
+set column_x [lsort -real [dict keys $columns]]
+if {[llength $column_x] != 4} {
+    utl::error FLW 961 "clock: partition clock pins in [llength $column_x] columns, 4 expected"
+}
+set centre_x [expr {([lindex $column_x 1] + [lindex $column_x 2]) / 2}]
+
+# ==========================================================================
+# Trunk
+# ==========================================================================
+
+# Up the middle of the west strip, then east along the middle channel, with
+# a buffer at most every 70 um.
+set port_box [$port getBBox]
+set port_y   [um [expr {([$port_box yMin] + [$port_box yMax]) / 2}]]
+set part_x0  [lindex [lsort -real [lmap iterm $part_pins {um [[[$iterm getInst] getBBox] xMin]}]] 0]
+set strip_x  [expr {([um [[$block getCoreArea] xMin]] + $part_x0) / 2}]
+
+set points [list [list $strip_x $port_y]]
+set rise [expr {$pin_y - $port_y}]
+set count [expr {int(ceil($rise / $step))}]
+for {set i 1} {$i <= $count} {incr i} {
+    lappend points [list $strip_x [expr {$port_y + $rise * $i / $count}]]
+}
+set run [expr {$centre_x - $strip_x}]
+set count [expr {int(ceil($run / $step))}]
+for {set i 1} {$i < $count} {incr i} {
+    lappend points [list [expr {$strip_x + $run * $i / $count}] $pin_y]
+}
+
+foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+}
+set net $port_net
+set index 0
+foreach point $points {
+    set net [clock_buffer clk_trunk_$index $trunk_master {*}$point $net]
+    if {[lindex $point 1] == $pin_y && ![info exists corner_net]} {
+        set corner_net $net
+    }
+    incr index
+}
+utl::info FLW 962 [format "clock: trunk of %d buffers, %.1f um up and %.1f um east" \
+    $index $rise $run]
+
+# ==========================================================================
+# H-tree
+# ==========================================================================
+
+set root_net [clock_buffer clk_htree_root $trunk_master $centre_x $pin_y $net]
+set halves [list \
+    [list west [expr {([lindex $column_x 0] + [lindex $column_x 1]) / 2}] [lrange $column_x 0 1]] \
+    [list east [expr {([lindex $column_x 2] + [lindex $column_x 3]) / 2}] [lrange $column_x 2 3]]]
+foreach half $halves {
+    lassign $half side half_x half_columns
+    set half_net [clock_buffer clk_htree_$side $tree_master $half_x $pin_y $root_net]
+    foreach x $half_columns {
+        set column [lsearch -real $column_x $x]
+        set column_net [clock_buffer clk_htree_column$column $tree_master $x $pin_y $half_net]
+        foreach iterm [dict get $columns $x] {
+            $iterm connect $column_net
+        }
+    }
+}
+
+# ==========================================================================
+# Top registers
+# ==========================================================================
+
+# Each strip has a tap of its own, so that the tree builder spans one strip
+# at a time: the west strip from the trunk's corner, the north strip from
+# a branch up from the H-tree centre and the middle channel from the centre.
+# The taps are delayed to the partitions' latency after the tree
+# (clock_post.tcl).
+set north_y0 0.0
+foreach iterm $part_pins {
+    set north_y0 [expr {max($north_y0, [um [[[$iterm getInst] getBBox] yMax]])}]
+}
+set north_y     [expr {$north_y0 + 6.0}]
+set north_net   [clock_buffer clk_trunk_north $trunk_master $centre_x [expr {($pin_y + $north_y) / 2}] $net]
+set taps [dict create \
+    west   [clock_buffer clk_top_tap_west   $trunk_master $strip_x $pin_y $corner_net 0] \
+    north  [clock_buffer clk_top_tap_north  $trunk_master $centre_x $north_y $north_net 0] \
+    middle [clock_buffer clk_top_tap_middle $trunk_master $centre_x $pin_y $net 0]]
+
+proc strip_of {inst} {
+    set box [$inst getBBox]
+    set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+    if {$y > $::north_y0} {
+        return north
+    } elseif {$x < $::part_x0} {
+        return west
+    }
+    return middle
+}
+set ::north_y0 $north_y0
+set ::part_x0  $part_x0
+
+set counts [dict create west 0 north 0 middle 0]
+foreach iterm $top_sinks {
+    set strip [strip_of [$iterm getInst]]
+    $iterm connect [dict get $taps $strip]
+    dict incr counts $strip
+}
+
+# nets for the tree builder: the taps, the gated nets behind them and the
+# register clock with its gated nets
+set reg_net   [[$block findBTerm reg_clk] getNet]
+set tree_nets [list [$reg_net getName]]
+foreach source_net [concat [dict values $taps] [list $reg_net]] {
+    if {$source_net ne $reg_net} {
+        lappend tree_nets [$source_net getName]
+    }
+    foreach iterm [$source_net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+        }
+    }
+}
+utl::info FLW 963 "clock: top sinks on the taps [dict get $counts west] west, [dict get $counts north] north, [dict get $counts middle] middle; [llength $tree_nets] nets for the tree builder"
+
+# The trunk and H-tree nets are kept from the tree builder's wire repair,
+# which cannot buffer between kept buffers.
+foreach kept $::kept_nets {
+    $kept setDoNotTouch 1
+}
+
+set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets $tree_nets]]
