@@ -12,6 +12,7 @@ all: ci
 -include flow/rast_part/rast_part.mk
 -include flow/rast_top/rast_top.mk
 -include model/model.mk
+-include scripts/sta/own.mk
 
 # --------------------------------------------------------------------------
 # Continuous integration
@@ -22,6 +23,24 @@ ci:
 
 model-test:
 	$(PYTHON) -m pytest -q model
+
+# --------------------------------------------------------------------------
+# Sign-off
+# --------------------------------------------------------------------------
+# Both levels to GDS, the sign-off command on each and the project's own
+# checks. Every step after the builds runs, and the target fails if any did.
+SIGNOFF_JOBS ?= 8
+
+signoff:
+	$(MAKE) --no-print-directory part-final ORFS_CORES=$(SIGNOFF_JOBS)
+	$(MAKE) --no-print-directory top-final ORFS_CORES=$(SIGNOFF_JOBS)
+	$(MAKE) --no-print-directory top-signoff-views
+	@failed=; \
+	signoff run signoff/rast_part.toml -j $(SIGNOFF_JOBS) || failed="$$failed rast_part"; \
+	signoff run signoff/rast_top.toml -j $(SIGNOFF_JOBS) || failed="$$failed rast_top"; \
+	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
+	echo "signoff: failed:$${failed:- none}"; \
+	test -z "$$failed"
 
 clean:
 	rm -rf build/*

@@ -6,7 +6,7 @@ design         = "designs/rast_top.json"
 related_clocks = [["clk", "reg_clk"]]
 
 [vars]
-views = "build/rast_top/abstract"
+views = "build/rast_top/views"
 
 [files]
 synth = "build/rast_top/results/asap7/rast_top/base/1_2_yosys.v"
@@ -16,11 +16,12 @@ gds   = "build/rast_top/results/asap7/rast_top/base/6_final.gds"
 # --------------------------------------------------------------------------
 # Hardened partition and its SRAM
 # --------------------------------------------------------------------------
-# The partition's views are written from its placed database, one corner a
-# session (flow/rast_top/abstract.tcl); its GDS comes with its routed run.
+# The partition's views are written from its final database, one corner a
+# session (flow/rast_top/abstract.tcl, make top-signoff-views).
 [[macro]]
 name = "rast_part"
 lef  = "$views/rast_part.lef"
+gds  = "build/rast_part/results/asap7/rast_part/base/6_final.gds"
 lib  = { slow = "$views/rast_part_slow.lib", typical = "$views/rast_part_typ.lib", fast = "$views/rast_part_fast.lib" }
 
 [[macro]]

@@ -17,7 +17,7 @@ TOP_FUNC_SDC := $(PROJECT_ROOT)/constraints/rast_top.sdc \
                 $(PROJECT_ROOT)/constraints/rast_top_scan.sdc
 
 .PHONY: top-abstract top-views top-synth top-synth-only top-floorplan top-place top-cts top-route top-final \
-        top-timing top-early top-ci
+        top-signoff-views top-timing top-early top-ci
 
 # --------------------------------------------------------------------------
 # Inputs
@@ -88,6 +88,11 @@ top-final: top-route
 	$(call orfs,$(TOP_CONFIG),$(TOP_WORK),finish PART_ABSTRACT_DIR=$(TOP_ABSTRACT))
 	$(PYTHON) $(PROJECT_ROOT)/scripts/cells/count_cells.py $(TOP_RESULTS)/6_final.odb \
 	  --withdrawn $(CELLS_DIR)/withdrawn.txt
+
+# Sign-off views from the partition's final database, in a folder of their
+# own so that the top's flow views and their dates stay as built.
+top-signoff-views:
+	$(MAKE) --no-print-directory top-views TOP_ABSTRACT=$(TOP_WORK)/views VIEW_SOURCE=$(PART_RESULTS)/6_final.odb
 
 # --------------------------------------------------------------------------
 # Reports
