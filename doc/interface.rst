@@ -486,9 +486,9 @@ Bits [97:95] give the item's type.
 
 Scan shift is its own mode, with ``scan_en`` high and both clocks at 100 MHz.
 Each partition has eight chains on ``clk``. The top has nine chains. Chain i
-(0 to 7) enters at ``scan_in[i]``, passes the top's own ``clk`` registers of
-that chain and then chain i of ``u_part0`` to ``u_part7`` in turn, and leaves
-at ``scan_out[i]``. Chain 8 holds the ``reg_clk`` registers. Chains never mix
+(0 to 7) enters at ``scan_in[i]``, passes chain i of ``u_part0`` to
+``u_part7`` in turn and then the top's own ``clk`` registers of that chain,
+and leaves at ``scan_out[i]``. Chain 8 holds the ``reg_clk`` registers. Chains never mix
 the two clocks. The chains are stitched by the implementation flow, so the RTL
 ties every ``scan_out`` low. Clock gates take their test enable from
 ``scan_en``.
