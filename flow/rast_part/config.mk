@@ -123,3 +123,6 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -root_buf BUFx24_AS
 # Routing
 # --------------------------------------------------------------------------
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_PART)/route_layers.tcl
+export GRT_SLEW_MARGIN      = 20
+export GRT_HOLD_MARGIN      = 10
+

@@ -1,5 +1,5 @@
 # ==========================================================================
-# rast_part.mk : partition build to global route, and its CI checks
+# rast_part.mk : partition build to GDS, and its CI checks
 # ==========================================================================
 include $(dir $(lastword $(MAKEFILE_LIST)))../common/common.mk
 
@@ -12,11 +12,13 @@ PART_PLACED  := $(PART_RESULTS)/3_place.odb
 PART_GP      := $(PART_RESULTS)/3_3_place_gp.odb
 PART_CTS     := $(PART_RESULTS)/4_cts.odb
 PART_GRT     := $(PART_RESULTS)/5_1_grt.odb
+PART_ROUTED  := $(PART_RESULTS)/5_route.odb
+PART_FINAL   := $(PART_RESULTS)/6_final.odb
 
 PART_FUNC_SDC := $(PROJECT_ROOT)/constraints/rast_part.sdc \
                  $(PROJECT_ROOT)/constraints/rast_part_scan.sdc
 
-.PHONY: part-cells part-synth part-floorplan part-gp part-place part-cts part-grt \
+.PHONY: part-cells part-synth part-floorplan part-gp part-place part-cts part-grt part-route part-final \
         part-checks part-early part-ci part-clean part-timing
 
 # --------------------------------------------------------------------------
@@ -55,6 +57,15 @@ part-cts: part-place
 
 part-grt: part-cts
 	$(call orfs,$(PART_CONFIG),$(PART_WORK),grt)
+
+part-route: part-grt
+	$(call orfs,$(PART_CONFIG),$(PART_WORK),route)
+
+# The final step writes the GDS, the netlist and the SPEF, and reports.
+part-final: part-route
+	$(call orfs,$(PART_CONFIG),$(PART_WORK),finish)
+	$(PYTHON) $(PROJECT_ROOT)/scripts/cells/count_cells.py $(PART_FINAL) \
+	  --withdrawn $(CELLS_DIR)/withdrawn.txt
 
 # --------------------------------------------------------------------------
 # Checks
