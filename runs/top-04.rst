@@ -62,6 +62,10 @@ their budgets. This is open.
 3. Result after the tree
 ========================
 
+Before the tree, the placed and repaired database of this run (commit
+4231a2c, ideal clocks, ``make top-timing``) gave a worst setup slack of
+-5.73 ps, a TNS of -33.8 ps and a worst hold slack of +4.30 ps.
+
 .. table:: Top after the clock tree, SS setup and FF hold
 
    ================================  ===============
