@@ -52,6 +52,7 @@ load_ff   = 10
 [[mode]]
 name = "func"
 sdc  = ["constraints/rast_part.sdc", "constraints/rast_part_scan.sdc"]
+vars = { SCAN_EN = "0" }
 
 [[mode]]
 name = "shift"
