@@ -59,6 +59,18 @@ name = "shift"
 sdc  = ["constraints/rast_part_shift.sdc"]
 
 # --------------------------------------------------------------------------
+# Inputs the partition does not read
+# --------------------------------------------------------------------------
+# The box arithmetic runs modulo 2^15, since it uses tile bits up to 14, so
+# bit 15 of x and y (pt_data[47] and [63]) is not needed. S enters as the
+# radius R = S >> 5 (interface sections 3.3 and 7.1), so its five low bits
+# (pt_data[68:64]) are not needed either.
+[[allow]]
+what   = "unread_input"
+names  = ["pt_data[47]", "pt_data[63]", "pt_data[64]", "pt_data[65]", "pt_data[66]", "pt_data[67]", "pt_data[68]"]
+reason = "the box arithmetic runs modulo 2^15 and S enters as R = S >> 5, so these bits of x, y and S carry nothing the partition uses"
+
+# --------------------------------------------------------------------------
 # Scan
 # --------------------------------------------------------------------------
 [[inserted]]
