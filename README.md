@@ -11,17 +11,21 @@ target is ASAP7 with the restricted cell list at 1.0 GHz, slow corner
 (0.63 V, 100 C), built as a top level `rast_top` with eight placed copies of
 one hardened partition `rast_part`.
 
-![Top level after placement](runs/top-03.png)
+![Top level after its clock tree](runs/top-04.png)
 
-The picture shows the placed top (run top-03): the eight partitions in two
-rows, the top row mirrored, the west strip with link, setup, binner and
-register file, and the AXI4 master in the north strip.
+The picture shows the top after its clock tree (run top-04): the eight
+partitions in two rows, the top row mirrored, the west strip with link,
+setup, binner and register file, the AXI4 master and the column load
+registers in the north strip, and the counters and broadcast slices in the
+middle channel.
 
 ## Status
 
-The design is not signed off. The figures below come from the RTL of commit
-`8a10e53` and the flow of commit `6a5fc43`, in the runs named in each row
-(records in `runs/`).
+The design is not signed off. The partition is routed to GDS and has had a
+whole sign-off run (runs/part-07); the top is built through its clock tree
+(runs/top-04) and was being routed when these figures were taken. The
+figures come from the commits and runs named in each row, with records in
+`runs/` and the table of runs in `runs/runs.csv`.
 
 Closed:
 
@@ -30,19 +34,24 @@ Closed:
 - Full RTL of both levels, `BLEND_LANES` = 4.
 - Self-checking testbench of 12 runs, 6 deliberate faults, coverage and
   mutants, all passing in sign-off.
-- Restricted cell list, flows of both levels through placement, and the CI
-  checks of the placed partition.
+- Restricted cell list, flows of both levels through the clock tree, the
+  partition routed to GDS, and the CI checks of the placed partition.
+- The project's own checks (flat timing, clock insertion and skew,
+  floorplan figures, cell count, scan shift, four-state reset), each seen
+  failing on bad inputs (runs/checks.rst).
 
 Open:
 
-- Clock trees, routing, GDS and the full sign-off run of either level, and
-  the top's scan chains. The partition's eight chains are stitched (part-04).
-- The project's own flat-timing and clock-insertion scripts, which need the
-  routed levels.
-- The partition has 37% more cells than planned (35,614 against 26,000),
-  within the limit of 1.5 times.
-
-Items that fail or are not yet measured are listed in `signoff/pending`.
+- Partition sign-off: one setup endpoint (-13.4 ps) and one net's slew,
+  and the register comparison with the RTL (898 registers unmatched, from
+  synthesis; the final netlist is proved equal to the synthesized one).
+  These stand in `signoff/pending`.
+- Core clock insertion: about 736 ps from the corner pin to the
+  partitions' registers against 595 ps (top-04, flow estimate), with the
+  partition's own tree at 279 ps against its 200 ps budget (part-07).
+- Top routing, GDS and its sign-off run; RTL freeze.
+- The partition has 37% more cells than planned (35,655 against 26,000 at
+  synthesis), within the limit of 1.5 times.
 
 ## Targets
 
@@ -51,18 +60,19 @@ and the run that gave it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained point rate | 350 points per 1,000 cycles | 422 | bench `test=workload` at 8a10e53 |
-| Partition setup at SS, placed, ideal clock | WNS >= -50 ps | +47.7 ps worst slack, scan chains stitched | part-04 |
-| Top setup at SS, placed, ideal clock | WNS >= -50 ps | -4.65 ps, TNS -19.8 ps | top-03 |
-| Partition utilization | 53% | 48% placed, before tree and hold buffers | part-03, part-04 |
-| Channels between partitions | at most 12 um | 12 um between rows, 6 um between columns | top floorplan |
-| SLVT share, partition | at most 25% | 11.6% placed | part-03 |
-| SLVT share, top | at most 25% | 15.3% placed | top-03 |
-| Withdrawn cells | 0 | 0 in both synthesized netlists and placed databases | part-03, top-03 |
-| Clock insertion from the corner pin | at most 595 ps | not measured (no clock tree yet) | |
-| Skew over top and partitions | at most 100 ps | not measured | |
-| Static IR drop | 3% (2.0% top, 1.0% partition) | not measured | |
-| Hold at SS and FF | met | not measured (no clock tree yet) | |
+| Sustained point rate | 350 points per 1,000 cycles | 422 | bench `test=workload` at 4231a2c |
+| Partition setup at SS, placed, ideal clock | WNS >= -50 ps | +47.7 ps worst slack | part-04 |
+| Top setup at SS, placed, ideal clock | WNS >= -50 ps | -5.73 ps, TNS -33.8 ps | top-04 (placement stage) |
+| Partition setup at SS, routed, sign-off | >= 0 | -13.4 ps, one endpoint | part-07 |
+| Partition hold at FF, routed, sign-off | >= 0 | +1.6 ps | part-07 |
+| Top setup and hold after its clock tree | >= 0 | -68.5 ps setup, -45.7 ps hold (flow) | top-04 |
+| Partition utilization | 53% | 53.1% routed (48% placed) | part-07 |
+| Channels between partitions | at most 12 um | 11.88 um between rows, 5.94 um between columns | runs/checks.rst |
+| SLVT share | at most 25% per level | partition 10.9% after the tree, top 15.9% after the tree | runs/checks.rst, top-04 |
+| Withdrawn cells | 0 | 0 in every netlist and database measured | part-07, top-04 |
+| Core clock insertion from the corner pin | at most 595 ps | about 736 ps (flow estimate) | top-04 |
+| Clock skew | at most 100 ps | partition 57 ps; top and partitions together not measured on a routed top | part-07 |
+| Static IR drop | 1.0% partition, 2.0% top | partition 0.95%; top not measured | part-07 |
 | Line and branch coverage | 90% | 99.2% lines, 98.2% branches | sign-off `--only coverage` at 8a10e53 |
 | Mutants caught | 85% (70% control) | 93.3% (100% control) | sign-off `--only mutants` at 8a10e53 |
 
@@ -87,6 +97,10 @@ The project needs the following installed tools:
 | `make part-checks` | the placed partition against the floorplan and scan targets, constraints, macros and supplies |
 | `make part-timing` | placed timing of the partition at SS |
 | `make top-place` | partition views, top synthesis, floorplan and placement |
+| `make top-cts` | the top's clock trunk, H-tree, taps and tree |
+| `make part-final`, `make top-final` | each level to GDS |
+| `make signoff` | both levels to GDS, the sign-off command on each and the own checks |
+| `make own-checks` | the project's own checks on the built levels |
 | `make top-timing` | placed timing of the top at SS |
 | `make model` | the Murphi models |
 | `make cycle-model` | the throughput cycle model |
