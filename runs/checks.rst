@@ -178,7 +178,19 @@ two-level case carries such a capacitance. Sessions func at SS, func at
 FF and shift at SS then read every file without a warning and annotated
 every driver. The shift session at FF found the partition's results gone
 (``missing input .../6_final.v``), because the partition was being built
-again, and the clock check was not run on the routed partition.
+again. The files of the next routed run were copied aside, and
+``make own-checks`` ran on them with the same top in 27 minutes, held to
+two cores. All four timing sessions read clean and annotated every
+driver:
+
+.. code-block:: text
+
+   flat_timing: func  SS setup WNS  -8184.8 ps  TNS -60511316.6 ps
+   flat_timing: func  SS hold  WNS  -8173.4 ps  TNS -61903156.4 ps
+   flat_timing: func  FF hold  WNS  -7712.6 ps  TNS -50787486.7 ps
+   flat_timing: shift SS setup WNS  -1835.3 ps  TNS   -10957.8 ps
+   flat_timing: shift SS hold  WNS  -7996.2 ps  TNS -65063526.8 ps
+   flat_timing: shift FF hold  WNS  -7609.7 ps  TNS -53593230.6 ps
 
 5. Clock insertion and skew
 ===========================
@@ -211,6 +223,9 @@ must without a top tree:
    clock_tree: skew      10331.9 ps (limit 100)
    clock_tree: FAIL: core clock tree outside the specification's targets
 
+With the routed partition of section 4 it gave 10,768.1 ps and 10,020.1
+ps, again set by the top's unbuffered clock net.
+
 6. Utilization and channels
 ===========================
 
@@ -229,6 +244,7 @@ the partition's die.
    ==========================================  ===============================================
    3_place.odb, 3_6_place_repair_timing.odb    48.0%, channels 11.88 um (rows) and 5.94 um, PASS
    4_cts.odb, 3_6_place_repair_timing.odb      52.2%, channels as above, PASS
+   routed 6_final.odb, the same top            53.1%, channels as above, FAIL
    top copy with u_part3 moved 7 um east       ``widest 12.94 um (limit 12 um)``, FAIL
    partition copy with three more SRAMs        ``utilization 53.3%``, FAIL
    partition database cut after 100 kB         ``cannot read ... is invalid``, FAIL
@@ -237,7 +253,10 @@ the partition's die.
    ==========================================  ===============================================
 
 The clock tree and its hold repair took the partition from 48.0% to 52.2%,
-so routing has 0.8 points left before the limit.
+and the repair after routing added 1,317 cells (141 um2) more. The routed
+partition is therefore 19 um2 over the 53% limit. This is a miss of the
+design, not of the check: fill and decap cells (6,968 um2) are left out,
+as the definition requires.
 
 7. Cell count, scan shift and four-state simulation
 ===================================================
@@ -278,6 +297,9 @@ section 4, the targets gave the results below.
    xprop, placed netlists                      unknown=0 in 200 cycles, PASS (70 s)
    scan-shift, partition after the tree        8 chains of 748 and 749, PASS
    scan-shift, placed top                      ``chain 0: marker not seen``, all 9, FAIL
+   cell-count, routed partition                0 withdrawn, SLVT 10.6%, PASS (netlist, database)
+   scan-shift, routed partition                8 chains of 748 and 749, PASS
+   xprop, routed partition and placed top      unknown=0 in 200 cycles, PASS
    ==========================================  ===============================================
 
 The top's chains are stitched only after its placement, so the last
@@ -299,13 +321,13 @@ own timing. The chain trace of part_floorplan.tcl was run on stitched
 chains with two chain ends swapped and one flop taken out (part-04), and
 failed.
 
-Neither flat timing nor the clock check has run on a routed top, and the
-clock check has not run on the routed partition. Their port budgets count
-from the mean arrival over the registers of both levels, while the
-sign-off of the top counts from the top's own registers, so port paths
-can differ by the gap between the two means. Paths inside and between the
-levels do not depend on it. The SPEF of ASAP7 comes from one set of
-extraction rules, so SS and FF read the same parasitics. The scan shift
-compiles with 3 threads, one more than these runs were allowed. The
-stand-in run was held to two cores, and the run of ``make own-checks``
-was not.
+Neither flat timing nor the clock check has run on a routed top, so no
+slack or clock figure here says anything of the design. Their port
+budgets count from the mean arrival over the registers of both levels,
+while the sign-off of the top counts from the top's own registers, so
+port paths can differ by the gap between the two means. Paths inside and
+between the levels do not depend on it. The SPEF of ASAP7 comes from one
+set of extraction rules, so SS and FF read the same parasitics. The scan
+shift compiles with 3 threads, one more than these runs were allowed. The
+stand-in run and the last run of ``make own-checks`` were held to two
+cores, but the first run of ``make own-checks`` was not.
