@@ -9,3 +9,4 @@ part-05,2026-12-22,rast_part,cd40b79,5_1_grt,-19.2,-56.7,5.0,0,n/a,39806,n/a,par
 part-06,2026-12-22,rast_part,before a4b2357,6_final,0,0,-3.7,0,0,40185,8154,part-06.rst
 top-04,2026-12-22,rast_top,4231a2c,4_cts,-68.5,-769.7,-45.7,n/a,n/a,38975,135547,top-04.rst
 part-07,2026-12-22,rast_part,a4b2357,6_final,-13.4,-13.4,1.6,0,0,41123,8253,part-07.rst
+top-05,2026-12-22,rast_top,bee4240,5_1_grt not finished,n/a,n/a,n/a,not reported,n/a,38975,135547,top-05.rst
