@@ -23,7 +23,7 @@ middle channel.
 
 The design is not signed off. The partition is routed to GDS and has had a
 whole sign-off run (runs/part-07); the top is built through its clock tree
-(runs/top-04) and was being routed when these figures were taken. The
+(runs/top-04), and its first global route did not finish (runs/top-05). The
 figures come from the commits and runs named in each row, with records in
 `runs/` and the table of runs in `runs/runs.csv`.
 
