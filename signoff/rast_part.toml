@@ -6,8 +6,8 @@ design  = "designs/rast_part.json"
 
 [files]
 synth = "build/rast_part/results/asap7/rast_part/base/1_2_yosys.v"
-odb   = "build/rast_part/results/asap7/rast_part/base/6_final.odb"
-gds   = "build/rast_part/results/asap7/rast_part/base/6_final.gds"
+odb   = "build/rast_part/results/asap7/rast_part/eco/6_final.odb"
+gds   = "build/rast_part/results/asap7/rast_part/eco/6_final.gds"
 
 # --------------------------------------------------------------------------
 # Tile-buffer SRAM

@@ -14,11 +14,12 @@ PART_CTS     := $(PART_RESULTS)/4_cts.odb
 PART_GRT     := $(PART_RESULTS)/5_1_grt.odb
 PART_ROUTED  := $(PART_RESULTS)/5_route.odb
 PART_FINAL   := $(PART_RESULTS)/6_final.odb
+PART_ECO     := $(PART_WORK)/results/asap7/rast_part/eco
 
 PART_FUNC_SDC := $(PROJECT_ROOT)/constraints/rast_part.sdc \
                  $(PROJECT_ROOT)/constraints/rast_part_scan.sdc
 
-.PHONY: part-cells part-synth part-floorplan part-gp part-place part-cts part-grt part-route part-final \
+.PHONY: part-cells part-synth part-floorplan part-gp part-place part-cts part-grt part-route part-final part-eco \
         part-checks part-early part-ci part-clean part-timing
 
 # --------------------------------------------------------------------------
@@ -65,6 +66,18 @@ part-route: part-grt
 part-final: part-route
 	$(call orfs,$(PART_CONFIG),$(PART_WORK),finish)
 	$(PYTHON) $(PROJECT_ROOT)/scripts/cells/count_cells.py $(PART_FINAL) \
+	  --withdrawn $(CELLS_DIR)/withdrawn.txt
+
+# The ECO works on the final database in its own variant, eco, and writes
+# its result there as the routed database, from which the flow's fill,
+# final report and GDS steps run. It times with the flow's current SDC.
+part-eco: part-final
+	mkdir -p $(PART_ECO)
+	cp $(PART_SDC) $(PART_ECO)/5_route.sdc
+	$(call orfs,$(PART_CONFIG),$(PART_WORK),FLOW_VARIANT=eco run \
+	  RUN_SCRIPT=$(PROJECT_ROOT)/flow/rast_part/eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
+	$(call orfs,$(PART_CONFIG),$(PART_WORK),FLOW_VARIANT=eco do-finish do-gds)
+	$(PYTHON) $(PROJECT_ROOT)/scripts/cells/count_cells.py $(PART_ECO)/6_final.odb \
 	  --withdrawn $(CELLS_DIR)/withdrawn.txt
 
 # --------------------------------------------------------------------------
