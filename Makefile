@@ -32,7 +32,7 @@ model-test:
 SIGNOFF_JOBS ?= 8
 
 signoff:
-	$(MAKE) --no-print-directory part-final ORFS_CORES=$(SIGNOFF_JOBS)
+	$(MAKE) --no-print-directory part-eco ORFS_CORES=$(SIGNOFF_JOBS)
 	$(MAKE) --no-print-directory top-final ORFS_CORES=$(SIGNOFF_JOBS)
 	$(MAKE) --no-print-directory top-signoff-views
 	@failed=; \

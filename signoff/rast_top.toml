@@ -16,12 +16,12 @@ gds   = "build/rast_top/results/asap7/rast_top/base/6_final.gds"
 # --------------------------------------------------------------------------
 # Hardened partition and its SRAM
 # --------------------------------------------------------------------------
-# The partition's views are written from its final database, one corner a
-# session (flow/rast_top/abstract.tcl, make top-signoff-views).
+# The partition's views are written from its final database after the ECO,
+# one corner a session (flow/rast_top/abstract.tcl, make top-signoff-views).
 [[macro]]
 name = "rast_part"
 lef  = "$views/rast_part.lef"
-gds  = "build/rast_part/results/asap7/rast_part/base/6_final.gds"
+gds  = "build/rast_part/results/asap7/rast_part/eco/6_final.gds"
 lib  = { slow = "$views/rast_part_slow.lib", typical = "$views/rast_part_typ.lib", fast = "$views/rast_part_fast.lib" }
 
 [[macro]]

@@ -21,7 +21,7 @@ export SDC_FILE      = $(WORK_HOME)/rast_top.sdc
 export PART_ABSTRACT_DIR ?= $(WORK_HOME)/abstract
 export ADDITIONAL_LEFS    = $(PART_ABSTRACT_DIR)/rast_part.lef
 export ADDITIONAL_LIBS    = $(PART_ABSTRACT_DIR)/rast_part_slow.lib
-export ADDITIONAL_GDS     = $(TOP_ROOT)/build/rast_part/results/asap7/rast_part/base/6_final.gds
+export ADDITIONAL_GDS     = $(TOP_ROOT)/build/rast_part/results/asap7/rast_part/eco/6_final.gds
 export GDS_ALLOW_EMPTY    = fake.*
 
 # ==========================================================================

@@ -92,7 +92,7 @@ top-final: top-route
 # Sign-off views from the partition's final database, in a folder of their
 # own so that the top's flow views and their dates stay as built.
 top-signoff-views:
-	$(MAKE) --no-print-directory top-views TOP_ABSTRACT=$(TOP_WORK)/views VIEW_SOURCE=$(PART_RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory top-views TOP_ABSTRACT=$(TOP_WORK)/views VIEW_SOURCE=$(PART_ECO)/6_final.odb
 
 # --------------------------------------------------------------------------
 # Reports
