@@ -11,7 +11,7 @@ rast_part,exceptions,2
 rast_part,hold_slack_ns,0.001576
 rast_part,period_ns,1
 rast_part,power_mw,64.295
-rast_part,setup_slack_ns,-0.013435
+rast_part,setup_slack_ns,0.019759
 rast_part,synth_cells,35655
 rast_part,timed_endpoints,26976
 rast_part,wire_length_um,244570
