@@ -22,7 +22,7 @@ middle channel.
 ## Status
 
 The design is not signed off. The partition is routed to GDS and has had a
-whole sign-off run (runs/part-07); the top is built through its clock tree
+whole sign-off run after a scripted ECO (runs/part-08); the top is built through its clock tree
 (runs/top-04), and its first global route did not finish (runs/top-05). The
 figures come from the commits and runs named in each row, with records in
 `runs/` and the table of runs in `runs/runs.csv`.
@@ -42,10 +42,11 @@ Closed:
 
 Open:
 
-- Partition sign-off: one setup endpoint (-13.4 ps) and one net's slew,
-  and the register comparison with the RTL (898 registers unmatched, from
-  synthesis; the final netlist is proved equal to the synthesized one).
-  These stand in `signoff/pending`.
+- Partition sign-off: one net's slew (9 pins up to 323.4 ps against
+  320 ps) and the register comparison with the RTL (898 registers
+  unmatched, cause not diagnosed; the final netlist is proved equal to the
+  synthesized one). These stand in `signoff/pending`. The setup miss of
+  part-07 was closed by the ECO of part-08.
 - Core clock insertion: about 736 ps from the corner pin to the
   partitions' registers against 595 ps (top-04, flow estimate), with the
   partition's own tree at 279 ps against its 200 ps budget (part-07).
@@ -63,8 +64,9 @@ and the run that gave it.
 | Sustained point rate | 350 points per 1,000 cycles | 422 | bench `test=workload` at 4231a2c |
 | Partition setup at SS, placed, ideal clock | WNS >= -50 ps | +47.7 ps worst slack | part-04 |
 | Top setup at SS, placed, ideal clock | WNS >= -50 ps | -5.73 ps, TNS -33.8 ps | top-04 (placement stage) |
-| Partition setup at SS, routed, sign-off | >= 0 | -13.4 ps, one endpoint | part-07 |
-| Partition hold at FF, routed, sign-off | >= 0 | +1.6 ps | part-07 |
+| Partition setup at SS, routed, sign-off | >= 0 | +19.8 ps after the ECO (-13.4 ps before) | part-08 |
+| Partition hold at FF, routed, sign-off | >= 0 | +1.6 ps | part-08 |
+| Partition slew at SS, sign-off | at most 320 ps | 9 pins up to 323.4 ps | part-08 |
 | Top setup and hold after its clock tree | >= 0 | -68.5 ps setup, -45.7 ps hold (flow) | top-04 |
 | Partition utilization | 53% | 53.1% routed (48% placed) | part-07 |
 | Channels between partitions | at most 12 um | 11.88 um between rows, 5.94 um between columns | runs/checks.rst |
@@ -99,6 +101,7 @@ The project needs the following installed tools:
 | `make top-place` | partition views, top synthesis, floorplan and placement |
 | `make top-cts` | the top's clock trunk, H-tree, taps and tree |
 | `make part-final`, `make top-final` | each level to GDS |
+| `make part-eco` | the scripted ECO on the routed partition |
 | `make signoff` | both levels to GDS, the sign-off command on each and the own checks |
 | `make own-checks` | the project's own checks on the built levels |
 | `make top-timing` | placed timing of the top at SS |
