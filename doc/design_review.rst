@@ -55,15 +55,15 @@ has not been made yet says so.
         ``irq`` never rises. ``reg_rst_n`` alone                  core reset gets SLVERR. ``reg_rst_n`` alone
         changes the screen under the running core.                sends its reset values in order with points.
    R9   Horizontal top routing over the partitions is   serious   A north strip of about 24 um carries both tile  top global route, zero M4 and M6 overflow
-        missing. The tile buses need about 650 tracks             buses. The middle channel carries only the      (not run yet)
+        missing. The tile buses need about 650 tracks             buses. The middle channel carries only the      (first route did not finish, top-05)
         where a 10 um strip gives 273.                            point bus, clock, reset and drops.
-   R10  A 110 um partition holds 26,000 cells only at   serious   The partition is sized from its synthesized     partition utilization measured on the
-        55 to 66% once scan, hold buffers and repair              area, first estimate 120 x 115 um. HB delay     placed database (run record)
+   R10  A 110 um partition holds 26,000 cells only at   serious   The partition is sized from its synthesized     partition utilization: 48.0% placed, 53.1%
+        55 to 66% once scan, hold buffers and repair              area, first estimate 120 x 115 um. HB delay     routed, 19 um2 over (part-07), open
         growth are counted.                                       cells are freed for hold.
    R11  The insertion budget of 560 ps becomes 614 ps   serious   Nominal budget of 540 ps: 320 ps top and 200    flat insertion delay after both clock trees
-        at sign-off, over the 595 ps cap.                         ps in the partition.                            (not run yet)
-   R12  ``rst_n`` crosses the die in one cycle with     minor     ``rst_n`` is registered at the corner, the      placed timing from ``rst_n`` at SS (run
-        only 550 ps left after its budget.                        H-tree centre and each partition pin.           record)
+        at sign-off, over the 595 ps cap.                         ps in the partition.                            (flow estimate 736 ps, top-04), open
+   R12  ``rst_n`` crosses the die in one cycle with     minor     ``rst_n`` is registered at the corner, the      placed timing from ``rst_n`` at SS, +10.2
+        only 550 ps left after its budget.                        H-tree centre and each partition pin.           ps to ``u_axi`` (top-03)
    R13  The top grid reaches M6 only over the           minor     Rails and M5 and M6 straps in the strips and    top grid check and M7 overflow at global
         partitions, so strip and channel cells have               channels stacked to M8. M7 straps take at most  route (not run yet)
         no rails.                                                 20% of the tracks.

@@ -262,39 +262,39 @@ L2 port is required to terminate the master's open transactions.
 
 .. table:: AXI4 master ports
 
-   =====================  =====  ============================================
-   Port                   Dir    Value
-   =====================  =====  ============================================
-   ``m_axi_arid[3:0]``    out    partition number
-   ``m_axi_araddr[39:0]`` out    tile address, 4 KB aligned
-   ``m_axi_arlen[7:0]``   out    127
-   ``m_axi_arsize[2:0]``  out    5 (32 bytes)
-   ``m_axi_arburst[1:0]`` out    1 (INCR)
-   ``m_axi_arvalid``      out
-   ``m_axi_arready``      in
-   ``m_axi_rid[3:0]``     in     partition that takes the beat
-   ``m_axi_rdata[255:0]`` in
-   ``m_axi_rresp[1:0]``   in     non-zero sets ``IRQ_STATUS.AXI_ERROR``
-   ``m_axi_rlast``        in
-   ``m_axi_rvalid``       in
-   ``m_axi_rready``       out    high outside reset: beats are never refused
-   ``m_axi_awid[3:0]``    out    partition number
-   ``m_axi_awaddr[39:0]`` out    tile address, 4 KB aligned
-   ``m_axi_awlen[7:0]``   out    127
-   ``m_axi_awsize[2:0]``  out    5
-   ``m_axi_awburst[1:0]`` out    1
-   ``m_axi_awvalid``      out
-   ``m_axi_awready``      in
-   ``m_axi_wdata[255:0]`` out
-   ``m_axi_wstrb[31:0]``  out    all ones
-   ``m_axi_wlast``        out    on the 128th beat
-   ``m_axi_wvalid``       out
-   ``m_axi_wready``       in
-   ``m_axi_bid[3:0]``     in
-   ``m_axi_bresp[1:0]``   in     non-zero sets ``IRQ_STATUS.AXI_ERROR``
-   ``m_axi_bvalid``       in
-   ``m_axi_bready``       out    high outside reset
-   =====================  =====  ============================================
+   ======================  =====  ============================================
+   Port                    Dir    Value
+   ======================  =====  ============================================
+   ``m_axi_arid[3:0]``     out    partition number
+   ``m_axi_araddr[39:0]``  out    tile address, 4 KB aligned
+   ``m_axi_arlen[7:0]``    out    127
+   ``m_axi_arsize[2:0]``   out    5 (32 bytes)
+   ``m_axi_arburst[1:0]``  out    1 (INCR)
+   ``m_axi_arvalid``       out
+   ``m_axi_arready``       in
+   ``m_axi_rid[3:0]``      in     partition that takes the beat
+   ``m_axi_rdata[255:0]``  in
+   ``m_axi_rresp[1:0]``    in     non-zero sets ``IRQ_STATUS.AXI_ERROR``
+   ``m_axi_rlast``         in
+   ``m_axi_rvalid``        in
+   ``m_axi_rready``        out    high outside reset: beats are never refused
+   ``m_axi_awid[3:0]``     out    partition number
+   ``m_axi_awaddr[39:0]``  out    tile address, 4 KB aligned
+   ``m_axi_awlen[7:0]``    out    127
+   ``m_axi_awsize[2:0]``   out    5
+   ``m_axi_awburst[1:0]``  out    1
+   ``m_axi_awvalid``       out
+   ``m_axi_awready``       in
+   ``m_axi_wdata[255:0]``  out
+   ``m_axi_wstrb[31:0]``   out    all ones
+   ``m_axi_wlast``         out    on the 128th beat
+   ``m_axi_wvalid``        out
+   ``m_axi_wready``        in
+   ``m_axi_bid[3:0]``      in
+   ``m_axi_bresp[1:0]``    in     non-zero sets ``IRQ_STATUS.AXI_ERROR``
+   ``m_axi_bvalid``        in
+   ``m_axi_bready``        out    high outside reset
+   ======================  =====  ============================================
 
 Each partition has at most one read and one write outstanding, so at most
 eight of each are open. Read beats of different IDs may interleave. Write data
@@ -354,36 +354,36 @@ The registers are listed below. Counters are 32 bits wide, wrap, and count
 
 .. table:: Registers
 
-   ======  ===============  ====  ===========  =====================================
-   Offset  Name             Type  Reset        Content
-   ======  ===============  ====  ===========  =====================================
-   0x000   ID               RO    0x52415354
-   0x004   STATUS           RO    0            [0] core busy, [1] flush in progress,
-                                               [2] core in reset or replay
-   0x008   IRQ_STATUS       W1C   0            [0] FLUSH_DONE, [1] AXI_ERROR
-   0x00C   IRQ_ENABLE       RW    0            [1:0]
-   0x010   FB_BASE_LO       RW    0            [31:12] base[31:12]; [11:0] read 0
-   0x014   FB_BASE_HI       RW    0            [7:0] base[39:32]
-   0x018   SCREEN           RW    0x0003000F   [5:0] Wt - 1, [21:16] Ht - 1
-   0x01C   FLUSH            WO                 1 in bit 0 starts a flush
-   0x040   FALLOFF0 to 7    RW    0xFFFFFFFF   entry 4n + j in byte j of FALLOFFn
+   ======  ================  ====  ===========  =====================================
+   Offset  Name              Type  Reset        Content
+   ======  ================  ====  ===========  =====================================
+   0x000   ID                RO    0x52415354
+   0x004   STATUS            RO    0            [0] core busy, [1] flush in progress,
+                                                [2] core in reset or replay
+   0x008   IRQ_STATUS        W1C   0            [0] FLUSH_DONE, [1] AXI_ERROR
+   0x00C   IRQ_ENABLE        RW    0            [1:0]
+   0x010   FB_BASE_LO        RW    0            [31:12] base[31:12]; [11:0] read 0
+   0x014   FB_BASE_HI        RW    0            [7:0] base[39:32]
+   0x018   SCREEN            RW    0x0003000F   [5:0] Wt - 1, [21:16] Ht - 1
+   0x01C   FLUSH             WO                 1 in bit 0 starts a flush
+   0x040   FALLOFF0 to 7     RW    0xFFFFFFFF   entry 4n + j in byte j of FALLOFFn
            (0x040 to 0x05C)
-   0x080   POINTS_IN        RO    0            point words accepted (not markers)
-   0x084   POINTS_DROPPED   RO    0            points dropped by setup
-   0x088   POINTS_CULLED    RO    0            points with no piece
-   0x08C   MARKERS          RO    0            markers accepted
-   0x090   QUADS            RO    0            quads blended, all partitions
-   0x094   SAMPLES          RO    0            samples written, all partitions
-   0x098   TILE_LOADS       RO    0            read bursts completed
-   0x09C   TILE_WRITES      RO    0            write responses received
-   0x0A0   LINK_STALLS      RO    0            cycles with pt_valid high, pt_ready low
-   0x0A4   LAT_FIRST        RO    0            see 6.4
-   0x0A8   LAT_REBLEND      RO    0            see 6.4
-   0x0AC   PERF_CLEAR       WO                 1 in bit 0 clears 0x080 to 0x0B8
-   0x0B0   CYCLES           RO    0            core cycles
-   0x0B4   FIRST_ACCEPT     RO    0            CYCLES at the first word accepted
-   0x0B8   LAST_WRITE       RO    0            CYCLES at the latest sample write
-   ======  ===============  ====  ===========  =====================================
+   0x080   POINTS_IN         RO    0            point words accepted (not markers)
+   0x084   POINTS_DROPPED    RO    0            points dropped by setup
+   0x088   POINTS_CULLED     RO    0            points with no piece
+   0x08C   MARKERS           RO    0            markers accepted
+   0x090   QUADS             RO    0            quads blended, all partitions
+   0x094   SAMPLES           RO    0            samples written, all partitions
+   0x098   TILE_LOADS        RO    0            read bursts completed
+   0x09C   TILE_WRITES       RO    0            write responses received
+   0x0A0   LINK_STALLS       RO    0            cycles with pt_valid high, pt_ready low
+   0x0A4   LAT_FIRST         RO    0            see 6.4
+   0x0A8   LAT_REBLEND       RO    0            see 6.4
+   0x0AC   PERF_CLEAR        WO                 1 in bit 0 clears 0x080 to 0x0B8
+   0x0B0   CYCLES            RO    0            core cycles
+   0x0B4   FIRST_ACCEPT      RO    0            CYCLES at the first word accepted
+   0x0B8   LAST_WRITE        RO    0            CYCLES at the latest sample write
+   ======  ================  ====  ===========  =====================================
 
 ``irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set.
 A flush write with bit 0 clear does nothing and answers OKAY. A write of a

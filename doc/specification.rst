@@ -2,9 +2,9 @@
 .. specification.rst : block specification, floorplan and clocking
 .. ==========================================================================
 
-=================================
+===================================
 Cloudberry-RAST block specification
-=================================
+===================================
 
 Cloudberry-RAST is the smooth-point and point-sprite raster stage of one
 graphics cluster. Points arrive from the geometry stage on a 128-bit link, are
@@ -179,12 +179,12 @@ testbench on the RTL.
 
 .. table:: Clocks by mode
 
-   ============  =========  ===========  ============  ==================
-   Clock         Port       Mode func    Mode shift    Reaches
-   ============  =========  ===========  ============  ==================
-   Core clock    ``clk``    1.0 ns       10 ns         top and partitions
-   Register      ``reg_clk``  2.0 ns     10 ns         top register file
-   ============  =========  ===========  ============  ==================
+   ============  ===========  ===========  ============  ==================
+   Clock         Port         Mode func    Mode shift    Reaches
+   ============  ===========  ===========  ============  ==================
+   Core clock    ``clk``      1.0 ns       10 ns         top and partitions
+   Register      ``reg_clk``  2.0 ns       10 ns         top register file
+   ============  ===========  ===========  ============  ==================
 
 Both clock pins sit at the southwest corner. ``reg_clk`` comes from the
 cluster's clock generator as its own pin, with every rising edge aligned to a
@@ -200,15 +200,15 @@ crossing is a timed path between related clocks.
 
 .. table:: Crossings
 
-   ===================================  =========  =====================================
-   Signal                               Direction  Encoding
-   ===================================  =========  =====================================
+   ===================================  ==========  =====================================
+   Signal                               Direction   Encoding
+   ===================================  ==========  =====================================
    Command (table, flush, config)       reg to clk  toggle with data held until taken
    Command taken                        clk to reg  toggle
    Flush complete, AXI error            clk to reg  toggle per event
    Counters, status                     clk to reg  held values, read directly
    Core reset and replay state          clk to reg  level
-   ===================================  =========  =====================================
+   ===================================  ==========  =====================================
 
 A register-domain strobe therefore reaches the core as exactly one ``clk``
 pulse, and a one-cycle core event is never lost or counted twice.

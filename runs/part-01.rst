@@ -52,12 +52,12 @@ instead, and timing-driven placement buffers afresh.
 
 .. table:: Floorplan step
 
-   ==================  ========  =========
-   Setting             2_1 time  Placed WNS
-   ==================  ========  =========
-   Repair at floorplan  4:45     not placed
-   Buffers removed      1:30     0 ps
-   ==================  ========  =========
+   ===================  ========  ==========
+   Setting              2_1 time  Placed WNS
+   ===================  ========  ==========
+   Repair at floorplan  4:45      not placed
+   Buffers removed      1:30      0 ps
+   ===================  ========  ==========
 
 3. Placement
 ============

@@ -32,13 +32,13 @@ moved to POST_MACRO_PLACE_TCL (keepouts.tcl), after that call.
 
 .. table:: Global placement and the placed result (SS, ideal clock)
 
-   ===============================  ==========  ================  ===========
+   ===============================  ==========  =================  ===========
    Global placement                 Time        Worst setup slack  TNS
-   ===============================  ==========  ================  ===========
+   ===============================  ==========  =================  ===========
    Timing driven, two repairs       390 s       not placed         not placed
    Not timing driven                23 s        -769 ps            -1,560 ns
    Timing driven, one repair at 50  282 s       +41 ps             0
-   ===============================  ==========  ================  ===========
+   ===============================  ==========  =================  ===========
 
 Without the timing-driven repairs, repair_design after placement strung 17
 slew buffers from the slot controller to a far SRAM's mask pins::

@@ -17,15 +17,15 @@ ideal, and no tree, routing or hold repair was run.
 
 .. table:: Counts at synthesis and after placement
 
-   =========================  ===========  ==========
-   Figure                     Synthesis    Placed
-   =========================  ===========  ==========
-   Cells (SRAMs included)     35,655       35,614
-   SLVT share                 16.6%        11.6%
-   Withdrawn cells            0            0
-   Area                       6,917 um2    7,339 um2
-   Utilization                sized at 53% 47 to 48%
-   =========================  ===========  ==========
+   =========================  ============  ==========
+   Figure                     Synthesis     Placed
+   =========================  ============  ==========
+   Cells (SRAMs included)     35,655        35,614
+   SLVT share                 16.6%         11.6%
+   Withdrawn cells            0             0
+   Area                       6,917 um2     7,339 um2
+   Utilization                sized at 53%  47 to 48%
+   =========================  ============  ==========
 
 The placed share falls because ``REMOVE_ABC_BUFFERS`` drops the synthesis
 buffers and the placement repair uses LVT first. Utilization is measured by
