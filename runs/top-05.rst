@@ -11,7 +11,9 @@ threads (``make ... route``, routing on M2 to M7, clock nets on M4 to M7,
 the platform's layer adjustment of 0.25). Global routing did not finish in
 the time this run had: it started at 15:32 and was still removing overflow
 at 17:10, in extra iteration 25 of 30, with each iteration taking four to
-five minutes by then. The run ended with the session, so no overflow figure
+five minutes by then. After the thirtieth it began a second round of
+extra iterations without printing an overflow figure, and it was at
+iteration 6 of that round at 17:50. The run ended with the session, so no overflow figure
 and no congestion report were written, and detailed routing was not
 reached.
 
