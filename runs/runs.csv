@@ -11,3 +11,4 @@ top-04,2026-12-22,rast_top,4231a2c,4_cts,-68.5,-769.7,-45.7,n/a,n/a,38975,135547
 part-07,2026-12-22,rast_part,a4b2357,6_final,-13.4,-13.4,1.6,0,0,41123,8253,part-07.rst
 top-05,2026-12-22,rast_top,bee4240,5_1_grt not finished,n/a,n/a,n/a,not reported,n/a,38975,135547,top-05.rst
 part-08,2026-12-22,rast_part,e637f41,6_final,0,0,1.6,n/a,0,41123,8253,part-08.rst
+top-06,2026-12-22,rast_top,4231a2c,5_1_grt probes,n/a,n/a,n/a,52833 (probe 3),n/a,38975,135547,top-06.rst

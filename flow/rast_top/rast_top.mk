@@ -1,8 +1,8 @@
 # ==========================================================================
-# rast_top.mk : top-level flow through placement
+# rast_top.mk : top-level flow to GDS
 # ==========================================================================
-# Included by the project's Makefile after rast_part.mk, whose placed
-# database (PART_PLACED) and SDC (PART_SDC) the partition views come from.
+# Included by the project's Makefile after rast_part.mk, whose final
+# database (PART_ECO) and SDC (PART_SDC) the partition views come from.
 include $(dir $(lastword $(MAKEFILE_LIST)))../common/common.mk
 
 TOP_CONFIG   := $(PROJECT_ROOT)/flow/rast_top/config.mk
@@ -17,7 +17,7 @@ TOP_FUNC_SDC := $(PROJECT_ROOT)/constraints/rast_top.sdc \
                 $(PROJECT_ROOT)/constraints/rast_top_scan.sdc
 
 .PHONY: top-abstract top-views top-synth top-synth-only top-floorplan top-place top-cts top-route top-final \
-        top-signoff-views top-timing top-early top-ci
+        top-signoff-views top-timing top-early top-ci top-congestion
 
 # --------------------------------------------------------------------------
 # Inputs
@@ -27,10 +27,12 @@ $(TOP_SDC): $(TOP_FUNC_SDC)
 	mkdir -p $(dir $@)
 	cat $^ > $@
 
-# Partition views from its placed database (VIEW_SOURCE), one OpenROAD
-# session a corner. CI writes them from the global placement instead, which
-# has the same outline and pins and serves synthesis and the early checks.
-VIEW_SOURCE ?= $(PART_PLACED)
+# Partition views from its final database (VIEW_SOURCE), one OpenROAD
+# session a corner, so that the top's tree balances against the routed
+# partition's clock latency. CI writes them from the global placement
+# instead, which has the same outline and pins and serves synthesis and the
+# early checks.
+VIEW_SOURCE ?= $(PART_ECO)/6_final.odb
 
 top-views:
 	mkdir -p $(TOP_ABSTRACT)
@@ -44,13 +46,13 @@ top-views:
 	done
 	test -s $(TOP_ABSTRACT)/rast_part.lef
 
-# The views follow the placed partition; make place the partition only when
-# its database is missing, so that a top run never rebuilds it on its own.
+# The views follow the partition; make builds the partition only when its
+# database is missing, so that a top run never rebuilds it on its own.
 $(TOP_ABSTRACT)/rast_part.lef: | $(VIEW_SOURCE)
 	$(MAKE) --no-print-directory top-views
 
-$(PART_PLACED):
-	$(MAKE) --no-print-directory part-place
+$(PART_ECO)/6_final.odb:
+	$(MAKE) --no-print-directory part-eco
 
 top-abstract: $(TOP_ABSTRACT)/rast_part.lef
 
@@ -117,3 +119,11 @@ top-ci:
 	status=$$?; \
 	echo "top-ci: $$(( $$(date +%s) - start )) s wall time"; \
 	exit $$status
+
+# A short global route on the clock-tree database for the congestion map
+# and overflow table; it writes no database.
+CONGESTION_ITERATIONS ?= 3
+top-congestion:
+	$(call orfs,$(TOP_CONFIG),$(TOP_WORK),run PART_ABSTRACT_DIR=$(TOP_ABSTRACT) \
+	  RUN_SCRIPT=$(PROJECT_ROOT)/flow/rast_top/congestion.tcl RUN_LOG_NAME_STEM=congestion \
+	  CONGESTION_ITERATIONS=$(CONGESTION_ITERATIONS))
