@@ -291,7 +291,13 @@ axis, so that every partition's pins face the middle channel.
 
 Both channel widths are within the specification's 12 um cap. The north strip
 carries the read broadcast and the write-back gather along the die on M4 and
-M6, about 520 wires on about 650 tracks. The middle channel carries only the
+M6. The gather is an AND-OR of each column's two write-back buses, selected
+by the AXI4 master's registered ``wb_ready``, that sits above the column and
+joins the next column's on the way to the master. One 256-bit bus then enters
+the master from each side, and 512 wires cross the strip at any point: the
+read broadcast and one gather bus. With the eight buses taken straight to the
+master, 1,280 wires met at its edge, over the strip's roughly 1,100 tracks
+after the routing adjustment, and the top did not route (runs/top-06). The middle channel carries only the
 point bus, the clock H-tree, the reset pipeline and the short drops to the
 pins. The tile buses drop from the north strip to the pins on M7 across the
 top row, about 830 wires on 1,718 tracks per column. The point link and

@@ -45,7 +45,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PART_ABSTRACT_DIR)/rast_part_fast
 export SYNTH_SCRIPT           = $(TOP_FLOW_DIR)/synth.tcl
 export SYNTH_KEEP_MODULES     = rast_link rast_setup rast_binner rast_bcast_slice \
                                 rast_axi_master rast_regfile rast_perf rast_reset_stage \
-                                rast_load_slice rast_credit_slice
+                                rast_load_slice rast_credit_slice \
+                                rast_gather_end rast_gather_slice
 export SYNTH_ARGS             = -noabc
 export ADDER_MAP_FILE        :=
 export ABC_CLOCK_PERIOD_IN_PS = 1000
@@ -125,4 +126,11 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -root_buf BUFx24_AS
 # Routing
 # ==========================================================================
 
-export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_layers.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(TOP_FLOW_DIR)/route_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_block.tcl
+
+# ==========================================================================
+# Finishing
+# ==========================================================================
+
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_rc.tcl

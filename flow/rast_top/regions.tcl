@@ -76,7 +76,7 @@ region west [list [list $west_x0 $corner_y1 $west_x1 $west_y1]] \
 # ==========================================================================
 
 region north [list [list $north_x0 $north_y0 $north_x1 $north_y1]] \
-    {u_axi/* u_load_slice*/* u_rst_north/* scan_en_north}
+    {u_axi/* u_load_slice*/* u_gather_*/* u_rst_north/* scan_en_north}
 
 # ==========================================================================
 # Middle channel: broadcast slices and reset pipeline

@@ -57,7 +57,8 @@ module rast_axi_master (
     output wire          ld_last,
     input  wire [7:0]    wb_valid,
     output wire [7:0]    wb_ready,
-    input  wire [2047:0] wb_data,
+    input  wire [255:0]  wb_west_data,
+    input  wire [255:0]  wb_east_data,
     input  wire [7:0]    wb_last,
 
     // events and state
@@ -239,12 +240,9 @@ module rast_axi_master (
     reg [7:0]   w_rptr_q;
     reg [7:0]   wb_ready_q;
 
-    reg [255:0] beat_data;
-    always @(*) begin
-        beat_data = 256'd0;
-        for (beat_index = 0; beat_index < 8; beat_index = beat_index + 1)
-            beat_data = beat_data | (wb_data[256*beat_index +: 256] & {256{wb_ready_q[beat_index]}});
-    end
+    // The partitions' data arrive gathered by wb_ready_q above the columns
+    // (rast_gather_slice), one bus from each half of the die.
+    wire [255:0] beat_data = wb_west_data | wb_east_data;
 
     assign beat_take = |(wb_valid & wb_ready_q);
     assign beat_last = |(wb_valid & wb_ready_q & wb_last);

@@ -317,6 +317,8 @@ module rast_top (
     wire          ev_write_done;
     wire          ev_error;
     wire          axi_busy;
+    wire [255:0]  gather_west;
+    wire [255:0]  gather_east;
 
     rast_axi_master u_axi (
         .clk           (clk),
@@ -361,7 +363,8 @@ module rast_top (
         .ld_last       (ld_last),
         .wb_valid      (wb_valid),
         .wb_ready      (wb_ready),
-        .wb_data       (wb_data),
+        .wb_west_data  (gather_west),
+        .wb_east_data  (gather_east),
         .wb_last       (wb_last),
         .ev_write_done (ev_write_done),
         .ev_error      (ev_error),
@@ -417,6 +420,43 @@ module rast_top (
         .out_valid ({column_ld_valid[7], column_ld_valid[3]}),
         .out_data  (column_ld_data[1023:768]),
         .out_last  (column_ld_last[3])
+    );
+
+    // Write-back data is gathered above the columns, from the outer columns
+    // inward, so that the north strip carries one 256-bit bus from each side
+    // into the AXI4 master instead of the eight partitions' buses. The
+    // selects are the master's registered wb_ready, one-hot or zero.
+    wire [255:0] gather_column0;
+    wire [255:0] gather_column3;
+
+    rast_gather_end u_gather_end0 (
+        .select     ({wb_ready[4], wb_ready[0]}),
+        .north_data (wb_data[255:0]),
+        .south_data (wb_data[1279:1024]),
+        .out_data   (gather_column0)
+    );
+
+    rast_gather_slice u_gather_slice1 (
+        .select     ({wb_ready[5], wb_ready[1]}),
+        .north_data (wb_data[511:256]),
+        .south_data (wb_data[1535:1280]),
+        .chain_data (gather_column0),
+        .out_data   (gather_west)
+    );
+
+    rast_gather_slice u_gather_slice2 (
+        .select     ({wb_ready[6], wb_ready[2]}),
+        .north_data (wb_data[767:512]),
+        .south_data (wb_data[1791:1536]),
+        .chain_data (gather_column3),
+        .out_data   (gather_east)
+    );
+
+    rast_gather_end u_gather_end3 (
+        .select     ({wb_ready[7], wb_ready[3]}),
+        .north_data (wb_data[1023:768]),
+        .south_data (wb_data[2047:1792]),
+        .out_data   (gather_column3)
     );
 
     // ======================================================================
