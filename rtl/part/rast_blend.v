@@ -69,6 +69,9 @@ module rast_blend #(
     reg  [3:0]         w1_mask;
     reg  [127:0]       w1_data;
 
+    // With four lanes every beat ends its quad and lane l takes position l.
+    // Those constants are used directly, because the pipeline registers that
+    // carry them are never reset and synthesis replaces them with constants.
     always @(posedge clk)
         if (!rst_n) begin
             b1_valid   <= 1'b0;
@@ -82,7 +85,7 @@ module rast_blend #(
             b2_valid   <= b1_valid;
             w0_valid   <= b2_valid;
             w1_valid   <= w0_valid;
-            st_quads   <= b2_valid && b2_quad_last;
+            st_quads   <= b2_valid && ((LANES >= 4) || b2_quad_last);
             st_samples <= b2_valid ? ({2'd0, b2_mask[0]} + {2'd0, b2_mask[1]} +
                                       {2'd0, b2_mask[2]} + {2'd0, b2_mask[3]}) : 3'd0;
         end
@@ -126,7 +129,7 @@ module rast_blend #(
     genvar p;
     generate
         for (l = 0; l < LANES; l = l + 1) begin : g_lane
-            wire [1:0]  pos = op_lane_pos[2*l +: 2];
+            wire [1:0]  pos = (LANES >= 4) ? l : op_lane_pos[2*l +: 2];
             wire [31:0] old = old_pixel[32*pos +: 32];
 
             rast_blend_lane u_lane (

@@ -447,9 +447,11 @@ module rast_stepper (
                 /* verilator lint_off UNUSEDSIGNAL */
                 wire [21:0] dn2 = {1'b0, r2_column_sq[COL]} + {1'b0, r2_row_sq[ROW]};
                 /* verilator lint_on UNUSEDSIGNAL */
+                // Column 2 is always inside. Its registers are never reset and
+                // synthesis replaces them, so the constant is used directly.
                 assign quad_mask[q][b] = (dn2[21:20] == 2'd0) &&
                                          !r2_column_far[COL] && !r2_row_far[ROW] &&
-                                         r2_column_in[COL] && r2_row_in[ROW] &&
+                                         ((COL == 2) || r2_column_in[COL]) && r2_row_in[ROW] &&
                                          ((q == 0) || r2_second);
                 assign quad_index[q][5*b +: 5] = dn2[19:15];
             end
