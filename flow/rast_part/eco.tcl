@@ -1,5 +1,5 @@
 # ==========================================================================
-# eco.tcl : threshold swaps for setup and slew on the routed partition
+# eco.tcl : threshold swaps for setup, hold and slew, routed partition
 # ==========================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -96,10 +96,20 @@ proc setup_at { endpoint } {
 set hold_margin  $::env(HOLD_SLACK_MARGIN)
 set setup_target 10
 
+# A swap updates the timing and frees the path objects found before it, so
+# the failing endpoints are taken by name and each path is found afresh.
+set endpoints {}
 foreach path [find_timing_paths -path_delay max -scenes slow -slack_max 0 \
                 -group_path_count 1000 -endpoint_path_count 1] {
-  set endpoint [get_full_name [get_property $path endpoint]]
-  set pins     [data_pins $path]
+  lappend endpoints [get_full_name [get_property $path endpoint]]
+}
+
+foreach endpoint $endpoints {
+  if { [setup_at $endpoint] >= $setup_target } {
+    continue
+  }
+  set path [find_timing_paths -path_delay max -scenes slow -to [get_pins $endpoint]]
+  set pins [data_pins $path]
 
   set launch [get_full_name [get_cells -of_objects [lindex $pins 0]]]
   set cells {}
@@ -125,6 +135,74 @@ foreach path [find_timing_paths -path_delay max -scenes slow -slack_max 0 \
     }
   }
   puts "eco: setup at $endpoint [format %.1f [setup_at $endpoint]] ps"
+}
+
+# --------------------------------------------------------------------------
+# Hold: slower cells off the setup-critical paths
+# --------------------------------------------------------------------------
+# A few short paths miss hold at the fast corner by a few ps. Their cells
+# take a slower Vt, the one with the most setup slack through it first,
+# until the endpoint has the hold margin. A swap that leaves less than the
+# setup target through its cell is taken back.
+set slower {SL L L R}
+
+proc swap_slower { inst } {
+  set master [get_name [get_lib_cells -of_objects $inst]]
+  if { ![regexp {^(.*_ASAP7_75t_)([A-Z]+)$} $master -> stem vt] || ![dict exists $::slower $vt] } {
+    return 0
+  }
+  set target [get_lib_cells -quiet */$stem[dict get $::slower $vt]]
+  if { ![llength $target] || [get_property [lindex $target 0] dont_use] } {
+    return 0
+  }
+  replace_cell $inst [get_name [lindex $target 0]]
+  incr ::swapped
+  return 1
+}
+
+proc setup_through { inst } {
+  set pin [get_pins -of_objects $inst -filter "direction == output"]
+  get_property [find_timing_paths -path_delay max -scenes slow -through $pin] slack
+}
+
+proc hold_at { endpoint } {
+  get_property [find_timing_paths -path_delay min -scenes fast -to [get_pins $endpoint]] slack
+}
+
+set endpoints {}
+foreach path [find_timing_paths -path_delay min -scenes fast -slack_max 0 \
+                -group_path_count 1000 -endpoint_path_count 1] {
+  lappend endpoints [get_full_name [get_property $path endpoint]]
+}
+
+foreach endpoint $endpoints {
+  set path [find_timing_paths -path_delay min -scenes fast -to [get_pins $endpoint]]
+  set pins [data_pins $path]
+
+  set launch [get_full_name [get_cells -of_objects [lindex $pins 0]]]
+  set cells {}
+  foreach pin [lrange $pins 1 end-1] {
+    set inst [get_cells -of_objects $pin]
+    if { [get_property $pin direction] eq "output" && [get_full_name $inst] ne $launch } {
+      lappend cells [list [setup_through $inst] [get_full_name $inst]]
+    }
+  }
+
+  foreach cell [lsort -real -decreasing -index 0 $cells] {
+    set inst [get_cells [lindex $cell 1]]
+    while { [hold_at $endpoint] < $hold_margin } {
+      set master [get_name [get_lib_cells -of_objects $inst]]
+      if { ![swap_slower $inst] } {
+        break
+      }
+      if { [setup_through $inst] < $setup_target } {
+        swap_back $inst $master
+        break
+      }
+      puts "eco: [get_full_name $inst] $master -> [get_name [get_lib_cells -of_objects $inst]]"
+    }
+  }
+  puts "eco: hold at $endpoint [format %.1f [hold_at $endpoint]] ps"
 }
 
 # --------------------------------------------------------------------------
