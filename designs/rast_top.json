@@ -19,8 +19,8 @@
     "rtl/top/rast_binner.v",
     "rtl/top/rast_credit_slice.v",
     "rtl/top/rast_csa_multiply.v",
-    "rtl/top/rast_gather_end.v",
-    "rtl/top/rast_gather_slice.v",
+    "rtl/top/rast_gather_column.v",
+    "rtl/top/rast_gather_join.v",
     "rtl/top/rast_link.v",
     "rtl/top/rast_load_slice.v",
     "rtl/top/rast_perf.v",

@@ -289,18 +289,20 @@ axis, so that every partition's pins face the middle channel.
    Outline                                about 530 x 270 um
    =====================================  ============================
 
-Both channel widths are within the specification's 12 um cap. The north strip
-carries the read broadcast and the write-back gather along the die on M4 and
-M6. The gather is an AND-OR of each column's two write-back buses, selected
-by the AXI4 master's registered ``wb_ready``, that sits above the column and
-joins the next column's on the way to the master. One 256-bit bus then enters
-the master from each side, and 512 wires cross the strip at any point: the
-read broadcast and one gather bus. With the eight buses taken straight to the
-master, 1,280 wires met at its edge, over the strip's roughly 1,100 tracks
-after the routing adjustment, and the top did not route (runs/top-06). The middle channel carries only the
-point bus, the clock H-tree, the reset pipeline and the short drops to the
-pins. The tile buses drop from the north strip to the pins on M7 across the
-top row, about 830 wires on 1,718 tracks per column. The point link and
+Both channel widths are within the specification's 12 um cap. Every
+partition pin is on the edge that faces the middle channel, so a north and a
+south partition have their pins at the same x across it. Each column's two
+write-back buses are gathered there, at the pins, by an AND-OR selected by
+the AXI4 master's registered ``wb_ready``. One 256-bit bus a column then
+rises to the north strip on M7 over the north partition, where the columns
+are joined from the outer ones inward, and one bus enters the master from
+each side. A pin group of 64 load and 64 write-back pins spans 12.3 um and
+so needs 128 tracks of M7, of about 145 after the routing adjustment. With
+both write-back buses taken up, 192 were needed, and the rest spilled along
+the middle channel (runs/top-07). The middle channel also carries the point
+bus, the clock H-tree, the reset pipeline, the counters at its west end and
+the short drops to the pins. Each column's load slice sits in the north
+strip above the column. The point link and
 AXI4-Lite sit on the west edge, the AXI4 master on the north edge, the clocks
 and resets at the southwest corner and the scan ports on the south edge. The
 top routes on M1 to M7, and M8 and M9 carry power.

@@ -57,6 +57,37 @@ foreach row_y [lsort -integer [dict keys $rows]] {
     }
 }
 
+# Left edge that puts a cell at the median x of the pins it connects to. A
+# repeater on a bus that runs straight up a column was legalised into the
+# nearest channel, often 40 um to the side, and moved to the channel's end
+# at that x it still made a horizontal run of 40 um in each direction.
+proc pin_median_x {inst width} {
+    upvar block block core core
+    set xs {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        foreach other [$net getITerms] {
+            if {[$other getInst] ne $inst} {
+                set other_box [$other getBBox]
+                lappend xs [expr {([$other_box xMin] + [$other_box xMax]) / 2}]
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            set pin_box [$bterm getBBox]
+            lappend xs [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        }
+    }
+    if {![llength $xs]} {
+        return [[$inst getBBox] xMin]
+    }
+    set xs [lsort -integer $xs]
+    set x [expr {[lindex $xs [expr {[llength $xs] / 2}]] - $width / 2}]
+    return [expr {max([$core xMin], min($x, [$core xMax] - $width))}]
+}
+
 # ==========================================================================
 # Moves
 # ==========================================================================
@@ -100,7 +131,7 @@ foreach inst [$block getInsts] {
             incr kept
             break
         }
-        $inst setLocation [$box xMin] $target
+        $inst setLocation [pin_median_x $inst [$box getDX]] $target
         incr moved
         break
     }

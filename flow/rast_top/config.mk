@@ -46,7 +46,7 @@ export SYNTH_SCRIPT           = $(TOP_FLOW_DIR)/synth.tcl
 export SYNTH_KEEP_MODULES     = rast_link rast_setup rast_binner rast_bcast_slice \
                                 rast_axi_master rast_regfile rast_perf rast_reset_stage \
                                 rast_load_slice rast_credit_slice \
-                                rast_gather_end rast_gather_slice
+                                rast_gather_column rast_gather_join
 export SYNTH_ARGS             = -noabc
 export ADDER_MAP_FILE        :=
 export ABC_CLOCK_PERIOD_IN_PS = 1000

@@ -75,8 +75,22 @@ region west [list [list $west_x0 $corner_y1 $west_x1 $west_y1]] \
 # North strip: AXI4 master
 # ==========================================================================
 
-region north [list [list $north_x0 $north_y0 $north_x1 $north_y1]] \
-    {u_axi/* u_load_slice*/* u_gather_*/* u_rst_north/* scan_en_north}
+# The half of the strip next to the partitions is cut at the columns, so
+# that each column's load slice sits above the column's pins and its bus
+# runs straight down over the north partition on M7. The joins of the
+# write-back gather sit over the inner columns. The column's gather cells
+# are held here too, since left free they made global placement diverge,
+# and gather_cells.tcl moves them to the partitions' pins before resizing.
+set north_ym [expr {$north_y0 + ($north_y1 - $north_y0) / 2}]
+region north [list [list $north_x0 $north_ym $north_x1 $north_y1]] \
+    {u_axi/* u_rst_north/* scan_en_north}
+
+set joins {{} u_gather_join_west/* u_gather_join_east/* {}}
+foreach c {0 1 2 3} {
+    set column_x [lindex [dict get $layout p$c] 0]
+    region north_column$c [list [list $column_x $north_y0 [expr {$column_x + $part_width}] $north_ym]] \
+        [concat u_load_slice$c/* u_gather_column$c/* [lindex $joins $c]]
+}
 
 # ==========================================================================
 # Middle channel: broadcast slices and reset pipeline
@@ -99,3 +113,9 @@ region rst_corner [list [list $west_x0 $west_y0 $west_x1 $corner_y1]] \
     {u_rst_corner/* u_rst_reg/* scan_en_root}
 region rst_centre [list [list [expr {$centre_x - 5}] $middle_y0 [expr {$centre_x + 5}] $middle_y1]] \
     {u_rst_centre/*}
+
+# Counters at the west end of the channel, next to the register file that
+# reads them. Left free, with the gather's cells moved out of the strip,
+# global placement diverged.
+region counters [list [list $middle_x0 $middle_y0 [expr {$middle_x0 + 90}] $middle_y1]] \
+    {u_perf/*}

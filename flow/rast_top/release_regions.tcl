@@ -17,3 +17,5 @@ foreach region [$block getRegions] {
 }
 
 utl::info FLW 953 "regions: $regions regions released after global placement"
+
+source $::env(TOP_FLOW_DIR)/gather_cells.tcl

@@ -1,8 +1,8 @@
 // ==========================================================================
-// rast_gather_end.v : write-back gather of an outer column
+// rast_gather_column.v : write-back gather of one column
 // ==========================================================================
 
-module rast_gather_end (
+module rast_gather_column (
     input  wire [1:0]   select,
     input  wire [255:0] north_data,
     input  wire [255:0] south_data,

@@ -422,41 +422,54 @@ module rast_top (
         .out_last  (column_ld_last[3])
     );
 
-    // Write-back data is gathered above the columns, from the outer columns
-    // inward, so that the north strip carries one 256-bit bus from each side
-    // into the AXI4 master instead of the eight partitions' buses. The
-    // selects are the master's registered wb_ready, one-hot or zero.
+    // Each column's two write-back buses meet in the middle channel, at the
+    // partitions' pins, so that one bus a column runs up to the north strip.
+    // There the columns are joined from the outer ones inward, and one bus
+    // from each side enters the AXI4 master. The selects are the master's
+    // registered wb_ready, one-hot or zero.
     wire [255:0] gather_column0;
+    wire [255:0] gather_column1;
+    wire [255:0] gather_column2;
     wire [255:0] gather_column3;
 
-    rast_gather_end u_gather_end0 (
+    rast_gather_column u_gather_column0 (
         .select     ({wb_ready[4], wb_ready[0]}),
         .north_data (wb_data[255:0]),
         .south_data (wb_data[1279:1024]),
         .out_data   (gather_column0)
     );
 
-    rast_gather_slice u_gather_slice1 (
+    rast_gather_column u_gather_column1 (
         .select     ({wb_ready[5], wb_ready[1]}),
         .north_data (wb_data[511:256]),
         .south_data (wb_data[1535:1280]),
-        .chain_data (gather_column0),
-        .out_data   (gather_west)
+        .out_data   (gather_column1)
     );
 
-    rast_gather_slice u_gather_slice2 (
+    rast_gather_column u_gather_column2 (
         .select     ({wb_ready[6], wb_ready[2]}),
         .north_data (wb_data[767:512]),
         .south_data (wb_data[1791:1536]),
-        .chain_data (gather_column3),
-        .out_data   (gather_east)
+        .out_data   (gather_column2)
     );
 
-    rast_gather_end u_gather_end3 (
+    rast_gather_column u_gather_column3 (
         .select     ({wb_ready[7], wb_ready[3]}),
         .north_data (wb_data[1023:768]),
         .south_data (wb_data[2047:1792]),
         .out_data   (gather_column3)
+    );
+
+    rast_gather_join u_gather_join_west (
+        .outer_data (gather_column0),
+        .inner_data (gather_column1),
+        .out_data   (gather_west)
+    );
+
+    rast_gather_join u_gather_join_east (
+        .outer_data (gather_column3),
+        .inner_data (gather_column2),
+        .out_data   (gather_east)
     );
 
     // ======================================================================

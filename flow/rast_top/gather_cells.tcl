@@ -1,0 +1,49 @@
+# ==========================================================================
+# gather_cells.tcl : write-back gather cells at the partitions' pins
+# ==========================================================================
+# Each cell of a column's gather takes one write-back bit of the north and
+# the south partition, whose pins face each other across the middle
+# channel at the same x. Global placement pulled the cells towards the
+# joins in the north strip, and both buses then needed 192 tracks of M7
+# over each 12 um pin group, which has 145. Each cell is put in the middle
+# of the channel at the x of its partition pins, so that one bus a column
+# runs up to the strip. Detailed placement legalises them.
+source $::env(TOP_FLOW_DIR)/outline.tcl
+
+set block  [ord::get_db_block]
+set dbu    [$block getDbUnitsPerMicron]
+set master [[ord::get_db] findMaster rast_part]
+set layout [outline::layout [expr {double([$master getWidth]) / $dbu}] \
+                            [expr {double([$master getHeight]) / $dbu}]]
+lassign [dict get $layout middle] middle_x0 middle_y0 middle_x1 middle_y1
+set centre_y [expr {round(($middle_y0 + $middle_y1) / 2 * $dbu)}]
+
+set moved 0
+foreach inst [$block getInsts] {
+    if {![string match u_gather_column*/* [$inst getName]]} {
+        continue
+    }
+    set xs {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$iterm isInputSignal]} {
+            continue
+        }
+        foreach other [$net getITerms] {
+            if {[[[$other getInst] getMaster] getName] eq "rast_part"} {
+                set pin_box [$other getBBox]
+                lappend xs [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+            }
+        }
+    }
+    if {![llength $xs]} {
+        continue
+    }
+    set x [expr {[tcl::mathfunc::min {*}$xs] - [[$inst getMaster] getWidth] / 2}]
+    $inst setLocation $x [expr {$centre_y - [[$inst getMaster] getHeight] / 2}]
+    incr moved
+}
+if {$moved == 0} {
+    utl::error FLW 975 "gather_cells: no gather cell takes a partition pin"
+}
+utl::info FLW 974 "gather_cells: $moved gather cells placed at their partition pins"
