@@ -54,9 +54,11 @@ has not been made yet says so.
         OKAY and dropped. A queued flush is lost, so              and table after ``rst_n``. A flush during the   ``test=reg_reset``
         ``irq`` never rises. ``reg_rst_n`` alone                  core reset gets SLVERR. ``reg_rst_n`` alone
         changes the screen under the running core.                sends its reset values in order with points.
-   R9   Horizontal top routing over the partitions is   serious   A north strip of about 24 um carries both tile  top global route, zero M4 and M6 overflow
-        missing. The tile buses need about 650 tracks             buses. The middle channel carries only the      (first route did not finish, top-05)
-        where a 10 um strip gives 273.                            point bus, clock, reset and drops.
+   R9   Horizontal top routing over the partitions is   serious   A north strip of about 24 um carries the load   top global route, zero overflow on every
+        missing. The tile buses need about 650 tracks             bus and the joined write-back buses. Each       layer after 30 iterations (top-08)
+        where a 10 um strip gives 273.                            column's write-back buses are gathered at the
+                                                                  pins in the middle channel, so one bus a
+                                                                  column rises on M7.
    R10  A 110 um partition holds 26,000 cells only at   serious   The partition is sized from its synthesized     partition utilization: 48.0% placed, 53.1%
         55 to 66% once scan, hold buffers and repair              area, first estimate 120 x 115 um. HB delay     routed, 19 um2 over (part-07), open
         growth are counted.                                       cells are freed for hold.
@@ -64,8 +66,8 @@ has not been made yet says so.
         at sign-off, over the 595 ps cap.                         ps in the partition.                            (flow estimate 736 ps, top-04), open
    R12  ``rst_n`` crosses the die in one cycle with     minor     ``rst_n`` is registered at the corner, the      placed timing from ``rst_n`` at SS, +10.2
         only 550 ps left after its budget.                        H-tree centre and each partition pin.           ps to ``u_axi`` (top-03)
-   R13  The top grid reaches M6 only over the           minor     Rails and M5 and M6 straps in the strips and    top grid check and M7 overflow at global
-        partitions, so strip and channel cells have               channels stacked to M8. M7 straps take at most  route (not run yet)
+   R13  The top grid reaches M6 only over the           minor     Rails and M5 and M6 straps in the strips and    top grid check (sign-off grid); zero M7
+        partitions, so strip and channel cells have               channels stacked to M8. M7 straps take at most  overflow at global route (top-08)
         no rails.                                                 20% of the tracks.
    ===  ==============================================  ========  ==============================================  =============================================
 

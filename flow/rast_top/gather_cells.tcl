@@ -7,7 +7,8 @@
 # joins in the north strip, and both buses then needed 192 tracks of M7
 # over each 12 um pin group, which has 145. Each cell is put in the middle
 # of the channel at the x of its partition pins, so that one bus a column
-# runs up to the strip. Detailed placement legalises them.
+# runs up to the strip. Detailed placement legalises them. The selects
+# reach the partitions' wb_ready pins too, so only the data pins count.
 source $::env(TOP_FLOW_DIR)/outline.tcl
 
 set block  [ord::get_db_block]
@@ -19,6 +20,7 @@ lassign [dict get $layout middle] middle_x0 middle_y0 middle_x1 middle_y1
 set centre_y [expr {round(($middle_y0 + $middle_y1) / 2 * $dbu)}]
 
 set moved 0
+set gather_cells {}
 foreach inst [$block getInsts] {
     if {![string match u_gather_column*/* [$inst getName]]} {
         continue
@@ -30,7 +32,8 @@ foreach inst [$block getInsts] {
             continue
         }
         foreach other [$net getITerms] {
-            if {[[[$other getInst] getMaster] getName] eq "rast_part"} {
+            if {[[[$other getInst] getMaster] getName] eq "rast_part"
+                && [string match wb_data* [[$other getMTerm] getName]]} {
                 set pin_box [$other getBBox]
                 lappend xs [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
             }
@@ -41,9 +44,53 @@ foreach inst [$block getInsts] {
     }
     set x [expr {[tcl::mathfunc::min {*}$xs] - [[$inst getMaster] getWidth] / 2}]
     $inst setLocation $x [expr {$centre_y - [[$inst getMaster] getHeight] / 2}]
+    lappend gather_cells $inst
     incr moved
 }
 if {$moved == 0} {
     utl::error FLW 975 "gather_cells: no gather cell takes a partition pin"
 }
 utl::info FLW 974 "gather_cells: $moved gather cells placed at their partition pins"
+
+# ==========================================================================
+# Rise buffers
+# ==========================================================================
+# A column's gathered bus goes to the join over the next column, and the
+# router took its horizontal run along the middle channel, which it filled.
+# A kept buffer in the strip straight above each gather cell holds the run
+# to the strip.
+lassign [dict get $layout north] north_x0 north_y0 north_x1 north_y1
+set rise_y [expr {round(($north_y0 + 0.27) * $dbu)}]
+set rise_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+
+set risen 0
+foreach inst $gather_cells {
+    set output NULL
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set output $iterm
+        }
+    }
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        continue
+    }
+    set net [$output getNet]
+    set loads [lmap iterm [$net getITerms] {expr {$iterm eq $output ? [continue] : $iterm}}]
+    if {![llength $loads] || [llength [$net getBTerms]]} {
+        continue
+    }
+
+    set buffer [odb::dbInst_create $block $rise_master gather_rise_$risen]
+    set rise_net [odb::dbNet_create $block gather_rise_${risen}_out]
+    foreach load $loads {
+        $load disconnect
+        $load connect $rise_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $rise_net
+    $buffer setLocation [[$inst getBBox] xMin] $rise_y
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+    incr risen
+}
+utl::info FLW 977 "gather_cells: $risen rise buffers in the north strip"

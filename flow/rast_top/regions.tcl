@@ -82,8 +82,15 @@ region west [list [list $west_x0 $corner_y1 $west_x1 $west_y1]] \
 # are held here too, since left free they made global placement diverge,
 # and gather_cells.tcl moves them to the partitions' pins before resizing.
 set north_ym [expr {$north_y0 + ($north_y1 - $north_y0) / 2}]
-region north [list [list $north_x0 $north_ym $north_x1 $north_y1]] \
+set counters_x1 [expr {$north_x0 + 90}]
+region north [list [list $counters_x1 $north_ym $north_x1 $north_y1]] \
     {u_axi/* u_rst_north/* scan_en_north}
+
+# Counters at the strip's west end, west of the AXI4 master's pins, from
+# where their read data runs down the west strip to the register file. In
+# the middle channel they took the room of the first column's gather.
+region counters [list [list $north_x0 $north_ym $counters_x1 $north_y1]] \
+    {u_perf/*}
 
 set joins {{} u_gather_join_west/* u_gather_join_east/* {}}
 foreach c {0 1 2 3} {
@@ -113,9 +120,3 @@ region rst_corner [list [list $west_x0 $west_y0 $west_x1 $corner_y1]] \
     {u_rst_corner/* u_rst_reg/* scan_en_root}
 region rst_centre [list [list [expr {$centre_x - 5}] $middle_y0 [expr {$centre_x + 5}] $middle_y1]] \
     {u_rst_centre/*}
-
-# Counters at the west end of the channel, next to the register file that
-# reads them. Left free, with the gather's cells moved out of the strip,
-# global placement diverged.
-region counters [list [list $middle_x0 $middle_y0 [expr {$middle_x0 + 90}] $middle_y1]] \
-    {u_perf/*}

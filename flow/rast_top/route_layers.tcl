@@ -44,3 +44,31 @@ foreach net [[ord::get_db_block] getNets] {
 }
 
 source $::env(TOP_FLOW_DIR)/channel_cells.tcl
+
+# The trunk, H-tree, delay and scan-enable buffers are created by script
+# and kept from the resizer, and global_connect skips a do-not-touch cell,
+# so their supply pins were left open. They are connected here.
+set kept_cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch]} {
+        $inst setDoNotTouch 0
+        lappend kept_cells $inst
+    }
+}
+global_connect
+foreach inst $kept_cells {
+    $inst setDoNotTouch 1
+}
+utl::info FLW 976 "route_layers: supplies connected on [llength $kept_cells] do-not-touch cells"
+
+# The resizer cannot buffer a net in front of a kept load, and at global
+# route it stops on the first gather net that it tries (RSZ-3006). The
+# nets from the gather cells to their rise buffers are kept as placed.
+set kept_nets 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match gather_rise_* [$inst getName]]} {
+        [[$inst findITerm A] getNet] setDoNotTouch 1
+        incr kept_nets
+    }
+}
+utl::info FLW 978 "route_layers: $kept_nets gather nets kept from the resizer"
