@@ -75,6 +75,26 @@ foreach inst [$block getInsts] {
 set core_flops [lsort -integer -index 1 [lsort -integer -index 2 $core_flops]]
 set reg_flops  [lsort -integer -index 1 [lsort -integer -index 2 $reg_flops]]
 
+# Each chain ends on one of the eight core flops nearest the scan ports, so
+# that the path from a chain's last flop to its scan_out is short in mode
+# func too. Ending in the north strip, chain 7 ran 800 um to its port and
+# missed the port budget by 113 ps.
+set port_box [[lindex [[$block findBTerm "scan_out\[0\]"] getBPins] 0] getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+set by_distance {}
+foreach member $core_flops {
+    set box [[lindex $member 0] getBBox]
+    lappend by_distance [list [expr {abs([$box xMin] - $port_x) + abs([$box yMin] - $port_y)}] $member]
+}
+set chain_ends {}
+foreach entry [lrange [lsort -integer -index 0 $by_distance] 0 7] {
+    lappend chain_ends [lindex $entry 1]
+}
+set core_flops [lmap member $core_flops {
+    expr {[lsearch -exact $chain_ends $member] >= 0 ? [continue] : $member}
+}]
+
 # ==========================================================================
 # Ports
 # ==========================================================================
@@ -149,8 +169,9 @@ for {set chain 0} {$chain < 8} {incr chain} {
         set start [odb::dbNet_create $block "scan_part_out$chain"]
         [$last_part findITerm "scan_out\[$chain\]"] connect $start
     }
-    stitch $chain $start [lrange $core_flops $first [expr {$first + $length - 1}]]
-    lappend lengths $length
+    stitch $chain $start [concat [lrange $core_flops $first [expr {$first + $length - 1}]] \
+        [list [lindex $chain_ends $chain]]]
+    lappend lengths [expr {$length + 1}]
     incr first $length
 }
 
