@@ -59,14 +59,14 @@ has not been made yet says so.
         where a 10 um strip gives 273.                            column's write-back buses are gathered at the
                                                                   pins in the middle channel, so one bus a
                                                                   column rises on M7.
-   R10  A 110 um partition holds 26,000 cells only at   serious   The partition is sized from its synthesized     partition utilization: 48.0% placed, 53.1%
-        55 to 66% once scan, hold buffers and repair              area, first estimate 120 x 115 um. HB delay     routed, 19 um2 over (part-07), open
+   R10  A 110 um partition holds 26,000 cells only at   serious   The partition is sized from its synthesized     partition utilization: 53.3% routed
+        55 to 66% once scan, hold buffers and repair              area, first estimate 120 x 115 um. HB delay     (part-09, own check), open
         growth are counted.                                       cells are freed for hold.
-   R11  The insertion budget of 560 ps becomes 614 ps   serious   Nominal budget of 540 ps: 320 ps top and 200    flat insertion delay after both clock trees
-        at sign-off, over the 595 ps cap.                         ps in the partition.                            (flow estimate 736 ps, top-04), open
-   R12  ``rst_n`` crosses the die in one cycle with     minor     ``rst_n`` is registered at the corner, the      placed timing from ``rst_n`` at SS, +10.2
-        only 550 ps left after its budget.                        H-tree centre and each partition pin.           ps to ``u_axi`` (top-03)
-   R13  The top grid reaches M6 only over the           minor     Rails and M5 and M6 straps in the strips and    top grid check (sign-off grid); zero M7
+   R11  The insertion budget of 560 ps becomes 614 ps   serious   Nominal budget of 540 ps: 320 ps top and 200    flat insertion delay of the routed levels:
+        at sign-off, over the 595 ps cap.                         ps in the partition.                            934 ps (top-08, own check), open
+   R12  ``rst_n`` crosses the die in one cycle with     minor     ``rst_n`` is registered at the corner, the      routed timing from ``rst_n`` at SS, +46.6
+        only 550 ps left after its budget.                        H-tree centre and each partition pin.           ps to ``u_axi`` (top-08, sign-off)
+   R13  The top grid reaches M6 only over the           minor     Rails and M5 and M6 straps in the strips and    sign-off grid check passes; zero M7
         partitions, so strip and channel cells have               channels stacked to M8. M7 straps take at most  overflow at global route (top-08)
         no rails.                                                 20% of the tracks.
    ===  ==============================================  ========  ==============================================  =============================================

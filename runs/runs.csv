@@ -13,3 +13,5 @@ top-05,2026-12-22,rast_top,bee4240,5_1_grt not finished,n/a,n/a,n/a,not reported
 part-08,2026-12-22,rast_part,e637f41,6_final,0,0,1.6,n/a,0,41123,8253,part-08.rst
 top-06,2026-12-22,rast_top,4231a2c,5_1_grt probes,n/a,n/a,n/a,52833 (probe 3),n/a,38975,135547,top-06.rst
 part-09,2026-12-22,rast_part,83c8361,6_final (eco),+12.5 (sign-off),0,+1.9 (sign-off FF),0,0,41350,8280,part-09.rst
+top-08,2026-12-23,rast_top,fc35603,6_final,-153.3 (sign-off SS),-18990,-60.5 (sign-off FF),0,0 (router),36118,135581,top-08.rst
+top-09,2026-12-23,rast_top,3cde849 with counters in the middle channel,5_1_grt failed,-115.5 (after the tree),n/a,+4.4 (after the tree),3008,n/a,n/a,n/a,top-09.rst

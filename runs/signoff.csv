@@ -15,3 +15,19 @@ rast_part,setup_slack_ns,0.012536
 rast_part,synth_cells,35665
 rast_part,timed_endpoints,26976
 rast_part,wire_length_um,244425
+rast_top,bench_cycles,19387
+rast_top,bench_points_per_kcycle,422
+rast_top,bench_window_end_ns,19523
+rast_top,bench_window_start_ns,136
+rast_top,cell_area_um2,5444.94
+rast_top,core_area_um2,158765
+rast_top,die_area_um2,160587
+rast_top,excepted_endpoints,0
+rast_top,exceptions,2
+rast_top,hold_slack_ns,-0.060491
+rast_top,period_ns,1
+rast_top,power_mw,527.951
+rast_top,setup_slack_ns,-0.153303
+rast_top,synth_cells,28271
+rast_top,timed_endpoints,28292
+rast_top,wire_length_um,950630

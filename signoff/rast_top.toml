@@ -62,6 +62,41 @@ stage  = "layout"
 reason = "scan flops and the chains through the top and the partitions are added by the flow after synthesis; clock gates take scan_en on SE"
 
 # --------------------------------------------------------------------------
+# Constant and unread ports
+# --------------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]",
+          "m_axi_araddr[4]", "m_axi_araddr[5]", "m_axi_araddr[6]", "m_axi_araddr[7]",
+          "m_axi_araddr[8]", "m_axi_araddr[9]", "m_axi_araddr[10]", "m_axi_araddr[11]",
+          "m_axi_awaddr[0]", "m_axi_awaddr[1]", "m_axi_awaddr[2]", "m_axi_awaddr[3]",
+          "m_axi_awaddr[4]", "m_axi_awaddr[5]", "m_axi_awaddr[6]", "m_axi_awaddr[7]",
+          "m_axi_awaddr[8]", "m_axi_awaddr[9]", "m_axi_awaddr[10]", "m_axi_awaddr[11]"]
+reason = "every burst moves one 4 KB tile from a 4 KB aligned address"
+
+[[allow]]
+what   = "constant_output"
+names  = ["m_axi_arlen", "m_axi_awlen", "m_axi_arsize", "m_axi_awsize",
+          "m_axi_arburst", "m_axi_awburst", "m_axi_wstrb"]
+reason = "every burst is 128 INCR beats of 32 bytes with every byte written"
+
+[[allow]]
+what   = "constant_output"
+names  = ["m_axi_arid[3]", "m_axi_awid[3]"]
+reason = "the ID is the partition number, 0 to 7"
+
+[[allow]]
+what   = "unread_input"
+names  = ["pt_data[64]", "pt_data[65]", "pt_data[66]", "pt_data[67]",
+          "pt_data[68]", "pt_data[69]", "pt_data[70]", "pt_data[71]"]
+reason = "the reciprocal of w takes only the upper 15 bits of its fraction, so its low eight bits are unread"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
+reason = "the registers are 32-bit words at word-aligned addresses"
+
+# --------------------------------------------------------------------------
 # Deliberate faults the bench must catch
 # --------------------------------------------------------------------------
 # Each patch removes the protection of one review finding from the RTL.

@@ -11,48 +11,59 @@ target is ASAP7 with the restricted cell list at 1.0 GHz, slow corner
 (0.63 V, 100 C), built as a top level `rast_top` with eight placed copies of
 one hardened partition `rast_part`.
 
-![Top level after its clock tree](runs/top-04.png)
+![Routed top level](runs/top-08.png)
 
-The picture shows the top after its clock tree (run top-04): the eight
-partitions in two rows, the top row mirrored, the west strip with link,
-setup, binner and register file, the AXI4 master and the column load
-registers in the north strip, and the counters and broadcast slices in the
-middle channel.
+The picture shows the routed top (run top-08) with its flops coloured by
+unit: the eight partitions in two rows, the top row mirrored, the west strip
+with link, setup, binner and register file, the AXI4 master, the column load
+slices and the counters in the north strip, and the broadcast slices in the
+middle channel, where each column's write-back buses are also gathered.
 
 ## Status
 
-The design is not signed off. The partition is routed to GDS and has had a
-whole sign-off run after a scripted ECO (runs/part-08); the top is built through its clock tree
-(runs/top-04), and its first global route did not finish (runs/top-05). The
-figures come from the commits and runs named in each row, with records in
-`runs/` and the table of runs in `runs/runs.csv`.
+The design is not signed off. Both levels are routed to GDS and have had a
+whole sign-off run: the partition after its scripted ECO (runs/part-09,
+SIGNOFF OPEN) and the top with the views of that partition (runs/top-08,
+verdict in the record). LVS, equivalence, gate-level simulation and routing
+pass at both levels. The RTL is frozen (see below). The figures come from
+the commits and runs named in each row, with records in `runs/` and the table
+of runs in `runs/runs.csv`. Every miss stands in `signoff/pending` with its
+figure.
 
 Closed:
 
 - Specification, interface, integration notes and the review table (doc/).
 - Bit-exact reference model, cycle model and Murphi models (model/).
-- Full RTL of both levels, `BLEND_LANES` = 4.
+- Full RTL of both levels, `BLEND_LANES` = 4, frozen.
 - Self-checking testbench of 12 runs, 6 deliberate faults, coverage and
-  mutants, all passing in sign-off.
-- Restricted cell list, flows of both levels through the clock tree, the
-  partition routed to GDS, and the CI checks of the placed partition.
+  mutants, all passing in sign-off and in CI.
+- Restricted cell list, flows of both levels to GDS, the partition's ECO,
+  and the CI checks of the placed partition.
+- The top's global route with zero overflow on every layer (top-08).
 - The project's own checks (flat timing, clock insertion and skew,
   floorplan figures, cell count, scan shift, four-state reset), each seen
-  failing on bad inputs (runs/checks.rst).
+  failing on bad inputs (runs/checks.rst), all run on the routed levels.
 
 Open:
 
-- Partition sign-off: one net's slew (9 pins up to 323.4 ps against
-  320 ps) and the register comparison with the RTL (898 registers
-  unmatched, cause not diagnosed; the final netlist is proved equal to the
-  synthesized one). These stand in `signoff/pending`. The setup miss of
-  part-07 was closed by the ECO of part-08.
-- Core clock insertion: about 736 ps from the corner pin to the
-  partitions' registers against 595 ps (top-04, flow estimate), with the
-  partition's own tree at 279 ps against its 200 ps budget (part-07).
-- Top routing, GDS and its sign-off run; RTL freeze.
-- The partition has 37% more cells than planned (35,655 against 26,000 at
-  synthesis), within the limit of 1.5 times.
+- Core clock insertion: 934 ps from the corner pin against 595 ps, and
+  skew 304 ps against 100 ps over both levels (top-08, own check). The
+  top's north branch is mostly wire and lags the partitions at FF by up to
+  118 ps, which is also the cause of most hold misses at the AXI4 ports.
+- Top timing, routed: setup -153 ps on the counters' read path from
+  reg_clk, hold -60.5 ps at FF on the AXI4 read data, slew on the nets kept
+  from the resizer, port skew and clock slew (top-08).
+- Static IR drop of the top: 4.27% on VSS in the middle channel against 2%.
+- Partition: clock slew at the typical corner (81.5 ps against 60 ps on 19
+  pins), VSS drop 1.01% against 1%, utilization 53.3% against 53% (part-09).
+- The chains now end next to their scan ports (top-09), which the routed
+  top-08 predates.
+
+RTL freeze: the RTL of both levels is frozen since the commit that added
+this paragraph. The last changes before it came from sign-off's rtl
+comparison (part-09) and from the top's congestion probes (top-07). A later
+change to `rtl/` needs a reason from a report, a review or a failing test,
+given in its commit message.
 
 ## Targets
 
@@ -61,22 +72,26 @@ and the run that gave it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained point rate | 350 points per 1,000 cycles | 422 | bench `test=workload` at 4231a2c |
-| Partition setup at SS, placed, ideal clock | WNS >= -50 ps | +47.7 ps worst slack | part-04 |
-| Top setup at SS, placed, ideal clock | WNS >= -50 ps | -5.73 ps, TNS -33.8 ps | top-04 (placement stage) |
-| Partition setup at SS, routed, sign-off | >= 0 | +19.8 ps after the ECO (-13.4 ps before) | part-08 |
-| Partition hold at FF, routed, sign-off | >= 0 | +1.6 ps | part-08 |
-| Partition slew at SS, sign-off | at most 320 ps | 9 pins up to 323.4 ps | part-08 |
-| Top setup and hold after its clock tree | >= 0 | -68.5 ps setup, -45.7 ps hold (flow) | top-04 |
-| Partition utilization | 53% | 53.1% routed (48% placed) | part-07 |
-| Channels between partitions | at most 12 um | 11.88 um between rows, 5.94 um between columns | runs/checks.rst |
-| SLVT share | at most 25% per level | partition 10.9% after the tree, top 15.9% after the tree | runs/checks.rst, top-04 |
-| Withdrawn cells | 0 | 0 in every netlist and database measured | part-07, top-04 |
-| Core clock insertion from the corner pin | at most 595 ps | about 736 ps (flow estimate) | top-04 |
-| Clock skew | at most 100 ps | partition 57 ps; top and partitions together not measured on a routed top | part-07 |
-| Static IR drop | 1.0% partition, 2.0% top | partition 0.95%; top not measured | part-07 |
-| Line and branch coverage | 90% | 99.2% lines, 98.2% branches | sign-off `--only coverage` at 8a10e53 |
-| Mutants caught | 85% (70% control) | 93.3% (100% control) | sign-off `--only mutants` at 8a10e53 |
+| Sustained point rate | 350 points per 1,000 cycles | 422 | bench `test=workload`, part-09 and top-08 sign-off |
+| Partition setup at SS, routed, sign-off | >= 0 | +12.5 ps | part-09 |
+| Partition hold at FF, routed, sign-off | >= 0 | +1.9 ps | part-09 |
+| Top setup at SS, routed, sign-off | >= 0 | -153.3 ps (464 endpoints) | top-08 |
+| Top hold at FF, routed, sign-off | >= 0 | -60.5 ps (324 endpoints) | top-08 |
+| Flat setup and hold across the hierarchy | >= 0 | -290.7 ps setup at SS, -68.6 ps hold at FF | top-08, own check |
+| Partition utilization | 53% | 53.3% routed | part-09, own check |
+| Channels between partitions | at most 12 um | 11.88 um between rows, 5.94 um between columns | top-08, own check |
+| SLVT share | at most 25% per level | partition 9.9%, top 22.0% | part-09, top-08 |
+| Withdrawn cells | 0 | 0 in every netlist and database of both levels | part-09, top-08 |
+| Core clock insertion from the corner pin | at most 595 ps | 934.3 ps | top-08, own check |
+| Clock skew, top and partitions | at most 100 ps | 303.7 ps (partition alone 68 ps) | top-08, own check |
+| Static IR drop | 1.0% partition, 2.0% top | partition 1.01%; top 4.27% VSS, 2.44% VDD | part-09, top-08 |
+| Line and branch coverage | 90% | partition 99.7% lines, 99.0% branches | part-09 |
+| Mutants caught | 85% (70% control) | partition 93.3% (80.0% control) | part-09 |
+| Scan shift through every chain | no mismatch | 0 mismatches, 8 partition and 9 top chains | top-08, own check |
+
+The partition's die is 130.14 x 124.74 um (16,233.7 um2) with a core of
+15,687.8 um2. The top's die is 558.47 x 287.55 um (160,588 um2) with a core
+of 556.31 x 285.39 um (158,764.7 um2).
 
 ## Tools
 
@@ -102,6 +117,8 @@ The project needs the following installed tools:
 | `make top-cts` | the top's clock trunk, H-tree, taps and tree |
 | `make part-final`, `make top-final` | each level to GDS |
 | `make part-eco` | the scripted ECO on the routed partition |
+| `make top-congestion` | a short global route of the top for its congestion map |
+| `make top-signoff-views` | the partition's sign-off views from its final database |
 | `make signoff` | both levels to GDS, the sign-off command on each and the own checks |
 | `make own-checks` | the project's own checks on the built levels |
 | `make top-timing` | placed timing of the top at SS |
