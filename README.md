@@ -59,8 +59,8 @@ Open:
 - The chains now end next to their scan ports (top-09), which the routed
   top-08 predates.
 
-RTL freeze: the RTL of both levels is frozen since the commit that added
-this paragraph. The last changes before it came from sign-off's rtl
+RTL freeze: the RTL of both levels is frozen since the commit titled
+"RTL freeze". The last changes before it came from sign-off's rtl
 comparison (part-09) and from the top's congestion probes (top-07). A later
 change to `rtl/` needs a reason from a report, a review or a failing test,
 given in its commit message.
