@@ -2,9 +2,9 @@
 .. top-07.rst : write-back gather at the partitions' pins, probes
 .. ==========================================================================
 
-==================================================
+===================================================
 top-07: rast_top congestion probes and gather split
-==================================================
+===================================================
 
 The top was built through the clock tree with partition views taken from
 the partition's global placement (same outline and pins, no clock tree),
