@@ -300,9 +300,9 @@ each side. A pin group of 64 load and 64 write-back pins spans 12.3 um and
 so needs 128 tracks of M7, of about 145 after the routing adjustment. With
 both write-back buses taken up, 192 were needed, and the rest spilled along
 the middle channel (runs/top-07). The middle channel also carries the point
-bus, the clock H-tree, the reset pipeline, the counters at its west end and
-the short drops to the pins. Each column's load slice sits in the north
-strip above the column. The point link and
+bus, the clock H-tree, the reset pipeline and the short drops to the pins.
+Each column's load slice sits in the north strip above the column, and the
+counters sit at the strip's west end. The point link and
 AXI4-Lite sit on the west edge, the AXI4 master on the north edge, the clocks
 and resets at the southwest corner and the scan ports on the south edge. The
 top routes on M1 to M7, and M8 and M9 carry power.
