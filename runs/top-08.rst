@@ -147,3 +147,11 @@ scales with the corner like the partitions' trees; the counters' read path
 from reg_clk without hold buffers in series; straps in the middle channel
 for the VSS drop; and the abstract's obstructions at the partition's edge
 for the M4 spacing markers.
+
+A second whole run with the pending rows and the ``[[allow]]`` lists in
+place, ``signoff run signoff/rast_top.toml -j 8`` (34 minutes), ends as
+follows:
+
+.. code-block:: text
+
+   SIGNOFF OPEN rast_top (not signed off): 25 passed; open: ir, drc, slack, clocks, electrical, levels

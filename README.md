@@ -24,7 +24,7 @@ middle channel, where each column's write-back buses are also gathered.
 The design is not signed off. Both levels are routed to GDS and have had a
 whole sign-off run: the partition after its scripted ECO (runs/part-09,
 SIGNOFF OPEN) and the top with the views of that partition (runs/top-08,
-verdict in the record). LVS, equivalence, gate-level simulation and routing
+SIGNOFF OPEN). LVS, equivalence, gate-level simulation and routing
 pass at both levels. The RTL is frozen (see below). The figures come from
 the commits and runs named in each row, with records in `runs/` and the table
 of runs in `runs/runs.csv`. Every miss stands in `signoff/pending` with its
@@ -85,8 +85,8 @@ and the run that gave it.
 | Core clock insertion from the corner pin | at most 595 ps | 934.3 ps | top-08, own check |
 | Clock skew, top and partitions | at most 100 ps | 303.7 ps (partition alone 68 ps) | top-08, own check |
 | Static IR drop | 1.0% partition, 2.0% top | partition 1.01%; top 4.27% VSS, 2.44% VDD | part-09, top-08 |
-| Line and branch coverage | 90% | partition 99.7% lines, 99.0% branches | part-09 |
-| Mutants caught | 85% (70% control) | partition 93.3% (80.0% control) | part-09 |
+| Line and branch coverage | 90% | top 99.2% lines, 98.2% branches; partition 99.7%, 99.0% | top-08, part-09 |
+| Mutants caught | 85% (70% control) | top 93.3% (100% control); partition 93.3% (80.0% control) | top-08, part-09 |
 | Scan shift through every chain | no mismatch | 0 mismatches, 8 partition and 9 top chains | top-08, own check |
 
 The partition's die is 130.14 x 124.74 um (16,233.7 um2) with a core of
