@@ -249,6 +249,7 @@ report_state "after"
 # --------------------------------------------------------------------------
 # Write
 # --------------------------------------------------------------------------
+source $::env(FLOW_PART)/sram_vias.tcl
 global_connect
 write_db $::env(RESULTS_DIR)/5_route.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
