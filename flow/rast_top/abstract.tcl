@@ -48,7 +48,14 @@ set_clock_uncertainty 0 [all_clocks]
 if {[llength [get_cells -quiet clkbuf_*]]} {
     set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
+
+# A routed partition is timed from its extracted parasitics.
+set spef [file rootname $::env(VIEW_DB)].spef
+if {[file exists $spef]} {
+    read_spef $spef
+} else {
+    estimate_parasitics -placement
+}
 
 # ==========================================================================
 # Views
