@@ -56,7 +56,7 @@ module rast_axi_master (
     output wire [255:0]  ld_data,
     output wire          ld_last,
     input  wire [7:0]    wb_valid,
-    output wire [7:0]    wb_ready,
+    output wire [7:0]    wb_ready_next,
     input  wire [255:0]  wb_west_data,
     input  wire [255:0]  wb_east_data,
     input  wire [7:0]    wb_last,
@@ -240,8 +240,8 @@ module rast_axi_master (
     reg [7:0]   w_rptr_q;
     reg [7:0]   wb_ready_q;
 
-    // The partitions' data arrive gathered by wb_ready_q above the columns
-    // (rast_gather_slice), one bus from each half of the die.
+    // The partitions' data arrive gathered by the copies of wb_ready_q in
+    // the column gathers, one bus from each half of the die.
     wire [255:0] beat_data = wb_west_data | wb_east_data;
 
     assign beat_take = |(wb_valid & wb_ready_q);
@@ -271,11 +271,12 @@ module rast_axi_master (
             w_rptr_q  <= w_rptr_q ^ {8{w_pop}};
         end
 
+    // Each column gather keeps a copy of wb_ready_q next to the partitions'
+    // pins, loaded from wb_ready_next in the same cycle.
+    assign wb_ready_next = (8'd1 << order_head_next) & {8{rst_n & (order_count_next != 4'd0) & w_room_next}};
+
     always @(posedge clk)
-        if (!rst_n)
-            wb_ready_q <= 8'd0;
-        else
-            wb_ready_q <= (8'd1 << order_head_next) & {8{(order_count_next != 4'd0) & w_room_next}};
+        wb_ready_q <= wb_ready_next;
 
     always @(posedge clk) begin
         if (w_push_mask[0])
@@ -355,7 +356,6 @@ module rast_axi_master (
     assign ld_valid = (8'd1 << port_r_id_q[2:0]) & {8{port_r_valid_q & ~port_r_id_q[3]}};
     assign ld_data  = port_r_data_q;
     assign ld_last  = port_r_last_q;
-    assign wb_ready = wb_ready_q;
 
     assign ev_write_done = port_b_valid_q;
     assign ev_error      = (port_r_valid_q & (port_r_resp_q != 2'd0)) | (port_b_valid_q & (port_b_resp_q != 2'd0));

@@ -311,6 +311,7 @@ module rast_top (
     wire [255:0]  ld_data;
     wire          ld_last;
     wire [7:0]    wb_valid;
+    wire [7:0]    wb_ready_next;
     wire [7:0]    wb_ready;
     wire [2047:0] wb_data;
     wire [7:0]    wb_last;
@@ -362,7 +363,7 @@ module rast_top (
         .ld_data       (ld_data),
         .ld_last       (ld_last),
         .wb_valid      (wb_valid),
-        .wb_ready      (wb_ready),
+        .wb_ready_next (wb_ready_next),
         .wb_west_data  (gather_west),
         .wb_east_data  (gather_east),
         .wb_last       (wb_last),
@@ -425,39 +426,48 @@ module rast_top (
     // Each column's two write-back buses meet in the middle channel, at the
     // partitions' pins, so that one bus a column runs up to the north strip.
     // There the columns are joined from the outer ones inward, and one bus
-    // from each side enters the AXI4 master. The selects are the master's
-    // registered wb_ready, one-hot or zero.
+    // from each side enters the AXI4 master. Each column registers its own
+    // copy of the master's wb_ready, one-hot or zero, which also drives its
+    // partitions' wb_ready pins.
     wire [255:0] gather_column0;
     wire [255:0] gather_column1;
     wire [255:0] gather_column2;
     wire [255:0] gather_column3;
 
     rast_gather_column u_gather_column0 (
-        .select     ({wb_ready[4], wb_ready[0]}),
-        .north_data (wb_data[255:0]),
-        .south_data (wb_data[1279:1024]),
-        .out_data   (gather_column0)
+        .clk         (clk),
+        .select_next ({wb_ready_next[4], wb_ready_next[0]}),
+        .select      ({wb_ready[4], wb_ready[0]}),
+        .north_data  (wb_data[255:0]),
+        .south_data  (wb_data[1279:1024]),
+        .out_data    (gather_column0)
     );
 
     rast_gather_column u_gather_column1 (
-        .select     ({wb_ready[5], wb_ready[1]}),
-        .north_data (wb_data[511:256]),
-        .south_data (wb_data[1535:1280]),
-        .out_data   (gather_column1)
+        .clk         (clk),
+        .select_next ({wb_ready_next[5], wb_ready_next[1]}),
+        .select      ({wb_ready[5], wb_ready[1]}),
+        .north_data  (wb_data[511:256]),
+        .south_data  (wb_data[1535:1280]),
+        .out_data    (gather_column1)
     );
 
     rast_gather_column u_gather_column2 (
-        .select     ({wb_ready[6], wb_ready[2]}),
-        .north_data (wb_data[767:512]),
-        .south_data (wb_data[1791:1536]),
-        .out_data   (gather_column2)
+        .clk         (clk),
+        .select_next ({wb_ready_next[6], wb_ready_next[2]}),
+        .select      ({wb_ready[6], wb_ready[2]}),
+        .north_data  (wb_data[767:512]),
+        .south_data  (wb_data[1791:1536]),
+        .out_data    (gather_column2)
     );
 
     rast_gather_column u_gather_column3 (
-        .select     ({wb_ready[7], wb_ready[3]}),
-        .north_data (wb_data[1023:768]),
-        .south_data (wb_data[2047:1792]),
-        .out_data   (gather_column3)
+        .clk         (clk),
+        .select_next ({wb_ready_next[7], wb_ready_next[3]}),
+        .select      ({wb_ready[7], wb_ready[3]}),
+        .north_data  (wb_data[1023:768]),
+        .south_data  (wb_data[2047:1792]),
+        .out_data    (gather_column3)
     );
 
     rast_gather_join u_gather_join_west (
