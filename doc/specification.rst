@@ -348,10 +348,19 @@ divided as below.
    Total, nominal                      540 ps
    ==================================  =======
 
-The top's own registers are balanced to the mean latency of the partitions'
-registers, and the skew over every flip-flop and SRAM clock pin of both
-levels is held to 100 ps. The register clock's tree is balanced to the core
-clock's latency in the west strip.
+The trunk has a buffer at most every 140 um: on M6 and M7 a buffer's own
+delay outweighs the wire's, so longer stages give less delay than the 70 um
+stages of the first layout. The clock nets above the leaves are routed on M6
+and M7, whose resistance is about 60% of that of M4 and M5.
+
+The top's own registers hang on taps. The west strip has one tap at the
+trunk's corner. Each column buffer of the H-tree feeds a tap in the middle
+channel and a riser over its north partition on M7 to a tap in the north
+strip, so that each tree spans about one column. Every tap, and the register
+clock at its pin, is delayed by buffers until its latest leaf reaches the
+partitions' mean register latency, and every earlier leaf is then padded to
+the same arrival. The skew over every flip-flop and SRAM clock pin of both
+levels is held to 100 ps.
 
 8. Port budgets
 ===============

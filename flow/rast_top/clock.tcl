@@ -1,12 +1,14 @@
 # ==========================================================================
-# clock.tcl : core clock trunk, H-tree and top tap
+# clock.tcl : core clock trunk, H-tree and top taps
 # ==========================================================================
 # The core clock runs from the southwest corner pin up the west strip and
 # east along the middle channel to the H-tree centre, which lies midway
 # between the eight partition clock pins. The H-tree has three levels, the
-# last one a buffer a column between the column's two pins. The top's own
-# registers hang on a tap at the centre, and the tree builder buffers only
-# that tap, the gated nets behind it and the register clock.
+# last one a buffer a column between the column's two pins. Each column
+# buffer also feeds a tap in the middle channel and a riser to a tap in the
+# north strip, so the top's registers hang on short trees next to their
+# column. The tree builder buffers only the taps, the gated nets behind them
+# and the register clock.
 
 set ::kept_nets {}
 set ::block [ord::get_db_block]
@@ -15,7 +17,10 @@ set block   $::block
 
 set trunk_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
 set tree_master  [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-set step         70.0
+
+# A buffer's own delay (about 25 ps at SS) outweighs the wire's on M6 and
+# M7, so the trunk has a buffer at most every 140 um, not every 70.
+set step 140.0
 
 proc um {value} {
     return [expr {double($value) / $::dbu}]
@@ -75,8 +80,7 @@ set centre_x [expr {([lindex $column_x 1] + [lindex $column_x 2]) / 2}]
 # Trunk
 # ==========================================================================
 
-# Up the middle of the west strip, then east along the middle channel, with
-# a buffer at most every 70 um.
+# Up the middle of the west strip, then east along the middle channel
 set port_box [$port getBBox]
 set port_y   [um [expr {([$port_box yMin] + [$port_box yMax]) / 2}]]
 set part_x0  [lindex [lsort -real [lmap iterm $part_pins {um [[[$iterm getInst] getBBox] xMin]}]] 0]
@@ -113,19 +117,30 @@ utl::info FLW 962 [format "clock: trunk of %d buffers, %.1f um up and %.1f um ea
 # H-tree
 # ==========================================================================
 
+# Each column buffer drives its two partition pins across the channel, the
+# column's middle tap and the riser to its north tap, the same load in
+# every column.
+set north_y0 0.0
+foreach iterm $part_pins {
+    set north_y0 [expr {max($north_y0, [um [[[$iterm getInst] getBBox] yMax]])}]
+}
+set north_y [expr {$north_y0 + 6.0}]
+
 set root_net [clock_buffer clk_htree_root $trunk_master $centre_x $pin_y $net]
 set halves [list \
     [list west [expr {([lindex $column_x 0] + [lindex $column_x 1]) / 2}] [lrange $column_x 0 1]] \
     [list east [expr {([lindex $column_x 2] + [lindex $column_x 3]) / 2}] [lrange $column_x 2 3]]]
+set column_nets [dict create]
 foreach half $halves {
     lassign $half side half_x half_columns
-    set half_net [clock_buffer clk_htree_$side $tree_master $half_x $pin_y $root_net]
+    set half_net [clock_buffer clk_htree_$side $trunk_master $half_x $pin_y $root_net]
     foreach x $half_columns {
         set column [lsearch -real $column_x $x]
         set column_net [clock_buffer clk_htree_column$column $tree_master $x $pin_y $half_net]
         foreach iterm [dict get $columns $x] {
             $iterm connect $column_net
         }
+        dict set column_nets $column $column_net
     }
 }
 
@@ -133,41 +148,53 @@ foreach half $halves {
 # Top registers
 # ==========================================================================
 
-# Each strip has a tap of its own, so that the tree builder spans one strip
-# at a time: the west strip from the trunk's corner, the north strip from
-# a branch up from the H-tree centre and the middle channel from the centre.
-# The taps are delayed to the partitions' latency after the tree
-# (clock_post.tcl).
-set north_y0 0.0
-foreach iterm $part_pins {
-    set north_y0 [expr {max($north_y0, [um [[[$iterm getInst] getBBox] yMax]])}]
-}
-set north_y     [expr {$north_y0 + 6.0}]
-set north_net   [clock_buffer clk_trunk_north $trunk_master $centre_x [expr {($pin_y + $north_y) / 2}] $net]
-set taps [dict create \
-    west   [clock_buffer clk_top_tap_west   $trunk_master $strip_x $pin_y $corner_net 0] \
-    north  [clock_buffer clk_top_tap_north  $trunk_master $centre_x $north_y $north_net 0] \
-    middle [clock_buffer clk_top_tap_middle $trunk_master $centre_x $pin_y $net 0]]
-
-proc strip_of {inst} {
+# The west strip hangs on the trunk's corner, the north strip and the
+# middle channel on a tap of the nearest column. A column's north tap is
+# fed by a riser over the north partition on M7. Taps are made only where
+# registers need them, and are delayed to the partitions' latency after the
+# tree (clock_post.tcl).
+set ::north_y0 $north_y0
+set ::part_x0  $part_x0
+proc tap_of {inst column_x} {
     set box [$inst getBBox]
     set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
     set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
-    if {$y > $::north_y0} {
-        return north
-    } elseif {$x < $::part_x0} {
+    if {$x < $::part_x0 && $y <= $::north_y0} {
         return west
     }
-    return middle
+    set nearest 0
+    foreach candidate $column_x {
+        if {abs($x - $candidate) < abs($x - [lindex $column_x $nearest])} {
+            set nearest [lsearch -real $column_x $candidate]
+        }
+    }
+    if {$y > $::north_y0} {
+        return north$nearest
+    }
+    return middle$nearest
 }
-set ::north_y0 $north_y0
-set ::part_x0  $part_x0
 
-set counts [dict create west 0 north 0 middle 0]
+set taps [dict create]
 foreach iterm $top_sinks {
-    set strip [strip_of [$iterm getInst]]
-    $iterm connect [dict get $taps $strip]
-    dict incr counts $strip
+    set tap [tap_of [$iterm getInst] $column_x]
+    if {![dict exists $taps $tap]} {
+        regexp {^([a-z]+)([0-9]*)$} $tap -> strip column
+        if {$strip eq "west"} {
+            set tap_net [clock_buffer clk_top_tap_west $tree_master $strip_x $pin_y $corner_net 0]
+        } elseif {$strip eq "middle"} {
+            set x [lindex $column_x $column]
+            set tap_net [clock_buffer clk_top_tap_$tap $tree_master [expr {$x + 3.0}] $pin_y \
+                [dict get $column_nets $column] 0]
+        } else {
+            set x [lindex $column_x $column]
+            set riser_net [clock_buffer clk_riser$column $trunk_master [expr {$x - 3.0}] $pin_y \
+                [dict get $column_nets $column]]
+            set tap_net [clock_buffer clk_top_tap_$tap $tree_master $x $north_y $riser_net 0]
+        }
+        dict set taps $tap $tap_net
+    }
+    $iterm connect [dict get $taps $tap]
+    dict incr counts $tap
 }
 
 # nets for the tree builder: the taps, the gated nets behind them and the
@@ -185,7 +212,7 @@ foreach source_net [concat [dict values $taps] [list $reg_net]] {
         }
     }
 }
-utl::info FLW 963 "clock: top sinks on the taps [dict get $counts west] west, [dict get $counts north] north, [dict get $counts middle] middle; [llength $tree_nets] nets for the tree builder"
+utl::info FLW 963 "clock: top sinks on the taps: [lsort -stride 2 -index 0 $counts]; [llength $tree_nets] nets for the tree builder"
 
 # The trunk and H-tree nets are kept from the tree builder's wire repair,
 # which cannot buffer between kept buffers.

@@ -18,44 +18,76 @@ proc mean_arrival {pins} {
     return [expr {$total / [llength $pins]}]
 }
 
-# Delay buffers go in at the root of a tree, one at a time, until the mean
-# arrival at its pins comes within 20 ps of the target.
-proc delay_root {name root_net pins target} {
-    set block  [ord::get_db_block]
-    set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-    set driver [$root_net getFirstOutput]
-    if {$driver ne "NULL"} {
-        set box [[$driver getInst] getBBox]
-    } else {
-        set box [[lindex [$root_net getBTerms] 0] getBBox]
-    }
-    set added 0
-    for {set round 0} {$round < 32} {incr round} {
-        if {$target - [mean_arrival $pins] < 20.0} {
-            break
-        }
-        set inst [odb::dbInst_create $block $master ${name}_$round]
-        $inst setLocation [$box xMin] [$box yMin]
-        $inst setPlacementStatus PLACED
-        set out [odb::dbNet_create $block ${name}_${round}_out]
-        $out setSigType CLOCK
-        foreach iterm [$root_net getITerms] {
-            if {[$iterm isOutputSignal]} {
+# Leaf nets below a clock net, as a list of {input_iterm register_pins}:
+# the input pin of the cell that drives the leaf net, and the register
+# clock pins on it. Clock gates and buffers are followed; a net with both
+# registers and further buffers counts as no leaf and is not padded. The
+# tree builder's dummy loads drive nothing and count as no branch.
+proc clock_leaves {root_net} {
+    set leaves {}
+    set queue [list [list NULL $root_net]]
+    while {[llength $queue]} {
+        lassign [lindex $queue 0] driver_input net
+        set queue [lrange $queue 1 end]
+        set registers {}
+        set branches 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} {
                 continue
             }
-            $iterm disconnect
-            $iterm connect $out
+            set inst   [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock]} {
+                continue
+            }
+            set gated [$inst findITerm GCLK]
+            if {$gated ne "NULL"} {
+                lappend queue [list $iterm [$gated getNet]]
+                incr branches
+            } elseif {[$master isSequential]} {
+                lappend registers [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+            } else {
+                foreach output [$inst getITerms] {
+                    if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+                        lappend queue [list $iterm [$output getNet]]
+                        incr branches
+                    }
+                }
+            }
         }
-        [$inst findITerm A] connect $root_net
+        if {[llength $registers] && !$branches && $driver_input ne "NULL"} {
+            lappend leaves [list $driver_input $registers]
+        }
+    }
+    return $leaves
+}
+
+# A chain of delay buffers between a net and some of its loads, placed at
+# the given point.
+proc delay_chain {name net loads count x y} {
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+    foreach load $loads {
+        $load disconnect
+    }
+    for {set index 0} {$index < $count} {incr index} {
+        set inst [odb::dbInst_create $block $master ${name}_$index]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        set out [odb::dbNet_create $block ${name}_${index}_out]
+        $out setSigType CLOCK
+        [$inst findITerm A] connect $net
         [$inst findITerm Y] connect $out
         $inst setDoNotTouch 1
-        set root_net $out
-        incr added
-        estimate_parasitics -placement
+        set net $out
     }
-    utl::info FLW 965 [format "clock: %d delay buffers at %s, mean %.1f ps against %.1f ps" \
-        $added $name [mean_arrival $pins] $target]
+    foreach load $loads {
+        $load connect $net
+    }
 }
+
+# One delay buffer adds about 25 ps at SS.
+set delay_step 25.0
 
 # ==========================================================================
 # Top registers against the partitions
@@ -68,71 +100,91 @@ set part_latency [lindex [read $handle] 0]
 close $handle
 
 set part_pins {}
-set part_x0   1e12
-set north_y0  0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         lappend part_pins [get_pins [$inst getName]/clk]
-        set part_x0  [expr {min($part_x0, [[$inst getBBox] xMin])}]
-        set north_y0 [expr {max($north_y0, [[$inst getBBox] yMax])}]
     }
 }
+if {![llength $part_pins]} {
+    utl::error FLW 964 "clock: no partition clock pins"
+}
+set target [expr {[mean_arrival $part_pins] + $part_latency}]
+foreach inst [lsort [lmap inst [$block getInsts] {
+    expr {[regexp {^clk_(trunk|htree|riser)} [$inst getName]] ? [$inst getName] : [continue]}
+}]] {
+    utl::info FLW 969 [format "clock: %-18s %.1f ps" $inst [get_property [get_pins $inst/Y] arrival_max_rise]]
+}
+utl::info FLW 969 [format "clock: partition pins %.1f ps, latency inside %.1f ps" \
+    [mean_arrival $part_pins] $part_latency]
 
-set top_pins  [dict create west {} north {} middle {}]
-set core_pins {}
-set reg_pins  {}
+# Each tap, and the register clock at its port, is delayed until its latest
+# leaf reaches the target; the earlier leaves are padded after that.
+set roots {}
 foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[[$inst getMaster] isBlock]} {
-        continue
-    }
-    set term [$inst findITerm CLK]
-    if {$term eq "NULL" || [$term getNet] eq "NULL"} {
-        continue
-    }
-    set pin    [get_pins $name/CLK]
-    set clocks [get_property $pin clocks]
-    if {[llength $clocks] != 1} {
-        continue
-    }
-    if {[get_name $clocks] eq "reg_clk"} {
-        lappend reg_pins $pin
-        continue
-    }
-    set box [$inst getBBox]
-    if {[$box yMin] >= $north_y0} {
-        dict lappend top_pins north $pin
-    } elseif {[$box xMax] <= $part_x0} {
-        dict lappend top_pins west $pin
-    } else {
-        dict lappend top_pins middle $pin
-    }
-    if {[string match u_regs/* $name] || [string match u_link/* $name]} {
-        lappend core_pins $pin
+    if {[string match clk_top_tap_* [$inst getName]]} {
+        lappend roots [list [string range [$inst getName] 12 end] [[$inst findITerm Y] getNet] [$inst getBBox]]
     }
 }
-if {![llength $part_pins] || ![llength $reg_pins] || ![llength $core_pins]} {
-    utl::error FLW 964 "clock: missing partition, west-strip or register-clock pins"
-}
+set reg_port [$block findBTerm reg_clk]
+lappend roots [list reg [$reg_port getNet] [$reg_port getBBox]]
 
-set part_target [expr {[mean_arrival $part_pins] + $part_latency}]
-foreach strip {west north middle} {
-    set pins [dict get $top_pins $strip]
-    if {![llength $pins]} {
-        utl::error FLW 966 "clock: no top registers in the $strip strip"
+foreach root $roots {
+    lassign $root name net box
+    set leaves [clock_leaves $net]
+    if {![llength $leaves]} {
+        utl::error FLW 966 "clock: no registers below the $name tap"
     }
-    delay_root clk_top_delay_$strip [[[$block findInst clk_top_tap_$strip] findITerm Y] getNet] \
-        $pins $part_target
+    set latest [tcl::mathfunc::max {*}[lmap leaf $leaves {mean_arrival [lindex $leaf 1]}]]
+    set count [expr {int(floor(($target - $latest) / $delay_step + 0.3))}]
+    if {$count > 0} {
+        set loads [lmap iterm [$net getITerms] {
+            expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]}
+        }]
+        delay_chain clk_top_delay_$name $net $loads $count [$box xMin] [$box yMin]
+    }
+    utl::info FLW 965 [format "clock: %d delay buffers at the %s tap, latest leaf %.1f ps against %.1f ps" \
+        [expr {max($count, 0)}] $name $latest $target]
 }
+estimate_parasitics -placement
 
 # ==========================================================================
-# Register clock
+# Leaf padding
 # ==========================================================================
 
-# The register file and the link exchange data across the two clocks in the
-# west strip, so reg_clk must reach its registers with the core clock's
-# latency there.
-delay_root clk_reg_delay [[$block findBTerm reg_clk] getNet] $reg_pins [mean_arrival $core_pins]
+# Leaves under a clock gate or at the far end of a tap arrive later than
+# their neighbours. Every earlier leaf gets delay buffers in front of its
+# driver, in two rounds, so that all top registers arrive together.
+for {set round 0} {$round < 2} {incr round} {
+    set padded 0
+    set added  0
+    foreach root $roots {
+        lassign $root name net box
+        foreach leaf [clock_leaves $net] {
+            lassign $leaf input registers
+            set count [expr {int(floor(($target - [mean_arrival $registers]) / $delay_step + 0.5))}]
+            if {$count < 1} {
+                continue
+            }
+            set inst [$input getInst]
+            set box  [$inst getBBox]
+            delay_chain clk_pad_${round}_$padded [$input getNet] [list $input] $count [$box xMin] [$box yMin]
+            incr padded
+            incr added $count
+        }
+    }
+    estimate_parasitics -placement
+    utl::info FLW 967 "clock: round $round padded $padded leaves with $added delay buffers"
+}
+
+set top_pins {}
+foreach root $roots {
+    foreach leaf [clock_leaves [lindex $root 1]] {
+        lappend top_pins {*}[lindex $leaf 1]
+    }
+}
+set arrivals [lmap pin $top_pins {get_property $pin arrival_max_rise}]
+utl::info FLW 968 [format "clock: top registers from %.1f to %.1f ps, mean %.1f ps, against %.1f ps" \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [mean_arrival $top_pins] $target]
 
 # ==========================================================================
 # Timing repair

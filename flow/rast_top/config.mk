@@ -111,7 +111,7 @@ export MAX_ROUTING_LAYER = M7
 # buffers only the tap and the register clock (-clk_nets, added there).
 # Port budgets count from the tree's mean arrival, so the timing repair runs
 # in POST_CTS_TCL once the SDC is read again with the tree built.
-export LAYER_PARASITICS_FILE  = $(FLOW_COMMON)/wire_rc.tcl
+export LAYER_PARASITICS_FILE  = $(TOP_FLOW_DIR)/wire_rc.tcl
 export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/clock.tcl
 export POST_CTS_TCL           = $(TOP_FLOW_DIR)/clock_post.tcl
 export FUNC_SDC_FILE          = $(WORK_HOME)/rast_top.sdc

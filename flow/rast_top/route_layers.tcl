@@ -1,9 +1,10 @@
 # ==========================================================================
 # route_layers.tcl : global-route layers and the partitions' M7
 # ==========================================================================
-# The trunk and the H-tree run on the upper layers, and over the partitions
-# only M7 is free to the top.
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-M7
+# The clock nets above the leaves (trunk, H-tree, risers, taps and the
+# trees' upper levels) run on M6 and M7, which have 60% of the resistance
+# of M4 and M5. Over the partitions only M7 is free to the top.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M6-M7
 
 # The global router blocks every routing layer over an instance of a BLOCK
 # master, whatever its obstructions, so M7 over the partitions had no
@@ -33,12 +34,12 @@ foreach command {detailed_placement check_placement} {
 
 # The tree builder gives its root nets a double-spacing rule, and the router
 # drops it one congested net at a time, each time starting its overflow
-# iterations again. Only the trunk and the H-tree keep the rule.
+# iterations again. Only the trunk, the H-tree and the risers keep the rule.
 foreach net [[ord::get_db_block] getNets] {
     if {[$net getNonDefaultRule] eq "NULL"} {
         continue
     }
-    if {![string match clk_trunk_* [$net getName]] && ![string match clk_htree_* [$net getName]]} {
+    if {![regexp {^clk_(trunk|htree|riser)} [$net getName]]} {
         $net setNonDefaultRule NULL
     }
 }
@@ -60,15 +61,3 @@ foreach inst $kept_cells {
     $inst setDoNotTouch 1
 }
 utl::info FLW 976 "route_layers: supplies connected on [llength $kept_cells] do-not-touch cells"
-
-# The resizer cannot buffer a net in front of a kept load, and at global
-# route it stops on the first gather net that it tries (RSZ-3006). The
-# nets from the gather cells to their rise buffers are kept as placed.
-set kept_nets 0
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match gather_rise_* [$inst getName]]} {
-        [[$inst findITerm A] getNet] setDoNotTouch 1
-        incr kept_nets
-    }
-}
-utl::info FLW 978 "route_layers: $kept_nets gather nets kept from the resizer"
