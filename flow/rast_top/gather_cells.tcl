@@ -53,15 +53,22 @@ if {$moved == 0} {
 utl::info FLW 974 "gather_cells: $moved gather cells placed at their partition pins"
 
 # ==========================================================================
-# Rise buffers
+# Rise drivers and buffers
 # ==========================================================================
 # A column's gathered bus goes to the join over the next column, and the
 # router took its horizontal run along the middle channel, which it filled.
 # A kept buffer in the strip straight above each gather cell holds the run
 # to the strip.
+#
+# The rise of about 130 um over the north partition cannot be buffered
+# there, and the gather cell alone drove it to 852 ps at SS. A kept BUFx8
+# next to each gather cell drives the rise. The resizer cannot buffer a net
+# in front of a kept load (RSZ-3006), so both nets into the kept buffers are
+# kept as well.
 lassign [dict get $layout north] north_x0 north_y0 north_x1 north_y1
 set rise_y [expr {round(($north_y0 + 0.27) * $dbu)}]
-set rise_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set rise_master  [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set drive_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 
 set risen 0
 foreach inst $gather_cells {
@@ -79,18 +86,32 @@ foreach inst $gather_cells {
     if {![llength $loads] || [llength [$net getBTerms]]} {
         continue
     }
+    set x [[$inst getBBox] xMin]
 
     set buffer [odb::dbInst_create $block $rise_master gather_rise_$risen]
-    set rise_net [odb::dbNet_create $block gather_rise_${risen}_out]
+    set rise_net [odb::dbNet_create $block gather_rise_${risen}_in]
+    set load_net [odb::dbNet_create $block gather_rise_${risen}_out]
     foreach load $loads {
         $load disconnect
-        $load connect $rise_net
+        $load connect $load_net
     }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $rise_net
-    $buffer setLocation [[$inst getBBox] xMin] $rise_y
+    [$buffer findITerm A] connect $rise_net
+    [$buffer findITerm Y] connect $load_net
+    $buffer setLocation $x $rise_y
     $buffer setPlacementStatus PLACED
     $buffer setDoNotTouch 1
+
+    # driver in the row above the gather cell
+    set driver [odb::dbInst_create $block $drive_master gather_drive_$risen]
+    [$driver findITerm A] connect $net
+    [$driver findITerm Y] connect $rise_net
+    $driver setLocation $x $centre_y
+    $driver setPlacementStatus PLACED
+    $driver setDoNotTouch 1
+
+    $net setDoNotTouch 1
+    $rise_net setDoNotTouch 1
     incr risen
 }
-utl::info FLW 977 "gather_cells: $risen rise buffers in the north strip"
+utl::info FLW 977 "gather_cells: $risen kept drivers in the middle channel and rise buffers in the north strip"
+

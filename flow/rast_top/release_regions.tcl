@@ -19,3 +19,4 @@ foreach region [$block getRegions] {
 utl::info FLW 953 "regions: $regions regions released after global placement"
 
 source $::env(TOP_FLOW_DIR)/gather_cells.tcl
+source $::env(TOP_FLOW_DIR)/scan_trunk.tcl

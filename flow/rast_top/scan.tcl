@@ -14,7 +14,7 @@ set block [ord::get_db_block]
 set port_net [[$block findBTerm scan_en] getNet]
 
 proc scan_home {name} {
-    foreach pattern {u_axi/* u_load_slice*/* u_rst_north/*} {
+    foreach pattern {u_axi/* u_load_slice*/* u_perf/* u_rst_north/*} {
         if {[string match $pattern $name]} {
             return north
         }
@@ -64,12 +64,10 @@ dict for {strip terms} $sinks {
     foreach term $terms {
         $term connect $branch
     }
-    $buffer setDoNotTouch 1
     utl::info FLW 941 "scan: branch $strip drives [llength $terms] pins"
 }
 
-# The port net and the trunk keep their buffers: the root is the port's
-# buffer, and the trunk's three loads lie in different strips.
-$root setDoNotTouch 1
+# The port net is kept, so that port buffering leaves the root as the port's
+# buffer. The trunk gets its repeaters and is kept once global placement
+# has placed the port and the partitions (scan_trunk.tcl).
 $port_net setDoNotTouch 1
-$trunk setDoNotTouch 1
