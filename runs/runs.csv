@@ -15,3 +15,4 @@ top-06,2026-12-22,rast_top,4231a2c,5_1_grt probes,n/a,n/a,n/a,52833 (probe 3),n/
 part-09,2026-12-22,rast_part,83c8361,6_final (eco),+12.5 (sign-off),0,+1.9 (sign-off FF),0,0,41350,8280,part-09.rst
 top-08,2026-12-23,rast_top,fc35603,6_final,-153.3 (sign-off SS),-18990,-60.5 (sign-off FF),0,0 (router),36118,135581,top-08.rst
 top-09,2026-12-23,rast_top,3cde849 with counters in the middle channel,5_1_grt failed,-115.5 (after the tree),n/a,+4.4 (after the tree),3008,n/a,n/a,n/a,top-09.rst
+part-10,2026-12-23,rast_part,9b59c31,6_final (eco),+12.5 (sign-off),0,+1.9 (sign-off FF),0,0,41350,8280,part-10.rst
