@@ -1284,6 +1284,28 @@ def case_review():
         case.word(word)
     binned_stream(case, scatter(30), [(1, 0), (0, 0), (2, 0)], 12, 2)
     case.check_counters()
+
+    # The second marker drops the next group while its tile still loads from
+    # a slow L2, and the third renders that tile, which must become ready
+    # when its load completes
+    case.l2(rd_lat=300, b_lat=16)
+    case.marker(0, 0, 1, 0)
+    case.marker(0, 0, 0, 0)
+    case.marker(1, 0, 0, 0, no_next=True)
+    for tx in range(4, 8):
+        for ty in range(2):
+            case.point(32 * tx + 16.5, 32 * ty + 16.5, 8.0)
+    case.check_counters()
+    case.l2(rd_lat=24, b_lat=16)
+
+    # A group wholly beyond the screen renders nothing, and every partition
+    # loads its tile of the next group at once
+    case.marker(3, 0, 2, 0)
+    case.check_counters()
+    case.marker(2, 0, 0, 0, no_next=True)
+    for word in listed(scatter(12), (2, 0)):
+        case.word(word)
+    case.check_counters()
     case.finish()
     return case
 
