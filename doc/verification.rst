@@ -261,7 +261,13 @@ finding it covers (R for the first review, S for the second).
                           own group as next and one naming the current group
                           again (``TILE_LOADS`` against the model). A base
                           change to a second buffer with tiles dirty and no
-                          flush. The last group with no next.
+                          flush. The last group with no next. A marker
+                          that names the current group as next while the
+                          next group's tile still loads from a slow L2, and
+                          a marker that then renders that tile, which must
+                          become ready when its load ends. A group wholly
+                          beyond the screen, after which every partition
+                          loads its tile of the next group at once.
    =====================  =====================================================  ========
 
 4. Reset runs
@@ -305,21 +311,51 @@ recorded.
 =======================
 
 The sign-off mutants check plants 30 mutants in the RTL and 20 in its
-control logic, and the bench must catch them. On 2026-12-22 (commit
-8a10e53, ``--only coverage,mutants,faults``) it caught 28 of 30 (93.3%, at
-least 85 needed) and 20 of 20 control mutants. Lines were 99.2% covered
-(1,348 of 1,359) and branches 98.2% (657 of 669).
+control logic, and the bench must catch them. The figures below come from
+``--only mutants`` on 2026-12-23 at commit fe884d2, which added the last two
+steps of ``test=review``. Those steps catch partition mutants 22 (a slot
+kept claimed after a marker leaves it loading) and 97 (no load of the next
+group's tile behind an off-screen group).
 
-The two survivors are in the hold branch of the stepper's first scan stage
-(``rast_stepper.v``, the ``if (scan_go)`` block): ``r1_row_far[1]``
-inverted and ``r1_column_in[3]`` held at 0 while ``scan_go`` is low. In
-that branch the stage holds its sample fields, and the only item that then
-enters the next stage is a falloff-table write (``inject_table``). A
-table write carries its quad mask into the quad FIFO, but the falloff unit
-applies a table entry from its position and colour fields alone and never
-reads its mask. No output depends on these held values, so no test can
-catch the two mutants. This was found by reading the RTL, and it was not
+.. table:: Mutants caught
+
+   =========  =============  =================  ==================
+   Level      Caught         Control caught     Survivors
+   =========  =============  =================  ==================
+   rast_part  29 of 30       17 of 20           12, 92, 95, 101
+   rast_top   28 of 30       20 of 20           0, 18
+   =========  =============  =================  ==================
+
+The survivors were read in the RTL, and each is believed to have no effect
+that a test written from the specification can observe. None of this was
 proved by a tool.
+
+- Partition 12 raises the stepper's credit limit from 6 to 7. The quad
+  FIFO holds 9 items (the head register and 8 in the ring), and at most the
+  credit count plus 2 are in flight, so the FIFO never overflows. The
+  mutant is faster (424 points per 1,000 cycles against 422), and the
+  specification bounds timing from one side only.
+- Partition 92 drops the write-back beat term from the transfer engine's
+  idle signal. Every user of that signal also waits for the pending-write
+  flag, which is set when write-back starts and cleared by the write
+  response, and AXI4 sends the response only after the last beat.
+- Partition 95 and top 0 change the hold branch of the stepper's first
+  scan stage (``r1_row_far`` loads while the stage holds). The only item
+  that then enters the next stage is a falloff-table write, and the falloff
+  unit applies a table entry from its position and colour fields alone and
+  never reads its quad mask.
+- Partition 101 loads the blender's write-stage quad x on every cycle. The
+  new value reaches the write address and half mask only while the write
+  enable is low, and the next valid write stage reloads it.
+- Top 18 drops the queue's busy term from the partition's busy output. For
+  the two cycles in which the queue alone is busy, the binner is still
+  busy, because an item's credit returns only after it reaches the queue
+  head and passes the credit register. ``STATUS`` and the latency counters
+  read the combined flag only.
+
+On 2026-12-22 (commit 8a10e53, ``--only coverage,mutants,faults``) lines
+of the top were 99.2% covered (1,348 of 1,359) and branches 98.2% (657 of
+669).
 
 7. Running
 ==========
