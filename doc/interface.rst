@@ -486,8 +486,10 @@ Bits [97:95] give the item's type.
 
 Scan shift is its own mode, with ``scan_en`` high and both clocks at 100 MHz.
 Each partition has eight chains on ``clk``. The top has nine chains. Chain i
-(0 to 7) enters at ``scan_in[i]``, passes chain i of ``u_part0`` to
-``u_part7`` in turn and then the top's own ``clk`` registers of that chain,
+(0 to 7) enters at ``scan_in[i]``, passes chain i of ``u_part0``,
+``u_part1``, ``u_part2``, ``u_part3``, ``u_part7``, ``u_part6``, ``u_part5``
+and ``u_part4`` in turn (the north row from west to east, then the south row
+from east to west) and then the top's own ``clk`` registers of that chain,
 and leaves at ``scan_out[i]``. Chain 8 holds the ``reg_clk`` registers. Chains never mix
 the two clocks. The chains are stitched by the implementation flow, so the RTL
 ties every ``scan_out`` low. Clock gates take their test enable from

@@ -1,7 +1,7 @@
 # ==========================================================================
 # scan_stitch.tcl : top chains after the partitions' chains
 # ==========================================================================
-# Chains 0 to 7 leave the last partition (u_part7) and run through the
+# Chains 0 to 7 leave the last partition (u_part4) and run through the
 # top's core-clock flops to scan_out[0] to scan_out[7]. Chain 8 holds the
 # register-clock flops from scan_in[8] to scan_out[8], so no chain mixes
 # the clocks. SDFH has only QN, so the chains invert at every stage.
@@ -156,7 +156,7 @@ proc stitch {chain start_net members} {
 # Stitch
 # ==========================================================================
 
-set last_part [$block findInst u_part7]
+set last_part [$block findInst u_part4]
 set count  [llength $core_flops]
 set short  [expr {$count / 8}]
 set long   [expr {$count % 8}]

@@ -526,9 +526,11 @@ module rast_top (
     // Partitions
     // ======================================================================
 
-    // Chains 0 to 7 run through the partitions in order. The flow stitches
-    // the top's own registers into the chains and connects scan_out, so the
-    // last partition's outputs and scan_in[8] stay open in the RTL.
+    // Chains 0 to 7 run through the north row from west to east, then
+    // through the south row from east to west, so that each hop between
+    // partitions stays short. The flow stitches the top's own registers
+    // into the chains and connects scan_out, so the last partition's
+    // (u_part4) outputs and scan_in[8] stay open in the RTL.
     wire [63:0] scan_chain;
     wire [7:0]  scan_last;
 
@@ -680,8 +682,8 @@ module rast_top (
         .st_loads      (st_loads[4]),
         .st_reblend    (st_reblend[14:12]),
         .scan_en       (scan_en),
-        .scan_in       (scan_chain[39:32]),
-        .scan_out      (scan_chain[47:40])
+        .scan_in       (scan_chain[63:56]),
+        .scan_out      (scan_last)
     );
 
     rast_part u_part5 (
@@ -710,8 +712,8 @@ module rast_top (
         .st_loads      (st_loads[5]),
         .st_reblend    (st_reblend[17:15]),
         .scan_en       (scan_en),
-        .scan_in       (scan_chain[47:40]),
-        .scan_out      (scan_chain[55:48])
+        .scan_in       (scan_chain[55:48]),
+        .scan_out      (scan_chain[63:56])
     );
 
     rast_part u_part6 (
@@ -740,8 +742,8 @@ module rast_top (
         .st_loads      (st_loads[6]),
         .st_reblend    (st_reblend[20:18]),
         .scan_en       (scan_en),
-        .scan_in       (scan_chain[55:48]),
-        .scan_out      (scan_chain[63:56])
+        .scan_in       (scan_chain[47:40]),
+        .scan_out      (scan_chain[55:48])
     );
 
     rast_part u_part7 (
@@ -770,8 +772,8 @@ module rast_top (
         .st_loads      (st_loads[7]),
         .st_reblend    (st_reblend[23:21]),
         .scan_en       (scan_en),
-        .scan_in       (scan_chain[63:56]),
-        .scan_out      (scan_last)
+        .scan_in       (scan_chain[39:32]),
+        .scan_out      (scan_chain[47:40])
     );
 
     assign scan_out = 9'd0;
