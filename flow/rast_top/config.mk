@@ -88,7 +88,7 @@ export PLACE_DENSITY                = 0.66
 
 # Timing-driven placement buffers while the regions still hold the units,
 # and its buffers cannot join them. Placement is wirelength driven here, and
-# the resizer and a timing repair after detailed placement take over.
+# the resizer and the timing repair after the clock tree take over.
 export GPL_TIMING_DRIVEN = 0
 
 # Over the partitions only M7 is free, so the placer's congestion estimate
@@ -98,7 +98,6 @@ export GPL_ROUTABILITY_DRIVEN = 0
 
 # The default port buffer is a delay cell (HB3xp67) once those are freed.
 export BUFFER_PORTS_ARGS = -buffer_cell BUFx4_ASAP7_75t_L
-export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_COMMON)/dont_use.tcl
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

@@ -11,12 +11,12 @@ TOP_RESULTS  := $(TOP_WORK)/results/asap7/rast_top/base
 TOP_ABSTRACT ?= $(TOP_WORK)/abstract
 TOP_SYNTH    := $(TOP_RESULTS)/1_2_yosys.v
 TOP_SDC      := $(TOP_WORK)/rast_top.sdc
-TOP_PLACED   := $(TOP_RESULTS)/3_6_place_repair_timing.odb
+TOP_PLACED   := $(TOP_RESULTS)/3_place.odb
 
 TOP_FUNC_SDC := $(PROJECT_ROOT)/constraints/rast_top.sdc \
                 $(PROJECT_ROOT)/constraints/rast_top_scan.sdc
 
-.PHONY: top-abstract top-views top-synth top-synth-only top-floorplan top-place top-cts top-route top-final \
+.PHONY: top-abstract top-views top-synth top-synth-only top-floorplan top-place top-cts top-route top-final top-eco \
         top-signoff-views top-timing top-early top-ci top-congestion
 
 # --------------------------------------------------------------------------
@@ -70,12 +70,12 @@ top-synth-only: $(CELLS_DIR)/dont_use.txt $(TOP_SDC)
 top-floorplan: top-synth
 	$(call orfs,$(TOP_CONFIG),$(TOP_WORK),floorplan PART_ABSTRACT_DIR=$(TOP_ABSTRACT))
 
-# Placement is wirelength driven at the top, so a timing repair follows it.
-# The clock tree step reads 3_place.odb, so the repaired database takes
-# its name.
+# Timing is repaired after the clock tree, once the port budgets count from
+# the tree's arrival (clock_post.tcl). Of two builds of top-11, the one
+# without a repair after detailed placement ended 41 ps better in setup at
+# sign-off.
 top-place: top-floorplan
-	$(call orfs,$(TOP_CONFIG),$(TOP_WORK),place place_repair_timing PART_ABSTRACT_DIR=$(TOP_ABSTRACT))
-	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb
+	$(call orfs,$(TOP_CONFIG),$(TOP_WORK),place PART_ABSTRACT_DIR=$(TOP_ABSTRACT))
 	$(PYTHON) $(PROJECT_ROOT)/scripts/cells/count_cells.py $(TOP_PLACED) \
 	  --withdrawn $(CELLS_DIR)/withdrawn.txt
 
@@ -89,6 +89,20 @@ top-route: top-cts
 top-final: top-route
 	$(call orfs,$(TOP_CONFIG),$(TOP_WORK),finish PART_ABSTRACT_DIR=$(TOP_ABSTRACT))
 	$(PYTHON) $(PROJECT_ROOT)/scripts/cells/count_cells.py $(TOP_RESULTS)/6_final.odb \
+	  --withdrawn $(CELLS_DIR)/withdrawn.txt
+
+# The ECO works on the final database in its own variant, eco, as the
+# partition's does, and the flow's fill, final report and GDS steps run
+# again from its routed database.
+TOP_ECO := $(TOP_WORK)/results/asap7/rast_top/eco
+
+top-eco: top-final
+	mkdir -p $(TOP_ECO)
+	cp $(TOP_SDC) $(TOP_ECO)/5_route.sdc
+	$(call orfs,$(TOP_CONFIG),$(TOP_WORK),FLOW_VARIANT=eco run PART_ABSTRACT_DIR=$(TOP_ABSTRACT) \
+	  RUN_SCRIPT=$(PROJECT_ROOT)/flow/rast_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
+	$(call orfs,$(TOP_CONFIG),$(TOP_WORK),FLOW_VARIANT=eco do-finish do-gds PART_ABSTRACT_DIR=$(TOP_ABSTRACT))
+	$(PYTHON) $(PROJECT_ROOT)/scripts/cells/count_cells.py $(TOP_ECO)/6_final.odb \
 	  --withdrawn $(CELLS_DIR)/withdrawn.txt
 
 # Sign-off views from the partition's final database, in a folder of their
