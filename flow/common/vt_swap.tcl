@@ -41,7 +41,15 @@ proc swap_cell { inst master } {
   replace_cell $inst $master
 }
 
+# Kept cells (the top's clock, scan-trunk and gather buffers) stay as built.
+proc kept { inst } {
+  [sta::sta_to_db_inst $inst] isDoNotTouch
+}
+
 proc swap_faster { inst } {
+  if { [kept $inst] } {
+    return 0
+  }
   set master [get_name [get_lib_cells -of_objects $inst]]
   if { ![regexp {^(.*_ASAP7_75t_)([A-Z]+)$} $master -> stem vt] || ![dict exists $::faster $vt] } {
     return 0
@@ -64,6 +72,34 @@ proc swap_back { inst master } {
   incr ::swapped -1
 }
 
+# An endpoint is a register pin or, at the top, an output port
+proc endpoint_object { name } {
+  set pins [get_pins -quiet $name]
+  if { [llength $pins] } {
+    return $pins
+  }
+  get_ports $name
+}
+
+# Cell of a pin, or nothing for a port
+proc cell_name { pin } {
+  set cell [get_cells -quiet -of_objects $pin]
+  expr {[llength $cell] ? [get_full_name $cell] : ""}
+}
+
+# Worst slack of the paths found, or a large value where none is
+# constrained. A partition's outputs give a path for each group.
+proc path_slack { paths } {
+  set worst 1e9
+  foreach path $paths {
+    set slack [get_property $path slack]
+    if { [string is double -strict $slack] } {
+      set worst [expr {min($worst, $slack)}]
+    }
+  }
+  return $worst
+}
+
 # Pins of a path from its startpoint to its endpoint, clock tree left out
 proc data_pins { path } {
   set start [get_full_name [get_property $path startpoint]]
@@ -80,11 +116,11 @@ proc data_pins { path } {
 
 proc hold_through { inst } {
   set pin [get_pins -of_objects $inst -filter "direction == output"]
-  get_property [find_timing_paths -path_delay min -scenes fast -through $pin] slack
+  path_slack [find_timing_paths -path_delay min -scenes fast -through $pin]
 }
 
 proc setup_at { endpoint } {
-  get_property [find_timing_paths -path_delay max -scenes slow -to [get_pins $endpoint]] slack
+  path_slack [find_timing_paths -path_delay max -scenes slow -to [endpoint_object $endpoint]]
 }
 
 # --------------------------------------------------------------------------
@@ -109,10 +145,10 @@ foreach endpoint $endpoints {
   if { [setup_at $endpoint] >= $setup_target } {
     continue
   }
-  set path [find_timing_paths -path_delay max -scenes slow -to [get_pins $endpoint]]
+  set path [find_timing_paths -path_delay max -scenes slow -to [endpoint_object $endpoint]]
   set pins [data_pins $path]
 
-  set launch [get_full_name [get_cells -of_objects [lindex $pins 0]]]
+  set launch [cell_name [lindex $pins 0]]
   set cells {}
   foreach pin [lrange $pins 1 end-1] {
     set inst [get_cells -of_objects $pin]
@@ -148,6 +184,9 @@ foreach endpoint $endpoints {
 set slower {SL L L R}
 
 proc swap_slower { inst } {
+  if { [kept $inst] } {
+    return 0
+  }
   set master [get_name [get_lib_cells -of_objects $inst]]
   if { ![regexp {^(.*_ASAP7_75t_)([A-Z]+)$} $master -> stem vt] || ![dict exists $::slower $vt] } {
     return 0
@@ -163,11 +202,11 @@ proc swap_slower { inst } {
 
 proc setup_through { inst } {
   set pin [get_pins -of_objects $inst -filter "direction == output"]
-  get_property [find_timing_paths -path_delay max -scenes slow -through $pin] slack
+  path_slack [find_timing_paths -path_delay max -scenes slow -through $pin]
 }
 
 proc hold_at { endpoint } {
-  get_property [find_timing_paths -path_delay min -scenes fast -to [get_pins $endpoint]] slack
+  path_slack [find_timing_paths -path_delay min -scenes fast -to [endpoint_object $endpoint]]
 }
 
 set endpoints {}
@@ -177,10 +216,10 @@ foreach path [find_timing_paths -path_delay min -scenes fast -slack_max 0 \
 }
 
 foreach endpoint $endpoints {
-  set path [find_timing_paths -path_delay min -scenes fast -to [get_pins $endpoint]]
+  set path [find_timing_paths -path_delay min -scenes fast -to [endpoint_object $endpoint]]
   set pins [data_pins $path]
 
-  set launch [get_full_name [get_cells -of_objects [lindex $pins 0]]]
+  set launch [cell_name [lindex $pins 0]]
   set cells {}
   foreach pin [lrange $pins 1 end-1] {
     set inst [get_cells -of_objects $pin]
@@ -225,23 +264,33 @@ proc slew_violators { args } {
   return [lsort -unique $pins]
 }
 
-set drivers {}
+set nets {}
 foreach pin [slew_violators] {
-  set net [get_nets -of_objects [get_pins $pin]]
-  lappend drivers [get_full_name [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]]
+  set object [get_pins -quiet $pin]
+  if { [llength $object] } {
+    lappend nets [get_full_name [get_nets -of_objects $object]]
+  }
 }
 
-foreach name [lsort -unique $drivers] {
-  set inst   [get_cells $name]
-  set net    [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == output"]]
+# Partitions and ports drive some nets at the top, and are left out.
+foreach name [lsort -unique $nets] {
+  set net    [get_nets $name]
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if { [llength $driver] != 1 } {
+    continue
+  }
+  set inst   [get_cells -of_objects $driver]
   set master [get_name [get_lib_cells -of_objects $inst]]
+  if { ![string match *_ASAP7_75t_* $master] } {
+    continue
+  }
   while { [llength [slew_violators -net $net]] } {
     if { ![swap_faster $inst] } {
       break
     }
   }
-  puts "eco: $name $master -> [get_name [get_lib_cells -of_objects $inst]],\
-    [llength [slew_violators -net $net]] pins of [get_full_name $net] over the limit"
+  puts "eco: [get_full_name $inst] $master -> [get_name [get_lib_cells -of_objects $inst]],\
+    [llength [slew_violators -net $net]] pins of $name over the limit"
 }
 
 puts "eco: $swapped cells swapped"
