@@ -17,3 +17,4 @@ top-08,2026-12-23,rast_top,fc35603,6_final,-153.3 (sign-off SS),-18990,-60.5 (si
 top-09,2026-12-23,rast_top,3cde849 with counters in the middle channel,5_1_grt failed,-115.5 (after the tree),n/a,+4.4 (after the tree),3008,n/a,n/a,n/a,top-09.rst
 part-10,2026-12-23,rast_part,9b59c31,6_final (eco),+12.5 (sign-off),0,+1.9 (sign-off FF),0,0,41350,8280,part-10.rst
 top-10,2026-12-23,rast_top,fe884d2,5_2_route (no GDS),-74.2 (after global route),-242.9,-3.5 (after global route),0,0 (router),n/a,n/a,top-10.rst
+top-11,2026-12-23,rast_top,f9c4a3c with the top ECO,6_final (eco),-17.3 (sign-off SS),-95.3,-35.5 (sign-off FF),0,0,36398,n/a,top-11.rst
