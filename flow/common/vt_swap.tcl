@@ -41,6 +41,17 @@ proc swap_cell { inst master } {
   replace_cell $inst $master
 }
 
+# The dont-use flag of a Liberty cell was found clear in one corner's
+# library, and eleven SLVT scan flops got in. The flow's list decides.
+proc withdrawn { master } {
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if { [string match $pattern $master] } {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Kept cells (the top's clock, scan-trunk and gather buffers) stay as built.
 proc kept { inst } {
   [sta::sta_to_db_inst $inst] isDoNotTouch
@@ -55,7 +66,7 @@ proc swap_faster { inst } {
     return 0
   }
   set target [get_lib_cells -quiet */$stem[dict get $::faster $vt]]
-  if { ![llength $target] || [get_property [lindex $target 0] dont_use] } {
+  if { ![llength $target] || [withdrawn [get_name [lindex $target 0]]] } {
     return 0
   }
   set name [get_name [lindex $target 0]]
@@ -192,7 +203,7 @@ proc swap_slower { inst } {
     return 0
   }
   set target [get_lib_cells -quiet */$stem[dict get $::slower $vt]]
-  if { ![llength $target] || [get_property [lindex $target 0] dont_use] } {
+  if { ![llength $target] || [withdrawn [get_name [lindex $target 0]]] } {
     return 0
   }
   swap_cell $inst [get_name [lindex $target 0]]
