@@ -27,13 +27,14 @@ model-test:
 # --------------------------------------------------------------------------
 # Sign-off
 # --------------------------------------------------------------------------
-# Both levels to GDS, the sign-off command on each and the project's own
-# checks. Every step after the builds runs, and the target fails if any did.
+# Both levels to GDS after their ECOs, the sign-off command on each and the
+# project's own checks. Every step after the builds runs, and the target
+# fails if any did.
 SIGNOFF_JOBS ?= 8
 
 signoff:
 	$(MAKE) --no-print-directory part-eco ORFS_CORES=$(SIGNOFF_JOBS)
-	$(MAKE) --no-print-directory top-final ORFS_CORES=$(SIGNOFF_JOBS)
+	$(MAKE) --no-print-directory top-eco ORFS_CORES=$(SIGNOFF_JOBS)
 	$(MAKE) --no-print-directory top-signoff-views
 	@failed=; \
 	signoff run signoff/rast_part.toml -j $(SIGNOFF_JOBS) || failed="$$failed rast_part"; \

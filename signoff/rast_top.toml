@@ -8,10 +8,11 @@ related_clocks = [["clk", "reg_clk"]]
 [vars]
 views = "build/rast_top/views"
 
+# The routed top after its threshold-swap ECO (make top-eco)
 [files]
 synth = "build/rast_top/results/asap7/rast_top/base/1_2_yosys.v"
-odb   = "build/rast_top/results/asap7/rast_top/base/6_final.odb"
-gds   = "build/rast_top/results/asap7/rast_top/base/6_final.gds"
+odb   = "build/rast_top/results/asap7/rast_top/eco/6_final.odb"
+gds   = "build/rast_top/results/asap7/rast_top/eco/6_final.gds"
 
 # --------------------------------------------------------------------------
 # Hardened partition and its SRAM

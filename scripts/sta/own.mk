@@ -5,7 +5,8 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../../flow/common/common.mk
 
 OWN_PART_SYNTH   ?= $(PROJECT_ROOT)/build/rast_part/results/asap7/rast_part/base
 OWN_PART_RESULTS ?= $(PROJECT_ROOT)/build/rast_part/results/asap7/rast_part/eco
-OWN_TOP_RESULTS  ?= $(PROJECT_ROOT)/build/rast_top/results/asap7/rast_top/base
+OWN_TOP_SYNTH    ?= $(PROJECT_ROOT)/build/rast_top/results/asap7/rast_top/base
+OWN_TOP_RESULTS  ?= $(PROJECT_ROOT)/build/rast_top/results/asap7/rast_top/eco
 OWN_THREADS      ?= 2
 OWN_STA          := sta -threads $(OWN_THREADS) -no_init -no_splash -exit
 OWN_OPENROAD     := openroad -threads $(OWN_THREADS) -no_init -no_splash -exit
@@ -56,7 +57,7 @@ floorplan-measure:
 # --------------------------------------------------------------------------
 # The SLVT share is a target of the built level, so synthesized netlists are
 # held to the withdrawn count alone, as in the top's flow.
-OWN_SYNTHESIZED := $(OWN_PART_SYNTH)/1_2_yosys.v $(OWN_TOP_RESULTS)/1_2_yosys.v
+OWN_SYNTHESIZED := $(OWN_PART_SYNTH)/1_2_yosys.v $(OWN_TOP_SYNTH)/1_2_yosys.v
 OWN_FINAL       := $(OWN_PART_RESULTS)/6_final.v $(OWN_PART_RESULTS)/6_final.odb \
                    $(OWN_TOP_RESULTS)/6_final.v $(OWN_TOP_RESULTS)/6_final.odb
 
@@ -82,7 +83,7 @@ scan-shift:
 # partition's netlist of the same stage.
 xprop:
 	@cd $(PROJECT_ROOT) && status=0; \
-	scripts/sim/xprop $(OWN_TOP_RESULTS)/1_2_yosys.v $(OWN_PART_SYNTH)/1_2_yosys.v || status=1; \
+	scripts/sim/xprop $(OWN_TOP_SYNTH)/1_2_yosys.v $(OWN_PART_SYNTH)/1_2_yosys.v || status=1; \
 	scripts/sim/xprop $(OWN_TOP_RESULTS)/6_final.v $(OWN_PART_RESULTS)/6_final.v || status=1; \
 	exit $$status
 
