@@ -55,19 +55,19 @@ has not been made yet says so.
         ``irq`` never rises. ``reg_rst_n`` alone                  core reset gets SLVERR. ``reg_rst_n`` alone
         changes the screen under the running core.                sends its reset values in order with points.
    R9   Horizontal top routing over the partitions is   serious   A north strip of about 24 um carries the load   top global route, zero overflow on every
-        missing. The tile buses need about 650 tracks             bus and the joined write-back buses. Each       layer after 30 iterations (top-08)
+        missing. The tile buses need about 650 tracks             bus and the joined write-back buses. Each       layer (top-08, top-11)
         where a 10 um strip gives 273.                            column's write-back buses are gathered at the
                                                                   pins in the middle channel, so one bus a
                                                                   column rises on M7.
    R10  A 110 um partition holds 26,000 cells only at   serious   The partition is sized from its synthesized     partition utilization: 53.3% routed
-        55 to 66% once scan, hold buffers and repair              area, first estimate 120 x 115 um. HB delay     (part-09, own check), open
+        55 to 66% once scan, hold buffers and repair              area, first estimate 120 x 115 um. HB delay     (part-10, own check), open
         growth are counted.                                       cells are freed for hold.
    R11  The insertion budget of 560 ps becomes 614 ps   serious   Nominal budget of 540 ps: 320 ps top and 200    flat insertion delay of the routed levels:
-        at sign-off, over the 595 ps cap.                         ps in the partition.                            934 ps (top-08, own check), open
+        at sign-off, over the 595 ps cap.                         ps in the partition.                            758.6 ps (top-11, own check), open
    R12  ``rst_n`` crosses the die in one cycle with     minor     ``rst_n`` is registered at the corner, the      routed timing from ``rst_n`` at SS, +46.6
         only 550 ps left after its budget.                        H-tree centre and each partition pin.           ps to ``u_axi`` (top-08, sign-off)
    R13  The top grid reaches M6 only over the           minor     Rails and M5 and M6 straps in the strips and    sign-off grid check passes; zero M7
-        partitions, so strip and channel cells have               channels stacked to M8. M7 straps take at most  overflow at global route (top-08)
+        partitions, so strip and channel cells have               channels stacked to M8. M7 straps take at most  overflow at global route (top-11)
         no rails.                                                 20% of the tracks.
    ===  ==============================================  ========  ==============================================  =============================================
 

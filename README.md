@@ -11,9 +11,9 @@ target is ASAP7 with the restricted cell list at 1.0 GHz, slow corner
 (0.63 V, 100 C), built as a top level `rast_top` with eight placed copies of
 one hardened partition `rast_part`.
 
-![Routed top level](runs/top-08.png)
+![Routed top level](runs/top-11.png)
 
-The picture shows the routed top (run top-08) with its flops coloured by
+The picture shows the routed top (run top-11) with its flops coloured by
 unit: the eight partitions in two rows, the top row mirrored, the west strip
 with link, setup, binner and register file, the AXI4 master, the column load
 slices and the counters in the north strip, and the broadcast slices in the
@@ -22,11 +22,12 @@ middle channel, where each column's write-back buses are also gathered.
 ## Status
 
 The design is not signed off. Both levels are routed to GDS and have had a
-whole sign-off run: the partition after its scripted ECO (runs/part-09,
-SIGNOFF OPEN) and the top with the views of that partition (runs/top-08,
-SIGNOFF OPEN). LVS, equivalence, gate-level simulation and routing
-pass at both levels. The RTL is frozen (see below). The figures come from
-the commits and runs named in each row, with records in `runs/` and the table
+whole sign-off run after their scripted ECOs: the partition (runs/part-10,
+SIGNOFF OPEN) and the top with the views of that partition (runs/top-11,
+SIGNOFF OPEN). LVS, DRC, equivalence, the rtl comparison, gate-level
+simulation, routing and the grid pass at both levels, and the top's static
+IR drop passes. The RTL is frozen (see below). The figures come from the
+commits and runs named in each row, with records in `runs/` and the table
 of runs in `runs/runs.csv`. Every miss stands in `signoff/pending` with its
 figure.
 
@@ -37,33 +38,37 @@ Closed:
 - Full RTL of both levels, `BLEND_LANES` = 4, frozen.
 - Self-checking testbench of 12 runs, 6 deliberate faults, coverage and
   mutants, all passing in sign-off and in CI.
-- Restricted cell list, flows of both levels to GDS, the partition's ECO,
-  and the CI checks of the placed partition.
-- The top's global route with zero overflow on every layer (top-08).
+- Restricted cell list, flows of both levels to GDS, the ECOs of both
+  levels, and the CI checks of the placed partition.
+- The top's global route with zero overflow on every layer, DRC and static
+  IR drop (top-11).
 - The project's own checks (flat timing, clock insertion and skew,
   floorplan figures, cell count, scan shift, four-state reset), each seen
   failing on bad inputs (runs/checks.rst), all run on the routed levels.
 
 Open:
 
-- Core clock insertion: 934 ps from the corner pin against 595 ps, and
-  skew 304 ps against 100 ps over both levels (top-08, own check). The
-  top's north branch is mostly wire and lags the partitions at FF by up to
-  118 ps, which is also the cause of most hold misses at the AXI4 ports.
-- Top timing, routed: setup -153 ps on the counters' read path from
-  reg_clk, hold -60.5 ps at FF on the AXI4 read data, slew on the nets kept
-  from the resizer, port skew and clock slew (top-08).
-- Static IR drop of the top: 4.27% on VSS in the middle channel against 2%.
+- Core clock insertion: 758.6 ps from the corner pin against 595 ps, and
+  skew 183.9 ps against 100 ps over both levels (top-11, own check). The
+  partition's own tree takes 255 ps of its 200 ps share, and the north
+  strip's taps are late once routed.
+- Top timing, routed: setup and hold misses at SS and FF, port skew of the
+  north strip's registers, slew on the gather rises, clock slew (top-11,
+  figures in the table and in `signoff/pending`).
+- Flat timing across the hierarchy: -287.9 ps setup on the write response
+  into the far partitions (top-11, own check).
 - Partition: clock slew at the typical corner (81.5 ps against 60 ps on 19
-  pins), VSS drop 1.01% against 1%, utilization 53.3% against 53% (part-09).
-- The chains now end next to their scan ports (top-09), which the routed
-  top-08 predates.
+  pins), VSS drop 1.01% against 1%, utilization 53.3% against 53%
+  (part-10).
 
 RTL freeze: the RTL of both levels is frozen since the commit titled
 "RTL freeze". The last changes before it came from sign-off's rtl
-comparison (part-09) and from the top's congestion probes (top-07). A later
-change to `rtl/` needs a reason from a report, a review or a failing test,
-given in its commit message.
+comparison (part-09) and from the top's congestion probes (top-07). Two
+changes to the top came after it, each with its report in the commit
+message: a copy of the write-back select in each column gather (top-10,
+global route) and the serpentine order of the scan chains through the
+partitions (top-10, global route). A later change to `rtl/` needs a reason
+from a report, a review or a failing test, given in its commit message.
 
 ## Targets
 
@@ -72,22 +77,22 @@ and the run that gave it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained point rate | 350 points per 1,000 cycles | 422 | bench `test=workload`, part-09 and top-08 sign-off |
-| Partition setup at SS, routed, sign-off | >= 0 | +12.5 ps | part-09 |
-| Partition hold at FF, routed, sign-off | >= 0 | +1.9 ps | part-09 |
-| Top setup at SS, routed, sign-off | >= 0 | -153.3 ps (464 endpoints) | top-08 |
-| Top hold at FF, routed, sign-off | >= 0 | -60.5 ps (324 endpoints) | top-08 |
-| Flat setup and hold across the hierarchy | >= 0 | -290.7 ps setup at SS, -68.6 ps hold at FF | top-08, own check |
-| Partition utilization | 53% | 53.3% routed | part-09, own check |
-| Channels between partitions | at most 12 um | 11.88 um between rows, 5.94 um between columns | top-08, own check |
-| SLVT share | at most 25% per level | partition 9.9%, top 22.0% | part-09, top-08 |
-| Withdrawn cells | 0 | 0 in every netlist and database of both levels | part-09, top-08 |
-| Core clock insertion from the corner pin | at most 595 ps | 934.3 ps | top-08, own check |
-| Clock skew, top and partitions | at most 100 ps | 303.7 ps (partition alone 68 ps) | top-08, own check |
-| Static IR drop | 1.0% partition, 2.0% top | partition 1.01%; top 4.27% VSS, 2.44% VDD | part-09, top-08 |
-| Line and branch coverage | 90% | top 99.2% lines, 98.2% branches; partition 99.7%, 99.0% | top-08, part-09 |
-| Mutants caught | 85% (70% control) | top 93.3% (100% control); partition 93.3% (80.0% control) | top-08, part-09 |
-| Scan shift through every chain | no mismatch | 0 mismatches, 8 partition and 9 top chains | top-08, own check |
+| Sustained point rate | 350 points per 1,000 cycles | 422 | bench `test=workload`, part-10 and top-11 sign-off |
+| Partition setup at SS, routed, sign-off | >= 0 | +12.5 ps | part-10 |
+| Partition hold at FF, routed, sign-off | >= 0 | +1.9 ps | part-10 |
+| Top setup at SS, routed, sign-off | >= 0 | -17.3 ps (10 endpoints) | top-11 after its ECO |
+| Top hold at FF, routed, sign-off | >= 0 | -35.5 ps (192 endpoints) | top-11 after its ECO |
+| Flat setup and hold across the hierarchy | >= 0 | -287.9 ps setup at SS, -35.9 ps hold at FF | top-11, own check |
+| Partition utilization | 53% | 53.3% routed | part-10, own check |
+| Channels between partitions | at most 12 um | 11.88 um between rows, 5.94 um between columns | top-11, own check |
+| SLVT share | at most 25% per level | partition 9.9%, top 20.8% | part-10, top-11 |
+| Withdrawn cells | 0 | 0 in every netlist and database of both levels | part-10, top-11 |
+| Core clock insertion from the corner pin | at most 595 ps | 758.6 ps | top-11, own check |
+| Clock skew, top and partitions | at most 100 ps | 183.9 ps | top-11, own check |
+| Static IR drop | 1.0% partition, 2.0% top | partition 1.01% VSS; top 0.85% VSS, 0.75% VDD | part-10, top-11 |
+| Line and branch coverage | 90% | top 99.2% lines, 98.2% branches; partition 99.7%, 99.0% | top-11, part-10 |
+| Mutants caught | 85% (70% control) | top 93.3% (100% control); partition 96.7% (85.0% control) | top-11, part-10 |
+| Scan shift through every chain | no mismatch | 0 mismatches, 8 partition and 9 top chains | top-11, own check |
 
 The partition's die is 130.14 x 124.74 um (16,233.7 um2) with a core of
 15,687.8 um2. The top's die is 558.47 x 287.55 um (160,588 um2) with a core
@@ -117,9 +122,10 @@ The project needs the following installed tools:
 | `make top-cts` | the top's clock trunk, H-tree, taps and tree |
 | `make part-final`, `make top-final` | each level to GDS |
 | `make part-eco` | the scripted ECO on the routed partition |
+| `make top-eco` | the scripted ECO on the routed top, whose result is signed off |
 | `make top-congestion` | a short global route of the top for its congestion map |
 | `make top-signoff-views` | the partition's sign-off views from its final database |
-| `make signoff` | both levels to GDS, the sign-off command on each and the own checks |
+| `make signoff` | both levels to GDS after their ECOs, the sign-off command on each and the own checks |
 | `make own-checks` | the project's own checks on the built levels |
 | `make top-timing` | placed timing of the top at SS |
 | `make model` | the Murphi models |
