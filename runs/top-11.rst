@@ -114,6 +114,12 @@ DRC, equivalence, the rtl comparison, gate-level simulation, routing, the
 grid, power, bench, coverage, mutants and faults pass. The run's figures
 were written to runs/signoff.csv (``--record``).
 
+The whole run ended ``SIGNOFF FAIL rast_top (not signed off): 27 passed;
+failed: slack; open: clocks, electrical, levels``, because it read
+signoff/pending while it still held the output setup row, which then
+matched nothing. With the row removed, ``--only slack`` ends with slack
+open.
+
 4. Own checks
 =============
 
