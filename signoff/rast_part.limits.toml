@@ -23,3 +23,8 @@ uncertainty_ns = [0.008, 0.030]
 
 [power]
 macro_mw.fakeregfile_128x64 = 1.0
+
+# outline at 53% partition utilization, from RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 16234

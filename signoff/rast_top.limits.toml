@@ -87,3 +87,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_points_per_kcycle"
 min = 350
+
+# outline of eight partitions, channels and strips, from RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 160589
