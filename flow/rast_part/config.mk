@@ -115,9 +115,12 @@ export SETUP_SLACK_MARGIN     = 0
 export HOLD_SLACK_MARGIN      = 5
 
 # LVT buffers from x8 up and an x24 root. Smaller lists (x4 to x12) gave
-# the same mean latency with 20 ps more skew.
+# the same mean latency with 20 ps more skew. The tree is built on clk
+# alone: the cloned clock gates (gate_clones.tcl) drive their flops
+# directly, and the gates are clustered by 16 as the flops are.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -root_buf BUFx24_ASAP7_75t_L \
-                  -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+                  -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
+                  -clk_nets clk -macro_clustering_size 16 -macro_clustering_max_diameter 40
 
 # --------------------------------------------------------------------------
 # Routing

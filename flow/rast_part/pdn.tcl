@@ -39,6 +39,42 @@ add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing \
   -pitch $strap_pitch -offset $m5_offset
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing \
   -pitch $strap_pitch -offset $m6_offset
+
+# The SRAM pin channels hold the SRAM clock drivers and most hold buffers
+# on short rail segments between halos, and a cell there could sit 4.6 um
+# from the nearest VSS strap (part-10, 1.01% drop). A VDD and VSS pair
+# midway between the regular straps halves the pitch in each channel.
+set halo     $::env(MACRO_ROWS_HALO_X)
+set edges    [list [expr { double([$core xMin]) / $dbu }]]
+set channels {}
+foreach inst [lsort -command { apply {{a b} { expr { [[$a getBBox] xMin] - [[$b getBBox] xMin] } }} } \
+    [lmap inst [$block getInsts] { expr { [[$inst getMaster] isBlock] ? $inst : [continue] } }]] {
+  set box [$inst getBBox]
+  lappend channels [list [lindex $edges end] [expr { double([$box xMin]) / $dbu - $halo }]]
+  lappend edges [expr { double([$box xMax]) / $dbu + $halo }]
+}
+lappend channels [list [lindex $edges end] [expr { double([$core xMax]) / $dbu }]]
+
+set core_lx [expr { double([$core xMin]) / $dbu }]
+foreach channel $channels {
+  lassign $channel left right
+  set centres {}
+  set first [expr { $core_lx + fmod($m5_offset + $strap_pitch / 4, $strap_pitch / 2) }]
+  for { set k 0 } { $k * $strap_pitch / 2 < $core_w } { incr k } {
+    set centre [expr { $first + $k * $strap_pitch / 2 }]
+    if { $centre - 0.6 >= $left && $centre + 0.6 <= $right } {
+      lappend centres $centre
+    }
+  }
+  if { [llength $centres] } {
+    add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing 0.3 \
+      -pitch [expr { $strap_pitch / 2 }] -number_of_straps [llength $centres] \
+      -offset [expr { [lindex $centres 0] - $core_lx - 0.21 }]
+  }
+}
+utl::info FLW 960 [format "pdn: %d SRAM channels, extra strap pairs at %s" [llength $channels] \
+  [join [lmap c $channels { format "%.2f-%.2f" {*}$c }] " "]]
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -6,6 +6,8 @@
 # pins leave the net here and join the register tree once it is built
 # (tree_post.tcl).
 
+source $::env(FLOW_PART)/gate_clones.tcl
+
 set block     [ord::get_db_block]
 set clock_net [[$block findBTerm clk] getNet]
 set ::sram_clock_pins {}
