@@ -69,6 +69,7 @@ module rast_axi_master (
 
     integer req_index;
     integer beat_index;
+    integer copy_index;
 
     // ======================================================================
     // Round-robin arbitration helpers
@@ -204,8 +205,8 @@ module rast_axi_master (
     wire       order_pop  = beat_take & beat_last;
     wire [3:0] order_count_next = order_count_q + {3'd0, aw_push} - {3'd0, order_pop};
     wire [2:0] order_rptr_next  = order_rptr_q + {2'd0, order_pop};
-    wire       order_bypass     = ((order_count_q - {3'd0, order_pop}) == 4'd0);
-    wire [2:0] order_head_next  = order_bypass ? port_aw_id_q[2:0] : order_q[order_rptr_next];
+    wire [2:0] order_head       = order_q[order_rptr_q];
+    wire       order_live       = (order_count_q != 4'd0);
 
     always @(posedge clk)
         if (!rst_n) begin
@@ -227,17 +228,21 @@ module rast_axi_master (
     // Write data
     // ======================================================================
 
-    // Two beat entries used in turn. m_axi_wready reaches only the entry
-    // flags and the read pointer, not the 256 data enables, because it
-    // arrives late from L2 and the data flops span the north strip. The read
-    // pointer has one copy for each 32-bit lane of m_axi_wdata.
-    reg [1:0]   w_valid_q;
-    reg [1:0]   w_last_q;
+    // Three beat entries used in turn. The wb_ready copies are loaded from
+    // registered state only, so a beat can still arrive in the cycle after
+    // the entries run short, and the third entry takes it. m_axi_wready
+    // reaches only the entry flags and the read pointer, not the 256 data
+    // enables, because it arrives late from L2 and the data flops span the
+    // north strip. The one-hot read pointer has one copy for each 32-bit
+    // lane of m_axi_wdata.
+    reg [2:0]   w_valid_q;
+    reg [2:0]   w_last_q;
     reg [255:0] w_data0_q;
     reg [255:0] w_data1_q;
-    reg         w_wptr_q;
+    reg [255:0] w_data2_q;
+    reg [2:0]   w_wptr_q;
     (* keep *)
-    reg [7:0]   w_rptr_q;
+    reg [23:0]  w_rptr_q;
     reg [7:0]   wb_ready_q;
 
     // The partitions' data arrive gathered by the copies of wb_ready_q in
@@ -247,49 +252,63 @@ module rast_axi_master (
     assign beat_take = |(wb_valid & wb_ready_q);
     assign beat_last = |(wb_valid & wb_ready_q & wb_last);
 
-    wire       w_rptr      = w_rptr_q[0];
-    wire       w_head      = w_rptr ? w_valid_q[1] : w_valid_q[0];
-    wire       w_pop       = w_head & m_axi_wready;
-    wire [1:0] w_pop_mask  = {w_pop & w_rptr, w_pop & ~w_rptr};
-    wire [1:0] w_push_mask = {beat_take & w_wptr_q, beat_take & ~w_wptr_q};
-    wire [1:0] w_valid_next = (w_valid_q & ~w_pop_mask) | w_push_mask;
-    wire       w_room_next  = ~(&w_valid_next);
+    wire [2:0] w_rptr       = w_rptr_q[2:0];
+    wire       w_head       = |(w_rptr & w_valid_q);
+    wire       w_pop        = w_head & m_axi_wready;
+    wire [2:0] w_pop_mask   = w_rptr & {3{w_pop}};
+    wire [2:0] w_push_mask  = w_wptr_q & {3{beat_take}};
+    wire [2:0] w_valid_next = (w_valid_q & ~w_pop_mask) | w_push_mask;
+
+    // Entries held next cycle at most, if a beat is taken now and none leaves
+    wire [1:0] w_count = {1'b0, w_valid_q[0]} + {1'b0, w_valid_q[1]} + {1'b0, w_valid_q[2]};
+    wire       w_room  = ({1'b0, w_count} + {2'd0, |wb_ready_q}) < 3'd3;
 
     always @(posedge clk)
         if (!port_rst_n) begin
-            w_valid_q <= 2'b00;
-            w_last_q  <= 2'b00;
-            w_wptr_q  <= 1'b0;
-            w_rptr_q  <= 8'd0;
+            w_valid_q <= 3'b000;
+            w_last_q  <= 3'b000;
+            w_wptr_q  <= 3'b001;
+            w_rptr_q  <= {8{3'b001}};
         end else begin
             w_valid_q <= w_valid_next;
             if (w_push_mask[0])
                 w_last_q[0] <= beat_last;
             if (w_push_mask[1])
                 w_last_q[1] <= beat_last;
-            w_wptr_q  <= w_wptr_q ^ beat_take;
-            w_rptr_q  <= w_rptr_q ^ {8{w_pop}};
+            if (w_push_mask[2])
+                w_last_q[2] <= beat_last;
+            if (beat_take)
+                w_wptr_q <= {w_wptr_q[1:0], w_wptr_q[2]};
+            if (w_pop)
+                for (copy_index = 0; copy_index < 8; copy_index = copy_index + 1)
+                    w_rptr_q[3*copy_index +: 3] <= {w_rptr_q[3*copy_index +: 2], w_rptr_q[3*copy_index + 2]};
         end
 
     // Each column gather keeps a copy of wb_ready_q next to the partitions'
-    // pins, loaded from wb_ready_next in the same cycle.
-    assign wb_ready_next = (8'd1 << order_head_next) & {8{rst_n & (order_count_next != 4'd0) & w_room_next}};
+    // pins. The partitions' wb_valid arrives too late to reach the copies
+    // through the order logic in the same cycle, so the next value comes
+    // from registered state, and a copy clears itself on its partition's
+    // last beat. The next burst then starts one cycle later.
+    assign wb_ready_next = (8'd1 << order_head) & {8{rst_n & order_live & w_room}};
 
     always @(posedge clk)
-        wb_ready_q <= wb_ready_next;
+        wb_ready_q <= wb_ready_next & ~(wb_ready_q & wb_valid & wb_last);
 
     always @(posedge clk) begin
         if (w_push_mask[0])
             w_data0_q <= beat_data;
         if (w_push_mask[1])
             w_data1_q <= beat_data;
+        if (w_push_mask[2])
+            w_data2_q <= beat_data;
     end
 
     reg [255:0] w_data_out;
     always @(*)
         for (beat_index = 0; beat_index < 8; beat_index = beat_index + 1)
-            w_data_out[32*beat_index +: 32] = w_rptr_q[beat_index] ? w_data1_q[32*beat_index +: 32]
-                                                                   : w_data0_q[32*beat_index +: 32];
+            w_data_out[32*beat_index +: 32] = (w_data0_q[32*beat_index +: 32] & {32{w_rptr_q[3*beat_index]}})
+                                            | (w_data1_q[32*beat_index +: 32] & {32{w_rptr_q[3*beat_index + 1]}})
+                                            | (w_data2_q[32*beat_index +: 32] & {32{w_rptr_q[3*beat_index + 2]}});
 
     // ======================================================================
     // Read data and write response
@@ -347,7 +366,7 @@ module rast_axi_master (
     assign m_axi_awvalid = port_aw_valid_q;
     assign m_axi_wdata   = w_data_out;
     assign m_axi_wstrb   = 32'hFFFF_FFFF;
-    assign m_axi_wlast   = w_rptr ? w_last_q[1] : w_last_q[0];
+    assign m_axi_wlast   = |(w_rptr & w_last_q);
     assign m_axi_wvalid  = w_head;
     assign m_axi_bready  = port_b_ready_q;
 

@@ -438,6 +438,8 @@ module rast_top (
         .clk         (clk),
         .select_next ({wb_ready_next[4], wb_ready_next[0]}),
         .select      ({wb_ready[4], wb_ready[0]}),
+        .valid       ({wb_valid[4], wb_valid[0]}),
+        .last        ({wb_last[4], wb_last[0]}),
         .north_data  (wb_data[255:0]),
         .south_data  (wb_data[1279:1024]),
         .out_data    (gather_column0)
@@ -447,6 +449,8 @@ module rast_top (
         .clk         (clk),
         .select_next ({wb_ready_next[5], wb_ready_next[1]}),
         .select      ({wb_ready[5], wb_ready[1]}),
+        .valid       ({wb_valid[5], wb_valid[1]}),
+        .last        ({wb_last[5], wb_last[1]}),
         .north_data  (wb_data[511:256]),
         .south_data  (wb_data[1535:1280]),
         .out_data    (gather_column1)
@@ -456,6 +460,8 @@ module rast_top (
         .clk         (clk),
         .select_next ({wb_ready_next[6], wb_ready_next[2]}),
         .select      ({wb_ready[6], wb_ready[2]}),
+        .valid       ({wb_valid[6], wb_valid[2]}),
+        .last        ({wb_last[6], wb_last[2]}),
         .north_data  (wb_data[767:512]),
         .south_data  (wb_data[1791:1536]),
         .out_data    (gather_column2)
@@ -465,6 +471,8 @@ module rast_top (
         .clk         (clk),
         .select_next ({wb_ready_next[7], wb_ready_next[3]}),
         .select      ({wb_ready[7], wb_ready[3]}),
+        .valid       ({wb_valid[7], wb_valid[3]}),
+        .last        ({wb_last[7], wb_last[3]}),
         .north_data  (wb_data[1023:768]),
         .south_data  (wb_data[2047:1792]),
         .out_data    (gather_column3)
