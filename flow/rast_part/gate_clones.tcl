@@ -13,8 +13,8 @@ set dbu   [$block getDbUnitsPerMicron]
 
 set group_size     16
 set group_diameter [expr { 24 * $dbu }]
-set small_master   [[ord::get_db] findMaster ICGx2_ASAP7_75t_L]
-set large_master   [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+set ::small_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_L]
+set ::large_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
 
 proc pin_location { iterm } {
   set box [[$iterm getInst] getBBox]
