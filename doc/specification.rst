@@ -293,12 +293,19 @@ Both channel widths are within the specification's 12 um cap. Every
 partition pin is on the edge that faces the middle channel, so a north and a
 south partition have their pins at the same x across it. Each column's two
 write-back buses are gathered there, at the pins, by an AND-OR selected by
-the column's own copy of the AXI4 master's ``wb_ready`` register, which is
-loaded from the same next value, sits in the north strip above the column
-and also drives the two partitions' ``wb_ready`` pins. With the master's
-register as the select, the path from it to the far column's gather and
-back to the master's write buffer missed by 191 ps at global route
-(runs/top-10). The copy cuts that path in two. One 256-bit bus a column then
+the column's own copies of the AXI4 master's ``wb_ready`` register, which
+are loaded from the same next value, sit above the column and also drive
+the two partitions' ``wb_ready`` pins. With the master's register as the
+select, the path from it to the far column's gather and back to the
+master's write buffer missed by 191 ps at global route (runs/top-10). The
+copies cut that path in two. Each select bit has four copies, one for each
+64-bit quarter of the bus, because one copy driving 256 gather cells along
+the column missed by 17 ps (runs/top-11). The next value of the copies comes
+from the master's registered write order only, because a partition's
+``wb_valid`` through the order logic to the far column missed by 17 ps as
+well. A copy therefore clears itself on its partition's last beat, and the
+next burst starts one cycle later. The master has three write-data entries,
+so that a beat granted a cycle ahead always has room. One 256-bit bus a column then
 rises to the north strip on M7 over the north partition, where the columns
 are joined from the outer ones inward, and one bus enters the master from
 each side. A pin group of 64 load and 64 write-back pins spans 12.3 um and
