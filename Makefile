@@ -13,6 +13,7 @@ all: ci
 -include flow/rast_top/rast_top.mk
 -include model/model.mk
 -include scripts/sta/own.mk
+-include flow/handoff/handoff.mk
 
 # --------------------------------------------------------------------------
 # Continuous integration

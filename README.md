@@ -133,3 +133,58 @@ The project needs the following installed tools:
 
 The build folder `build/` may be a link to a folder elsewhere. Run records and
 layout pictures are in `runs/`, with the table of runs in `runs/runs.csv`.
+
+## Hand-off views
+
+`make handoff` writes the views for chip integration into `build/handoff`
+from the two ECO databases that sign-off reads, and then reads every view
+back. The design is not signed off (see Status), so the views are those of
+the best routed databases. On the databases of part-10 and top-11 the target
+takes about 200 s with two threads.
+
+The following table lists the views.
+
+| File | Content |
+|---|---|
+| `rast_top.gds` | top layout, with the partition's GDS merged by the flow |
+| `rast_top.v`, `rast_part.v` | final netlists |
+| `rast_top.spef`, `rast_part.spef` | parasitics extracted by the flow from each final database |
+| `rast_top_func.sdc`, `rast_top_shift.sdc` | top constraints of modes func and shift |
+| `rast_part_func.sdc`, `rast_part_shift.sdc` | partition constraints of modes func and shift |
+| `rast_part.gds` | partition layout |
+| `rast_part.lef` | partition abstract with its pins and obstructions on M1 to M6 |
+| `rast_part_slow.lib` | partition timing model at SS (0.63 V, 100 C) |
+| `rast_part_typ.lib` | partition timing model at TT (0.70 V, 25 C) |
+| `rast_part_fast.lib` | partition timing model at FF (0.77 V, 0 C) |
+| `cells/` | restricted set, withdrawn cells, and the cell count with SLVT share of each netlist and database |
+
+The timing models are written from the routed partition with its SPEF, one
+OpenROAD session a corner, because with several corners loaded the fast
+model would take the slow clock-to-output. Each SDC holds the constraint
+files of its mode, as the sign-off configuration names them, read on the
+routed level at SS with its SPEF and written out with `write_sdc`. The port
+budgets therefore name the register of mean clock arrival as reference pin
+and hold for these netlists only. Mode func holds `scan_en` at 0 and mode shift at 1.
+The SDC needs no sign-off Tcl, and its units are those of the kit's Liberty
+(ps, fF).
+
+The SRAM `fakeregfile_128x64` is an empty cell in both GDS, because the kit
+ships no layout for it.
+
+The ASAP7 platform ships one set of OpenRCX rules (`rcx_patterns.rules`,
+with a single model), so each level has one SPEF, which serves every timing
+corner. No extraction rules for Cworst, Cbest, RCworst or RCbest exist for
+ASAP7 on this machine, and no SPEF is written for those corners.
+
+The read-back (`make handoff-check` on an existing folder) loads the abstract
+and the three models into OpenROAD, both GDS into KLayout, and each netlist
+with its SPEF and the SDC of each mode into OpenSTA at SS. It fails on a
+missing view, on any warning or error of a tool, on an SDC that still needs
+the sign-off Tcl, on pins that differ between abstract and models, on a model
+whose nominal voltage or temperature is not that of its corner, and on a top
+GDS whose merged partition differs from `rast_part.gds`, so after a partition
+build the top's GDS must be merged again (`make top-eco`) before hand-off.
+
+`HANDOFF_TOP_RESULTS` and `HANDOFF_PART_RESULTS` name other database folders
+(each holding `6_final.odb`, `.gds`, `.v` and `.spef`), `HANDOFF_DIR` another
+output folder and `HANDOFF_THREADS` the thread count (2).
