@@ -6,6 +6,19 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design ../base/6_final.odb 5_route.sdc
 set_dont_use $::env(DONT_USE_CELLS)
 
+# A clone gate's net had its gate's name, and a SPEF reader takes a node
+# such as gate_clone_66:110 for a pin of that gate, so the net lost its
+# parasitics. Such nets get a name of their own before extraction.
+set renamed 0
+foreach net [[ord::get_db_block] getNets] {
+  set name [$net getName]
+  if {[[ord::get_db_block] findInst $name] ne "NULL"} {
+    $net rename ${name}_net
+    incr renamed
+  }
+}
+utl::info FLW 956 "eco: $renamed nets renamed apart from their instances"
+
 # Port budgets count from the tree's mean arrival, as after the tree step.
 set ::clock_tree_built 1
 source $::env(FUNC_SDC_FILE)

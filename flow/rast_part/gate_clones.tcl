@@ -96,7 +96,7 @@ foreach gate $gates {
 
   foreach group [lrange $groups 1 end] {
     set clone [odb::dbInst_create $block [gate_master [llength $group]] "gate_clone_$clones"]
-    set net   [odb::dbNet_create $block "gate_clone_$clones"]
+    set net   [odb::dbNet_create $block "gate_clone_${clones}_net"]
     foreach pin {CLK ENA SE} {
       [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
     }
