@@ -96,6 +96,12 @@ export GPL_TIMING_DRIVEN = 0
 # strips' cells for nothing. Congestion is judged at global routing.
 export GPL_ROUTABILITY_DRIVEN = 0
 
+# The load slices drive the read broadcast down over the north partitions.
+# In top-11, u_load_slice1/_334_/Y had 343 ps of slew at global route and
+# 531 ps routed, against 320 ps, so repair keeps 35% in hand.
+export SLEW_MARGIN = 35
+export CAP_MARGIN  = 10
+
 # The default port buffer is a delay cell (HB3xp67) once those are freed.
 export BUFFER_PORTS_ARGS = -buffer_cell BUFx4_ASAP7_75t_L
 
@@ -126,6 +132,11 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -root_buf BUFx24_AS
 # ==========================================================================
 
 export PRE_GLOBAL_ROUTE_TCL  = $(TOP_FLOW_DIR)/route_layers.tcl
+
+# Hold repair after global route keeps 10 ps (route_layers.tcl), as in the
+# partition: the north strip's scan links missed hold by up to 35 ps once
+# routed (top-11).
+export GRT_HOLD_MARGIN = 10
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_block.tcl
 
 # ==========================================================================

@@ -6,6 +6,9 @@
 # of M4 and M5. Over the partitions only M7 is free to the top.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M6-M7
 
+# The repair after global route keeps a larger hold margin (GRT_HOLD_MARGIN).
+set ::env(HOLD_SLACK_MARGIN) $::env(GRT_HOLD_MARGIN)
+
 # The global router blocks every routing layer over an instance of a BLOCK
 # master, whatever its obstructions, so M7 over the partitions had no
 # capacity and the tile buses overflowed onto M3 and M5 there. While the
