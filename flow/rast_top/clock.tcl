@@ -5,9 +5,9 @@
 # east along the middle channel to the H-tree centre, which lies midway
 # between the eight partition clock pins. The H-tree has three levels, the
 # last one a buffer a column between the column's two pins. Each column
-# buffer also feeds a tap in the middle channel and a riser to a tap in the
-# north strip, so the top's registers hang on short trees next to their
-# column. The tree builder buffers only the taps, the gated nets behind them
+# buffer also feeds a tap in the middle channel, and each half buffer a
+# riser to a tap in the north strip above each of its columns, so the top's
+# registers hang on short trees next to their column. The tree builder buffers only the taps, the gated nets behind them
 # and the register clock.
 
 set ::kept_nets {}
@@ -117,9 +117,9 @@ utl::info FLW 962 [format "clock: trunk of %d buffers, %.1f um up and %.1f um ea
 # H-tree
 # ==========================================================================
 
-# Each column buffer drives its two partition pins across the channel, the
-# column's middle tap and the riser to its north tap, the same load in
-# every column.
+# Each column buffer drives its two partition pins across the channel and
+# the column's middle tap, and each half buffer also drives the risers of
+# its two columns.
 set north_y0 0.0
 foreach iterm $part_pins {
     set north_y0 [expr {max($north_y0, [um [[[$iterm getInst] getBBox] yMax]])}]
@@ -131,6 +131,7 @@ set halves [list \
     [list west [expr {([lindex $column_x 0] + [lindex $column_x 1]) / 2}] [lrange $column_x 0 1]] \
     [list east [expr {([lindex $column_x 2] + [lindex $column_x 3]) / 2}] [lrange $column_x 2 3]]]
 set column_nets [dict create]
+set half_nets   [dict create]
 foreach half $halves {
     lassign $half side half_x half_columns
     set half_net [clock_buffer clk_htree_$side $trunk_master $half_x $pin_y $root_net]
@@ -141,6 +142,7 @@ foreach half $halves {
             $iterm connect $column_net
         }
         dict set column_nets $column $column_net
+        dict set half_nets $column $half_net
     }
 }
 
@@ -150,7 +152,10 @@ foreach half $halves {
 
 # The west strip hangs on the trunk's corner, the north strip and the
 # middle channel on a tap of the nearest column. A column's north tap is
-# fed by a riser over the north partition on M7. Taps are made only where
+# fed by a riser over the north partition on M7, from the H-tree's half
+# buffer rather than the column buffer: with the partitions' latency at
+# 187 ps, the north strip's leaves came 85 to 120 ps after the target at
+# the tree step (top-12), and the column buffer's stage is about 45 ps. Taps are made only where
 # registers need them, and are delayed to the partitions' latency after the
 # tree (clock_post.tcl).
 set ::north_y0 $north_y0
@@ -188,7 +193,7 @@ foreach iterm $top_sinks {
         } else {
             set x [lindex $column_x $column]
             set riser_net [clock_buffer clk_riser$column $trunk_master [expr {$x - 3.0}] $pin_y \
-                [dict get $column_nets $column]]
+                [dict get $half_nets $column]]
             set tap_net [clock_buffer clk_top_tap_$tap $tree_master $x $north_y $riser_net 0]
         }
         dict set taps $tap $tap_net

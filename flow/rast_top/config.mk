@@ -137,7 +137,7 @@ export PRE_GLOBAL_ROUTE_TCL  = $(TOP_FLOW_DIR)/route_layers.tcl
 # partition: the north strip's scan links missed hold by up to 35 ps once
 # routed (top-11).
 export GRT_HOLD_MARGIN = 10
-export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_block.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/grt_balance.tcl
 
 # ==========================================================================
 # Finishing
