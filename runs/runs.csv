@@ -18,3 +18,4 @@ top-09,2026-12-23,rast_top,3cde849 with counters in the middle channel,5_1_grt f
 part-10,2026-12-23,rast_part,9b59c31,6_final (eco),+12.5 (sign-off),0,+1.9 (sign-off FF),0,0,41350,8280,part-10.rst
 top-10,2026-12-23,rast_top,fe884d2,5_2_route (no GDS),-74.2 (after global route),-242.9,-3.5 (after global route),0,0 (router),n/a,n/a,top-10.rst
 top-11,2026-12-23,rast_top,f9c4a3c with the top ECO,6_final (eco),-17.3 (sign-off SS),-95.3,-35.5 (sign-off FF),0,0,36398,n/a,top-11.rst
+part-11,2026-12-23,rast_part,38e31bc,6_final (eco),+4.8 (sign-off SS),0,+1.9 (sign-off FF),0,0,39485,8081,part-11.rst
