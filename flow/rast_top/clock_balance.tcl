@@ -13,6 +13,10 @@
 source $::env(TOP_FLOW_DIR)/clock_procs.tcl
 set block [ord::get_db_block]
 set delay_step 25.0
+
+# Buffers added here are named by the step (grt or routed), so that a later
+# step finds them and adds its own under new names.
+set stage [expr {[info exists ::balance_stage] ? $::balance_stage : "routed"}]
 if {![info exists ::touched_nets]} {
   set ::touched_nets {}
 }
@@ -57,10 +61,13 @@ foreach root $roots {
   set mean  [mean_arrival $registers]
   set steps [expr {int(round(($mean - $target) / $delay_step))}]
 
-  # the chain's buffers from the last one back
+  # the delay buffers in front of the tap's loads, from the tree step and
+  # from earlier balancing, latest first
   set chain {}
-  for {set index 0} {[set inst [$block findInst clk_top_delay_${name}_$index]] ne "NULL"} {incr index} {
-    set chain [linsert $chain 0 $inst]
+  foreach inst [$block getInsts] {
+    if {[regexp "^clk_\[a-z\]+_delay_${name}_\[0-9\]+\$" [$inst getName]]} {
+      set chain [linsert $chain 0 $inst]
+    }
   }
   set removed 0
   foreach inst $chain {
@@ -85,7 +92,7 @@ foreach root $roots {
   if {$steps < 0} {
     set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
     unkept [lmap load $loads {$load getInst}] {
-      delay_chain clk_eco_delay_$name $net $loads [expr {-$steps}] [$box xMin] [$box yMin]
+      delay_chain clk_${stage}_delay_$name $net $loads [expr {-$steps}] [$box xMin] [$box yMin]
     }
     lappend ::touched_nets [$net getName]
   }
@@ -99,7 +106,7 @@ proc leaf_pads { input } {
   set pads {}
   set net [$input getNet]
   while {[set driver [$net getFirstOutput]] ne "NULL"
-         && [regexp {^clk_(pad|eco_pad)_} [[$driver getInst] getName]]} {
+         && [regexp {^clk_([a-z]+_)?pad_} [[$driver getInst] getName]]} {
     lappend pads [$driver getInst]
     set net [[[$driver getInst] findITerm A] getNet]
   }
@@ -134,7 +141,7 @@ foreach root $roots {
       set box [[$input getInst] getBBox]
       set net [$input getNet]
       unkept [list [$input getInst]] {
-        delay_chain clk_eco_pad_$leaf_index $net [list $input] [expr {-$steps}] [$box xMin] [$box yMin]
+        delay_chain clk_${stage}_pad_$leaf_index $net [list $input] [expr {-$steps}] [$box xMin] [$box yMin]
       }
       lappend ::touched_nets [$net getName]
       incr pads_added [expr {-$steps}]
