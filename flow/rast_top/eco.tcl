@@ -30,10 +30,15 @@ proc report_state { title } {
 
 report_state "before"
 
-# Cells as they stand, to find what the ECO adds, resizes or moves
+# Cells as they stand, to find what the ECO adds, resizes or moves. A
+# threshold swap keeps the cell's footprint and pins, so its wires stay.
+proc footprint { inst } {
+  regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {} cell
+  return $cell
+}
 set start_state [dict create]
 foreach inst [$block getInsts] {
-  dict set start_state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  dict set start_state [$inst getName] [list [footprint $inst] {*}[$inst getLocation]]
 }
 
 remove_fillers
@@ -72,7 +77,7 @@ set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $start_state $name]
-      && [lindex [dict get $start_state $name] 0] eq [[$inst getMaster] getName]
+      && [lindex [dict get $start_state $name] 0] eq [footprint $inst]
       && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -92,7 +97,7 @@ set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $start_state $name] && [dict get $start_state $name] eq
-      [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      [list [footprint $inst] {*}[$inst getLocation]]} {
     continue
   }
   incr changed
