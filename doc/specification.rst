@@ -402,3 +402,162 @@ tile-slot protocol and the blend pipeline's scoreboard are model-checked in
 Murphi. The self-checking testbench drives the top, compares the L2 image
 with the reference model and reads the performance counters for the two
 latency bounds. The verification plan lists each run.
+
+10. Size
+========
+
+The cell counts of section 2.1 are estimates made before synthesis. This
+section gives the counts as built, for the routed top of run top-11 and the
+routed partition of run part-10, counted from their final netlists and DEF
+files by ``scripts/report/unit_cells.py``. They replace the estimates.
+
+Cells fall into four classes. Logic is what synthesis wrote: the registers,
+the datapath and control, and the inverters behind registers whose true
+output is read, because the SDFH scan flip-flop has only QN. Clock cells
+are the tree's buffers and inverters and the clock gates. Hold buffers and
+repair buffers are inserted by the flow, the latter by the resizer and by
+the flow's own scripts (port, long-wire, write-back gather and scan-enable
+buffers). Taps, decap and fill cells are counted apart and are not cells in
+the sense of the plan.
+
+The top keeps the names of its units through synthesis. The partition is
+synthesized flat, so its combinational cells lose theirs. Each is counted
+with the unit whose registers or SRAMs take its output, and a one-input
+cell on a register's output stays with that register. On the top-11
+netlist with the names removed (``--strip-names``), this rule put every
+unit that holds registers within 1.1% of its true count, while the purely
+combinational write-back gathers went to the AXI4 master that they feed.
+In the partition only the tile buffer is purely combinational, and it
+feeds nothing but the SRAMs, so it keeps its cells. The partition's split
+by unit is therefore good to about 1%, and its totals are exact.
+
+10.1 Partition
+--------------
+
+``BLEND_LANES`` stays at 4, although the lanes move the size most. The
+cycle model gives 0.421 points per cycle with four lanes, 0.281 with three
+and 0.264 with two (run record of the throughput cycle model), and only
+four lanes reach the required rate. The partition of part-10 is given
+below by unit. The plan gave no split by unit.
+
+.. table:: Partition cells, part-10
+
+   =====================  ================  ========  ========  ==============================================
+   Unit                   Planned           As built  Area um2  Content
+   =====================  ================  ========  ========  ==============================================
+   ``u_queue``                              6,031     1,051.1   16 entries of 105 bits in flip-flops (1,680 of
+                                                                1,892 registers), the 16-to-1 read multiplexer
+                                                                and the clip to the tile ahead of the queue
+   ``u_stepper``                            9,670     1,383.8   two quads of a row scanned each cycle, with
+                                                                four column and two row squares, the start
+                                                                products, and a quad FIFO of 9 entries of
+                                                                66 bits
+   ``u_falloff``                            3,967     563.6     the 32-entry table in flip-flops with one
+                                                                32-to-1 read port a lane, and the alpha by
+                                                                coverage products of four lanes
+   ``u_blend``                              9,322     1,280.8   four lanes, each with four 8-by-8
+                                                                selected-row arrays and the division by 255
+                                                                in three stages (192 registers a lane), and
+                                                                the forwarding multiplexers
+   ``u_tile_buffer``                        854       91.1      the multiplexers at the eight SRAMs' inputs
+   ``u_transfer``                           2,154     401.4     the load beat register, the write-back output
+                                                                register and its skid entry, 256 bits each
+   ``u_slot_ctrl``                          1,416     226.9     the slots' tiles and addresses, the request
+                                                                register and the tile-offset multiply
+   ``rast_part``                            22        3.3       reset and partition-number registers, status
+   Logic                  26,000            33,436    5,002.1
+   Clock cells and gates                    1,180     378.0
+   Hold buffers                             4,593     467.7
+   Repair buffers                           2,141     185.4
+   All cells              28,080 to 32,240  41,350    6,033.2
+   =====================  ================  ========  ========  ==============================================
+
+The planned total adds the plan's 8 to 24% for repair and hold buffers.
+The logic is 29% above the estimate. The estimate came before the
+microarchitecture was fixed, and several choices made since add to it. The
+stepper scans two quads of a row each cycle, so that uncovered quads cost
+no cycle (run record of the cycle model), which doubles its distance
+datapath and needs the quad FIFO. The write-back path holds a beat, a skid
+entry and an output register of 256 bits each. The SDFH flip-flop has only
+QN, and 1,942 inverters stand on register outputs. Hold and repair buffers
+add 20.1% to the logic, within the plan's range. Of the 4,593 hold buffers,
+287 lead to SRAM inputs and the rest mostly to flip-flops. The outline was sized from the synthesized area (section
+5.1), so it already holds these cells. Part-11, with the clock gates cloned,
+has the same logic and 39,485 cells (820 clock, 3,022 hold, 2,207 repair).
+
+The eight partitions also hold 2,758 taps, 30,407 decap and 22,346 fill
+cells each (part-10) and the eight planned SRAMs.
+
+10.2 Top
+--------
+
+The top of top-11 is given below by unit.
+
+.. table:: Top cells, top-11
+
+   ==============================  ================  ========  ========  ==============================================
+   Unit                            Planned           As built  Area um2  Content
+   ==============================  ================  ========  ========  ==============================================
+   ``u_setup``                                       10,032    1,425.3   two reciprocal units (seed table and one
+                                                                         Newton step, two 16-bit carry-save
+                                                                         multiplies each), the two 16-bit products
+                                                                         for size and step, and seven stages that
+                                                                         carry the point (1,202 registers)
+   ``u_perf``                                        3,563     528.0     twelve 32-bit counters, the latency counters
+                                                                         and the registered partition status
+   ``u_axi``                                         3,445     647.7     request capture for eight partitions, the
+                                                                         address registers, two 256-bit write
+                                                                         entries and the 256-bit read register
+   ``u_regs``                                        3,193     437.0     the falloff master copy (256 registers), the
+                                                                         other registers, the read multiplexer and
+                                                                         the command slot
+   ``u_binner``                                      2,028     321.8     the entries behind setup, the clip and the
+                                                                         credit counters
+   ``u_load_slice0`` to 3                            2,097     430.7     one 256-bit register above each column,
+                                                                         added after the plan (section 2.4)
+   ``u_gather_*``                                    1,571     247.9     the write-back AND-OR of each column and the
+                                                                         joins, added after the plan (section 5.2)
+   ``u_link``                                        946       151.4     the two-entry queue of link words ahead of
+                                                                         setup and the command injection
+   ``u_bcast_slice0``, 1                             472       96.9      the two broadcast slices
+   Credit and reset stages                           50        7.7       ``u_credit_slice`` and the four
+                                                                         ``u_rst_*`` stages
+   ``rast_top``                                      24        1.0       tie cells of the partition numbers
+   Logic                           15,000            27,421    4,295.5
+   Clock cells and gates                             1,057     253.0
+   Hold buffers                                      2,313     236.1
+   Repair buffers                                    5,607     757.6
+   All cells                       16,200 to 18,600  36,398    5,542.2
+   ==============================  ================  ========  ========  ==============================================
+
+The logic is 83% above the estimate. Setup alone takes 10,032 cells,
+because its two reciprocals and two products are six 16-bit multiplies in
+carry-save arrays and its seven stages carry the whole point. The load slices and the write-back gathers
+(3,668 cells) came from timing and routing after the plan. The
+counters take 3,563 cells, and 3,290 inverters stand on register
+outputs. The repair buffers are 20.4% of the logic: 2,330 long-wire
+buffers across the 558 um die, 2,048 kept buffers of the write-back
+gathers, 833 port buffers and 396 others. The top also holds 9,135 taps,
+77,907 decap and 20,209 fill cells.
+
+10.3 Block
+----------
+
+The corrected size of the block is given below.
+
+.. table:: Block size, planned and as built
+
+   ===================================  ==========  ====================
+   Figure                               Planned     As built
+   ===================================  ==========  ====================
+   Logic of one partition               26,000      33,436
+   Logic of the top                     15,000      27,421
+   Unique logic                         41,000      60,857
+   Cells placed, block                  223,000     367,198 (part-10),
+                                                    352,278 (part-11)
+   SRAMs                                64          64
+   ===================================  ==========  ====================
+
+The cells placed are eight partitions and the top, inserted cells
+included. Nothing was added to or removed from the design to meet the
+estimate.
