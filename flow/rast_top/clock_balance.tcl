@@ -38,7 +38,9 @@ set handle [open $::env(PART_ABSTRACT_DIR)/rast_part_latency.txt]
 set part_latency [lindex [read $handle] 0]
 close $handle
 set part_pins [get_pins -of_objects [get_cells -filter "ref_name == rast_part"] -filter "name == clk"]
-set target [expr {[mean_arrival $part_pins] + $part_latency}]
+# The views record the partition's latency without derate, and the pin
+# arrivals here carry the 5% late derate of the SDC.
+set target [expr {[mean_arrival $part_pins] + 1.05 * $part_latency}]
 
 set roots {}
 foreach inst [$block getInsts] {

@@ -34,7 +34,9 @@ foreach inst [$block getInsts] {
 if {![llength $part_pins]} {
     utl::error FLW 964 "clock: no partition clock pins"
 }
-set target [expr {[mean_arrival $part_pins] + $part_latency}]
+# The views record the partition's latency without derate, and the pin
+# arrivals here carry the 5% late derate of the SDC.
+set target [expr {[mean_arrival $part_pins] + 1.05 * $part_latency}]
 foreach inst [lsort [lmap inst [$block getInsts] {
     expr {[regexp {^clk_(trunk|htree|riser)} [$inst getName]] ? [$inst getName] : [continue]}
 }]] {
