@@ -59,8 +59,8 @@ has not been made yet says so.
         where a 10 um strip gives 273.                            column's write-back buses are gathered at the
                                                                   pins in the middle channel, so one bus a
                                                                   column rises on M7.
-   R10  A 110 um partition holds 26,000 cells only at   serious   The partition is sized from its synthesized     partition utilization: 53.3% routed
-        55 to 66% once scan, hold buffers and repair              area, first estimate 120 x 115 um. HB delay     (part-10, own check), open
+   R10  A 110 um partition holds 26,000 cells only at   serious   The partition is sized from its synthesized     partition utilization: 51.5% routed
+        55 to 66% once scan, hold buffers and repair              area, first estimate 120 x 115 um. HB delay     (part-11, own check)
         growth are counted.                                       cells are freed for hold.
    R11  The insertion budget of 560 ps becomes 614 ps   serious   Nominal budget of 540 ps: 320 ps top and 200    flat insertion delay of the routed levels:
         at sign-off, over the 595 ps cap.                         ps in the partition.                            758.6 ps (top-11, own check), open
@@ -99,3 +99,54 @@ has not been made yet says so.
         later overwrites the first copy's blends in               keeps the current slot. A marker bit marks      ``s5_current_group_again``
         L2.                                                       "no next group".
    ===  ==============================================  ========  ==============================================  =============================================
+
+3. Review of the clock structure change
+=======================================
+
+The partition's cloned clock gates, the top's risers fed from the H-tree's
+half buffers, the balance of taps and leaves after global route and after
+routing, and the new insertion budget (specification, section 7) were read
+against the requirements by a reviewer who had no part in them. The review
+came after the partition part-11 was rebuilt and while the top top-12 was
+being routed, so its findings could only reach the top's ECO and later
+runs.
+
+.. table:: Clock structure review findings
+
+   ===  ==============================================  ========  ==============================================  =============================================
+   ID   Failing case                                    Severity  Fix                                             Covered by
+   ===  ==============================================  ========  ==============================================  =============================================
+   C1   The budget's 301 ps trunk is a tree-step        serious   None yet. The trunk is to be budgeted from      own insertion check on routed top-12, open
+        estimate. Routed, top-11's partition pins came            routed figures with a margin, and the 96 ps
+        about 41 ps later, which puts part-11's latest            gap between the estimates found.
+        SRAM pin at about 627 ps. At global route the
+        same trunk read 438 ps, 96 ps over the
+        placement estimate.
+   C2   The north strip's registers reach 612 ps at     serious   None yet. The top's own clock gates (one with   own insertion and skew checks on routed
+        the tree step (1,154 over 595 ps), and about              257 flops, then three buffer levels) are to be  top-12, open
+        110 ps of flat skew remains. The balance can              cloned as the partition's are, and the
+        only delay, and the north taps have no delay              619-sink north tap split.
+        to remove.
+   C3   Port skew among the top's port registers is     serious   None yet. Port registers on short leaves, and   top sign-off port skew, open
+        56 ps at the tree step (limit 50 ps), and no              port skew checked after each balance.
+        step balances them among themselves.
+   C4   The balance at global route took setup from     serious   The ECO balances again on extracted             top-12 ECO log and sign-off
+        -23.5 to -101.5 ps and hold from +1.6 to                  parasitics and repairs hold before its
+        -113.4 ps on global-route parasitics, with no             routing.
+        repair before routing.
+   C5   A west-strip leaf drives 14 sinks over 222 um   serious   None yet. A smaller cluster diameter for the    top sign-off clock slew, open
+        of the strip, 121 ps of clock slew at TT with             top's tree, or own leaves for the strip's
+        estimated wire.                                           ends.
+   C6   The balance target adds the latency of the      minor     The target adds 1.05 times the views'           top-12 ECO log
+        views (no derate) to derated pin arrivals, so             latency.
+        every tap and pad aimed 9.4 ps early.
+   C7   The budget table converts its rows with two     minor     One conversion throughout, the partition's      specification, section 7
+        driver figures (25 and 33.5 ps) and leaves out            rows without driver, and a row for the top's
+        the top's own registers, the latest pins.                 registers.
+   ===  ==============================================  ========  ==============================================  =============================================
+
+The cloned gates were traced in part-11's netlist: all 665 take CLK and ENA
+from their original gate and SE from ``scan_en`` through buffers only, pass
+the clock in scan shift, and none is a withdrawn cell. The H-tree reaches
+the eight partition pins within 2.3 ps.
+

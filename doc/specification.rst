@@ -341,19 +341,45 @@ Every partition therefore sees the same path length.
 
 The insertion delay is capped at 595 ps from the corner pin at SS, measured as
 sign-off times it, with the 5% late derate and the clock port's driving cell
-(about 25 ps). The nominal budget is therefore 595 / 1.05 - 25 = 542 ps,
-divided as below.
+(about 25 ps). The nominal budget is therefore 595 / 1.05 - 25 = 542 ps for
+the latest clock pin of either level, and the skew over every flip-flop and
+SRAM clock pin of both levels is held to 100 ps. The split below is derived
+from the routed partition part-11 and the tree step of the top top-12, in
+nominal terms (SS, without derate and driver).
 
 .. table:: Core clock insertion budget
 
-   ==================================  =======
-   Part                                Budget
-   ==================================  =======
-   Top trunk and H-tree                320 ps
-   Inside a partition                  200 ps
-   Margin                              20 ps
-   Total, nominal                      540 ps
-   ==================================  =======
+   ==================================  =========  ==============================
+   Part                                Budget     Measured
+   ==================================  =========  ==============================
+   Trunk and H-tree to the partition   300 ps     301.1 ps, top-12 tree step
+   pins
+   Inside a partition, mean            190 ps     186.7 ps, part-11
+   Inside a partition, latest pin      235 ps     231.7 ps, part-11 (SRAM clock)
+   Latest path through a partition     535 ps     532.8 ps
+   Top's own registers, latest         540 ps     558.1 ps, top-12 tree step
+   ==================================  =========  ==============================
+
+The partition's figures are taken inside it, so they carry no port driver
+(latest 243.3 ps with derate). The top's figures are derated arrivals from
+the corner pin, less the 25 ps driver. The partition's registers spread by
+80 ps (part-11), so the top's own registers must arrive within about 20 ps
+of the partitions' mean to keep the skew under 100 ps. No margin is left
+for routed against estimated wire: between global route and routing,
+top-11's partition pins came 6 ps later on average and 17 ps later at the
+latest, and at global route top-12's trunk read 96 ps more than the tree
+step's estimate. The top's leaves in the north strip hang on a riser over
+the north partition, a tap, the tap's own tree and one of the top's clock
+gates with up to 257 flip-flops behind it, and at the tree step of top-12
+they reached 577 to 612 ps with derate, beyond the budget, because the
+top's clock gates are not cloned as the partition's are.
+
+Inside the partition, synthesis leaves one clock gate per enable, with up
+to 271 flip-flops behind it. Each gate is cloned into groups of at most 16
+flip-flops within 24 um before the tree is built, and the tree builder
+then builds the tree on the clock pin's net alone, so that every copy
+drives its flip-flops directly and the gates are the tree's leaves. This
+took the partition's mean latency from 255.5 ps to 186.7 ps (runs/part-11).
 
 The trunk has a buffer at most every 140 um: on M6 and M7 a buffer's own
 delay outweighs the wire's, so longer stages give less delay than the 70 um
@@ -362,12 +388,13 @@ and M7, whose resistance is about 60% of that of M4 and M5.
 
 The top's own registers hang on taps. The west strip has one tap at the
 trunk's corner. Each column buffer of the H-tree feeds a tap in the middle
-channel and a riser over its north partition on M7 to a tap in the north
-strip, so that each tree spans about one column. Every tap, and the register
-clock at its pin, is delayed by buffers until its latest leaf reaches the
-partitions' mean register latency, and every earlier leaf is then padded to
-the same arrival. The skew over every flip-flop and SRAM clock pin of both
-levels is held to 100 ps.
+channel, and each half buffer feeds a riser over each of its columns' north
+partition on M7 to a tap in the north strip, so that each tree spans about
+one column. Every tap, and the register clock at its pin, is delayed by
+buffers until its latest leaf reaches the partitions' mean register
+latency, and every earlier leaf is then padded to the same arrival. The
+taps and leaves are balanced again after global route and after routing,
+on the parasitics of each step.
 
 8. Port budgets
 ===============
