@@ -31,17 +31,50 @@ The block has two clocks and a synchronous, active-low reset for each.
 
 Every rising edge of ``reg_clk`` coincides with a rising edge of ``clk`` at
 the pins. The two clocks are timed together as one family and no crossing
-between them uses a synchronizer. A reset must be held for at least 8 cycles
-of its own clock.
+between them uses a synchronizer. Both clocks run at all times, resets
+included, because every reset is synchronous. A reset must be held for at
+least 8 cycles of its own clock. After power-up each reset must have been
+asserted once before the block is used, in either order or together,
+because the point link opens only after the register domain has replayed
+its registers to a core that has left reset (section 6.3).
+
+No port takes a transfer at a rising edge at which its domain's reset is
+sampled low, even where a ready output is still high at that edge. The
+port's ready and valid outputs and ``irq`` fall after that first edge and
+stay low while the reset is asserted. The table below gives when each port
+opens again. An edge at which the reset is sampled high for the first time
+is counted as the first.
+
+.. table:: Ports after the end of a reset
+
+   ======================================  =================================================
+   Port                                    Opens
+   ======================================  =================================================
+   ``m_axi_rready``, ``m_axi_bready``      high after the third edge of ``clk`` at which
+                                           ``rst_n`` is sampled high
+   ``pt_ready``                            high once the replay after ``rst_n`` has been
+                                           taken by the core, at least 9 cycles after the
+                                           end of ``rst_n`` (section 6.3)
+   ``s_axil_arready``                      high after the second edge of ``reg_clk`` at
+                                           which ``reg_rst_n`` is sampled high, for a read
+                                           that is already offered
+   ``s_axil_awready``, ``s_axil_wready``   only once the replay that follows the end of
+                                           either reset has been taken by the core
+                                           (section 6.3)
+   ======================================  =================================================
 
 2. Point link
 =============
 
 The point link carries one 128-bit word per transfer, with a valid and ready
-handshake on ``clk``. A word is accepted on a rising edge of ``clk`` where
-both ``pt_valid`` and ``pt_ready`` are high. ``pt_ready`` is low while
-``rst_n`` is asserted and until the register replay after the reset has ended
-(section 6.3).
+handshake on ``clk``. A word is accepted on a rising edge of ``clk`` at which
+``pt_valid``, ``pt_ready`` and ``rst_n`` are all high. ``pt_ready`` is a
+register output. It is low while ``rst_n`` is asserted and until the
+register replay after the reset has been taken (section 6.3), while the
+stream behind the link is stalled, and in a cycle in which the core inserts
+a command into the stream. The block reads ``pt_data`` only at an accepting
+edge, so ``pt_valid`` and ``pt_data`` may change freely while ``pt_ready``
+is low.
 
 The word is either a point or a group marker. The table below gives the
 fields of a point.
@@ -177,11 +210,12 @@ blue in [23:16] and alpha in [31:24].
 ---------------------
 
 A tile occupies 4,096 bytes at ``FB_BASE + (ty * Wt + tx) * 4096``. The
-frame-buffer base is aligned to 4 KB. Within a tile, quad (qx, qy) holds
-pixels 2qx, 2qx + 1 and 2qy, 2qy + 1, and quad position b is
-``(px mod 2) + 2 (py mod 2)``. The tile is stored as 128 beats of 32 bytes. Beat
-k lies at offset 32k and holds quads n = 2k and n = 2k + 1, where
-n = 16 qy + qx.
+frame-buffer base is aligned to 4 KB. The address is formed modulo 2^40, so
+a frame buffer must not cross the top of the address space. Within a tile,
+quad (qx, qy) holds pixels 2qx, 2qx + 1 and 2qy, 2qy + 1, and quad position
+b is ``(px mod 2) + 2 (py mod 2)``. The tile is stored as 128 beats of 32
+bytes. Beat k lies at offset 32k and holds quads n = 2k and n = 2k + 1,
+where n = 16 qy + qx.
 
 .. table:: Bytes of beat k
 
@@ -297,9 +331,21 @@ L2 port is required to terminate the master's open transactions.
    ======================  =====  ============================================
 
 Each partition has at most one read and one write outstanding, so at most
-eight of each are open. Read beats of different IDs may interleave. Write data
-follows the order of the write addresses. A beat with an error response is
-used as it is, and a write with an error response counts as complete.
+eight of each are open, and bit 3 of every ID is 0. Read and write requests
+of different partitions are granted in turn, each channel by its own
+round-robin. Read beats of different IDs may interleave, and the beats of
+one burst are taken in order as beats 0 to 127 of the tile. Write responses
+may return in any order. No write beat is sent before its write address has
+been accepted, and write data follows the order of the accepted write
+addresses, one whole burst after another. ``m_axi_wvalid`` may drop between
+beats. A beat with an error response is used as it is, and a write with an
+error response counts as complete. L2 must send beats and responses only
+for transactions that are open.
+
+No read of a tile is issued while a write-back of that tile is queued in its
+partition or awaiting its response, and no write-back of a tile is issued
+while a read of it is open. Since each tile belongs to one partition, no two
+writes of one tile are open at the same time.
 
 6. AXI4-Lite port and registers
 ===============================
@@ -307,12 +353,27 @@ used as it is, and a write with an error response counts as complete.
 6.1 Port behaviour
 ------------------
 
-The port has 12-bit byte addresses and 32-bit data on ``reg_clk``. A write is
-taken in the cycle where ``s_axil_awvalid`` and ``s_axil_wvalid`` are both
-high and ``s_axil_awready`` and ``s_axil_wready`` rise together. One write and
-one read are handled at a time. While ``reg_rst_n`` is asserted every ready
-and valid output is low. ``s_axil_wstrb`` selects the bytes written in every
-read-write register. An address that no register decodes gives DECERR.
+The port has 12-bit byte addresses and 32-bit data on ``reg_clk``. Address
+bits [1:0] are ignored, so every access reads or writes a whole 32-bit
+register. ``s_axil_awready`` and ``s_axil_wready`` are always equal. They
+rise for one cycle, one cycle after the port, with no write open, has seen
+``s_axil_awvalid`` and ``s_axil_wvalid`` both high, and the write is taken
+at the edge that ends that cycle. A master must therefore offer the address
+and the data together and hold both until they are taken. Reads are taken
+the same way through ``s_axil_arready``. The port handles one write and one
+read at a time, and the write and the read are handled independently, so a
+read is served while a write waits for the core. While ``reg_rst_n`` is
+asserted every ready and valid output is low, and an access that was open
+at its assertion gets no response.
+
+``s_axil_wstrb`` selects the bytes written in every read-write register,
+``FALLOFF0`` to ``FALLOFF7`` included. It has no effect on the other types:
+a 1 in a data bit clears that bit of ``IRQ_STATUS``, and a 1 in bit 0 of
+``FLUSH`` or ``PERF_CLEAR`` starts its action, whatever the strobes. A write
+to a read-only register or to a reserved bit is ignored and answers OKAY.
+A read of a write-only register returns 0 with OKAY. An address that no
+register decodes answers DECERR, a write to it has no effect and a read
+returns 0.
 
 .. table:: AXI4-Lite ports
 
@@ -340,11 +401,17 @@ read-write register. An address that no register decodes gives DECERR.
    ==========================  =====  ====================
 
 A write to ``FB_BASE_LO``, ``FB_BASE_HI``, ``SCREEN``, ``FALLOFF*`` or
-``FLUSH`` becomes a command to the core, which inserts it into the point
-stream at the link register. Its write response is given once the core has
-taken it. The command follows every point word accepted before the write's
-address handshake and precedes every word accepted after its response. For a
-word accepted between the two, the order is free.
+``FLUSH`` (with bit 0 set) becomes a command to the core, which inserts it
+into the point stream at the link register. Every such write is a command,
+including one that leaves the value unchanged or has no strobe set. The
+register itself takes the new value one cycle after the write is taken, and
+a read returns that value although the core may not have applied it yet.
+The write response is given once the core has taken the command. The
+command follows every point word accepted before the write was taken and
+precedes every word accepted after its response. For a word accepted
+between the two, the order is free. A write of ``PERF_CLEAR`` with bit 0
+set is also taken by the core before its response, but it enters no stream
+(section 6.4).
 
 6.2 Register map
 ----------------
@@ -377,17 +444,19 @@ The registers are listed below. Counters are 32 bits wide, wrap, and count
    0x098   TILE_LOADS        RO    0            read bursts completed
    0x09C   TILE_WRITES       RO    0            write responses received
    0x0A0   LINK_STALLS       RO    0            cycles with pt_valid high, pt_ready low
-   0x0A4   LAT_FIRST         RO    0            see 6.4
-   0x0A8   LAT_REBLEND       RO    0            see 6.4
+   0x0A4   LAT_FIRST         RO    0            see 6.5
+   0x0A8   LAT_REBLEND       RO    0            see 6.5
    0x0AC   PERF_CLEAR        WO                 1 in bit 0 clears 0x080 to 0x0B8
    0x0B0   CYCLES            RO    0            core cycles
    0x0B4   FIRST_ACCEPT      RO    0            CYCLES at the first word accepted
    0x0B8   LAST_WRITE        RO    0            CYCLES at the latest sample write
    ======  ================  ====  ===========  =====================================
 
-``irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set.
-A flush write with bit 0 clear does nothing and answers OKAY. A write of a
-reserved bit is ignored.
+``irq`` is a register output. It is high from one ``reg_clk`` cycle after
+any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set until one cycle after none
+is. A bit of ``IRQ_STATUS`` that an event sets at the same edge at which a
+write clears it stays set. A flush write with bit 0 clear does nothing and
+answers OKAY.
 
 6.3 Reset of one domain alone
 -----------------------------
@@ -401,15 +470,43 @@ configuration command followed by the eight table commands. Writes of
 configuration or falloff registers during the core reset answer OKAY and are
 replayed. A flush written during the core reset answers SLVERR. A command that
 was waiting for the core when ``rst_n`` was asserted answers SLVERR if it was
-a flush and is replayed otherwise. The counters and ``STATUS`` restart from 0.
+a flush, OKAY with no effect if it was ``PERF_CLEAR``, and OKAY and is
+replayed otherwise. A flush that the core had already taken, and whose
+write-back the reset cuts short, is abandoned: ``FLUSH_DONE`` is not set for
+it. From the end of ``rst_n`` until the replay has been taken, writes wait
+(``s_axil_awready`` stays low) and reads are served. The counters restart
+from 0. ``STATUS`` bit 2 is set from the reset until the replay has been
+taken, and ``STATUS`` reads 4 during the reset. ``IRQ_STATUS`` keeps the bits set before the reset, and no event is
+raised by the reset itself.
 
-``reg_rst_n`` alone returns every register to its reset value. The counters
-and ``STATUS`` are kept in the core domain and are not affected. The core keeps
-running and receives the reset values of the configuration and the falloff
-table as commands, in order with points, as if they had been written. A flush
-that completes after the register reset sets ``FLUSH_DONE`` as usual.
+``reg_rst_n`` alone returns every register to its reset value, so
+``IRQ_STATUS`` is cleared and an interrupt pending before the reset is lost.
+The counters and ``STATUS`` are kept in the core domain and are not
+affected. The core keeps running and receives the reset values of the
+configuration and the falloff table as commands, in order with points, as
+if they had been written. Until the core has taken them, writes wait and
+reads are served. An access open at the assertion gets no response. If it
+was a command write, the command may or may not have reached the core before
+the reset, and the reset values follow it in either case. A flush that
+reaches the core and completes after the register reset sets ``FLUSH_DONE``
+as usual.
 
-6.4 Latency registers
+6.4 Counters
+------------
+
+A read of a counter or of ``STATUS`` returns the value that it held at one
+edge of ``clk`` between the read's address handshake and its response.
+Reads of two counters are not taken at the same cycle.
+
+A write of ``PERF_CLEAR`` with bit 0 set clears the counters, the
+latency registers and any latency measurement in progress one ``clk``
+cycle after the core has taken it, before the write response. Events of
+points accepted earlier that occur after the clear are counted, and
+``FIRST_ACCEPT`` takes the cycle of the first word accepted after it. A
+write of ``PERF_CLEAR`` while the core is in reset answers OKAY and has no
+further effect, because the reset has cleared the counters.
+
+6.5 Latency registers
 ---------------------
 
 ``LAT_FIRST`` holds the largest number of cycles, since the last clear, from
@@ -417,7 +514,8 @@ the acceptance of a point word while the core was idle to the first sample
 write after it. A point accepted while the core is busy is not measured.
 ``LAT_REBLEND`` holds the largest issue distance, in cycles, between two
 blends of one sample whose quads the stepper emitted in consecutive cycles,
-since the last clear. With no contention the specification bounds them at 28 and 4 cycles.
+since the last clear. ``LAT_FIRST`` stops at 65,535 and ``LAT_REBLEND`` at
+7. With no contention the specification bounds them at 28 and 4 cycles.
 
 7. Partition ports
 ==================
@@ -481,6 +579,9 @@ Bits [97:95] give the item's type.
    4     config       [27:0] base[39:12], [33:28] Wt - 1, [39:34] Ht - 1
    ====  ===========  =========================================================
 
+An item of type 5, 6 or 7 is taken from the queue and discarded. The top
+never sends one.
+
 8. Scan
 =======
 
@@ -495,6 +596,14 @@ the two clocks. The chains are stitched by the implementation flow, so the RTL
 ties every ``scan_out`` low. Clock gates take their test enable from
 ``scan_en``.
 
+Every scan flip-flop (SDFH) has only a QN output and takes the previous
+one's QN on its scan input, so a bit is inverted at every stage. A chain of
+an even number of flip-flops returns the shifted bits as they went in, and
+one of an odd number returns them inverted. The lengths depend on the
+layout and are given in the integration notes. In mode ``func``
+``scan_en`` must be held at 0. ``scan_out`` then follows the last flip-flop
+of its chain and carries no function.
+
 .. table:: Scan ports of rast_top
 
    ==================  =====  ==============================
@@ -504,3 +613,75 @@ ties every ``scan_out`` low. Clock gates take their test enable from
    ``scan_in[8:0]``    in     chain inputs
    ``scan_out[8:0]``   out    chain outputs
    ==================  =====  ==============================
+
+9. Requests that meet
+=====================
+
+The table below gives the outcome wherever two requests can meet on one
+register, tile, slot or port. Cases that sections 3 to 8 already settle are
+listed again so that every one is in one place. Where the table says the
+order is free, either outcome is correct and a test must accept both.
+
+.. table:: Requests that meet
+
+   ======================================  ==========================================================
+   Requests                                Outcome
+   ======================================  ==========================================================
+   Two writes to one register              Taken one after the other: the second is taken only after
+                                           the first's response has been taken. The register holds
+                                           the second value, each write merged with the value before
+                                           it under its strobes. Two commands enter the point stream
+                                           in the same order.
+   Read and write of one register          The read returns the new value if its address was taken at
+                                           a later ``reg_clk`` edge than the write, and the old value
+                                           if at the same edge or earlier.
+   ``IRQ_STATUS`` clear and its event      The bit stays set if the event comes at the same edge as
+                                           the write that clears it. A later event sets it again.
+   Command write and point words           The command follows every word accepted before the write
+                                           was taken and precedes every word accepted after its
+                                           response. The order is free for a word accepted between.
+   Table write and points in flight        Every sample of a point ahead of the table write uses the
+                                           old entries, in every partition, even where quads of that
+                                           point are still in the pipeline when the write is taken.
+                                           Every sample of a point behind it uses the new entries. No
+                                           point mixes the two.
+   Configuration change and points         Points ahead render into their tiles, which are written
+                                           back to the addresses that they were loaded from. Points
+                                           behind use the new base and screen (section 4.3).
+   Flush and points in flight              The flush writes back every blend of every point ahead of
+                                           it. A point behind it is rendered after the slots are
+                                           invalidated, into a tile loaded again from L2.
+   Flush during a tile swap                The flush waits until the load of the swap has completed
+                                           and the write-back has its response, then writes back the
+                                           dirty tiles and invalidates both slots. A tile just loaded
+                                           and not yet blended is dropped without a write-back.
+   Two flushes                             Each runs in stream order and sets ``FLUSH_DONE`` when
+                                           all eight partitions have finished it. ``STATUS`` bit 1
+                                           stays set until the last has finished. One bit records
+                                           both, so software clears it between them to count them.
+   Marker and blends ahead of it           The marker acts only after every blend ahead of it has
+                                           been written (section 4.2).
+   Two blends of one sample                Applied in link order. The second reads the first's
+                                           result, forwarded where the first is not yet written.
+   Load and blends into one slot           No piece is blended into a slot until its load has
+                                           completed.
+   Write-back and blends into one slot     A slot is read for write-back only after every earlier
+                                           blend into it has been written, and no later blend
+                                           reaches it before the write-back has read it.
+   Read and write of one tile in L2        No read while a write-back of the tile is queued or
+                                           awaiting its response, no write-back while a read of it is
+                                           open, and never two writes of it at once (section 5).
+   Read beats of different partitions      May interleave beat by beat. Each partition takes the
+                                           beats with its ID in order.
+   Reset and a transfer at one edge        Not taken. A transfer counts only at an edge at which the
+                                           port's reset is sampled high (section 1).
+   ``rst_n`` and open AXI4 transactions    L2 ends them. No beat or response of them may follow the
+                                           reset, and none is expected.
+   ``rst_n`` and an open command write     Flush: SLVERR. ``PERF_CLEAR``: OKAY, no effect. Other
+                                           commands: OKAY, applied by the replay (section 6.3).
+   ``rst_n`` and an answered flush         The flush is abandoned and sets no ``FLUSH_DONE``.
+   ``reg_rst_n`` and an open access        No response. A command may or may not reach the core, and
+                                           the reset values follow it (section 6.3).
+   Both resets together                    As after power-up: the core leaves reset empty and
+                                           receives the reset values by the replay.
+   ======================================  ==========================================================
