@@ -451,9 +451,10 @@ The top keeps the names of its units through synthesis. The partition is
 synthesized flat, so its combinational cells lose theirs. Each is counted
 with the unit whose registers or SRAMs take its output, and a one-input
 cell on a register's output stays with that register. On the top-11
-netlist with the names removed (``--strip-names``), this rule put every
-unit that holds registers within 1.1% of its true count, while the purely
-combinational write-back gathers went to the AXI4 master that they feed.
+netlist with the names removed (``--strip-names``), the purely
+combinational write-back gathers (1,571 cells) went to the AXI4 master and
+the top's own logic that they feed, and every other unit that holds
+registers came within 1.1% of its true count.
 In the partition only the tile buffer is purely combinational, and it
 feeds nothing but the SRAMs, so it keeps its cells. The partition's split
 by unit is therefore good to about 1%, and its totals are exact.
