@@ -65,8 +65,8 @@ eight times.
    Partition  ``rast_part``  8          26,000            8 fakeregfile_128x64
    =========  =============  =========  ================  =====================
 
-The planned cell counts are estimates made before synthesis. The measured
-counts are kept in the run records.
+The planned cell counts are estimates made before synthesis. Section 10
+gives the size as built, by unit, against them.
 
 2.2 Data flow
 -------------
