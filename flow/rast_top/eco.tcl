@@ -108,6 +108,18 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# Nets that the flow's router left with a marker are routed again too
+set drc_report $::env(REPORTS_DIR)/../base/5_route_drc.rpt
+if {[file exists $drc_report]} {
+  set handle [open $drc_report]
+  foreach {match net_name} [regexp -all -inline {net:(\S+)} [read $handle]] {
+    if {$net_name ni {VDD VSS}} {
+      lappend touched_nets $net_name
+    }
+  }
+  close $handle
+}
+
 set rerouted 0
 foreach name [lsort -unique $touched_nets] {
   set net [$block findNet $name]
