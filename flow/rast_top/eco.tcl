@@ -108,6 +108,40 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# A new cell can take the access point of a neighbour's pin, and the
+# router then stops on that pin (DRT-1231, u_perf/first_accept_q[11]/SE
+# in top-12). The nets of every cell that abuts a new one in its row are
+# routed again.
+set new_boxes [dict create]
+foreach inst [$block getInsts] {
+  if {![dict exists $start_state [$inst getName]]} {
+    set box [$inst getBBox]
+    dict lappend new_boxes [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+set reach [expr {round(0.5 * $dbu)}]
+set neighbours 0
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {![dict exists $new_boxes [$box yMin]] || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach span [dict get $new_boxes [$box yMin]] {
+    lassign $span x0 x1
+    if {[$box xMax] >= $x0 - $reach && [$box xMin] <= $x1 + $reach} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          lappend touched_nets [$net getName]
+        }
+      }
+      incr neighbours
+      break
+    }
+  }
+}
+utl::info FLW 985 "eco: $neighbours cells abut a new one"
+
 # Nets that the flow's router left with a marker are routed again too
 set drc_report $::env(REPORTS_DIR)/../base/5_route_drc.rpt
 if {[file exists $drc_report]} {
@@ -141,9 +175,29 @@ $partition_master setType CORE
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 $partition_master setType BLOCK
 
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
-  -output_maze $::env(RESULTS_DIR)/eco_maze.log \
-  -droute_end_iter 64 -verbose 1
+# The router can stop on a pin that lost its access point next to a new
+# cell (DRT-1231, u_perf/first_accept_q[11]/SE in top-12), on a net that
+# was not touched. That net's wires go too, and the router runs again.
+for {set attempt 0} {1} {incr attempt} {
+  set failed [catch {
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+      -output_maze $::env(RESULTS_DIR)/eco_maze.log \
+      -droute_end_iter 64 -verbose 1
+  } message]
+  if {!$failed} {
+    break
+  }
+  if {$attempt >= 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+    error $message
+  }
+  set pin_name [string map {\\ {}} $pin_name]
+  set iterm [$block findITerm $pin_name]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
+    error $message
+  }
+  utl::warn FLW 984 "eco: $pin_name has no access point, its net [[$iterm getNet] getName] is routed again"
+  odb::dbWire_destroy [[$iterm getNet] getWire]
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect
