@@ -23,4 +23,18 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# The new delay buffers are kept, and global_connect skips kept cells
+# (28 open supply pins in top-12).
+set kept_cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend kept_cells $inst
+  }
+}
+global_connect
+foreach inst $kept_cells {
+  $inst setDoNotTouch 1
+}
+
 source $::env(TOP_FLOW_DIR)/route_block.tcl
