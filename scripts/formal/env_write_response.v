@@ -2,10 +2,13 @@
 // env_write_response.v : write responses only after the last beat
 // ==========================================================================
 
-// A response counts only while every earlier cycle kept the rule, so that a
-// trace that breaks it once never reaches bad. Through the top, tr_done
+// A trace counts only while every cycle so far kept both rules, so that one
+// that breaks a rule once never reaches bad. Through the top, tr_done
 // follows the B response, which AXI4 gives only after WLAST, and WLAST
 // leaves the master after the partition's last write-back beat was taken.
+// The run starts in reset, and rst_n rises only after 8 cycles low, as the
+// interface requires. A shorter pulse would let a beat leave in the cycle
+// in which the partition's own registered reset is still low.
 module env_write_response (
     input  wire clk,
     input  wire rst_n,
@@ -28,8 +31,10 @@ module env_write_response (
         .trigger       (trigger)
     );
 
-    reg awaiting = 1'b0;
-    reg kept     = 1'b1;
+    reg       awaiting   = 1'b0;
+    reg       kept       = 1'b1;
+    reg [3:0] low_cycles = 4'd0;
+    reg       was_low    = 1'b1;
 
     always @(posedge clk)
         if (!rst_n || tr_done)
@@ -37,7 +42,17 @@ module env_write_response (
         else if (wb_valid && wb_ready && wb_last)
             awaiting <= 1'b1;
 
-    wire legal = !tr_done || awaiting;
+    always @(posedge clk) begin
+        was_low <= !rst_n;
+        if (rst_n)
+            low_cycles <= 4'd0;
+        else if (low_cycles != 4'd15)
+            low_cycles <= low_cycles + 4'd1;
+    end
+
+    wire response_legal = !tr_done || awaiting;
+    wire reset_legal    = !(rst_n && was_low && (low_cycles < 4'd8));
+    wire legal          = response_legal && reset_legal;
 
     always @(posedge clk)
         kept <= kept && legal;
