@@ -287,36 +287,35 @@ buffer that the mixed halves name.
 9. Figures from the runs
 ========================
 
-The figures below come from the runs named in the last column. They will
-change with the rebuild of the top, and only this table needs to follow.
+The figures below come from the runs named in the last column. Only this
+table follows the layout from run to run.
 
 .. table:: Figures that depend on the layout
 
    ========================================  ==========================================  ==========================
    Figure                                    Value                                       Run
    ========================================  ==========================================  ==========================
-   Mean ``clk`` arrival at port registers    613.5, 479.5 and 402.4 ps at SS, TT         top-11, sign-off
+   Mean ``clk`` arrival at port registers    620.4, 492.0 and 417.9 ps at SS, TT         top-12, sign-off
                                              and FF
    Mean ``reg_clk`` arrival at the same      542.2, 406.2 and 326.6 ps at SS, TT         top-11, sign-off
                                              and FF
-   Port registers about the mean, ``clk``    94.0 ps at SS (limit 50), 520 of 1,168      top-11, sign-off, open
+   Port registers about the mean, ``clk``    91.5 ps at SS (limit 50), 768 of 1,428      top-12, sign-off, open
                                              over, the worst in the north strip
-   The same, ``reg_clk``                     112.7 ps at SS (limit 100), 10 of 104       top-11, sign-off, open
-                                             over
-   Insertion from the corner pin             758.6 ps at the latest register (limit      top-11 with part-10, own
+   The same, ``reg_clk``                     within 100 ps                               top-12, sign-off
+   Insertion from the corner pin             777.3 ps at the latest register (limit      top-12 with part-11, own
                                              595 ps)                                     check, open
-   Skew over both levels                     183.9 ps (limit 100 ps)                     top-11 with part-10, own
+   Skew over both levels                     208.2 ps (limit 100 ps)                     top-12 with part-11, own
                                                                                          check, open
-   Partition's mean register latency         255.5 ps, as its views record it            part-10
+   Partition's mean register latency         186.7 ps, as its views record it            part-11
    Static drop, top                          VSS 0.85%, VDD 0.75% (limit 2.0%)           top-11, sign-off
-   Static drop, partition                    VSS 1.01%, VDD 0.76% (limit 1.0%)           part-10, open on VSS
+   Static drop, partition                    VSS 0.83%, VDD 0.76% (limit 1.0%)           part-11, sign-off
    Power, sustained workload at TT           528.2 mW, of which 515.4 mW in the          top-11, sign-off, estimate
                                              partitions and 64 mW in the SRAMs
-   Scan chains 0 to 7                        6,614, 6,606, 6,606, then 6,605             top-11 with part-10, own
-                                             flip-flops (chains 0 to 2 non-inverting,    check
-                                             3 to 7 inverting)
-   Scan chain 8                              461 flip-flops, inverting                   top-11, own check
-   Scan chains of one partition              749 (chain 0, inverting), 748 (chains       part-10, own check
+   Scan chains 0 to 7                        6,651, then 6,643 (chains 1 to 6) and       top-12 with part-11, own
+                                             6,642 flip-flops (chains 0 to 6             check
+                                             inverting, 7 non-inverting)
+   Scan chain 8                              461 flip-flops, inverting                   top-12, own check
+   Scan chains of one partition              749 (chain 0, inverting), 748 (chains       part-11, own check
                                              1 to 7, non-inverting)
    ========================================  ==========================================  ==========================
 

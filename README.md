@@ -11,9 +11,9 @@ target is ASAP7 with the restricted cell list at 1.0 GHz, slow corner
 (0.63 V, 100 C), built as a top level `rast_top` with eight placed copies of
 one hardened partition `rast_part`.
 
-![Routed top level](runs/top-11.png)
+![Routed top level](runs/top-12.png)
 
-The picture shows the routed top (run top-11) with its flops coloured by
+The picture shows the routed top (run top-12) with its flops coloured by
 unit: the eight partitions in two rows, the top row mirrored, the west strip
 with link, setup, binner and register file, the AXI4 master, the column load
 slices and the counters in the north strip, and the broadcast slices in the
@@ -21,53 +21,59 @@ middle channel, where each column's write-back buses are also gathered.
 
 ## Status
 
-The design is not signed off. Both levels are routed to GDS and have had a
-whole sign-off run after their scripted ECOs: the partition (runs/part-10,
-SIGNOFF OPEN) and the top with the views of that partition (runs/top-11,
-SIGNOFF OPEN). LVS, DRC, equivalence, the rtl comparison, gate-level
-simulation, routing and the grid pass at both levels, and the top's static
-IR drop passes. The RTL is frozen (see below). The figures come from the
-commits and runs named in each row, with records in `runs/` and the table
-of runs in `runs/runs.csv`. Every miss stands in `signoff/pending` with its
-figure.
+The design is not signed off. The partition is signed off: its whole
+sign-off run on part-11 gives SIGNOFF PASS, and every own check of the
+partition passes. The top (run top-12, on part-11's views) is routed to GDS
+and has had its sign-off run; it is not signed off, and each miss stands in
+`signoff/pending` with its figure. The figures come from the runs named in
+each row, with records in `runs/` and the table of runs in `runs/runs.csv`.
 
 Closed:
 
 - Specification, interface, integration notes and the review table (doc/).
 - Bit-exact reference model, cycle model and Murphi models (model/).
 - Full RTL of both levels, `BLEND_LANES` = 4, frozen.
-- Self-checking testbench of 12 runs, 6 deliberate faults, coverage and
-  mutants, all passing in sign-off and in CI.
-- Restricted cell list, flows of both levels to GDS, the ECOs of both
-  levels, and the CI checks of the placed partition.
-- The top's global route with zero overflow on every layer, DRC and static
-  IR drop (top-11).
+- Self-checking testbench, deliberate faults, coverage and mutants, passing
+  in sign-off and in CI.
+- Restricted cell list, flows of both levels to GDS, the ECOs, and the CI
+  checks of the placed partition.
+- Partition `rast_part` signed off (part-11): setup +4.8 ps at SS, hold
+  +1.9 ps at FF, clock slew 44.3 ps at TT, VSS drop 0.83%, utilization
+  51.5%, with its clock gates cloned into groups of 16 flip-flops, which
+  took its mean clock latency from 255.5 to 186.7 ps.
+- Hand-off views (`make handoff`), built and read back on the part-10 and
+  top-11 databases.
 - The project's own checks (flat timing, clock insertion and skew,
   floorplan figures, cell count, scan shift, four-state reset), each seen
-  failing on bad inputs (runs/checks.rst), all run on the routed levels.
+  failing on bad inputs (runs/checks.rst). Scan shift, four-state reset,
+  floorplan and cell count pass on top-12 with part-11.
 
-Open:
+Open (top-12, figures in the table below and in `signoff/pending`):
 
-- Core clock insertion: 758.6 ps from the corner pin against 595 ps, and
-  skew 183.9 ps against 100 ps over both levels (top-11, own check). The
-  partition's own tree takes 255 ps of its 200 ps share, and the north
-  strip's taps are late once routed.
-- Top timing, routed: setup and hold misses at SS and FF, port skew of the
-  north strip's registers, slew on the gather rises, clock slew (top-11,
-  figures in the table and in `signoff/pending`).
-- Flat timing across the hierarchy: -287.9 ps setup on the write response
-  into the far partitions (top-11, own check).
-- Partition: clock slew at the typical corner (81.5 ps against 60 ps on 19
-  pins), VSS drop 1.01% against 1%, utilization 53.3% against 53%
-  (part-10).
+- Core clock insertion 777.3 ps against 595 ps and skew 208.2 ps against
+  100 ps: the routed trunk came 81 ps after its estimate, and the north
+  strip's registers hang on the top's own clock gates, which are not cloned.
+- Top timing: setup -37.0 ps on the AXI4 master's pointer copies behind
+  `m_axi_wready`, hold -32.0 ps at FF on 335 endpoints, port skew 91.5 ps,
+  clock slew 104.5 ps at TT, 54 pins over the slew limit.
+- A short of one net to VSS left by the router, and 28 supply pins of
+  delay buffers added after global route on no net (lvs, grid, ir). The
+  routed ECO that would repair them and hold stopped in the router on a pin
+  without access point (DRT-1231).
+- Flat timing: -49.0 ps setup and -40.1 ps hold at FF. The partition views
+  miss input slew, the partition's on-chip variation on check arcs and the
+  clock pin's slew (runs/top-12, section 5).
 
 RTL freeze: the RTL of both levels is frozen since the commit titled
 "RTL freeze". The last changes before it came from sign-off's rtl
-comparison (part-09) and from the top's congestion probes (top-07). Two
+comparison (part-09) and from the top's congestion probes (top-07). Three
 changes to the top came after it, each with its report in the commit
 message: a copy of the write-back select in each column gather (top-10,
 global route) and the serpentine order of the scan chains through the
-partitions (top-10, global route). A later change to `rtl/` needs a reason
+partitions (top-10, global route), and in this round the `wb_ready` copies
+loaded from the master's registered write order, a third write-data entry
+and four select copies a column (top-11, sign-off). A later change to
+`rtl/` needs a reason
 from a report, a review or a failing test, given in its commit message.
 
 ## Targets
@@ -77,22 +83,23 @@ and the run that gave it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained point rate | 350 points per 1,000 cycles | 422 | bench `test=workload`, part-10 and top-11 sign-off |
-| Partition setup at SS, routed, sign-off | >= 0 | +12.5 ps | part-10 |
-| Partition hold at FF, routed, sign-off | >= 0 | +1.9 ps | part-10 |
-| Top setup at SS, routed, sign-off | >= 0 | -17.3 ps (10 endpoints) | top-11 after its ECO |
-| Top hold at FF, routed, sign-off | >= 0 | -35.5 ps (192 endpoints) | top-11 after its ECO |
-| Flat setup and hold across the hierarchy | >= 0 | -287.9 ps setup at SS, -35.9 ps hold at FF | top-11, own check |
-| Partition utilization | 53% | 53.3% routed | part-10, own check |
-| Channels between partitions | at most 12 um | 11.88 um between rows, 5.94 um between columns | top-11, own check |
-| SLVT share | at most 25% per level | partition 9.9%, top 20.8% | part-10, top-11 |
-| Withdrawn cells | 0 | 0 in every netlist and database of both levels | part-10, top-11 |
-| Core clock insertion from the corner pin | at most 595 ps | 758.6 ps | top-11, own check |
-| Clock skew, top and partitions | at most 100 ps | 183.9 ps | top-11, own check |
-| Static IR drop | 1.0% partition, 2.0% top | partition 1.01% VSS; top 0.85% VSS, 0.75% VDD | part-10, top-11 |
-| Line and branch coverage | 90% | top 99.2% lines, 98.2% branches; partition 99.7%, 99.0% | top-11, part-10 |
-| Mutants caught | 85% (70% control) | top 93.3% (100% control); partition 96.7% (85.0% control) | top-11, part-10 |
-| Scan shift through every chain | no mismatch | 0 mismatches, 8 partition and 9 top chains | top-11, own check |
+| Sustained point rate | 350 points per 1,000 cycles | 422 | bench `test=workload`, part-11 and top-12 sign-off |
+| Partition setup at SS, routed, sign-off | >= 0 | +4.8 ps | part-11 |
+| Partition hold at FF, routed, sign-off | >= 0 | +1.9 ps | part-11 |
+| Top setup at SS, routed, sign-off | >= 0 | -37.0 ps (15 endpoints) | top-12 after its ECO |
+| Top hold at FF, routed, sign-off | >= 0 | -32.0 ps (335 endpoints) | top-12 after its ECO |
+| Flat setup and hold across the hierarchy | >= 0 | -49.0 ps setup at SS, -40.1 ps hold at FF | top-12, own check |
+| Partition utilization | 53% | 51.5% routed | part-11, own check |
+| Channels between partitions | at most 12 um | 11.88 um between rows, 5.94 um between columns | top-12, own check |
+| SLVT share | at most 25% per level | partition 10.0%, top 18.7% | part-11, top-12 |
+| Withdrawn cells | 0 | 0 in every netlist and database of both levels | part-11, top-12 |
+| Core clock insertion from the corner pin | at most 595 ps | 777.3 ps | top-12, own check |
+| Clock skew, top and partitions | at most 100 ps | 208.2 ps | top-12, own check |
+| Static IR drop | 1.0% partition, 2.0% top | partition 0.83% VSS, 0.76% VDD; top not measured (open supply pins) | part-11, top-12 |
+| Line and branch coverage | 90% | partition 99.7%, 99.0%; top passes | part-11, top-12 |
+| Mutants caught | 85% (70% control) | partition 96.7% (85.0% control) | part-11 |
+| Scan shift through every chain | no mismatch | 0 mismatches, 8 partition and 9 top chains | top-12, own check |
+| Outline | partition 16,234 um2, top 160,589 um2 | 16,233.7 um2 and 160,588 um2 | part-11, top-12 |
 
 The partition's die is 130.14 x 124.74 um (16,233.7 um2) with a core of
 15,687.8 um2. The top's die is 558.47 x 287.55 um (160,588 um2) with a core
