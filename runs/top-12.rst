@@ -235,3 +235,16 @@ routed trunk came 81 ps later than its estimate and the north strip's
 leaves sit on the top's own unsplit clock gates. The new worst setup path
 is the master's pointer copies. Not checked in this build: the layers of
 the gather rise nets.
+
+The checks run afterwards with ``--only``:
+
+.. code-block:: text
+
+   ERROR ir           the current of clk_eco_pad_5_0 ... cannot be counted, since their supply pins are on no supply net
+   PASS  mutants      2 of 2 items passed (survivors 0, 18 and, in control, 105)
+   PASS  drc          3 of 3 items passed, 2301 s
+   PASS  faults       6 of 6 items passed
+   FAIL  levels       the pending row rast_top:levels:rast_part no longer fails (removed)
+
+goals and record cannot be judged in a run with ``--only`` that leaves out
+the checks giving their figures, and were not judged for top-12.
