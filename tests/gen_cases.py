@@ -1151,6 +1151,14 @@ def case_demand():
         case.point(128.0 + rng.uniform(-2, 2), 32.0 + rng.uniform(-2, 2), 20.0)
         case.point(rng.uniform(10, 370), rng.uniform(10, 54), 12.0)
     case.check_counters()
+
+    # Write-backs of partition 0 into a write channel that stalls at random,
+    # so that the stream is held at every beat, the last one included
+    case.l2(rd_lat=20, b_lat=10, w_stall=50)
+    for _ in range(10):
+        for tx in (0, 4, 8):
+            case.point(32 * tx + rng.uniform(6, 26), rng.uniform(6, 26), 8.0)
+    case.check_counters()
     case.finish()
     return case
 
