@@ -241,7 +241,10 @@ finding it covers (R for the first review, S for the second).
                           four partitions, so every piece needs a demand swap,
                           with a slow, reordered, interleaved L2, a SLVERR read
                           beat and a SLVERR write response (``AXI_ERROR`` and
-                          its interrupt).
+                          its interrupt). Then ten rounds of write-backs of
+                          partition 0 into a write channel that stalls half
+                          of the cycles at random, so that the stream is held
+                          at every beat, the last one included.
    ``+test=latency``      A point accepted while idle onto a resident tile:      R4
                           ``LAT_FIRST`` from 1 to 28, also after a busy
                           stream, and ``LAT_REBLEND`` from 1 to 4. A point
@@ -311,11 +314,14 @@ recorded.
 =======================
 
 The sign-off mutants check plants 30 mutants in the RTL and 20 in its
-control logic, and the bench must catch them. The figures below come from
-``--only mutants`` on 2026-12-23 at commit fe884d2, which added the last two
-steps of ``test=review``. Those steps catch partition mutants 22 (a slot
-kept claimed after a marker leaves it loading) and 97 (no load of the next
-group's tile behind an off-screen group).
+control logic, and the bench must catch them. The partition's mutants are
+planted in ``u_part0`` only. The figures below come from ``--only mutants``
+on 2026-12-23 at commit 069f402, which added the last step of
+``test=demand``. Before it, the top's check at commit 609e574 also left
+control mutant 105 (``skid_last`` of ``u_part0`` loaded when ``to_skid`` is
+low). An earlier run had caught it in ``test=demand``, before the top's
+write-data change of commit 1bc958c. The new step catches it there again
+with a misplaced WLAST.
 
 .. table:: Mutants caught
 
@@ -326,38 +332,231 @@ group's tile behind an off-screen group).
    rast_top   28 of 30       20 of 20           0, 18
    =========  =============  =================  ==================
 
-The survivors were read in the RTL, and each is believed to have no effect
-that a test written from the specification can observe. None of this was
-proved by a tool.
+Each survivor was read in the RTL and then given to an equivalence proof.
+The table gives the change as the check lists it and the outcome.
 
-- Partition 12 raises the stepper's credit limit from 6 to 7. The quad
-  FIFO holds 9 items (the head register and 8 in the ring), and at most the
-  credit count plus 2 are in flight, so the FIFO never overflows. The
-  mutant is faster (424 points per 1,000 cycles against 422), and the
-  specification bounds timing from one side only.
-- Partition 92 drops the write-back beat term from the transfer engine's
-  idle signal. Every user of that signal also waits for the pending-write
-  flag, which is set when write-back starts and cleared by the write
-  response, and AXI4 sends the response only after the last beat.
-- Partition 95 and top 0 change the hold branch of the stepper's first
-  scan stage (``r1_row_far`` loads while the stage holds). The only item
-  that then enters the next stage is a falloff-table write, and the falloff
-  unit applies a table entry from its position and colour fields alone and
-  never reads its quad mask.
-- Partition 101 loads the blender's write-stage quad x on every cycle. The
-  new value reaches the write address and half mask only while the write
-  enable is low, and the next valid write stage reloads it.
-- Top 18 drops the queue's busy term from the partition's busy output. For
-  the two cycles in which the queue alone is busy, the binner is still
-  busy, because an item's credit returns only after it reaches the queue
-  head and passes the credit register. ``STATUS`` and the latency counters
-  read the combined flag only.
+.. table:: Survivors
+
+   =============  ======================================================  ==============================================
+   Survivor       Change                                                  Outcome
+   =============  ======================================================  ==============================================
+   rast_part 12   stepper credit limit 6 raised to 7                      alive, timing only (6.2)
+   rast_part 92   ``!wb_valid`` dropped from ``back_idle``                proved equivalent under the interface's rules
+   rast_part 95   ``r1_row_far`` loads while the scan stage holds         proved equivalent
+   rast_part 101  ``w0_qx`` loads on every cycle                          proved equivalent
+   rast_top 0     ``r1_row_far[1]`` inverted while the stage holds        proved equivalent
+   rast_top 18    ``queue_busy`` dropped from ``st_busy`` of ``u_part0``  alive, proof undecided (6.1)
+   =============  ======================================================  ==============================================
+
+6.1 Equivalence proofs
+----------------------
+
+``scripts/formal/mutant_proof.py`` copies the RTL files that a change
+touches, applies the change as the mutants check describes it, and builds a
+Yosys miter of the original and the changed design. ABC's ``dprove`` then
+decides it. Both copies start with every register at zero, as in the
+sign-off check's own proofs, and every input is free unless a rule below
+constrains it. A proof passes only when ``dprove`` prints ``Networks are
+equivalent``. An undecided proof fails. Each proof is run from the root of
+the checkout as ``python3 scripts/formal/mutant_proof.py NAME``.
+
+The tile-buffer SRAMs are cut open (``scripts/formal/sram_cut.v``). Their
+read words become inputs shared by both copies, and of their other pins the
+enables are compared always and the addresses, mask and masked write data
+only while enabled. The SRAM model changes its array and read word on no
+other pins, so equal pins give equal read words in the real partition too.
+A change that alters an output must fail. The control, the change of top 18
+seen at the partition's own ports, gives ``Networks are not equivalent``
+(output asserted in frame 3). The proofs and their results are listed below
+(run of 2026-12-23, ABC's time in seconds).
+
+.. table:: Proofs
+
+   ================  =========================================================  =======================
+   NAME              Proof                                                      Result
+   ================  =========================================================  =======================
+   ``part101``       whole partition                                            equivalent, 101.9 s
+   ``part95``        quad stepper with its FIFO cut open                        equivalent, 6.3 s
+   ``top0``          quad stepper with its FIFO cut open                        equivalent, 11.1 s
+   ``fifo``          two quad FIFOs, the second with free data on a port        equivalent, 5.6 s
+                     without its write enable and a free mask on a table write
+   ``falloff``       two falloff stages, the second with a free head while      equivalent, 0.8 s
+                     ``quad_valid`` is low and a free mask on a table write
+   ``part92``        partition with queue, stepper, falloff and blend cut       equivalent, 512.7 s
+                     open, write responses after the last beat, resets of 8
+                     cycles or more
+   ``top18``         slice of the top with the back end of ``u_part0`` cut      undecided after 3,719 s
+                     open, resets of 8 cycles or more                           (PDR at frame 15 at its
+                                                                                limit)
+   ``control``       whole partition, a change that alters ``st_busy``          not equivalent, frame 3
+   ================  =========================================================  =======================
+
+Mutant 101 loads the blender's ``w0_qx`` on every cycle. The new value
+reaches only the write address and half select while the write enable is
+low, which the SRAM cut does not compare, and the next valid write stage
+reloads it.
+
+Mutants 95 and top 0 change ``r1_row_far`` only in cycles where the scan
+stage holds. The only item that then passes to the next stage is a
+falloff-table write, so the quad FIFO receives a different quad mask only
+on table writes. The stepper proof cuts the FIFO open
+(``scripts/formal/fifo_cut.v``) and compares its write ports with that mask
+of table writes left out, the ``fifo`` proof shows that the FIFO's count,
+valid flag and head (mask of a table write aside) do not depend on it, and
+the ``falloff`` proof shows that the falloff stage never reads a table
+write's mask. ``python3 scripts/formal/mutant_proof.py part95`` and
+``... top0`` run all three. The whole-partition miter of mutant 95 stayed
+undecided after 1,028 s, which is why the proof is split.
+
+Mutant 92 drops ``!wb_valid`` from the transfer engine's idle signal. Every
+user of that signal also needs the pending-write flag clear or counts it as
+busy, and the flag is set when the write request is taken and cleared by the
+write response. The proof therefore holds only under two rules of the
+interface, which its environment (``scripts/formal/env_write_response.v``)
+enforces: ``tr_done`` comes only after the write's last beat was taken,
+because the top passes on the B response, which AXI4 gives only after
+WLAST, and a reset lasts at least 8 cycles. With the first rule alone, PDR
+found a trace of 307 cycles in which a one-cycle ``rst_n`` lets a beat leave
+while the partition's registered reset is still low. The queue, stepper,
+falloff and blend are cut out, so that their input pins become compared
+outputs and their output pins shared inputs. Their inputs are compared as
+well, so the result holds for the whole partition.
+
+Top 18 drops the queue's term from the busy output of ``u_part0``. The
+queue alone is busy for at most two cycles, while an item waits in its input
+register and then at its head until the stepper takes it. The binner stays
+busy over those cycles, because the item's credit returns only after it
+reaches the head and passes the credit register, and the counter block
+registers every partition's busy output once more. ``STATUS`` and the
+latency counters read only the combined flag, so no port shows the change.
+The proof ``top18`` takes a slice of the top (``scripts/formal/top_slice.v``:
+reset stages, binner, broadcast and credit slices, ``u_part0`` with its
+falloff, blend, slot controller, transfer engine and tile buffer cut out,
+and the counter block) with resets of at least 8 cycles
+(``scripts/formal/env_reset_length.v``). It needs the binner's credit count
+to match the items in flight, and it stayed undecided. The mutant therefore
+stays a survivor, and its equivalence rests on the reading above, not on a
+proof.
+
+6.2 Mutant 12
+-------------
+
+Mutant 12 lets the stepper start a quad pair while 7 items are committed,
+against 6. The committed count equals the FIFO entries plus two for every
+pair in either scan stage, and a pair is started only while it is at most
+the limit, so at most 9 items are ever held. The FIFO holds 9 (the head
+register and 8 in the ring), so the mutant never overflows it and renders
+every image exactly. It only runs ahead sooner. This bound was read from
+the RTL and not proved. In the mutants check its ``test=workload`` run
+reached 424 points per 1,000 cycles, against 422 for the RTL. The specification bounds throughput from below and latency from
+above, and the mutant meets both with more margin, so no test written from
+the specification can fail it, and no equivalence proof applies because
+its timing differs. It stays a survivor.
 
 On 2026-12-22 (commit 8a10e53, ``--only coverage,mutants,faults``) lines
 of the top were 99.2% covered (1,348 of 1,359) and branches 98.2% (657 of
 669).
 
-7. Running
+7. Requirement coverage
+=======================
+
+The table maps each requirement of the specification to the runs, faults
+or build runs that cover it. Rows R1 to R13 are the first review's findings
+(Cloudberry-RAST design review table, section 1). A bench run covers a row
+only through the checks that the run makes, as read in the generator and
+the bench.
+
+.. table:: Performance and reset requirements
+
+   ==========================  ======================================================  ================================
+   Requirement                 Covered by                                              Check
+   ==========================  ======================================================  ================================
+   Sustained rate of 0.35      ``test=workload``, 8,192 points of size 8 over          sign-off goals check of the top
+   points per cycle            512x128, binned, with tile swaps                        (``bench_points_per_kcycle``,
+                                                                                       at least 350); the run prints
+                                                                                       422
+   Re-blend issued at most 4   ``test=latency``: a chain of 12 blends into one         ``LAT_REBLEND`` from 1 to 4,
+   cycles after the first      sample of each partition's tile, and a busy stream      chain spread (section 2)
+                               of overlapping points; ``test=uncovered``: chains
+                               into one pixel and into both halves of a word
+   First sample written at     ``test=latency``: points accepted while idle onto       ``LAT_FIRST`` from 1 to 28
+   most 28 cycles after        resident tiles, also after a busy stream
+   acceptance
+   ``rst_n`` alone in          ``test=core_reset``: at read beat 64 of a load with     port checks (section 2),
+   mid-traffic                 demand swaps open, and at write beat 40 of a            ``STATUS`` 4, OKAY and SLVERR
+                               write-back                                              answers, ``pt_ready`` low for
+                                                                                       at least 9 cycles, exact images
+                                                                                       of the tiles rendered after it
+   Access in the first cycle   ``test=core_reset``: a point waiting on the link,       the point renders with the
+   after ``rst_n``             taken in the first cycle ``pt_ready`` allows; a         values written during the reset;
+                               posted AXI4-Lite write and read in the first            read data and responses
+                               ``reg_clk`` cycle
+   ``reg_rst_n`` alone in      ``test=reg_reset``: points streaming and a flush        AXI4-Lite ports closed,
+   mid-traffic                 writing back through a slow write channel, with a       ``FLUSH_DONE`` set by that
+                               table write open; again with tiles dirty                flush, images at both bases
+   Access in the first cycle   ``test=reg_reset``: a posted write and read in the      reset value of ``SCREEN``, the
+   after ``reg_rst_n``         first ``reg_clk`` cycle                                 new table word in force
+   ==========================  ======================================================  ================================
+
+The review findings are listed below. Rows R9 to R13 concern the layout and
+its timing, so build runs and their checks cover them, not the bench. Their
+run records were not read again for this table.
+
+.. table:: First review findings
+
+   ===  ===================================================  ==================================================
+   ID   Covered by                                           Check
+   ===  ===================================================  ==================================================
+   R1   ``test=straddle``, ``test=workload``                 images of points across group edges and corners in
+                                                             row and column walks and clipped to one group;
+                                                             ``TILE_LOADS`` after each marker
+   R2   ``test=uncovered``; fault                            images of the P1 and P2 case and its variants and
+        ``r2_mask_without_coverage``; Murphi model           of blend chains; the fault fails ``test=commands``
+        ``blend_pipe``
+   R3   ``test=commands``                                    images after table rewrites, byte-strobed table
+                                                             words and a configuration write behind large points,
+                                                             and a flush behind a point on a tile corner
+   R4   ``test=workload``; cycle model (run record)          rate as in the table above
+   R5   ``test=phases``                                      points on both ``clk`` phases, counters against the
+                                                             model, one ``FLUSH_DONE`` per flush write
+   R6   ``test=core_reset``                                  no stale beat reaches a tile: images after the reset
+                                                             and the L2 model's AXI4 checks
+   R7   ``test=edges``                                       images and counters for points on every screen edge
+                                                             and beyond, and groups off the screen
+   R8   ``test=core_reset``, ``test=reg_reset``              replayed table and configuration, SLVERR for a
+                                                             flush during ``rst_n``, reset values sent in order
+                                                             after ``reg_rst_n``
+   R9   top global route (top-08, top-11)                    zero overflow
+   R10  partition utilization (own check)                    open on the pending list
+   R11  flat insertion delay of the routed levels            open on the pending list
+        (own check)
+   R12  routed timing of the top at sign-off                 setup slack from ``rst_n``
+   R13  sign-off grid check, top global route                grid check, M7 overflow
+   ===  ===================================================  ==================================================
+
+The following are not covered, or only in part:
+
+- The two latency bounds are checked through ``LAT_FIRST`` and
+  ``LAT_REBLEND``, which the block measures itself. A sample write is not
+  visible at the ports, so the bench has no measurement of its own. The
+  chain check compares the registers with ``FIRST_ACCEPT`` and
+  ``LAST_WRITE``, which the block also keeps.
+- The bench does not fail on the sustained rate. Only the sign-off goals
+  check of the top compares the figure with the specification's minimum.
+- The bound of 28 cycles is checked only onto resident tiles, because the
+  specification states it without contention, and a point behind a load is
+  checked against the load's latency instead (428 to 600 cycles).
+- Both resets are tested alone only at the points listed above. A reset
+  shorter than 8 cycles is not driven, because the interface forbids it, and
+  both resets together only at the start of each run.
+- After ``rst_n`` no AXI4 burst is started in the first cycle, since the
+  block, not the bench, starts bursts. The release latency of the AXI4
+  ready outputs is not checked (section 9).
+- The Murphi models run outside CI (``make model``).
+- R10 and R11 are not met yet and stand on the pending list with their
+  figures.
+
+8. Running
 ==========
 
 The bench is built by Verilator (``--binary --timing``) with the RTL files
@@ -366,7 +565,7 @@ then the two bench files, with ``rast_tb`` as top. Each run is started from
 the root of the checkout. The generator rewrites ``tests/cases`` from the
 model (``python3 tests/gen_cases.py``).
 
-8. Not checked
+9. Not checked
 ==============
 
 The following are outside the bench:
