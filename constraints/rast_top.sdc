@@ -28,6 +28,12 @@ set_timing_derate -late  1.05
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# The partition views carry no transition limit on their inputs, so the
+# repair left nets into the partitions unbuffered: tr_done reached
+# u_part7 with 1,152 ps of slew, which flat timing saw and the views did
+# not (top-11, boundary analysis). Every pin keeps the cells' 320 ps.
+set_max_transition 320 [current_design]
+
 # Sign-off holds scan_en low in this mode (SCAN_EN of the mode). The flow leaves
 # it free, so that hold repair also sees the shift paths. Its paths are bounded
 # by the 10 ns shift period there, because scan_en switches only in mode shift;

@@ -7,8 +7,8 @@
 # last one a buffer a column between the column's two pins. Each column
 # buffer also feeds a tap in the middle channel, and each half buffer a
 # riser to a tap in the north strip above each of its columns, so the top's
-# registers hang on short trees next to their column. The tree builder buffers only the taps, the gated nets behind them
-# and the register clock.
+# registers hang on short trees next to their column. The tree builder
+# buffers only the taps and the register clock.
 
 set ::kept_nets {}
 set ::block [ord::get_db_block]
@@ -40,6 +40,18 @@ proc clock_buffer {name master x y input_net {keep_net 1}} {
     }
     return $output
 }
+
+# ==========================================================================
+# Clock gates
+# ==========================================================================
+
+# The top's own clock gates drove up to 257 flops each along the north
+# strip, with three buffer levels below them, so that strip's registers
+# came up to 94 ps after the others and the port registers there missed
+# port skew (top-12). They are cloned into groups of at most 16 flops
+# within 24 um, as in the partition, before the sinks are read, so that
+# each clone joins the tap of its own group.
+source $::env(TOP_FLOW_DIR)/../rast_part/gate_clones.tcl
 
 # ==========================================================================
 # Sinks
@@ -202,20 +214,13 @@ foreach iterm $top_sinks {
     dict incr counts $tap
 }
 
-# nets for the tree builder: the taps, the gated nets behind them and the
-# register clock with its gated nets
+# nets for the tree builder: the taps and the register clock. The cloned
+# gates drive their groups directly, as in the partition, and the tree
+# builder clusters them with the flops.
 set reg_net   [[$block findBTerm reg_clk] getNet]
 set tree_nets [list [$reg_net getName]]
-foreach source_net [concat [dict values $taps] [list $reg_net]] {
-    if {$source_net ne $reg_net} {
-        lappend tree_nets [$source_net getName]
-    }
-    foreach iterm [$source_net getITerms] {
-        set inst [$iterm getInst]
-        if {[string match ICG* [[$inst getMaster] getName]]} {
-            lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
-        }
-    }
+foreach source_net [dict values $taps] {
+    lappend tree_nets [$source_net getName]
 }
 utl::info FLW 963 "clock: top sinks on the taps: [lsort -stride 2 -index 0 $counts]; [llength $tree_nets] nets for the tree builder"
 

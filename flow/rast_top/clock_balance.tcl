@@ -1,7 +1,7 @@
 # ==========================================================================
 # clock_balance.tcl : taps and leaves against the partitions' latency
 # ==========================================================================
-# Sourced after global route (grt_balance.tcl) and by the routed ECO
+# Sourced by a routed ECO
 # (eco.tcl), with parasitics loaded. Collects the nets it changes, by
 # name, in ::touched_nets.
 

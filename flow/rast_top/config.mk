@@ -124,8 +124,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export SETUP_SLACK_MARGIN     = 0
 export HOLD_SLACK_MARGIN      = 5
 export MIN_CLK_ROUTING_LAYER  = M4
+# The cloned clock gates are clustered by 16, as the flops are, as in the
+# partition.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -root_buf BUFx24_ASAP7_75t_L \
-                  -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+                  -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
+                  -macro_clustering_size 16 -macro_clustering_max_diameter 40
 
 # ==========================================================================
 # Routing
@@ -137,7 +140,12 @@ export PRE_GLOBAL_ROUTE_TCL  = $(TOP_FLOW_DIR)/route_layers.tcl
 # partition: the north strip's scan links missed hold by up to 35 ps once
 # routed (top-11).
 export GRT_HOLD_MARGIN = 10
-export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/grt_balance.tcl
+
+# No clock balance after global route: in top-12 it read the trunk 96 ps
+# later than the tree step, aimed the taps at that, and left setup at
+# -101.5 ps and hold at -113.4 ps after the step's repair (design review,
+# clock finding C4). The partition master only becomes a BLOCK again here.
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_block.tcl
 
 # ==========================================================================
 # Finishing

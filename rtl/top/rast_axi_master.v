@@ -268,7 +268,6 @@ module rast_axi_master (
             w_valid_q <= 3'b000;
             w_last_q  <= 3'b000;
             w_wptr_q  <= 3'b001;
-            w_rptr_q  <= {8{3'b001}};
         end else begin
             w_valid_q <= w_valid_next;
             if (w_push_mask[0])
@@ -279,10 +278,19 @@ module rast_axi_master (
                 w_last_q[2] <= beat_last;
             if (beat_take)
                 w_wptr_q <= {w_wptr_q[1:0], w_wptr_q[2]};
-            if (w_pop)
-                for (copy_index = 0; copy_index < 8; copy_index = copy_index + 1)
-                    w_rptr_q[3*copy_index +: 3] <= {w_rptr_q[3*copy_index +: 2], w_rptr_q[3*copy_index + 2]};
         end
+
+    // The read pointer copies take the registered north reset, not the
+    // raw pin: rst_n from the corner pin to the 24 copies across the north
+    // strip missed setup by 37 ps (top-12). The entry flags clear on the
+    // pin's first edge, so no entry pops while the copies wait the two
+    // cycles of the reset pipeline, and both resets end on the same edge.
+    always @(posedge clk)
+        if (!rst_n)
+            w_rptr_q <= {8{3'b001}};
+        else if (w_pop)
+            for (copy_index = 0; copy_index < 8; copy_index = copy_index + 1)
+                w_rptr_q[3*copy_index +: 3] <= {w_rptr_q[3*copy_index +: 2], w_rptr_q[3*copy_index + 2]};
 
     // Each column gather keeps a copy of wb_ready_q next to the partitions'
     // pins. The partitions' wb_valid arrives too late to reach the copies
