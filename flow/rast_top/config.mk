@@ -152,3 +152,7 @@ export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_block.tcl
 # ==========================================================================
 
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_rc.tcl
+
+# The routed ECO (eco.tcl) repairs hold left after its threshold swaps to
+# this margin (ps) with delay cells, and routes only their nets again.
+export ECO_HOLD_MARGIN = 5

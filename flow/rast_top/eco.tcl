@@ -1,10 +1,15 @@
 # ==========================================================================
-# eco.tcl : threshold swaps on the routed top
+# eco.tcl : routed top, threshold swaps, hold and the router's markers
 # ==========================================================================
+# Threshold swaps keep every wire. Hold buffers and nets that the flow's
+# router left with a marker are routed again with every other wire kept;
+# that part runs only when there is something to route.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design ../base/6_final.odb 5_route.sdc
 set_dont_use $::env(DONT_USE_CELLS)
+
+set block [ord::get_db_block]
 
 # Port budgets count from the tree's mean arrival, as after the tree step.
 set ::clock_tree_built 1
@@ -22,15 +27,176 @@ proc report_state { title } {
   report_checks -path_delay max -scenes slow -format end -group_path_count 5
   report_checks -path_delay min -scenes fast -format end -group_path_count 5
   report_check_types -max_slew -violators -scenes {slow fast}
+  report_tns
 }
 
 report_state "before"
 source $::env(FLOW_COMMON)/vt_swap.tcl
-report_state "after"
+report_state "after threshold swaps"
+
+# --------------------------------------------------------------------------
+# Hold
+# --------------------------------------------------------------------------
+# Hold left after the swaps is repaired with delay cells. Cells as they
+# stand are recorded first, so that only new ones move and only their nets
+# are routed again.
+set start_state [dict create]
+foreach inst [$block getInsts] {
+  dict set start_state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+set partition_master [[ord::get_db] findMaster rast_part]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M6-M7
+
+set hold_worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set touched_nets {}
+if {$hold_worst < $::env(ECO_HOLD_MARGIN)} {
+  remove_fillers
+  # The partitions are CORE masters while the global router runs, as in
+  # the flow's routing step (route_layers.tcl).
+  $partition_master setType CORE
+  global_route -start_incremental
+  $partition_master setType BLOCK
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $start_state [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set_placement_padding -global \
+    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start_state $name] && [dict get $start_state $name] eq
+        [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend touched_nets [$net getName]
+      }
+    }
+  }
+}
+
+# --------------------------------------------------------------------------
+# Nets left with a marker by the flow's router
+# --------------------------------------------------------------------------
+# top-12's route ended with u_perf/net9652 shorted on M6 to VSS over
+# u_part1; such nets are routed again.
+set handle [open $::env(REPORTS_DIR)/../base/5_route_drc.rpt]
+foreach {match name} [regexp -all -inline {net:(\S+)} [read $handle]] {
+  if {$name ni {VDD VSS}} {
+    lappend touched_nets $name
+  }
+}
+close $handle
+
+set touched_nets [lsort -unique $touched_nets]
+foreach name $touched_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+set added [expr {[llength [$block getInsts]] - [dict size $start_state]}]
+utl::info FLW 982 "eco: hold $hold_worst ps after the swaps, $added cells added, [llength $touched_nets] nets to route again"
+
+# --------------------------------------------------------------------------
+# Supplies of kept cells
+# --------------------------------------------------------------------------
+# global_connect skips a do-not-touch cell.
+set kept_cells {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend kept_cells $inst
+  }
+}
+global_connect
+foreach inst $kept_cells {
+  $inst setDoNotTouch 1
+}
+
+# --------------------------------------------------------------------------
+# Routing of the changed nets
+# --------------------------------------------------------------------------
+# The router can stop ten minutes in on a pin without access point
+# (DRT-1231) on a net that was not touched, next to a new cell
+# (u_perf/first_accept_q[11]/SE in top-12). That net loses its wires too
+# and the router runs again, at most four times.
+if {[llength $touched_nets]} {
+  if {$added} {
+    $partition_master setType CORE
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+    $partition_master setType BLOCK
+  }
+  for {set attempt 1} {1} {incr attempt} {
+    set router_log ""
+    set failed [catch {
+      tee -variable router_log {
+        detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+          -output_maze $::env(RESULTS_DIR)/eco_maze.log \
+          -droute_end_iter 64 -verbose 1
+      }
+    } message]
+    if {!$failed} {
+      break
+    }
+    # The stage's own log is read as well, in case the capture lost the
+    # router's lines when it stopped.
+    foreach log_file [glob -nocomplain $::env(LOG_DIR)/5_4_eco*.log] {
+      set handle [open $log_file]
+      append router_log "\n" [read $handle]
+      close $handle
+    }
+    set pins {}
+    foreach line [split "$router_log\n$message" "\n"] {
+      if {[string match *DRT-1231* $line]} {
+        foreach word [regexp -all -inline {\S+/\S+} $line] {
+          lappend pins [string trimright [string map {\\ {}} $word] ".,"]
+        }
+      }
+    }
+    set nets {}
+    foreach pin [lsort -unique $pins] {
+      set iterm [$block findITerm $pin]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        lappend nets [$iterm getNet]
+      }
+    }
+    if {$attempt >= 4 || ![llength $nets]} {
+      error "eco: detailed route failed on attempt $attempt: $message"
+    }
+    foreach net [lsort -unique $nets] {
+      utl::warn FLW 984 "eco: a pin of [$net getName] has no access point; the net is routed again"
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+if {[llength $touched_nets]} {
+  estimate_parasitics -placement
+  report_state "after, placement estimates for the changed nets"
+}
 
 # --------------------------------------------------------------------------
 # Write
 # --------------------------------------------------------------------------
-global_connect
 write_db $::env(RESULTS_DIR)/5_route.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
