@@ -124,11 +124,15 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export SETUP_SLACK_MARGIN     = 0
 export HOLD_SLACK_MARGIN      = 5
 export MIN_CLK_ROUTING_LAYER  = M4
-# The cloned clock gates are clustered by 16, as the flops are, as in the
-# partition.
+# The tree builder clusters clock gates as macros, by default in fours
+# within 260 um, and one such west-strip leaf spanned 222 um with 121 ps of
+# clock slew (top-12, review C5). The cloned gates are clustered within
+# 50 um here. The partition's clustering by 16 within 40 um stops the tree
+# builder at the top with an assertion in SinkClustering::findBestMatching
+# on reg_clk's 11 gates; fours within 50 um pass.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -root_buf BUFx24_ASAP7_75t_L \
                   -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
-                  -macro_clustering_size 16 -macro_clustering_max_diameter 40
+                  -macro_clustering_size 4 -macro_clustering_max_diameter 50
 
 # ==========================================================================
 # Routing
