@@ -3,18 +3,18 @@ rast_part,bench_cycles,19387
 rast_part,bench_points_per_kcycle,422
 rast_part,bench_window_end_ns,19523
 rast_part,bench_window_start_ns,136
-rast_part,cell_area_um2,5753.27
+rast_part,cell_area_um2,5754.06
 rast_part,core_area_um2,15687.8
 rast_part,die_area_um2,16233.7
 rast_part,excepted_endpoints,0
 rast_part,exceptions,2
-rast_part,hold_slack_ns,0.001928
+rast_part,hold_slack_ns,0.001829
 rast_part,period_ns,1
-rast_part,power_mw,63.4589
-rast_part,setup_slack_ns,0.004837
+rast_part,power_mw,63.4623
+rast_part,setup_slack_ns,0.014911
 rast_part,synth_cells,35665
 rast_part,timed_endpoints,28176
-rast_part,wire_length_um,245717
+rast_part,wire_length_um,245702
 rast_top,bench_cycles,19387
 rast_top,bench_points_per_kcycle,422
 rast_top,bench_window_end_ns,19523
