@@ -148,8 +148,11 @@ export GRT_HOLD_MARGIN = 10
 # No clock balance after global route: in top-12 it read the trunk 96 ps
 # later than the tree step, aimed the taps at that, and left setup at
 # -101.5 ps and hold at -113.4 ps after the step's repair (design review,
-# clock finding C4). The partition master only becomes a BLOCK again here.
-export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_block.tcl
+# clock finding C4). The flow's own repair at this step is replaced by a
+# hold repair alone (grt_repair.tcl says why), which then makes the
+# partition master a BLOCK again.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL   = $(TOP_FLOW_DIR)/grt_repair.tcl
 
 # ==========================================================================
 # Finishing
