@@ -1,21 +1,36 @@
 # ==========================================================================
-# grt_repair.tcl : hold repair on global-route parasitics
+# grt_repair.tcl : repair on global-route parasitics
 # ==========================================================================
-# The flow's own repair after global route (repair_design, then
-# repair_timing) is skipped (SKIP_INCREMENTAL_REPAIR): on top-13 its
-# repair_design made no progress for 20 minutes after 29,000 of 43,000
-# nets, and on top-12 the two took 789 s and 1,477 s. Slew keeps its 35%
-# margin from the placement step, and setup was met after the tree. Hold
-# moves most at this step (1,099 endpoints in top-12), so it alone is
-# repaired here, with the hold margin of this step, and the new cells are
-# legalised and routed globally. The partitions are still CORE masters
-# for the router here (route_layers.tcl).
+# The flow's own repair after global route is skipped
+# (SKIP_INCREMENTAL_REPAIR): its repair_design, with the 35% slew margin
+# of the placement step, made no progress for 20 minutes after 29,000 of
+# 43,000 nets on top-13. Without any repair here, global-route parasitics
+# left setup at -270.8 ps: counter strobes from the partitions to u_perf
+# cross a column channel and the north strip behind a BUFx3 that drives
+# 83 fF with 620 ps of delay, and the clock gates' clones put up to 769 ps
+# of slew on their scan-enable nets. repair_design without margins took
+# 7 minutes for 125 buffers in 96 nets and took setup to -139.5 ps. Setup
+# and then hold are repaired after it, as the flow's step would, each
+# followed by legalisation and an incremental global route. The partitions
+# are still CORE masters for the router here (route_layers.tcl).
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
+repair_design -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+
+estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -verbose
 detailed_placement
@@ -25,8 +40,9 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+report_check_types -max_slew -max_capacitance -violators -scenes slow
 
-# New hold cells get their supplies; the kept cells were connected before
+# New cells get their supplies; the kept cells were connected before
 # global route (route_layers.tcl).
 source $::env(FLOW_COMMON)/supplies.tcl
 source $::env(TOP_FLOW_DIR)/route_block.tcl
