@@ -50,7 +50,9 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 
 set hold_worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set touched_nets {}
-if {$hold_worst < $::env(ECO_HOLD_MARGIN)} {
+# The hold repair is off (ECO_HOLD_REPAIR = 0) while the incremental
+# global route of the routed database stops with GRT-0116 (top-13).
+if {$::env(ECO_HOLD_REPAIR) && $hold_worst < $::env(ECO_HOLD_MARGIN)} {
   remove_fillers
   # The partitions are CORE masters while the global router runs, as in
   # the flow's routing step (route_layers.tcl).
@@ -110,7 +112,12 @@ foreach name $touched_nets {
     odb::dbWire_destroy [$net getWire]
   }
 }
-set added [expr {[llength [$block getInsts]] - [dict size $start_state]}]
+set added 0
+foreach inst [$block getInsts] {
+  if {![dict exists $start_state [$inst getName]]} {
+    incr added
+  }
+}
 utl::info FLW 982 "eco: hold $hold_worst ps after the swaps, $added cells added, [llength $touched_nets] nets to route again"
 
 # --------------------------------------------------------------------------
