@@ -116,27 +116,28 @@ runs.
    ===  ==============================================  ========  ==============================================  =============================================
    ID   Failing case                                    Severity  Fix                                             Covered by
    ===  ==============================================  ========  ==============================================  =============================================
-   C1   The budget's 301 ps trunk is a tree-step        serious   None yet. The trunk is to be budgeted from      own insertion check on routed top-12, open
-        estimate. Routed, top-11's partition pins came            routed figures with a margin, and the 96 ps
-        about 41 ps later, which puts part-11's latest            gap between the estimates found.
+   C1   The budget's 301 ps trunk is a tree-step        serious   None yet. The trunk is to be budgeted from      own insertion check on routed top-13:
+        estimate. Routed, top-11's partition pins came            routed figures with a margin, and the 96 ps     657.3 ps, the partition pins about 70 ps
+        about 41 ps later, which puts part-11's latest            gap between the estimates found.                after the tree step's 343.8 ps, open
         SRAM pin at about 627 ps. At global route the
         same trunk read 438 ps, 96 ps over the
         placement estimate.
-   C2   The north strip's registers reach 612 ps at     serious   None yet. The top's own clock gates (one with   own insertion and skew checks on routed
-        the tree step (1,154 over 595 ps), and about              257 flops, then three buffer levels) are to be  top-12, open
-        110 ps of flat skew remains. The balance can              cloned as the partition's are, and the
-        only delay, and the north taps have no delay              619-sink north tap split.
-        to remove.
-   C3   Port skew among the top's port registers is     serious   None yet. Port registers on short leaves, and   top sign-off port skew, open
-        56 ps at the tree step (limit 50 ps), and no              port skew checked after each balance.
-        step balances them among themselves.
-   C4   The balance at global route took setup from     serious   The ECO balances again on extracted             top-12 ECO log and sign-off
-        -23.5 to -101.5 ps and hold from +1.6 to                  parasitics and repairs hold before its
-        -113.4 ps on global-route parasitics, with no             routing.
+   C2   The north strip's registers reach 612 ps at     serious   The top's 28 clock gates are cloned into        top-13 tree step and own checks: top
+        the tree step (1,154 over 595 ps), and about              groups of at most 16 flops within 24 um (309    registers 509.8 to 643.9 ps routed (top-12:
+        110 ps of flat skew remains. The balance can              clones), as the partition's are (top-13). The   591.0 to 777.3), skew 147.5 ps, open
+        only delay, and the north taps have no delay              north leaves reach 539.6 to 552.7 ps against
+        to remove.                                                540.0 ps at the tree step; the 619-sink north
+                                                                  tap was not split.
+   C3   Port skew among the top's port registers is 56  serious   Partly: the cloned gates took port skew of clk  top-13 sign-off port skew: clk 64.0 ps,
+        ps at the tree step (limit 50 ps), and no step            from 91.5 to 64.0 ps at SS. No step balances    reg_clk 107.1 ps, open
+        balances them among themselves.                           port registers among themselves yet.
+   C4   The balance at global route took setup from     serious   The balance after global route is removed; the  top-13 sign-off: setup passes at SS
+        -23.5 to -101.5 ps and hold from +1.6 to                  taps are balanced once, at the tree step
+        -113.4 ps on global-route parasitics, with no             (top-13).
         repair before routing.
-   C5   A west-strip leaf drives 14 sinks over 222 um   serious   None yet. A smaller cluster diameter for the    top sign-off clock slew, open
-        of the strip, 121 ps of clock slew at TT with             top's tree, or own leaves for the strip's
-        estimated wire.                                           ends.
+   C5   A west-strip leaf drives 14 sinks over 222 um   serious   The tree builder clusters clock gates in fours  top-13 sign-off clock slew: 97.0 ps at TT on
+        of the strip, 121 ps of clock slew at TT with             within 50 um, where its default was 260 um      3 reg_clk pins (u_rst_reg/rst_q), open
+        estimated wire.                                           (top-13).
    C6   The balance target adds the latency of the      minor     The target adds 1.05 times the views'           top-12 ECO log
         views (no derate) to derated pin arrivals, so             latency.
         every tap and pad aimed 9.4 ps early.

@@ -295,18 +295,19 @@ table follows the layout from run to run.
    ========================================  ==========================================  ==========================
    Figure                                    Value                                       Run
    ========================================  ==========================================  ==========================
-   Mean ``clk`` arrival at port registers    620.4, 492.0 and 417.9 ps at SS, TT         top-12, sign-off
+   Mean ``clk`` arrival at port registers    538.6, 424.8 and 359.0 ps at SS, TT         top-13, sign-off
                                              and FF
    Mean ``reg_clk`` arrival at the same      542.2, 406.2 and 326.6 ps at SS, TT         top-11, sign-off
                                              and FF
-   Port registers about the mean, ``clk``    91.5 ps at SS (limit 50), 768 of 1,428      top-12, sign-off, open
+   Port registers about the mean, ``clk``    64.0 ps at SS (limit 50), 140 of 1,428      top-13, sign-off, open
                                              over, the worst in the north strip
-   The same, ``reg_clk``                     within 100 ps                               top-12, sign-off
-   Insertion from the corner pin             777.3 ps at the latest register (limit      top-12 with part-11, own
+   The same, ``reg_clk``                     107.1 ps at SS (limit 100), 13 of 104       top-13, sign-off, open
+                                             over, mean 492.3 ps
+   Insertion from the corner pin             657.3 ps at the latest register (limit      top-13 with part-12, own
                                              595 ps)                                     check, open
-   Skew over both levels                     208.2 ps (limit 100 ps)                     top-12 with part-11, own
+   Skew over both levels                     147.5 ps (limit 100 ps)                     top-13 with part-12, own
                                                                                          check, open
-   Partition's mean register latency         186.7 ps, as its views record it            part-11
+   Partition's mean register latency         186.9 ps, as its views record it            part-12
    Static drop, top                          VSS 0.85%, VDD 0.75% (limit 2.0%)           top-11, sign-off
    Static drop, partition                    VSS 0.83%, VDD 0.76% (limit 1.0%)           part-11, sign-off
    Power, sustained workload at TT           528.2 mW, of which 515.4 mW in the          top-11, sign-off, estimate

@@ -372,7 +372,11 @@ step's estimate. The top's leaves in the north strip hang on a riser over
 the north partition, a tap, the tap's own tree and one of the top's clock
 gates with up to 257 flip-flops behind it, and at the tree step of top-12
 they reached 577 to 612 ps with derate, beyond the budget, because the
-top's clock gates are not cloned as the partition's are.
+top's clock gates were not cloned as the partition's are. With the gates
+cloned (top-13) they reached 539.6 to 552.7 ps at the tree step; routed,
+the top's registers spread from 509.8 to 643.9 ps and the partitions'
+latest pin came at 657.3 ps (own clock check, top-13), so the trunk's
+routed delay is still over its share.
 
 Inside the partition, synthesis leaves one clock gate per enable, with up
 to 271 flip-flops behind it. Each gate is cloned into groups of at most 16
@@ -390,11 +394,15 @@ The top's own registers hang on taps. The west strip has one tap at the
 trunk's corner. Each column buffer of the H-tree feeds a tap in the middle
 channel, and each half buffer feeds a riser over each of its columns' north
 partition on M7 to a tap in the north strip, so that each tree spans about
-one column. Every tap, and the register clock at its pin, is delayed by
-buffers until its latest leaf reaches the partitions' mean register
-latency, and every earlier leaf is then padded to the same arrival. The
-taps and leaves are balanced again after global route and after routing,
-on the parasitics of each step.
+one column. The top's own clock gates are cloned into groups of at most 16
+flip-flops within 24 um before the tree, as the partition's are, and the
+tree builder clusters the gates in fours within 50 um. Every tap, and the
+register clock at its pin, is delayed by buffers until its latest leaf
+reaches the partitions' mean register latency, and every earlier leaf is
+then padded to the same arrival. This balance is made once, at the tree
+step: a second balance after global route (top-12) read the trunk 96 ps
+later than the tree step did and left setup at -101.5 ps and hold at
+-113.4 ps, so it was removed (design review, section 3, C4).
 
 8. Port budgets
 ===============

@@ -11,9 +11,9 @@ target is ASAP7 with the restricted cell list at 1.0 GHz, slow corner
 (0.63 V, 100 C), built as a top level `rast_top` with eight placed copies of
 one hardened partition `rast_part`.
 
-![Routed top level](runs/top-12.png)
+![Routed top level](runs/top-13.png)
 
-The picture shows the routed top (run top-12) with its flops coloured by
+The picture shows the routed top (run top-13) with its flops coloured by
 unit: the eight partitions in two rows, the top row mirrored, the west strip
 with link, setup, binner and register file, the AXI4 master, the column load
 slices and the counters in the north strip, and the broadcast slices in the
@@ -22,11 +22,12 @@ middle channel, where each column's write-back buses are also gathered.
 ## Status
 
 The design is not signed off. The partition is signed off: its whole
-sign-off run on part-11 gives SIGNOFF PASS, and every own check of the
-partition passes. The top (run top-12, on part-11's views) is routed to GDS
-and has had its sign-off run; it is not signed off, and each miss stands in
-`signoff/pending` with its figure. The figures come from the runs named in
-each row, with records in `runs/` and the table of runs in `runs/runs.csv`.
+sign-off run on part-12 (part-11's flow, rebuilt on a new machine) gives
+SIGNOFF PASS, and every own check of the partition passes. The top (run
+top-13, on part-12's views) is routed to GDS and has had its sign-off run;
+it is not signed off, and each miss stands in `signoff/pending` with its
+figure. The figures come from the runs named in each row, with records in
+`runs/` and the table of runs in `runs/runs.csv`.
 
 Closed:
 
@@ -37,44 +38,45 @@ Closed:
   in sign-off and in CI.
 - Restricted cell list, flows of both levels to GDS, the ECOs, and the CI
   checks of the placed partition.
-- Partition `rast_part` signed off (part-11): setup +4.8 ps at SS, hold
-  +1.9 ps at FF, clock slew 44.3 ps at TT, VSS drop 0.83%, utilization
-  51.5%, with its clock gates cloned into groups of 16 flip-flops, which
-  took its mean clock latency from 255.5 to 186.7 ps.
-- Hand-off views (`make handoff`), built and read back on the part-10 and
-  top-11 databases.
+- Partition `rast_part` signed off (part-12): setup +14.9 ps at SS, hold
+  +1.8 ps at FF, utilization 51.5%, with its clock gates cloned into groups
+  of 16 flip-flops (part-11: mean clock latency from 255.5 to 186.7 ps).
+- Top (top-13): setup at SS, LVS, routing, the power grid and IR drop,
+  DRC and the other sign-off checks listed in runs/top-13 pass; the top's
+  own clock gates are cloned as the partition's are.
+- Hand-off views (`make handoff`), built and read back on the part-12 and
+  top-13 databases (397 s, every view read back, no check failed).
 - The project's own checks (flat timing, clock insertion and skew,
   floorplan figures, cell count, scan shift, four-state reset), each seen
-  failing on bad inputs (runs/checks.rst). Scan shift, four-state reset,
-  floorplan and cell count pass on top-12 with part-11.
+  failing on bad inputs (runs/checks.rst).
 
-Open (top-12, figures in the table below and in `signoff/pending`):
+Open (top-13, figures in the table below and in `signoff/pending`):
 
-- Core clock insertion 777.3 ps against 595 ps and skew 208.2 ps against
-  100 ps: the routed trunk came 81 ps after its estimate, and the north
-  strip's registers hang on the top's own clock gates, which are not cloned.
-- Top timing: setup -37.0 ps on the AXI4 master's pointer copies behind
-  `m_axi_wready`, hold -32.0 ps at FF on 335 endpoints, port skew 91.5 ps,
-  clock slew 104.5 ps at TT, 54 pins over the slew limit.
-- A short of one net to VSS left by the router, and 28 supply pins of
-  delay buffers added after global route on no net (lvs, grid, ir). The
-  routed ECO that would repair them and hold stopped in the router on a pin
-  without access point (DRT-1231).
-- Flat timing: -49.0 ps setup and -40.1 ps hold at FF. The partition views
-  miss input slew, the partition's on-chip variation on check arcs and the
-  clock pin's slew (runs/top-12, section 5).
+- Core clock insertion 657.3 ps against 595 ps and skew 147.5 ps against
+  100 ps: the routed trunk and H-tree reach the partition pins about 70 ps
+  after their estimate at the tree step.
+- Top timing: output setup -13.6 ps (read-pointer copies to
+  `m_axi_wdata`), hold -42.2 ps at FF on 58 endpoints behind
+  `m_axi_awready`, output hold -0.6 ps on `s_axil_wready`, port skew
+  64.0 ps (clk) and 107.1 ps (reg_clk), clock slew 97.0 ps at TT on three
+  pins, 135 pins over the slew limit (counter strobes to `u_perf`).
+- The routed ECO's hold repair is off: its incremental global route stopped
+  with GRT-0116 on top-13.
+- Flat timing: -10.5 ps setup and -42.8 ps hold at FF, on the same paths
+  as the top's own sign-off.
 
 RTL freeze: the RTL of both levels is frozen since the commit titled
 "RTL freeze". The last changes before it came from sign-off's rtl
-comparison (part-09) and from the top's congestion probes (top-07). Three
+comparison (part-09) and from the top's congestion probes (top-07). Four
 changes to the top came after it, each with its report in the commit
 message: a copy of the write-back select in each column gather (top-10,
 global route) and the serpentine order of the scan chains through the
-partitions (top-10, global route), and in this round the `wb_ready` copies
-loaded from the master's registered write order, a third write-data entry
-and four select copies a column (top-11, sign-off). A later change to
-`rtl/` needs a reason
-from a report, a review or a failing test, given in its commit message.
+partitions (top-10, global route), the `wb_ready` copies loaded from the
+master's registered write order, a third write-data entry and four select
+copies a column (top-11, sign-off), and the AXI4 master's read-pointer
+copies reset from the registered north reset (top-12, sign-off: setup
+-37.0 ps from `rst_n`). A later change to `rtl/` needs a reason from a
+report, a review or a failing test, given in its commit message.
 
 ## Targets
 
@@ -83,23 +85,23 @@ and the run that gave it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained point rate | 350 points per 1,000 cycles | 422 | bench `test=workload`, part-11 and top-12 sign-off |
-| Partition setup at SS, routed, sign-off | >= 0 | +4.8 ps | part-11 |
-| Partition hold at FF, routed, sign-off | >= 0 | +1.9 ps | part-11 |
-| Top setup at SS, routed, sign-off | >= 0 | -37.0 ps (15 endpoints) | top-12 after its ECO |
-| Top hold at FF, routed, sign-off | >= 0 | -32.0 ps (335 endpoints) | top-12 after its ECO |
-| Flat setup and hold across the hierarchy | >= 0 | -49.0 ps setup at SS, -40.1 ps hold at FF | top-12, own check |
-| Partition utilization | 53% | 51.5% routed | part-11, own check |
-| Channels between partitions | at most 12 um | 11.88 um between rows, 5.94 um between columns | top-12, own check |
-| SLVT share | at most 25% per level | partition 10.0%, top 18.7% | part-11, top-12 |
-| Withdrawn cells | 0 | 0 in every netlist and database of both levels | part-11, top-12 |
-| Core clock insertion from the corner pin | at most 595 ps | 777.3 ps | top-12, own check |
-| Clock skew, top and partitions | at most 100 ps | 208.2 ps | top-12, own check |
+| Sustained point rate | 350 points per 1,000 cycles | 422 | bench `test=workload`, part-12 and top-13 sign-off |
+| Partition setup at SS, routed, sign-off | >= 0 | +14.9 ps | part-12 |
+| Partition hold at FF, routed, sign-off | >= 0 | +1.8 ps | part-12 |
+| Top setup at SS, routed, sign-off | >= 0 | met; output setup -13.6 ps (41 endpoints) | top-13 after its ECO |
+| Top hold at FF, routed, sign-off | >= 0 | -42.2 ps (58 endpoints); output hold -0.6 ps (2) | top-13 after its ECO |
+| Flat setup and hold across the hierarchy | >= 0 | -10.5 ps setup at SS, -42.8 ps hold at FF | top-13, own check |
+| Partition utilization | 53% | 51.5% routed | part-12, own check |
+| Channels between partitions | at most 12 um | 11.88 um between rows, 5.94 um between columns | top-13, own check |
+| SLVT share | at most 25% per level | partition 10.0%, top 17.8% | part-12, top-13 |
+| Withdrawn cells | 0 | 0 in every netlist and database of both levels | part-12, top-13 |
+| Core clock insertion from the corner pin | at most 595 ps | 657.3 ps | top-13, own check |
+| Clock skew, top and partitions | at most 100 ps | 147.5 ps | top-13, own check |
 | Static IR drop | 1.0% partition, 2.0% top | partition 0.83% VSS, 0.76% VDD; top not measured (open supply pins) | part-11, top-12 |
 | Line and branch coverage | 90% | partition 99.7%, 99.0%; top passes | part-11, top-12 |
 | Mutants caught | 85% (70% control) | partition 96.7% (85.0% control) | part-11 |
-| Scan shift through every chain | no mismatch | 0 mismatches, 8 partition and 9 top chains | top-12, own check |
-| Outline | partition 16,234 um2, top 160,589 um2 | 16,233.7 um2 and 160,588 um2 | part-11, top-12 |
+| Scan shift through every chain | no mismatch | 0 mismatches, 8 partition and 9 top chains | top-13, own check |
+| Outline | partition 16,234 um2, top 160,589 um2 | 16,233.7 um2 and 160,588 um2 | part-12, top-13 |
 
 The partition's die is 130.14 x 124.74 um (16,233.7 um2) with a core of
 15,687.8 um2. The top's die is 558.47 x 287.55 um (160,588 um2) with a core
@@ -146,8 +148,8 @@ layout pictures are in `runs/`, with the table of runs in `runs/runs.csv`.
 `make handoff` writes the views for chip integration into `build/handoff`
 from the two ECO databases that sign-off reads, and then reads every view
 back. The design is not signed off (see Status), so the views are those of
-the best routed databases. On the databases of part-10 and top-11 the target
-takes about 200 s with two threads.
+the best routed databases. On the databases of part-12 and top-13 the target
+took 397 s with two threads, while the top's sign-off ran beside it.
 
 The following table lists the views.
 
