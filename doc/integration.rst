@@ -308,8 +308,8 @@ table follows the layout from run to run.
    Skew over both levels                     147.5 ps (limit 100 ps)                     top-13 with part-12, own
                                                                                          check, open
    Partition's mean register latency         186.9 ps, as its views record it            part-12
-   Static drop, top                          VSS 0.85%, VDD 0.75% (limit 2.0%)           top-11, sign-off
-   Static drop, partition                    VSS 0.83%, VDD 0.76% (limit 1.0%)           part-11, sign-off
+   Static drop, top                          VSS 0.83%, VDD 0.74% (limit 2.0%)           top-13, sign-off
+   Static drop, partition                    VSS 0.83%, VDD 0.76% (limit 1.0%)           part-12, sign-off
    Power, sustained workload at TT           528.2 mW, of which 515.4 mW in the          top-11, sign-off, estimate
                                              partitions and 64 mW in the SRAMs
    Scan chains 0 to 7                        6,651, then 6,643 (chains 1 to 6) and       top-12 with part-11, own

@@ -111,12 +111,18 @@ ddc39e3, with part-12's views (``make top-signoff-views``):
    OPEN  clocks       port_skew/func/SS/clk: 0.063975 ns, u_axi/w_data0_q[0] at 0.6026, mean 0.5386; 140 of 1428
                       port_skew/func/SS/reg_clk: 0.1071 ns, u_regs/wready_q at 0.3852, mean 0.4923; 13 of 104
                       slew/func/TT: 97.006 ps, u_rst_reg/rst_q; 3 of 5732 pins over
+   PASS  drc          3 of 3 items passed, 3066 s
    PASS  lock, design, bench, size, placement, structure, coverage, equiv,
          macros, parasitics, corners, crossings, exceptions, constrained,
-         sdc, rtl, gatesim, power, mutants
+         sdc, rtl, gatesim, power, mutants, faults, levels, goals
+   SIGNOFF FAIL rast_top (not signed off): 23 passed; failed: grid, routing, ir, lvs, slack; open: clocks, electrical
 
-The rows that no longer fail (setup, grid, ir, lvs, routing) were removed
-from the pending list.
+The run read the pending list of top-12. grid, routing, ir and lvs failed
+only on their pending rows, which nothing fails under any more ("remove
+the row"), and slack on the same for setup and on the new output hold
+miss. Those rows were removed and the output hold row added after the run;
+the run was not repeated with the new list. Static drop: VSS 0.83%, VDD
+0.74% (limit 2.0%).
 
 6. Own checks
 =============

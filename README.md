@@ -42,7 +42,9 @@ Closed:
   +1.8 ps at FF, utilization 51.5%, with its clock gates cloned into groups
   of 16 flip-flops (part-11: mean clock latency from 255.5 to 186.7 ps).
 - Top (top-13): setup at SS, LVS, routing, the power grid and IR drop,
-  DRC and the other sign-off checks listed in runs/top-13 pass; the top's
+  DRC and the other sign-off checks listed in runs/top-13 pass (its
+  verdict is SIGNOFF FAIL, on the misses below and on pending rows of
+  top-12 that no longer failed and were removed after the run); the top's
   own clock gates are cloned as the partition's are.
 - Hand-off views (`make handoff`), built and read back on the part-12 and
   top-13 databases (397 s, every view read back, no check failed).
@@ -97,8 +99,8 @@ and the run that gave it.
 | Withdrawn cells | 0 | 0 in every netlist and database of both levels | part-12, top-13 |
 | Core clock insertion from the corner pin | at most 595 ps | 657.3 ps | top-13, own check |
 | Clock skew, top and partitions | at most 100 ps | 147.5 ps | top-13, own check |
-| Static IR drop | 1.0% partition, 2.0% top | partition 0.83% VSS, 0.76% VDD; top not measured (open supply pins) | part-11, top-12 |
-| Line and branch coverage | 90% | partition 99.7%, 99.0%; top passes | part-11, top-12 |
+| Static IR drop | 1.0% partition, 2.0% top | partition 0.83% VSS, 0.76% VDD; top 0.83% VSS, 0.74% VDD | part-12, top-13 (sign-off ir logs) |
+| Line and branch coverage | 90% | partition 99.7%, 99.0%; top passes | part-11, top-13 |
 | Mutants caught | 85% (70% control) | partition 96.7% (85.0% control) | part-11 |
 | Scan shift through every chain | no mismatch | 0 mismatches, 8 partition and 9 top chains | top-13, own check |
 | Outline | partition 16,234 um2, top 160,589 um2 | 16,233.7 um2 and 160,588 um2 | part-12, top-13 |
