@@ -5,8 +5,9 @@
 # east along the middle channel to the H-tree centre, which lies midway
 # between the eight partition clock pins. The H-tree has three levels, the
 # last one a buffer a column between the column's two pins. Each column
-# buffer also feeds a tap in the middle channel, and each half buffer a
-# riser to a tap in the north strip above each of its columns, so the top's
+# buffer also feeds a tap in the middle channel, each half buffer a riser
+# to a tap in the north strip above each of its columns, and the west half
+# buffer one more riser back to the west strip's tap, so the top's
 # registers hang on short trees next to their column. The tree builder
 # buffers only the taps and the register clock.
 
@@ -117,9 +118,6 @@ set net $port_net
 set index 0
 foreach point $points {
     set net [clock_buffer clk_trunk_$index $trunk_master {*}$point $net]
-    if {[lindex $point 1] == $pin_y && ![info exists corner_net]} {
-        set corner_net $net
-    }
     incr index
 }
 utl::info FLW 962 [format "clock: trunk of %d buffers, %.1f um up and %.1f um east" \
@@ -162,14 +160,20 @@ foreach half $halves {
 # Top registers
 # ==========================================================================
 
-# The west strip hangs on the trunk's corner, the north strip and the
-# middle channel on a tap of the nearest column. A column's north tap is
-# fed by a riser over the north partition on M7, from the H-tree's half
-# buffer rather than the column buffer: with the partitions' latency at
-# 187 ps, the north strip's leaves came 85 to 120 ps after the target at
-# the tree step (top-12), and the column buffer's stage is about 45 ps. Taps are made only where
-# registers need them, and are delayed to the partitions' latency after the
-# tree (clock_post.tcl).
+# The west strip's tap hangs on a riser from the H-tree's west half buffer,
+# run back along the middle channel. On the trunk's corner, as in top-13,
+# it needed nine delay buffers, so its arrival was mostly cell delay where
+# the north strip's is mostly wire. Balanced at SS on routed top-13, the
+# west strip's registers then came 44 to 69 ps before the north taps' at
+# FF.
+#
+# The north strip and the middle channel hang on a tap of the nearest
+# column. A column's north tap is fed by a riser over the north partition
+# on M7 from the H-tree's half buffer, not from the column buffer, whose
+# stage is about 45 ps: with the partitions' latency at 187 ps, the north
+# strip's leaves came 85 to 120 ps after the target at the tree step
+# (top-12). Taps are made only where registers need them, and are delayed
+# to the partitions' latency after the tree (clock_post.tcl).
 set ::north_y0 $north_y0
 set ::part_x0  $part_x0
 proc tap_of {inst column_x} {
@@ -197,7 +201,9 @@ foreach iterm $top_sinks {
     if {![dict exists $taps $tap]} {
         regexp {^([a-z]+)([0-9]*)$} $tap -> strip column
         if {$strip eq "west"} {
-            set tap_net [clock_buffer clk_top_tap_west $tree_master $strip_x $pin_y $corner_net 0]
+            set riser_net [clock_buffer clk_riser_west $trunk_master [expr {[lindex $column_x 0] - 9.0}] \
+                $pin_y [dict get $half_nets 0]]
+            set tap_net [clock_buffer clk_top_tap_west $tree_master $strip_x $pin_y $riser_net 0]
         } elseif {$strip eq "middle"} {
             set x [lindex $column_x $column]
             set tap_net [clock_buffer clk_top_tap_$tap $tree_master [expr {$x + 3.0}] $pin_y \

@@ -160,10 +160,10 @@ export POST_GLOBAL_ROUTE_TCL   = $(TOP_FLOW_DIR)/grt_repair.tcl
 
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_rc.tcl
 
-# The routed ECO (eco.tcl) can repair hold left after its threshold swaps
-# to this margin (ps) with delay cells, and route only their nets again.
-# On top-13 its incremental global route stopped with GRT-0116
-# (congestion) after 49 hold endpoints had been repaired, so the repair is
-# off and the ECO makes threshold swaps only.
-export ECO_HOLD_REPAIR = 0
+# The routed ECO (eco.tcl) balances the clock by threshold swaps, then
+# buffers the nets over the slew limit and repairs hold to this margin (ps)
+# with delay cells, and routes only their nets again. The incremental
+# global route may end with congestion (GRT-0116 on top-13, after 49 hold
+# endpoints), which the detailed router then resolves.
+export ECO_REPAIR      = 1
 export ECO_HOLD_MARGIN = 5

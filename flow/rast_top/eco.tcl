@@ -1,9 +1,9 @@
 # ==========================================================================
-# eco.tcl : routed top, threshold swaps, hold and the router's markers
+# eco.tcl : routed top, clock balance, swaps and repairs
 # ==========================================================================
-# Threshold swaps keep every wire. Hold buffers and nets that the flow's
-# router left with a marker are routed again with every other wire kept;
-# that part runs only when there is something to route.
+# Threshold swaps keep every wire. Slew and hold buffers and nets that the
+# flow's router left with a marker are routed again with every other wire
+# kept; that part runs only when there is something to route.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design ../base/6_final.odb 5_route.sdc
@@ -31,15 +31,18 @@ proc report_state { title } {
 }
 
 report_state "before"
+source $::env(TOP_FLOW_DIR)/clock_vt_balance.tcl
+report_state "after the clock balance"
 source $::env(FLOW_COMMON)/vt_swap.tcl
 report_state "after threshold swaps"
 
 # --------------------------------------------------------------------------
-# Hold
+# Slew and hold repair
 # --------------------------------------------------------------------------
-# Hold left after the swaps is repaired with delay cells. Cells as they
-# stand are recorded first, so that only new ones move and only their nets
-# are routed again.
+# Long nets that routing left over the slew limit (counter strobes from the
+# partitions to u_perf on top-13) get buffers, and hold left after the
+# swaps gets delay cells. Cells as they stand are recorded first, so that
+# only new ones move and only their nets are routed again.
 set start_state [dict create]
 foreach inst [$block getInsts] {
   dict set start_state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
@@ -49,21 +52,26 @@ set partition_master [[ord::get_db] findMaster rast_part]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M6-M7
 
 set hold_worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set slew_pins [sta::max_slew_violation_count]
 set touched_nets {}
-# The hold repair is off (ECO_HOLD_REPAIR = 0) while the incremental
-# global route of the routed database stops with GRT-0116 (top-13).
-if {$::env(ECO_HOLD_REPAIR) && $hold_worst < $::env(ECO_HOLD_MARGIN)} {
+if {$::env(ECO_REPAIR) && ($hold_worst < $::env(ECO_HOLD_MARGIN) || $slew_pins > 0)} {
   remove_fillers
   # The partitions are CORE masters while the global router runs, as in
   # the flow's routing step (route_layers.tcl).
   $partition_master setType CORE
-  global_route -start_incremental
+  global_route -start_incremental -allow_congestion
   $partition_master setType BLOCK
+  repair_design -verbose
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
+  # Cells that kept their footprint stay where they are; resized and new
+  # ones are legalised around them.
   set locked {}
   foreach inst [$block getInsts] {
-    if {[dict exists $start_state [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    set name [$inst getName]
+    if {[dict exists $start_state $name] && [$inst getPlacementStatus] eq "PLACED"
+        && [regsub {_(L|R|SL)$} [lindex [dict get $start_state $name] 0] {}] eq
+           [regsub {_(L|R|SL)$} [[$inst getMaster] getName] {}]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -79,8 +87,14 @@ if {$::env(ECO_HOLD_REPAIR) && $hold_worst < $::env(ECO_HOLD_MARGIN)} {
 
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $start_state $name] && [dict get $start_state $name] eq
-        [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    if {[dict exists $start_state $name] && [lrange [dict get $start_state $name] 1 end] eq
+        [$inst getLocation] && [lindex [dict get $start_state $name] 0] eq [[$inst getMaster] getName]} {
+      continue
+    }
+    # a threshold swap keeps the footprint and every wire
+    if {[dict exists $start_state $name] && [lrange [dict get $start_state $name] 1 end] eq [$inst getLocation]
+        && [regsub {_(L|R|SL)$} [lindex [dict get $start_state $name] 0] {}] eq
+           [regsub {_(L|R|SL)$} [[$inst getMaster] getName] {}]} {
       continue
     }
     foreach iterm [$inst getITerms] {
@@ -118,7 +132,7 @@ foreach inst [$block getInsts] {
     incr added
   }
 }
-utl::info FLW 982 "eco: hold $hold_worst ps after the swaps, $added cells added, [llength $touched_nets] nets to route again"
+utl::info FLW 982 "eco: hold $hold_worst ps and $slew_pins slew pins after the swaps, $added cells added, [llength $touched_nets] nets to route again"
 
 # --------------------------------------------------------------------------
 # Supplies of kept cells
@@ -146,7 +160,7 @@ foreach inst $kept_cells {
 if {[llength $touched_nets]} {
   if {$added} {
     $partition_master setType CORE
-    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+    global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
     $partition_master setType BLOCK
   }
   for {set attempt 1} {1} {incr attempt} {
