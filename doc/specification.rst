@@ -238,8 +238,10 @@ restricted set from the installed kit and feeds the flow's dont-use list, and
 a check counts withdrawn cells in every netlist and database at both levels.
 The HB delay cells (xp67 drive) are allowed and are freed from the platform's
 default exclusion, because every SRAM input needs about 50 ps of hold. LVT is
-the primary threshold, so flip-flops and clock buffers are LVT. SLVT is held
-to 25% of the cells at each level.
+the primary threshold, so flip-flops and clock buffers are built in LVT. The
+top's routed ECO then gives its clock buffers LVT, RVT or SLVT to balance the
+extracted arrivals (section 7); clock gates keep LVT. SLVT is held to 25% of
+the cells at each level.
 
 5. Floorplan
 ============
@@ -390,19 +392,34 @@ delay outweighs the wire's, so longer stages give less delay than the 70 um
 stages of the first layout. The clock nets above the leaves are routed on M6
 and M7, whose resistance is about 60% of that of M4 and M5.
 
-The top's own registers hang on taps. The west strip has one tap at the
-trunk's corner. Each column buffer of the H-tree feeds a tap in the middle
-channel, and each half buffer feeds a riser over each of its columns' north
-partition on M7 to a tap in the north strip, so that each tree spans about
-one column. The top's own clock gates are cloned into groups of at most 16
+The top's own registers hang on taps. Each column buffer of the H-tree feeds
+a tap in the middle channel, and each half buffer feeds a riser over each of
+its columns' north partition on M7 to a tap in the north strip, so that each
+tree spans about one column. The west half buffer also feeds a riser back
+along the middle channel to the west strip's tap. That tap sat at the
+trunk's corner up to top-13, behind nine delay buffers, and its registers
+then came 44 to 69 ps before the north strip's at FF once balanced at SS,
+because a delay chain scales with the corner as cells do and the north
+strip's path as wire does. The top's own clock gates are cloned into groups of at most 16
 flip-flops within 24 um before the tree, as the partition's are, and the
 tree builder clusters the gates in fours within 50 um. Every tap, and the
 register clock at its pin, is delayed by buffers until its latest leaf
 reaches the partitions' mean register latency, and every earlier leaf is
-then padded to the same arrival. This balance is made once, at the tree
-step: a second balance after global route (top-12) read the trunk 96 ps
-later than the tree step did and left setup at -101.5 ps and hold at
--113.4 ps, so it was removed (design review, section 3, C4).
+then padded to the same arrival. This balance is made at the tree step
+and not again at global route: a second balance there (top-12) read the
+trunk 96 ps later than the tree step did and left setup at -101.5 ps and
+hold at -113.4 ps (design review, section 3, C4).
+
+The routed ECO balances the tree once more against the extracted arrivals,
+by threshold swaps alone, so that no wire changes. The trunk and the
+H-tree's root take SLVT, and the H-tree's half and column buffers the flavor
+that brings the latest partition pin earliest with the least spread. Each
+tap's tree is then walked from its riser or tap down, and each buffer takes
+the flavor that brings the mean arrival of the registers below it closest
+to the partitions' mean register arrival at SS and to the taps' mean at FF.
+The register clock aims at the same targets, since its edges align with
+``clk``'s. A slower flavor is refused where it would take a clock pin below
+it over 75 ps at SS.
 
 8. Port budgets
 ===============

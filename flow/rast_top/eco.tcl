@@ -51,11 +51,36 @@ foreach inst [$block getInsts] {
 set partition_master [[ord::get_db] findMaster rast_part]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M6-M7
 
+# Register clock pins over the clock slew limit of 60 ps at TT, taken as
+# 75 ps at SS: on top-13 u_rst_reg sat at the corner, 104 um from its leaf
+# buffer, with 97.0 ps at TT.
+set clock_slew_pins {}
+foreach pin [get_pins -hierarchical */CLK] {
+  if {[get_property $pin slew_max_rise] > 75.0} {
+    lappend clock_slew_pins [get_full_name $pin]
+  }
+}
+
 set hold_worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set slew_pins [sta::max_slew_violation_count]
 set touched_nets {}
-if {$::env(ECO_REPAIR) && ($hold_worst < $::env(ECO_HOLD_MARGIN) || $slew_pins > 0)} {
+if {$::env(ECO_REPAIR) && ($hold_worst < $::env(ECO_HOLD_MARGIN) || $slew_pins > 0
+                           || [llength $clock_slew_pins])} {
   remove_fillers
+
+  # a clock buffer beside each such pin
+  set index 0
+  foreach name $clock_slew_pins {
+    set box [[[$block findITerm $name] getInst] getBBox]
+    insert_buffer -load_pins [get_pins $name] -buffer_cell BUFx12f_ASAP7_75t_L \
+      -location [list [expr {double([$box xMin]) / [$block getDbUnitsPerMicron]}] [expr {double([$box yMin]) / [$block getDbUnitsPerMicron]}]] \
+      -buffer_name clk_slew_buffer_$index -net_name clk_slew_net_$index
+    # the tool appends a number to the names given
+    [[$block findITerm $name] getNet] setSigType CLOCK
+    incr index
+  }
+  utl::info FLW 986 "eco: $index clock buffers beside register clock pins over 75 ps at SS"
+
   # The partitions are CORE masters while the global router runs, as in
   # the flow's routing step (route_layers.tcl).
   $partition_master setType CORE
