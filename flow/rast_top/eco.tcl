@@ -191,11 +191,11 @@ if {[llength $touched_nets]} {
   for {set attempt 1} {1} {incr attempt} {
     set router_log ""
     set failed [catch {
-      tee -variable router_log {
-        detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
-          -output_maze $::env(RESULTS_DIR)/eco_maze.log \
-          -droute_end_iter 64 -verbose 1
-      }
+      # tee takes the command as a list and substitutes nothing in it
+      tee -variable router_log [list detailed_route \
+        -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+        -output_maze $::env(RESULTS_DIR)/eco_maze.log \
+        -droute_end_iter 64 -verbose 1]
     } message]
     if {!$failed} {
       break
