@@ -245,8 +245,10 @@ proc clock_vt::pin_cost {} {
 }
 
 clock_vt::report_pins "before"
-foreach name {clk_trunk_0 clk_trunk_1 clk_trunk_2 clk_htree_root} {
-  clock_vt::set_flavor [clock_vt::inst $name] SL
+foreach inst [$clock_vt::block getInsts] {
+  if {[regexp {^clk_(trunk_[0-9]+|htree_root)$} [$inst getName]]} {
+    clock_vt::set_flavor $inst SL
+  }
 }
 set clock_vt::htree {clk_htree_west clk_htree_east clk_htree_column0 clk_htree_column1
                      clk_htree_column2 clk_htree_column3}
