@@ -160,6 +160,7 @@ proc clock_vt::aim { inst pins target } {
   variable flavors
   variable swaps
   variable early_target
+  variable early_weight
   set start [flavor $inst]
   set start_slew [load_slew $inst]
   set best $start
@@ -169,7 +170,8 @@ proc clock_vt::aim { inst pins target } {
     if {$vt ne $start && [load_slew $inst] > max($::clock_vt::slew_limit, $start_slew)} {
       continue
     }
-    set error [expr {max(abs([mean_arrival $pins] - $target), abs([mean_early $pins] - $early_target))}]
+    set error [expr {max(abs([mean_arrival $pins] - $target),
+                         $early_weight * abs([mean_early $pins] - $early_target))}]
     if {$error < $best_error - 0.5 || ($vt eq $start && $error < $best_error + 0.5)} {
       set best $vt
       set best_error $error
@@ -303,6 +305,7 @@ clock_vt::report_taps "register clock before" [list reg $clock_vt::reg_roots] $c
 # The port budgets count from the registers' mean arrival at each corner,
 # so the fast scene's target is the mean of the taps' registers there; it
 # moves as the slow target is met, and two passes are made.
+set clock_vt::early_weight 1.0
 for {set pass 0} {$pass < 2} {incr pass} {
   set clock_vt::early_target [clock_vt::mean_early $clock_vt::tap_pins]
   foreach {name roots} $clock_vt::taps {
@@ -310,9 +313,12 @@ for {set pass 0} {$pass < 2} {incr pass} {
   }
 }
 # reg_clk's edges align with clk's, and the register file's crossings into
-# the core are timed, so the register clock aims at the core clock's
-# targets.
-set clock_vt::early_target [clock_vt::mean_early $clock_vt::tap_pins]
+# the core are timed, so the register clock aims at the core clock's slow
+# target. Its tree is a delay chain from its pin, which comes about 90 ps
+# before the taps at FF whatever its flavors: aimed at both corners on
+# top-14, it came 51 ps late at SS and left setup at -111.5 ps from the
+# register file into u_perf.
+set clock_vt::early_weight 0.0
 for {set pass 0} {$pass < 2} {incr pass} {
   clock_vt::aim_tree $clock_vt::reg_roots $clock_vt::target
 }

@@ -61,11 +61,32 @@ foreach pin [get_pins -hierarchical */CLK] {
   }
 }
 
+# Register clock pins more than 60 ps before their clock's mean at SS,
+# which the threshold balance cannot delay enough: on top-13
+# u_regs/wready_q came 107.1 ps before reg_clk's mean (port skew limit
+# 100 ps).
+set early_pins {}
+foreach clock {clk reg_clk} {
+  set pins {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {[get_full_name [get_property $pin clocks]] eq $clock} {
+      lappend pins $pin
+    }
+  }
+  set mean [mean_arrival $pins]
+  foreach pin $pins {
+    set lead [expr {$mean - [get_property $pin arrival_max_rise]}]
+    if {$lead > 60.0} {
+      lappend early_pins [list [get_full_name $pin] [expr {min(4, int(ceil(($lead - 30.0) / 25.0)))}]]
+    }
+  }
+}
+
 set hold_worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set slew_pins [sta::max_slew_violation_count]
 set touched_nets {}
 if {$::env(ECO_REPAIR) && ($hold_worst < $::env(ECO_HOLD_MARGIN) || $slew_pins > 0
-                           || [llength $clock_slew_pins])} {
+                           || [llength $clock_slew_pins] || [llength $early_pins])} {
   remove_fillers
 
   # a clock buffer beside each such pin
@@ -80,6 +101,21 @@ if {$::env(ECO_REPAIR) && ($hold_worst < $::env(ECO_HOLD_MARGIN) || $slew_pins >
     incr index
   }
   utl::info FLW 986 "eco: $index clock buffers beside register clock pins over 75 ps at SS"
+
+  # delay buffers, about 25 ps each at SS, in front of the early ones
+  set delays 0
+  foreach early $early_pins {
+    lassign $early name count
+    set box [[[$block findITerm $name] getInst] getBBox]
+    for {set step 0} {$step < $count} {incr step} {
+      insert_buffer -load_pins [get_pins $name] -buffer_cell BUFx4_ASAP7_75t_L \
+        -location [list [expr {double([$box xMin]) / [$block getDbUnitsPerMicron]}] [expr {double([$box yMin]) / [$block getDbUnitsPerMicron]}]] \
+        -buffer_name clk_early_buffer_$delays -net_name clk_early_net_$delays
+      [[$block findITerm $name] getNet] setSigType CLOCK
+      incr delays
+    }
+    utl::info FLW 987 [format "eco: %s %.1f ps, %d delay buffers" $name [get_property [get_pins $name] arrival_max_rise] $count]
+  }
 
   # The partitions are CORE masters while the global router runs, as in
   # the flow's routing step (route_layers.tcl).
