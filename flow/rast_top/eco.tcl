@@ -92,12 +92,17 @@ if {$::env(ECO_REPAIR) && ($hold_worst < $::env(ECO_HOLD_MARGIN) || $slew_pins >
   # a clock buffer beside each such pin
   set index 0
   foreach name $clock_slew_pins {
-    set box [[[$block findITerm $name] getInst] getBBox]
+    set iterm [$block findITerm [string map {\\ {}} $name]]
+    if {$iterm eq "NULL"} {
+      utl::warn FLW 988 "eco: no instance pin $name in the database, not buffered"
+      continue
+    }
+    set box [[$iterm getInst] getBBox]
     insert_buffer -load_pins [get_pins $name] -buffer_cell BUFx12f_ASAP7_75t_L \
       -location [list [expr {double([$box xMin]) / [$block getDbUnitsPerMicron]}] [expr {double([$box yMin]) / [$block getDbUnitsPerMicron]}]] \
       -buffer_name clk_slew_buffer_$index -net_name clk_slew_net_$index
     # the tool appends a number to the names given
-    [[$block findITerm $name] getNet] setSigType CLOCK
+    [$iterm getNet] setSigType CLOCK
     incr index
   }
   utl::info FLW 986 "eco: $index clock buffers beside register clock pins over 75 ps at SS"
@@ -106,12 +111,18 @@ if {$::env(ECO_REPAIR) && ($hold_worst < $::env(ECO_HOLD_MARGIN) || $slew_pins >
   set delays 0
   foreach early $early_pins {
     lassign $early name count
-    set box [[[$block findITerm $name] getInst] getBBox]
+    # the timer escapes brackets in its names, the database does not
+    set iterm [$block findITerm [string map {\\ {}} $name]]
+    if {$iterm eq "NULL"} {
+      utl::warn FLW 988 "eco: no instance pin $name in the database, not delayed"
+      continue
+    }
+    set box [[$iterm getInst] getBBox]
     for {set step 0} {$step < $count} {incr step} {
       insert_buffer -load_pins [get_pins $name] -buffer_cell BUFx4_ASAP7_75t_L \
         -location [list [expr {double([$box xMin]) / [$block getDbUnitsPerMicron]}] [expr {double([$box yMin]) / [$block getDbUnitsPerMicron]}]] \
         -buffer_name clk_early_buffer_$delays -net_name clk_early_net_$delays
-      [[$block findITerm $name] getNet] setSigType CLOCK
+      [$iterm getNet] setSigType CLOCK
       incr delays
     }
     utl::info FLW 987 [format "eco: %s %.1f ps, %d delay buffers" $name [get_property [get_pins $name] arrival_max_rise] $count]
