@@ -160,10 +160,12 @@ export POST_GLOBAL_ROUTE_TCL   = $(TOP_FLOW_DIR)/grt_repair.tcl
 
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_rc.tcl
 
-# The routed ECO (eco.tcl) balances the clock by threshold swaps, then
-# buffers the nets over the slew limit and repairs hold to this margin (ps)
-# with delay cells, and routes only their nets again. The incremental
-# global route may end with congestion (GRT-0116 on top-13, after 49 hold
-# endpoints), which the detailed router then resolves.
-export ECO_REPAIR      = 1
+# The routed ECO (eco.tcl) balances the clock by threshold swaps and makes
+# threshold swaps for setup and hold, which keep every wire. With
+# ECO_REPAIR = 1 it also buffers the nets over the slew limit, repairs hold
+# to ECO_HOLD_MARGIN (ps) with delay cells and routes the changed nets and
+# those with a router marker again. On top-14 that repair put an HB1xp67
+# on a counter strobe (setup -210.2 ps) and the marker's short stayed, so
+# the ECO kept is the one without it.
+export ECO_REPAIR      = 0
 export ECO_HOLD_MARGIN = 5

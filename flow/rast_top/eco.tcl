@@ -92,7 +92,7 @@ if {$::env(ECO_REPAIR) && ($hold_worst < $::env(ECO_HOLD_MARGIN) || $slew_pins >
   # a clock buffer beside each such pin
   set index 0
   foreach name $clock_slew_pins {
-    set iterm [$block findITerm [string map {\\ {}} $name]]
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
     if {$iterm eq "NULL"} {
       utl::warn FLW 988 "eco: no instance pin $name in the database, not buffered"
       continue
@@ -111,8 +111,7 @@ if {$::env(ECO_REPAIR) && ($hold_worst < $::env(ECO_HOLD_MARGIN) || $slew_pins >
   set delays 0
   foreach early $early_pins {
     lassign $early name count
-    # the timer escapes brackets in its names, the database does not
-    set iterm [$block findITerm [string map {\\ {}} $name]]
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
     if {$iterm eq "NULL"} {
       utl::warn FLW 988 "eco: no instance pin $name in the database, not delayed"
       continue
@@ -133,7 +132,11 @@ if {$::env(ECO_REPAIR) && ($hold_worst < $::env(ECO_HOLD_MARGIN) || $slew_pins >
   $partition_master setType CORE
   global_route -start_incremental -allow_congestion
   $partition_master setType BLOCK
+  # The delay cells are for hold alone: repair_design took an HB1xp67 as
+  # a wire buffer on top-14 (319 ps, 840 ps of slew into u_perf).
+  set_dont_use [get_lib_cells */HB*]
   repair_design -verbose
+  unset_dont_use [get_lib_cells */HB*]
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
   # Cells that kept their footprint stay where they are; resized and new
@@ -183,13 +186,15 @@ if {$::env(ECO_REPAIR) && ($hold_worst < $::env(ECO_HOLD_MARGIN) || $slew_pins >
 # --------------------------------------------------------------------------
 # top-12's route ended with u_perf/net9652 shorted on M6 to VSS over
 # u_part1; such nets are routed again.
-set handle [open $::env(REPORTS_DIR)/../base/5_route_drc.rpt]
-foreach {match name} [regexp -all -inline {net:(\S+)} [read $handle]] {
-  if {$name ni {VDD VSS}} {
-    lappend touched_nets $name
+if {$::env(ECO_REPAIR)} {
+  set handle [open $::env(REPORTS_DIR)/../base/5_route_drc.rpt]
+  foreach {match name} [regexp -all -inline {net:(\S+)} [read $handle]] {
+    if {$name ni {VDD VSS}} {
+      lappend touched_nets $name
+    }
   }
+  close $handle
 }
-close $handle
 
 set touched_nets [lsort -unique $touched_nets]
 foreach name $touched_nets {
