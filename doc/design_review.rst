@@ -128,14 +128,15 @@ runs.
         only delay, and the north taps have no delay              north leaves reach 539.6 to 552.7 ps against
         to remove.                                                540.0 ps at the tree step; the 619-sink north
                                                                   tap was not split.
-   C3   Port skew among the top's port registers is 56  serious   Partly: the cloned gates took port skew of clk  top-13 sign-off port skew: clk 64.0 ps,
-        ps at the tree step (limit 50 ps), and no step            from 91.5 to 64.0 ps at SS. No step balances    reg_clk 107.1 ps, open
-        balances them among themselves.                           port registers among themselves yet.
+   C3   Port skew among the top's port registers is 56  serious   The cloned gates took port skew of clk from     top-14 sign-off: port skew of clk and
+        ps at the tree step (limit 50 ps), and no step            91.5 to 64.0 ps at SS (top-13). The routed ECO  reg_clk passes at every corner
+        balances them among themselves.                           balances the taps by threshold swaps (top-14,
+                                                                  section 4).
    C4   The balance at global route took setup from     serious   The balance after global route is removed; the  top-13 sign-off: setup passes at SS
         -23.5 to -101.5 ps and hold from +1.6 to                  taps are balanced once, at the tree step
         -113.4 ps on global-route parasitics, with no             (top-13).
         repair before routing.
-   C5   A west-strip leaf drives 14 sinks over 222 um   serious   The tree builder clusters clock gates in fours  top-13 sign-off clock slew: 97.0 ps at TT on
+   C5   A west-strip leaf drives 14 sinks over 222 um   serious   The tree builder clusters clock gates in fours  top-14 sign-off clock slew: 91.3 ps at TT on
         of the strip, 121 ps of clock slew at TT with             within 50 um, where its default was 260 um      3 reg_clk pins (u_rst_reg/rst_q), open
         estimated wire.                                           (top-13).
    C6   The balance target adds the latency of the      minor     The target adds 1.05 times the views'           top-12 ECO log
@@ -151,3 +152,44 @@ from their original gate and SE from ``scan_en`` through buffers only, pass
 the clock in scan shift, and none is a withdrawn cell. The H-tree reaches
 the eight partition pins within 2.3 ps.
 
+4. Review of the west strip's riser and the routed clock balance
+================================================================
+
+The west strip's tap on a riser from the H-tree's west half buffer
+(specification, section 7) and the routed ECO's balance of the clock by
+threshold swaps were read against the requirements, the plan and section 3
+above by a reviewer who had no part in them, before the top was rebuilt
+from its tree step (top-14). The review found no case that breaks a
+requirement or a locked limit. The case for the change came from routed
+top-13, balanced at SS by a trial of the threshold balance: the west
+strip's registers then came 44 to 69 ps before the north taps' at FF, and
+the swaps to SLVT on the trunk took the partition pins from 352.9 to
+401.7 ps to 338.3 to 348.8 ps at SS.
+
+.. table:: West riser and threshold balance review findings
+
+   ===  ==============================================  ========  ==============================================  =============================================
+   ID   Failing case                                    Severity  Fix                                             Covered by
+   ===  ==============================================  ========  ==============================================  =============================================
+   W1   The balance walks the west strip from its tap,  serious   The walk starts the west strip at its riser,    top-14 ECO log
+        so the new riser never changes flavor, though             as it starts each north tap at its riser.
+        it moves all 1,940 west registers at once.
+   W2   The register clock stays a delay chain from     serious   The register clock aims at the core clock's     top-14 sign-off: hold, output hold and
+        its pin, so at FF it no longer tracks the                 target at SS. Aimed at both corners it came     reg_clk port skew pass at every corner
+        west strip's core clock, and hold on the                  51 ps late at SS and left setup at -111.5 ps
+        crossings from ``reg_clk`` may lose about                 into ``u_perf``.
+        60 ps.
+   W3   The west strip may now arrive after its         serious   None needed if the swaps reach it. The tree     top-14: 19.1 ps late at the tree step, 565.5
+        target, and the tree step can only delay.                 step's west-tap line is read before routing.    to 584.2 ps against 574.7 ps after the ECO
+   W4   Swaps to RVT slow the clock edges, and the      serious   A slower flavor is refused where a clock pin    top-14 sign-off clock slew: 91.3 ps at TT on
+        60 ps limit at TT is not timed in the ECO                 below it would pass 75 ps at SS.                u_rst_reg's 3 pins alone (C5), open
+        (C5 open at 97.0 ps).
+   W5   Sections 4 and 7 of the specification still     minor     Both sections describe the riser and the        specification, sections 4 and 7
+        give the west tap at the trunk's corner and               routed balance.
+        every clock buffer as LVT.
+   W6   The figures behind the change have no run       minor     The figures are those of the trial above and    runs/top-14
+        record and disagree between the comments.                 of runs/top-14; the comments use them.
+   W7   The trial's balance left -22.9 ps of hold on    minor     None in the tree. Hold at FF is read from the   top-14 sign-off: hold passes at FF; flat
+        ``m_axi_awready``, so the early west strip                top-14 sign-off and flat timing.                hold +1.4 ps at FF
+        does not explain all of top-13's -42.2 ps.
+   ===  ==============================================  ========  ==============================================  =============================================

@@ -378,7 +378,12 @@ top's clock gates were not cloned as the partition's are. With the gates
 cloned (top-13) they reached 539.6 to 552.7 ps at the tree step; routed,
 the top's registers spread from 509.8 to 643.9 ps and the partitions'
 latest pin came at 657.3 ps (own clock check, top-13), so the trunk's
-routed delay is still over its share.
+routed delay is still over its share. With the west riser and the routed
+ECO's threshold balance (top-14), the partition pins came at 376.1 to
+380.6 ps, the top's registers spread from 562.1 to 592.0 ps, the skew
+over both levels was 93.1 ps, and the latest partition pin, an SRAM
+clock, came at 635.9 ps: the partition's own tree now holds the insertion
+over its cap.
 
 Inside the partition, synthesis leaves one clock gate per enable, with up
 to 271 flip-flops behind it. Each gate is cloned into groups of at most 16

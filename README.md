@@ -11,9 +11,9 @@ target is ASAP7 with the restricted cell list at 1.0 GHz, slow corner
 (0.63 V, 100 C), built as a top level `rast_top` with eight placed copies of
 one hardened partition `rast_part`.
 
-![Routed top level](runs/top-13.png)
+![Routed top level](runs/top-14.png)
 
-The picture shows the routed top (run top-13) with its flops coloured by
+The picture shows the routed top (run top-14) with its flops coloured by
 unit: the eight partitions in two rows, the top row mirrored, the west strip
 with link, setup, binner and register file, the AXI4 master, the column load
 slices and the counters in the north strip, and the broadcast slices in the
@@ -24,8 +24,9 @@ middle channel, where each column's write-back buses are also gathered.
 The design is not signed off. The partition is signed off: its whole
 sign-off run on part-12 (part-11's flow, rebuilt on a new machine) gives
 SIGNOFF PASS, and every own check of the partition passes. The top (run
-top-13, on part-12's views) is routed to GDS and has had its sign-off run;
-it is not signed off, and each miss stands in `signoff/pending` with its
+top-14, on part-12's views, rebuilt at 8 threads with `make top-eco
+ORFS_CORES=8`) is routed to GDS and has had its whole sign-off run; it is
+not signed off, and each miss stands in `signoff/pending` with its
 figure. The figures come from the runs named in each row, with records in
 `runs/` and the table of runs in `runs/runs.csv`.
 
@@ -41,31 +42,36 @@ Closed:
 - Partition `rast_part` signed off (part-12): setup +14.9 ps at SS, hold
   +1.8 ps at FF, utilization 51.5%, with its clock gates cloned into groups
   of 16 flip-flops (part-11: mean clock latency from 255.5 to 186.7 ps).
-- Top (top-13): setup at SS, LVS, routing, the power grid and IR drop,
-  DRC and the other sign-off checks listed in runs/top-13 pass (its
-  verdict is SIGNOFF FAIL, on the misses below and on pending rows of
-  top-12 that no longer failed and were removed after the run); the top's
-  own clock gates are cloned as the partition's are.
+- Top (top-14): hold at every corner, output setup and hold, port skew of
+  both clocks, LVS, the power grid, IR drop and the other sign-off checks
+  listed in runs/top-14 pass. The west strip's clock tap hangs on a riser
+  from the H-tree, and the routed ECO balances the clock by threshold
+  swaps against the extracted arrivals (skew across both levels 93.1 ps,
+  own check).
 - Hand-off views (`make handoff`), built and read back on the part-12 and
   top-13 databases (397 s, every view read back, no check failed).
 - The project's own checks (flat timing, clock insertion and skew,
   floorplan figures, cell count, scan shift, four-state reset), each seen
   failing on bad inputs (runs/checks.rst).
 
-Open (top-13, figures in the table below and in `signoff/pending`):
+Open (top-14, figures in the table below and in `signoff/pending`):
 
-- Core clock insertion 657.3 ps against 595 ps and skew 147.5 ps against
-  100 ps: the routed trunk and H-tree reach the partition pins about 70 ps
-  after their estimate at the tree step.
-- Top timing: output setup -13.6 ps (read-pointer copies to
-  `m_axi_wdata`), hold -42.2 ps at FF on 58 endpoints behind
-  `m_axi_awready`, output hold -0.6 ps on `s_axil_wready`, port skew
-  64.0 ps (clk) and 107.1 ps (reg_clk), clock slew 97.0 ps at TT on three
-  pins, 135 pins over the slew limit (counter strobes to `u_perf`).
-- The routed ECO's hold repair is off: its incremental global route stopped
-  with GRT-0116 on top-13.
-- Flat timing: -10.5 ps setup and -42.8 ps hold at FF, on the same paths
-  as the top's own sign-off.
+- Core clock insertion 635.9 ps against 595 ps: the partition's latest
+  SRAM clock pin comes about 255 ps after its pin, against the budget's
+  235 ps, and the trunk and H-tree are in SLVT already.
+- Top timing: setup -0.3 ps at SS on one endpoint (`rst_n` to
+  `u_axi/w_wptr_q[0]`); 197 pins over the slew limit at SS, buffer pairs
+  between the north strip and the middle channel that the router takes
+  through the column channels on M3; clock slew 91.3 ps at TT on three
+  pins (`u_rst_reg/rst_q`); one short on M6 left by the router
+  (`perf_clear` against `u_part0`).
+- The routed ECO's repair with new cells (`ECO_REPAIR = 1`) is off: on
+  top-14 its `repair_design` took a delay cell as a wire buffer (setup
+  -210.2 ps). That has been corrected and not run again.
+- Flat timing: setup -11.7 ps at SS from `u_part4` into `u_axi`, which
+  the top's sign-off meets through the partition's view; hold passes.
+- The hand-off views were last built on top-13, and the release (`make
+  signoff` from a clean checkout) has not been made.
 
 RTL freeze: the RTL of both levels is frozen since the commit titled
 "RTL freeze". The last changes before it came from sign-off's rtl
@@ -87,19 +93,19 @@ and the run that gave it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained point rate | 350 points per 1,000 cycles | 422 | bench `test=workload`, part-12 and top-13 sign-off |
+| Sustained point rate | 350 points per 1,000 cycles | 422 | bench `test=workload`, part-12 and top-14 sign-off |
 | Partition setup at SS, routed, sign-off | >= 0 | +14.9 ps | part-12 |
 | Partition hold at FF, routed, sign-off | >= 0 | +1.8 ps | part-12 |
-| Top setup at SS, routed, sign-off | >= 0 | met; output setup -13.6 ps (41 endpoints) | top-13 after its ECO |
-| Top hold at FF, routed, sign-off | >= 0 | -42.2 ps (58 endpoints); output hold -0.6 ps (2) | top-13 after its ECO |
-| Flat setup and hold across the hierarchy | >= 0 | -10.5 ps setup at SS, -42.8 ps hold at FF | top-13, own check |
+| Top setup at SS, routed, sign-off | >= 0 | -0.3 ps (1 endpoint); output setup met | top-14 after its ECO |
+| Top hold at FF, routed, sign-off | >= 0 | met; output hold met | top-14 after its ECO |
+| Flat setup and hold across the hierarchy | >= 0 | -11.7 ps setup at SS, hold +1.4 ps at FF | top-14, own check |
 | Partition utilization | 53% | 51.5% routed | part-12, own check |
-| Channels between partitions | at most 12 um | 11.88 um between rows, 5.94 um between columns | top-13, own check |
-| SLVT share | at most 25% per level | partition 10.0%, top 17.8% | part-12, top-13 |
-| Withdrawn cells | 0 | 0 in every netlist and database of both levels | part-12, top-13 |
-| Core clock insertion from the corner pin | at most 595 ps | 657.3 ps | top-13, own check |
-| Clock skew, top and partitions | at most 100 ps | 147.5 ps | top-13, own check |
-| Static IR drop | 1.0% partition, 2.0% top | partition 0.83% VSS, 0.76% VDD; top 0.83% VSS, 0.74% VDD | part-12, top-13 (sign-off ir logs) |
+| Channels between partitions | at most 12 um | 11.88 um between rows, 5.94 um between columns | top-14, own check |
+| SLVT share | at most 25% per level | partition 10.0%, top 18.2% | part-12, top-14 |
+| Withdrawn cells | 0 | 0 in every netlist and database of both levels | part-12, top-14 |
+| Core clock insertion from the corner pin | at most 595 ps | 635.9 ps | top-14, own check |
+| Clock skew, top and partitions | at most 100 ps | 93.1 ps | top-14, own check |
+| Static IR drop | 1.0% partition, 2.0% top | partition 0.83% VSS, 0.76% VDD; top 0.83% VSS, 0.74% VDD | part-12, top-14 (sign-off ir logs) |
 | Line and branch coverage | 90% | partition 99.7%, 99.0%; top passes | part-11, top-13 |
 | Mutants caught | 85% (70% control) | partition 96.7% (85.0% control) | part-11 |
 | Scan shift through every chain | no mismatch | 0 mismatches, 8 partition and 9 top chains | top-13, own check |
