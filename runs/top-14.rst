@@ -130,13 +130,18 @@ the run from the flow's final report):
    OPEN  electrical   slew/func/SS: 197 pins over; worst gather_rise_328/A 0.5923 ns
                       slew/func/TT: 109 pins over; slew/func/FF: 92 pins over
    OPEN  routing      rules/Short/M6: inst:u_part0 and perf_clear at 20.178 237.392 um
-   PASS  hold at SS, TT and FF (worst +3.5 ps at FF), output setup and output hold
-                      (top-13: -42.2, -13.6 and -0.6 ps)
+   PASS  hold at SS, TT and FF (+3.5 ps at FF), output setup and output hold
+         (top-13: -42.2, -13.6 and -0.6 ps); hold_slack_ns 0.001395 over all checks
    PASS  port skew of clk and reg_clk at every corner (top-13: 64.0 and 107.1 ps at SS)
    PASS  grid, ir (VSS 0.83%, VDD 0.74%), lvs
-   @DRC@
+   PASS  drc          3 of 3 items passed, 1995 s
+   PASS  lock, design, bench, placement, size, coverage, structure, equiv,
+         parasitics, corners, crossings, macros, gatesim, exceptions,
+         constrained, sdc, rtl, power, mutants, levels, goals, faults
+   SIGNOFF OPEN rast_top (not signed off): 26 passed; open: routing, slack, clocks, electrical
 
-Every item that failed is listed in the pending list.
+Every item that failed is listed in the pending list, so the verdict is
+OPEN. The pending rows were then rewritten with sign-off's figures.
 
 6. Own checks
 =============
@@ -155,7 +160,8 @@ Every item that failed is listed in the pending list.
    flat_timing: shift SS hold  WNS      1.9 ps, shift FF passes
    floorplan_measure: PASS
    scan_shift: PASS
-   @OWNREST@
+   cell_count: PASS (top 41,263 cells, 18.2% SLVT, no withdrawn cell)
+   xprop: PASS
 
 Skew across both levels now meets its limit. The insertion is set by the
 partition's own tree: its latest SRAM clock pin comes about 255 ps after

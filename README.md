@@ -25,9 +25,10 @@ The design is not signed off. The partition is signed off: its whole
 sign-off run on part-12 (part-11's flow, rebuilt on a new machine) gives
 SIGNOFF PASS, and every own check of the partition passes. The top (run
 top-14, on part-12's views, rebuilt at 8 threads with `make top-eco
-ORFS_CORES=8`) is routed to GDS and has had its whole sign-off run; it is
-not signed off, and each miss stands in `signoff/pending` with its
-figure. The figures come from the runs named in each row, with records in
+ORFS_CORES=8`) is routed to GDS and has had its whole sign-off run, whose
+verdict is SIGNOFF OPEN: 26 checks pass, and routing, slack, clocks and
+electrical are open on the misses that `signoff/pending` lists with their
+figures. The figures come from the runs named in each row, with records in
 `runs/` and the table of runs in `runs/runs.csv`.
 
 Closed:
@@ -49,7 +50,7 @@ Closed:
   swaps against the extracted arrivals (skew across both levels 93.1 ps,
   own check).
 - Hand-off views (`make handoff`), built and read back on the part-12 and
-  top-13 databases (397 s, every view read back, no check failed).
+  top-14 databases (292 s, every view read back, no check failed).
 - The project's own checks (flat timing, clock insertion and skew,
   floorplan figures, cell count, scan shift, four-state reset), each seen
   failing on bad inputs (runs/checks.rst).
@@ -70,8 +71,7 @@ Open (top-14, figures in the table below and in `signoff/pending`):
   -210.2 ps). That has been corrected and not run again.
 - Flat timing: setup -11.7 ps at SS from `u_part4` into `u_axi`, which
   the top's sign-off meets through the partition's view; hold passes.
-- The hand-off views were last built on top-13, and the release (`make
-  signoff` from a clean checkout) has not been made.
+- The release (`make signoff` from a clean checkout) has not been made.
 
 RTL freeze: the RTL of both levels is frozen since the commit titled
 "RTL freeze". The last changes before it came from sign-off's rtl
@@ -106,10 +106,10 @@ and the run that gave it.
 | Core clock insertion from the corner pin | at most 595 ps | 635.9 ps | top-14, own check |
 | Clock skew, top and partitions | at most 100 ps | 93.1 ps | top-14, own check |
 | Static IR drop | 1.0% partition, 2.0% top | partition 0.83% VSS, 0.76% VDD; top 0.83% VSS, 0.74% VDD | part-12, top-14 (sign-off ir logs) |
-| Line and branch coverage | 90% | partition 99.7%, 99.0%; top passes | part-11, top-13 |
+| Line and branch coverage | 90% | partition 99.7%, 99.0%; top passes | part-11, top-14 |
 | Mutants caught | 85% (70% control) | partition 96.7% (85.0% control) | part-11 |
-| Scan shift through every chain | no mismatch | 0 mismatches, 8 partition and 9 top chains | top-13, own check |
-| Outline | partition 16,234 um2, top 160,589 um2 | 16,233.7 um2 and 160,588 um2 | part-12, top-13 |
+| Scan shift through every chain | no mismatch | 0 mismatches, 8 partition and 9 top chains | top-14, own check |
+| Outline | partition 16,234 um2, top 160,589 um2 | 16,233.7 um2 and 160,588 um2 | part-12, top-14 |
 
 The partition's die is 130.14 x 124.74 um (16,233.7 um2) with a core of
 15,687.8 um2. The top's die is 558.47 x 287.55 um (160,588 um2) with a core
@@ -156,8 +156,8 @@ layout pictures are in `runs/`, with the table of runs in `runs/runs.csv`.
 `make handoff` writes the views for chip integration into `build/handoff`
 from the two ECO databases that sign-off reads, and then reads every view
 back. The design is not signed off (see Status), so the views are those of
-the best routed databases. On the databases of part-12 and top-13 the target
-took 397 s with two threads, while the top's sign-off ran beside it.
+the best routed databases. On the databases of part-12 and top-14 the target
+took 292 s, while the top's sign-off ran beside it.
 
 The following table lists the views.
 
