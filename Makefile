@@ -30,16 +30,18 @@ model-test:
 # --------------------------------------------------------------------------
 # Both levels to GDS after their ECOs, the sign-off command on each and the
 # project's own checks. Every step after the builds runs, and the target
-# fails if any did.
+# fails if any did. SIGNOFF_ARGS passes flags to the sign-off command, such
+# as --release for a release run (nothing may be open).
 SIGNOFF_JOBS ?= 8
+SIGNOFF_ARGS ?=
 
 signoff:
 	$(MAKE) --no-print-directory part-eco ORFS_CORES=$(SIGNOFF_JOBS)
 	$(MAKE) --no-print-directory top-eco ORFS_CORES=$(SIGNOFF_JOBS)
 	$(MAKE) --no-print-directory top-signoff-views
 	@failed=; \
-	signoff run signoff/rast_part.toml -j $(SIGNOFF_JOBS) || failed="$$failed rast_part"; \
-	signoff run signoff/rast_top.toml -j $(SIGNOFF_JOBS) || failed="$$failed rast_top"; \
+	signoff run signoff/rast_part.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed="$$failed rast_part"; \
+	signoff run signoff/rast_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed="$$failed rast_top"; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
 	echo "signoff: failed:$${failed:- none}"; \
 	test -z "$$failed"
