@@ -16,6 +16,61 @@ source $::env(TOP_FLOW_DIR)/clock_procs.tcl
 set delay_step 25.0
 
 # ==========================================================================
+# Far register clock pins
+# ==========================================================================
+
+# The tree builder hung u_rst_reg's register at the southwest corner on a
+# leaf 104.9 um away, which put 91.3 ps of clock slew on it at TT against
+# 60 ps once routed (top-14); the next farthest register pin was 78.6 um
+# from its driver and passed. A clock buffer halfway along each such wire
+# quarters its RC.
+set far_limit 90.0
+set repeater_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set repeated 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isSequential]} {
+        continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+        continue
+    }
+    set net [$clock_pin getNet]
+    set driver NULL
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} {
+            set driver $iterm
+        }
+    }
+    if {$driver eq "NULL"} {
+        continue
+    }
+    set sink_box   [$inst getBBox]
+    set driver_box [[$driver getInst] getBBox]
+    set distance [expr {double(abs([$sink_box xMin] - [$driver_box xMin])
+                               + abs([$sink_box yMin] - [$driver_box yMin])) / $dbu}]
+    if {$distance <= $far_limit} {
+        continue
+    }
+    set repeater [odb::dbInst_create $block $repeater_master clk_far_repeater_$repeated]
+    $repeater setLocation [expr {([$sink_box xMin] + [$driver_box xMin]) / 2}] \
+                          [expr {([$sink_box yMin] + [$driver_box yMin]) / 2}]
+    $repeater setPlacementStatus PLACED
+    set out [odb::dbNet_create $block clk_far_repeater_${repeated}_out]
+    $out setSigType CLOCK
+    $clock_pin disconnect
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm Y] connect $out
+    $clock_pin connect $out
+    $repeater setDoNotTouch 1
+    utl::info FLW 959 [format "clock: repeater halfway to %s, %.1f um from %s" \
+        [$inst getName] $distance [[$driver getInst] getName]]
+    incr repeated
+}
+utl::info FLW 959 "clock: $repeated register clock pins more than $far_limit um from their driver repeated"
+estimate_parasitics -placement
+
+# ==========================================================================
 # Top registers against the partitions
 # ==========================================================================
 
