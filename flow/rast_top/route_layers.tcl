@@ -36,9 +36,14 @@ $::partition_master setType CORE
 # by 10% instead of 25%, so that every net across the north row runs on
 # M7. Closing M2 to M6 in the channels as well left the router at 50
 # overflow iterations, and M3 and M5 closed with M7 at 10% converged in 10
-# (global-route probes on top-14's tree).
+# (global-route probes on top-14's tree). A region closes only the gcells
+# (0.54 um) that lie inside it, so each region reaches 0.6 um beyond its
+# edge: without that, the gcells across each partition edge kept M3 and
+# M5, and 12 of the 1,024 gather rises still ran there; with it, none does
+# (probes on top-15's tree).
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set side_margin 1.62
+set gcell_pad 0.6
 set rows [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] ne "rast_part"} {
@@ -48,9 +53,9 @@ foreach inst [[ord::get_db_block] getInsts] {
     lassign [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
                   [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]] x0 y0 x1 y1
     foreach layer {M2 M3 M4 M5 M6} {
-        set_global_routing_region_adjustment [list $x0 $y0 [expr {$x0 + $side_margin}] $y1] \
+        set_global_routing_region_adjustment [list [expr {$x0 - $gcell_pad}] $y0 [expr {$x0 + $side_margin}] $y1] \
             -layer $layer -adjustment 1.0
-        set_global_routing_region_adjustment [list [expr {$x1 - $side_margin}] $y0 $x1 $y1] \
+        set_global_routing_region_adjustment [list [expr {$x1 - $side_margin}] $y0 [expr {$x1 + $gcell_pad}] $y1] \
             -layer $layer -adjustment 1.0
     }
     dict lappend rows $y0 [list $x0 $x1 $y1]
@@ -64,7 +69,7 @@ for {set i 0} {$i < [llength $north_row] - 1} {incr i} {
     lassign [lindex $north_row $i] - channel_x0 top_y
     set channel_x1 [lindex $north_row [expr {$i + 1}] 0]
     foreach layer {M3 M5} {
-        set_global_routing_region_adjustment [list $channel_x0 $north_y $channel_x1 $top_y] \
+        set_global_routing_region_adjustment [list [expr {$channel_x0 - $gcell_pad}] $north_y [expr {$channel_x1 + $gcell_pad}] $top_y] \
             -layer $layer -adjustment 1.0
     }
     utl::info FLW 958 [format "route_layers: north channel %.2f-%.2f um closed on M3 and M5" \
