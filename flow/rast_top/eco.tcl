@@ -128,7 +128,9 @@ if {$::env(ECO_REPAIR) && ($hold_worst < $::env(ECO_HOLD_MARGIN) || $slew_pins >
   }
 
   # The partitions are CORE masters while the global router runs, as in
-  # the flow's routing step (route_layers.tcl).
+  # the flow's routing step (route_layers.tcl), with the same closed
+  # regions.
+  source $::env(TOP_FLOW_DIR)/route_regions.tcl
   $partition_master setType CORE
   global_route -start_incremental -allow_congestion
   $partition_master setType BLOCK
