@@ -71,7 +71,7 @@ Open (top-14, figures in the table below and in `signoff/pending`):
   -210.2 ps). That has been corrected and not run again.
 - Flat timing: setup -11.7 ps at SS from `u_part4` into `u_axi`, which
   the top's sign-off meets through the partition's view; hold passes.
-- The release (`make signoff` from a clean checkout) has not been made.
+- The release run reproduces these misses (section Release 1.0).
 
 RTL freeze: the RTL of both levels is frozen since the commit titled
 "RTL freeze". The last changes before it came from sign-off's rtl
@@ -85,6 +85,35 @@ copies a column (top-11, sign-off), and the AXI4 master's read-pointer
 copies reset from the registered north reset (top-12, sign-off: setup
 -37.0 ps from `rst_n`). A later change to `rtl/` needs a reason from a
 report, a review or a failing test, given in its commit message.
+
+## Release 1.0
+
+Release 1.0 is commit 907b6d0 with this README. Its figures come from one
+`make signoff SIGNOFF_ARGS=--release` in a clean clone of 907b6d0, with
+`build/` empty at the start, on 2026-12-24. The design is not signed off:
+the top fails sign-off's release bars on the items listed under Status.
+
+| Level or step | Verdict | Open items |
+|---|---|---|
+| `rast_part`, `signoff run --release` | SIGNOFF PASS (28 passed) | none |
+| `rast_top`, `signoff run --release` | SIGNOFF FAIL (26 passed) | routing (one short on M6, `perf_clear` against `u_part0`), slack (setup -0.3 ps at SS, `rst_n` to `u_axi/w_wptr_q[0]`), clocks (slew 91.3 ps at TT on `u_rst_reg/rst_q`), electrical (197 pins over 320 ps of slew at SS, worst `gather_rise_328/A` at 592.3 ps) |
+| own checks | fail | flat timing (setup -11.7 ps at SS in func), clock tree (insertion 635.9 ps against 595 ps; skew 93.1 ps passes); scan shift, four-state reset, floorplan figures and cell count pass |
+
+The top's failing items and the own checks' figures equal those of run
+top-14, and the record check of each level (its main figures within 2% of
+`runs/signoff.csv`) passes, so the rebuild from a clean checkout at 8
+threads reproduces the results that the records of part-12 and top-14
+describe. With `--release` the pending list does not count, so the top's
+verdict is FAIL where the run record of top-14 reads OPEN.
+
+Wall time: 4:49:18 in all. The run was stopped once by mistake, during the
+top's detailed routing (1:53:10 from the start), and the same command was
+run again in the same clone (2:56:08). The second run took the builds up
+from the top's detailed routing, and ran the partition's ECO and its
+finishing steps again before that, since their make targets always run.
+
+`make handoff` then built every hand-off view in the same clone from the
+released databases and read each one back (226 s, exit status 0).
 
 ## Targets
 
