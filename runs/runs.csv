@@ -23,3 +23,4 @@ top-12,2026-12-23,rast_top,1bc958c to 9ca49ec,6_final (eco),-37.0 (sign-off SS),
 part-12,2026-12-23,rast_part,fca667a (flow of 38e31bc),6_final (eco),+14.9 (sign-off SS),0,+1.8 (sign-off FF),0,0,39490,n/a,part-12.rst
 top-13,2026-12-24,rast_top,bf2e379 to ddc39e3,6_final (eco),met; output -13.6 (sign-off SS),-210.6 (outputs),-42.2 (sign-off FF),0,0,41208,n/a,top-13.rst
 top-14,2026-12-24,rast_top,682cd2c to bf54ae6,6_final (eco),-0.3 (sign-off SS),-0.3,+1.4 (sign-off),0,1 (router short),41263,n/a,top-14.rst
+top-15,2026-12-24,rast_top,046d6b3 to 533f13f,6_final (eco),+1.2 (flow SS; no sign-off run),0 (flow),-8.5 (flow),0,0,41161,n/a,top-15.rst

@@ -72,6 +72,15 @@ Open (top-14, figures in the table below and in `signoff/pending`):
 - Flat timing: setup -11.7 ps at SS from `u_part4` into `u_axi`, which
   the top's sign-off meets through the partition's view; hold passes.
 - The release run reproduces these misses (section Release 1.0).
+- Run top-15 (after the release, not yet signed off as a whole): the
+  top rebuilt from its tree step with the north row's channels and the
+  partitions' side margins closed to the global router below M7, and a
+  clock repeater on the farthest register clock wire. Sign-off's slack,
+  electrical, clocks and routing checks alone (runs/top-15) read setup
+  met, no router marker, 64 slew pins at SS (worst 820 ps, counter
+  strobes into `u_perf`), clock slew 71.1 ps on two pins and hold -3.6 ps
+  at FF on five endpoints; the rows of `signoff/pending` and the table
+  below stay top-14's until its whole sign-off run.
 
 RTL freeze: the RTL of both levels is frozen since the commit titled
 "RTL freeze". The last changes before it came from sign-off's rtl
