@@ -23,8 +23,11 @@ set delay_step 25.0
 # leaf 104.9 um away, which put 91.3 ps of clock slew on it at TT against
 # 60 ps once routed (top-14); the next farthest register pin was 78.6 um
 # from its driver and passed. A clock buffer halfway along each such wire
-# quarters its RC.
-set far_limit 90.0
+# quarters its RC. On top-15, u_credit_slice/credit_q[4] and [5], 76.9 and
+# 76.7 um from their leaf, reached 71.1 ps at TT once routed, so the limit
+# is 70 um, which takes in those two, gate_clone_66 (78.6 um) and
+# u_bcast_slice1/_234_ (76.5 um); the next register is 58.9 um away.
+set far_limit 70.0
 set repeater_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set repeated 0
 foreach inst [$block getInsts] {

@@ -24,6 +24,17 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 
+# Repeaters at the turns and along the straight legs of long two-pin nets
+# (long_nets.tcl), then the resizer again for the legs.
+source $::env(TOP_FLOW_DIR)/long_nets.tcl
+estimate_parasitics -global_routing
+global_route -start_incremental
+if {[long_net_repeaters grt_long 200.0 200.0]} {
+  repair_design -verbose
+}
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_long_nets.rpt
+
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
 global_route -start_incremental
@@ -35,6 +46,16 @@ global_route -start_incremental
 repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -verbose
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_hold.rpt
+
+# Nets that setup and hold repair made long, and nets close to the slew
+# limit: on top-15 the hold buffer hold10716, a BUFx2 in front of 46
+# scan-enable pins, read under 320 ps here and 330 ps once routed.
+estimate_parasitics -global_routing
+global_route -start_incremental
+long_net_repeaters grt_tail 200.0 200.0
+repair_design -slew_margin 10 -verbose
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_final_repair.rpt
 
 estimate_parasitics -global_routing
 report_worst_slack -max
