@@ -60,7 +60,14 @@ proc clock_leaves {root_net} {
 proc delay_chain {name net loads count x y} {
     set block  [ord::get_db_block]
     set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+    # A load may be a kept clock repeater (clock_post.tcl), whose pins odb
+    # will not disconnect while it is kept (ODB-0370).
+    set kept {}
     foreach load $loads {
+        if {[[$load getInst] isDoNotTouch]} {
+            [$load getInst] setDoNotTouch 0
+            lappend kept [$load getInst]
+        }
         $load disconnect
     }
     for {set index 0} {$index < $count} {incr index} {
@@ -76,5 +83,8 @@ proc delay_chain {name net loads count x y} {
     }
     foreach load $loads {
         $load connect $net
+    }
+    foreach inst $kept {
+        $inst setDoNotTouch 1
     }
 }

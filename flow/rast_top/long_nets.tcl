@@ -207,12 +207,12 @@ proc long_net_repeaters {prefix spacing_um corner_um {only {}} {dry_run 0}} {
                 # the tool appends a number to the names given: the new
                 # repeater is the driver of the load's net now
                 set new_net [get_nets -of_objects $load_pin]
-                lappend candidates [$block findNet [get_full_name $new_net]]
+                lappend candidates [sta::sta_to_db_net $new_net]
                 set repeater [get_cells -of_objects [get_pins -of_objects $new_net -filter "direction==output"]]
                 set load_pin [get_pins [get_full_name $repeater]/A]
                 incr added
             }
-            lappend candidates [$block findNet [get_full_name [get_nets -of_objects $load_pin]]]
+            lappend candidates [sta::sta_to_db_net [get_nets -of_objects $load_pin]]
         }
     }
     utl::info FLW 993 "long_nets: $added repeaters, straight runs over $spacing_um um and turns over $corner_um um"
