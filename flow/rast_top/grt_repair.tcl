@@ -41,21 +41,23 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -verbose
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_hold.rpt
-
-# Nets that setup and hold repair made long, and nets close to the slew
-# limit: on top-15 the hold buffer hold10716, a BUFx2 in front of 46
-# scan-enable pins, read under 320 ps here and 330 ps once routed.
+# Nets that setup repair made long, and nets close to the slew limit: on
+# top-15 the hold buffer hold10716, a BUFx2 in front of 46 scan-enable
+# pins, read under 320 ps here and 330 ps once routed. This comes before
+# the hold repair: after it (top-16's first global route), its 46 buffers
+# took hold from +2.6 to -19.6 ps.
 estimate_parasitics -global_routing
 global_route -start_incremental
 long_net_repeaters grt_tail 200.0 200.0
 repair_design -slew_margin 10 -verbose
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_final_repair.rpt
+
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -verbose
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_hold.rpt
 
 estimate_parasitics -global_routing
 report_worst_slack -max
