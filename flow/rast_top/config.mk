@@ -163,9 +163,12 @@ export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_rc.tcl
 # The routed ECO (eco.tcl) balances the clock by threshold swaps and makes
 # threshold swaps for setup and hold, which keep every wire. With
 # ECO_REPAIR = 1 it also buffers the nets over the slew limit, repairs hold
-# to ECO_HOLD_MARGIN (ps) with delay cells and routes the changed nets and
-# those with a router marker again. On top-14 that repair put an HB1xp67
-# on a counter strobe (setup -210.2 ps) and the marker's short stayed, so
-# the ECO kept is the one without it.
-export ECO_REPAIR      = 0
-export ECO_HOLD_MARGIN = 5
+# to ECO_HOLD_MARGIN (ps) with delay cells, gives hold paths from the
+# inputs ECO_PORT_HOLD_MARGIN, and routes the changed nets and those with a
+# router marker again. On top-14 that repair put an HB1xp67 on a counter
+# strobe (setup -210.2 ps), since fixed by leaving the delay cells out of
+# it; on top-15 it timed the nets it changed with wire-load models, since
+# fixed by a placement estimate under the SPEF.
+export ECO_REPAIR      = 1
+export ECO_HOLD_MARGIN = 2
+export ECO_PORT_HOLD_MARGIN = 15

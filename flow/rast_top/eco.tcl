@@ -17,7 +17,10 @@ source $::env(FUNC_SDC_FILE)
 set_propagated_clock [all_clocks]
 
 # The final report's SPEF is read once for each corner, as in the
-# partition's ECO.
+# partition's ECO. The nets that the ECO changes lose their parasitics and
+# are timed with wire-load models from then on (EST-0027); a placement
+# estimate under the SPEF is refused by the estimator once cells are
+# inserted (EST-0104, inconsistent parasitics state).
 set spef $::env(RESULTS_DIR)/../base/6_final.spef
 read_spef -corner slow $spef
 read_spef -corner fast $spef
@@ -61,10 +64,13 @@ foreach pin [get_pins -hierarchical */CLK] {
   }
 }
 
-# Register clock pins more than 60 ps before their clock's mean at SS,
+# Register clock pins more than 100 ps before their clock's mean at SS,
 # which the threshold balance cannot delay enough: on top-13
 # u_regs/wready_q came 107.1 ps before reg_clk's mean (port skew limit
-# 100 ps).
+# 100 ps). The limit was 60 ps up to top-15, where 24 pins of u_regs lay
+# 60 to 90 ps early here while sign-off's port skew passed; the delay
+# buffers are timed with wire-load models once inserted, so only pins
+# beyond the port skew limit itself get them.
 set early_pins {}
 foreach clock {clk reg_clk} {
   set pins {}
@@ -76,7 +82,7 @@ foreach clock {clk reg_clk} {
   set mean [mean_arrival $pins]
   foreach pin $pins {
     set lead [expr {$mean - [get_property $pin arrival_max_rise]}]
-    if {$lead > 60.0} {
+    if {$lead > 100.0} {
       lappend early_pins [list [get_full_name $pin] [expr {min(4, int(ceil(($lead - 30.0) / 25.0)))}]]
     }
   }
@@ -85,7 +91,7 @@ foreach clock {clk reg_clk} {
 set hold_worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set slew_pins [sta::max_slew_violation_count]
 set touched_nets {}
-if {$::env(ECO_REPAIR) && ($hold_worst < $::env(ECO_HOLD_MARGIN) || $slew_pins > 0
+if {$::env(ECO_REPAIR) && ($hold_worst < max($::env(ECO_HOLD_MARGIN), $::env(ECO_PORT_HOLD_MARGIN)) || $slew_pins > 0
                            || [llength $clock_slew_pins] || [llength $early_pins])} {
   remove_fillers
 
@@ -134,12 +140,90 @@ if {$::env(ECO_REPAIR) && ($hold_worst < $::env(ECO_HOLD_MARGIN) || $slew_pins >
   $partition_master setType CORE
   global_route -start_incremental -allow_congestion
   $partition_master setType BLOCK
+  # Nets over the slew limit get repeaters along their routes, as after
+  # global route (long_nets.tcl) but every 90 um, since a routed net may
+  # have taken M2: on top-15, 12 gather rises ran 136 um on M2 to their
+  # join (387 ps), where a stronger driver alone left 338 ps.
+  tee -quiet -variable slew_report [list report_check_types -max_slew -violators -scenes {slow fast}]
+  set slew_nets {}
+  foreach line [split $slew_report "\n"] {
+    if {[llength $line] != 5 || ![string is double -strict [lindex $line 2]]} {
+      continue
+    }
+    set pin [get_pins -quiet [lindex $line 0]]
+    if {[llength $pin] == 1} {
+      set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+      if {$net ne "NULL"} {
+        lappend slew_nets [$net getName]
+      }
+    }
+  }
+  source $::env(TOP_FLOW_DIR)/long_nets.tcl
+  if {[llength $slew_nets]} {
+    long_net_repeaters eco_long 90.0 90.0 [lsort -unique $slew_nets]
+  }
+
   # The delay cells are for hold alone: repair_design took an HB1xp67 as
   # a wire buffer on top-14 (319 ps, 840 ps of slew into u_perf).
   set_dont_use [get_lib_cells */HB*]
   repair_design -verbose
   unset_dont_use [get_lib_cells */HB*]
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+  # Hold: delay cells in front of each endpoint under the margin that has
+  # setup slack to spare at SS. The resizer's own hold repair is not used
+  # here: on top-15 it changed nets that then had only wire-load models,
+  # and took the worst hold slack from -6.0 to -9.5 ps.
+  #
+  # Inputs are budgeted from the register nearest the clock's mean arrival
+  # (at_mean_arrival), and that register is not the same one in the top's
+  # own timing and in flat timing: on top-15 the flat reference came
+  # 10.6 ps earlier at FF, so m_axi_wready into u_axi/w_rptr_q read -3.6 ps
+  # of hold here and -14.2 ps flat. Hold paths from the inputs therefore
+  # get ECO_PORT_HOLD_MARGIN, the others ECO_HOLD_MARGIN.
+  set hold_delays 0
+  set margin [expr {max($::env(ECO_HOLD_MARGIN), $::env(ECO_PORT_HOLD_MARGIN))}]
+  for {set round 0} {$round < 3} {incr round} {
+    # The paths are read out before any other timing query, which may
+    # free them.
+    set found {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
+                    -slack_max $margin] {
+      set endpoint [get_property $path endpoint]
+      lappend found [list [get_full_name $endpoint] [get_property $endpoint is_port] \
+                          [get_property [get_property $path startpoint] is_port] [get_property $path slack]]
+    }
+    set endpoints {}
+    foreach item $found {
+      lassign $item name to_output from_input slack
+      if {$to_output} {
+        continue
+      }
+      if {$slack >= ($from_input ? $::env(ECO_PORT_HOLD_MARGIN) : $::env(ECO_HOLD_MARGIN))} {
+        continue
+      }
+      set endpoint [get_pins $name]
+      set setup_slack [get_property $endpoint slack_max]
+      # an HB1xp67 into a register's D pin adds about 12 ps at FF and
+      # 20 to 25 ps at SS (its tables for 0.5 to 1 fF)
+      if {$setup_slack < 30.0} {
+        utl::warn FLW 994 [format "eco: %s, hold %.1f ps, setup slack %.1f ps leaves no room" \
+          $name $slack $setup_slack]
+        continue
+      }
+      lappend endpoints $endpoint
+    }
+    if {![llength $endpoints]} {
+      break
+    }
+    foreach endpoint [lsort -unique $endpoints] {
+      set iterm [sta::sta_to_db_pin $endpoint]
+      set box [[$iterm getInst] getBBox]
+      insert_buffer -load_pins $endpoint -buffer_cell HB1xp67_ASAP7_75t_L \
+        -location [list [expr {double([$box xMin]) / [$block getDbUnitsPerMicron]}] [expr {double([$box yMin]) / [$block getDbUnitsPerMicron]}]] \
+        -buffer_name hold_delay_$hold_delays -net_name hold_delay_net_$hold_delays
+      incr hold_delays
+    }
+  }
+  utl::info FLW 995 "eco: $hold_delays delay cells on hold paths, margins $::env(ECO_HOLD_MARGIN) ps and $::env(ECO_PORT_HOLD_MARGIN) ps from the inputs"
 
   # Cells that kept their footprint stay where they are; resized and new
   # ones are legalised around them.

@@ -59,6 +59,18 @@ repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -verbose
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_hold.rpt
 
+# Hold repair's own buffers may break the slew limit: on top-16's second
+# global route it put one BUFx2 between the west scan-enable buffer and 46
+# scan-enable pins of u_setup (453 ps). The resizer repairs slew once more
+# and then hold once more, whose new buffers then drive only the few pins
+# in front of the strong ones.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin 10 -verbose
+repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -verbose
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_hold_2.rpt
+
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
