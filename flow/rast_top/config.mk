@@ -167,8 +167,11 @@ export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_rc.tcl
 # inputs ECO_PORT_HOLD_MARGIN, and routes the changed nets and those with a
 # router marker again. On top-14 that repair put an HB1xp67 on a counter
 # strobe (setup -210.2 ps), since fixed by leaving the delay cells out of
-# it; on top-15 it timed the nets it changed with wire-load models, since
-# fixed by a placement estimate under the SPEF.
-export ECO_REPAIR      = 1
+# it; on top-15 its hold repair timed the nets it changed with wire-load
+# models and made hold worse, and it now inserts delay cells itself. Its
+# routing of the changed nets took about 70 minutes at 6 threads on top-15
+# (three router passes over the whole die), so it stays off unless the
+# routed database needs it.
+export ECO_REPAIR      = 0
 export ECO_HOLD_MARGIN = 2
 export ECO_PORT_HOLD_MARGIN = 15

@@ -62,10 +62,28 @@ proc long_nets::inside {x y box} {
     expr {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]}
 }
 
-# A point is placeable if it lies in a row and in no hard blockage.
+# A point is placeable if it lies in a row, in no hard blockage and not in
+# a channel between two columns, whose M3 and M5 are closed to the router
+# (route_regions.tcl) and whose cells channel_cells.tcl moves out.
 proc long_nets::placeable {x y} {
     variable rows
     variable blocked
+    variable partitions
+    set left 0
+    set right 0
+    foreach box $partitions {
+        if {$y > [$box yMin] && $y < [$box yMax]} {
+            if {[$box xMax] <= $x} {
+                set left 1
+            }
+            if {[$box xMin] >= $x} {
+                set right 1
+            }
+        }
+    }
+    if {$left && $right} {
+        return 0
+    }
     set in_row 0
     foreach box $rows {
         if {[inside $x $y $box]} {
