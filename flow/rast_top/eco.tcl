@@ -349,7 +349,8 @@ if {[llength $touched_nets]} {
     foreach line [split "$router_log\n$message" "\n"] {
       if {[string match *DRT-1231* $line]} {
         foreach word [regexp -all -inline {\S+/\S+} $line] {
-          lappend pins [string trimright [string map {\\ {}} $word] ".,"]
+          # odb keeps the escapes of bus brackets in instance names
+          lappend pins [string trimright $word ".,"] [string trimright [string map {\\ {}} $word] ".,"]
         }
       }
     }
