@@ -116,11 +116,11 @@ runs.
    ===  ==============================================  ========  ==============================================  =============================================
    ID   Failing case                                    Severity  Fix                                             Covered by
    ===  ==============================================  ========  ==============================================  =============================================
-   C1   The budget's 301 ps trunk is a tree-step        serious   None yet. The trunk is to be budgeted from      own insertion check on routed top-13:
-        estimate. Routed, top-11's partition pins came            routed figures with a margin, and the 96 ps     657.3 ps, the partition pins about 70 ps
-        about 41 ps later, which puts part-11's latest            gap between the estimates found.                after the tree step's 343.8 ps, open
-        SRAM pin at about 627 ps. At global route the
-        same trunk read 438 ps, 96 ps over the
+   C1   The budget's 301 ps trunk is a tree-step        serious   None yet. The trunk is to be budgeted from      own insertion check: 657.3 ps (top-13),
+        estimate. Routed, top-11's partition pins came            routed figures with a margin, and the 96 ps     589.2 ps (top-15), 577.9 ps (top-16)
+        about 41 ps later, which puts part-11's latest            gap between the estimates found.                against 595 ps, closed; what moved the
+        SRAM pin at about 627 ps. At global route the                                                             partition pins about 44 ps earlier than on
+        same trunk read 438 ps, 96 ps over the                                                                    top-14 was not traced
         placement estimate.
    C2   The north strip's registers reach 612 ps at     serious   The top's 28 clock gates are cloned into        top-13 tree step and own checks: top
         the tree step (1,154 over 595 ps), and about              groups of at most 16 flops within 24 um (309    registers 509.8 to 643.9 ps routed (top-12:
@@ -136,9 +136,11 @@ runs.
         -23.5 to -101.5 ps and hold from +1.6 to                  taps are balanced once, at the tree step
         -113.4 ps on global-route parasitics, with no             (top-13).
         repair before routing.
-   C5   A west-strip leaf drives 14 sinks over 222 um   serious   The tree builder clusters clock gates in fours  top-14 sign-off clock slew: 91.3 ps at TT on
-        of the strip, 121 ps of clock slew at TT with             within 50 um, where its default was 260 um      3 reg_clk pins (u_rst_reg/rst_q), open
-        estimated wire.                                           (top-13).
+   C5   A west-strip leaf drives 14 sinks over 222 um   serious   The tree builder clusters clock gates in fours  top-16 sign-off: clock slew passes at every
+        of the strip, 121 ps of clock slew at TT with             within 50 um, where its default was 260 um      corner (top-14: 91.3 ps at TT on
+        estimated wire.                                           (top-13). Clock repeaters halfway along         u_rst_reg/rst_q), closed
+                                                                  register clock wires over 90 um (top-15) and
+                                                                  over 70 um (top-16).
    C6   The balance target adds the latency of the      minor     The target adds 1.05 times the views'           top-12 ECO log
         views (no derate) to derated pin arrivals, so             latency.
         every tap and pad aimed 9.4 ps early.
@@ -181,9 +183,9 @@ the swaps to SLVT on the trunk took the partition pins from 352.9 to
         60 ps.
    W3   The west strip may now arrive after its         serious   None needed if the swaps reach it. The tree     top-14: 19.1 ps late at the tree step, 565.5
         target, and the tree step can only delay.                 step's west-tap line is read before routing.    to 584.2 ps against 574.7 ps after the ECO
-   W4   Swaps to RVT slow the clock edges, and the      serious   A slower flavor is refused where a clock pin    top-14 sign-off clock slew: 91.3 ps at TT on
-        60 ps limit at TT is not timed in the ECO                 below it would pass 75 ps at SS.                u_rst_reg's 3 pins alone (C5), open
-        (C5 open at 97.0 ps).
+   W4   Swaps to RVT slow the clock edges, and the      serious   A slower flavor is refused where a clock pin    top-16 sign-off: clock slew passes at every
+        60 ps limit at TT is not timed in the ECO                 below it would pass 75 ps at SS.                corner (top-14: 91.3 ps at TT on
+        (C5 open at 97.0 ps).                                                                                     u_rst_reg/rst_q, C5), closed
    W5   Sections 4 and 7 of the specification still     minor     Both sections describe the riser and the        specification, sections 4 and 7
         give the west tap at the trunk's corner and               routed balance.
         every clock buffer as LVT.

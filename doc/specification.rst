@@ -383,7 +383,13 @@ ECO's threshold balance (top-14), the partition pins came at 376.1 to
 380.6 ps, the top's registers spread from 562.1 to 592.0 ps, the skew
 over both levels was 93.1 ps, and the latest partition pin, an SRAM
 clock, came at 635.9 ps: the partition's own tree now holds the insertion
-over its cap.
+over its cap. Rebuilt from the tree step, with the north row closed to the global
+router below M7 (top-15) and then with repeaters along the routes of long
+nets (top-16), the partition pins came at about 334 ps at SS on top-15,
+and the latest pin, the same SRAM clock, at 589.2 ps (top-15) and 577.9 ps
+(top-16), under the cap, with a skew of 91.1 and 87.0 ps (own clock
+check); what moved the partition pins about 44 ps earlier than on top-14
+was not traced stage by stage.
 
 Inside the partition, synthesis leaves one clock gate per enable, with up
 to 271 flip-flops behind it. Each gate is cloned into groups of at most 16

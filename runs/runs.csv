@@ -24,3 +24,4 @@ part-12,2026-12-23,rast_part,fca667a (flow of 38e31bc),6_final (eco),+14.9 (sign
 top-13,2026-12-24,rast_top,bf2e379 to ddc39e3,6_final (eco),met; output -13.6 (sign-off SS),-210.6 (outputs),-42.2 (sign-off FF),0,0,41208,n/a,top-13.rst
 top-14,2026-12-24,rast_top,682cd2c to bf54ae6,6_final (eco),-0.3 (sign-off SS),-0.3,+1.4 (sign-off),0,1 (router short),41263,n/a,top-14.rst
 top-15,2026-12-24,rast_top,046d6b3 to 533f13f,6_final (eco),+1.2 (flow SS; no sign-off run),0 (flow),-8.5 (flow),0,0,41161,n/a,top-15.rst
+top-16,2026-12-24,rast_top,00d0e34 to 1ee8ae9,6_final (eco),+7.3 (sign-off SS),0,-15.8 (sign-off FF),0,1 (router short),41242,n/a,top-16.rst

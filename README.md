@@ -11,9 +11,9 @@ target is ASAP7 with the restricted cell list at 1.0 GHz, slow corner
 (0.63 V, 100 C), built as a top level `rast_top` with eight placed copies of
 one hardened partition `rast_part`.
 
-![Routed top level](runs/top-14.png)
+![Routed top level](runs/top-16.png)
 
-The picture shows the routed top (run top-14) with its flops coloured by
+The picture shows the routed top (run top-16) with its flops coloured by
 unit: the eight partitions in two rows, the top row mirrored, the west strip
 with link, setup, binner and register file, the AXI4 master, the column load
 slices and the counters in the north strip, and the broadcast slices in the
@@ -24,12 +24,15 @@ middle channel, where each column's write-back buses are also gathered.
 The design is not signed off. The partition is signed off: its whole
 sign-off run on part-12 (part-11's flow, rebuilt on a new machine) gives
 SIGNOFF PASS, and every own check of the partition passes. The top (run
-top-14, on part-12's views, rebuilt at 8 threads with `make top-eco
-ORFS_CORES=8`) is routed to GDS and has had its whole sign-off run, whose
-verdict is SIGNOFF OPEN: 26 checks pass, and routing, slack, clocks and
-electrical are open on the misses that `signoff/pending` lists with their
-figures. The figures come from the runs named in each row, with records in
-`runs/` and the table of runs in `runs/runs.csv`.
+top-16, on part-12's views, rebuilt from its tree step at 8 threads with
+`make top-final ORFS_CORES=8` and `make top-eco ORFS_CORES=8`) is routed
+to GDS and has had its whole sign-off run, whose verdict is
+SIGNOFF FAIL (26 checks pass; routing, slack and electrical are open,
+and lvs fails on the router's short, whose row was added to
+`signoff/pending` after the run had read it). The misses are those that `signoff/pending` lists with
+their figures: one short left by the router, one slew pin and hold at FF
+on two endpoints. The figures come from the runs named in each row, with
+records in `runs/` and the table of runs in `runs/runs.csv`.
 
 Closed:
 
@@ -43,44 +46,41 @@ Closed:
 - Partition `rast_part` signed off (part-12): setup +14.9 ps at SS, hold
   +1.8 ps at FF, utilization 51.5%, with its clock gates cloned into groups
   of 16 flip-flops (part-11: mean clock latency from 255.5 to 186.7 ps).
-- Top (top-14): hold at every corner, output setup and hold, port skew of
-  both clocks, LVS, the power grid, IR drop and the other sign-off checks
-  listed in runs/top-14 pass. The west strip's clock tap hangs on a riser
-  from the H-tree, and the routed ECO balances the clock by threshold
-  swaps against the extracted arrivals (skew across both levels 93.1 ps,
-  own check).
+- Top (top-16): setup at SS (+7.3 ps), clock slew, port skew of both
+  clocks, core clock insertion (577.9 ps against 595 ps) and skew across
+  both levels (87.0 ps), flat setup (+6.8 ps at SS), the power grid, IR
+  drop and the other checks listed in runs/top-16 pass. Long two-pin nets
+  get repeaters at the turn and along the legs of their routes after
+  global route (`long_nets.tcl`), which took the slew pins from 197
+  (top-14) and 64 (top-15) to one; the north row's column channels and the
+  partitions' side margins are closed to the global router below M7
+  (top-15).
 - Hand-off views (`make handoff`), built and read back on the part-12 and
   top-14 databases (292 s, every view read back, no check failed).
 - The project's own checks (flat timing, clock insertion and skew,
   floorplan figures, cell count, scan shift, four-state reset), each seen
   failing on bad inputs (runs/checks.rst).
 
-Open (top-14, figures in the table below and in `signoff/pending`):
+Open (top-16, figures in the table below and in `signoff/pending`):
 
-- Core clock insertion 635.9 ps against 595 ps: the partition's latest
-  SRAM clock pin comes about 255 ps after its pin, against the budget's
-  235 ps, and the trunk and H-tree are in SLVT already.
-- Top timing: setup -0.3 ps at SS on one endpoint (`rst_n` to
-  `u_axi/w_wptr_q[0]`); 197 pins over the slew limit at SS, buffer pairs
-  between the north strip and the middle channel that the router takes
-  through the column channels on M3; clock slew 91.3 ps at TT on three
-  pins (`u_rst_reg/rst_q`); one short on M6 left by the router
-  (`perf_clear` against `u_part0`).
-- The routed ECO's repair with new cells (`ECO_REPAIR = 1`) is off: on
-  top-14 its `repair_design` took a delay cell as a wire buffer (setup
-  -210.2 ps). That has been corrected and not run again.
-- Flat timing: setup -11.7 ps at SS from `u_part4` into `u_axi`, which
-  the top's sign-off meets through the partition's view; hold passes.
-- The release run reproduces these misses (section Release 1.0).
-- Run top-15 (after the release, not yet signed off as a whole): the
-  top rebuilt from its tree step with the north row's channels and the
-  partitions' side margins closed to the global router below M7, and a
-  clock repeater on the farthest register clock wire. Sign-off's slack,
-  electrical, clocks and routing checks alone (runs/top-15) read setup
-  met, no router marker, 64 slew pins at SS (worst 820 ps, counter
-  strobes into `u_perf`), clock slew 71.1 ps on two pins and hold -3.6 ps
-  at FF on five endpoints; the rows of `signoff/pending` and the table
-  below stay top-14's until its whole sign-off run.
+- One short left by the router on the net of a repeater added after global
+  route (`u_perf/grt_long_net_1610724`, M6 inside `u_part1`), which also
+  fails LVS's short check.
+- Hold at FF: -15.8 ps on the scan input of `u_load_slice1/data_q[3]`
+  and -6.5 ps from `m_axi_awready` to `u_axi/order_wptr_q[0]` (flat:
+  -15.8 and -12.8 ps). The second has 14.6 ps of setup slack at SS in the
+  flow, too little for a delay cell: its input budget counts from the
+  register nearest the clock's mean arrival, a different register in the
+  top's own and in flat timing.
+- One slew pin, `u_gather_join_east/_029_/A` at 357.9 ps at SS: a gather
+  rise (`gather_rise_798_out`) routed with 133.9 um on M2 along the north
+  strip.
+- The routed ECO's repair (`ECO_REPAIR = 1`) adds the delay cell and the
+  repeater for the first and third and routes the short's net again, but
+  its routing takes about an hour at 6 threads; it is off in the build.
+  Its run on top-16 is in runs/top-16, section 9.
+- The release run (section Release 1.0) reproduces top-14's misses; it
+  predates top-15 and top-16.
 
 RTL freeze: the RTL of both levels is frozen since the commit titled
 "RTL freeze". The last changes before it came from sign-off's rtl
@@ -134,15 +134,15 @@ and the run that gave it.
 | Sustained point rate | 350 points per 1,000 cycles | 422 | bench `test=workload`, part-12 and top-14 sign-off |
 | Partition setup at SS, routed, sign-off | >= 0 | +14.9 ps | part-12 |
 | Partition hold at FF, routed, sign-off | >= 0 | +1.8 ps | part-12 |
-| Top setup at SS, routed, sign-off | >= 0 | -0.3 ps (1 endpoint); output setup met | top-14 after its ECO |
-| Top hold at FF, routed, sign-off | >= 0 | met; output hold met | top-14 after its ECO |
-| Flat setup and hold across the hierarchy | >= 0 | -11.7 ps setup at SS, hold +1.4 ps at FF | top-14, own check |
+| Top setup at SS, routed, sign-off | >= 0 | +7.3 ps | top-16 after its ECO |
+| Top hold at FF, routed, sign-off | >= 0 | -15.8 ps on 2 endpoints (TT -0.7 ps) | top-16 after its ECO |
+| Flat setup and hold across the hierarchy | >= 0 | setup +6.8 ps at SS, hold -15.8 ps at FF | top-16, own check |
 | Partition utilization | 53% | 51.5% routed | part-12, own check |
 | Channels between partitions | at most 12 um | 11.88 um between rows, 5.94 um between columns | top-14, own check |
-| SLVT share | at most 25% per level | partition 10.0%, top 18.2% | part-12, top-14 |
-| Withdrawn cells | 0 | 0 in every netlist and database of both levels | part-12, top-14 |
-| Core clock insertion from the corner pin | at most 595 ps | 635.9 ps | top-14, own check |
-| Clock skew, top and partitions | at most 100 ps | 93.1 ps | top-14, own check |
+| SLVT share | at most 25% per level | partition 10.0%, top 18.1% | part-12, top-16 |
+| Withdrawn cells | 0 | 0 in every netlist and database of both levels | part-12, top-16 |
+| Core clock insertion from the corner pin | at most 595 ps | 577.9 ps | top-16, own check |
+| Clock skew, top and partitions | at most 100 ps | 87.0 ps | top-16, own check |
 | Static IR drop | 1.0% partition, 2.0% top | partition 0.83% VSS, 0.76% VDD; top 0.83% VSS, 0.74% VDD | part-12, top-14 (sign-off ir logs) |
 | Line and branch coverage | 90% | partition 99.7%, 99.0%; top passes | part-11, top-14 |
 | Mutants caught | 85% (70% control) | partition 96.7% (85.0% control) | part-11 |
