@@ -168,10 +168,14 @@ export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_rc.tcl
 # router marker again. On top-14 that repair put an HB1xp67 on a counter
 # strobe (setup -210.2 ps), since fixed by leaving the delay cells out of
 # it; on top-15 its hold repair timed the nets it changed with wire-load
-# models and made hold worse, and it now inserts delay cells itself. Its
-# routing of the changed nets took about 70 minutes at 6 threads on top-15
-# (three router passes over the whole die), so it stays off unless the
-# routed database needs it.
-export ECO_REPAIR      = 0
+# models and made hold worse, and it now inserts delay cells itself, on
+# the latest pin of the hold path with setup room. Routing the changed nets
+# takes about an hour (the router passes over the whole die). It is on,
+# since the swaps alone left top-16 with a router short, a slew pin and two
+# hold endpoints. The input margin is 25 ps: the ECO read +6.2 ps on
+# m_axi_awready to u_axi/order_wptr_q[0] where sign-off read -6.5 ps and
+# flat timing -12.8 ps (top-16), since its parasitics are the flow's and
+# the input budget's reference register differs in flat timing.
+export ECO_REPAIR      = 1
 export ECO_HOLD_MARGIN = 2
-export ECO_PORT_HOLD_MARGIN = 15
+export ECO_PORT_HOLD_MARGIN = 25

@@ -188,28 +188,57 @@ if {$::env(ECO_REPAIR) && ($hold_worst < max($::env(ECO_HOLD_MARGIN), $::env(ECO
     foreach path [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
                     -slack_max $margin] {
       set endpoint [get_property $path endpoint]
+      set path_pins {}
+      foreach point [get_property $path points] {
+        lappend path_pins [get_full_name [get_property $point pin]]
+      }
       lappend found [list [get_full_name $endpoint] [get_property $endpoint is_port] \
-                          [get_property [get_property $path startpoint] is_port] [get_property $path slack]]
+                          [get_property [get_property $path startpoint] is_port] [get_property $path slack] \
+                          $path_pins]
     }
     set endpoints {}
     foreach item $found {
-      lassign $item name to_output from_input slack
+      lassign $item name to_output from_input slack path_pins
       if {$to_output} {
         continue
       }
       if {$slack >= ($from_input ? $::env(ECO_PORT_HOLD_MARGIN) : $::env(ECO_HOLD_MARGIN))} {
         continue
       }
-      set endpoint [get_pins $name]
-      set setup_slack [get_property $endpoint slack_max]
-      # an HB1xp67 into a register's D pin adds about 12 ps at FF and
-      # 20 to 25 ps at SS (its tables for 0.5 to 1 fF)
-      if {$setup_slack < 30.0} {
-        utl::warn FLW 994 [format "eco: %s, hold %.1f ps, setup slack %.1f ps leaves no room" \
-          $name $slack $setup_slack]
+      # an HB1xp67 adds about 12 ps at FF and 20 to 25 ps at SS (its
+      # tables for 0.5 to 1 fF), so it goes on the latest input pin of the
+      # hold path, counted back from the endpoint, that has 30 ps of setup
+      # slack at SS. On top-16, u_axi/order_wptr_q[0] had 14.6 ps at its
+      # D pin, from m_axi_awready through u_axi/_4957_/C, while its hold
+      # path came through u_axi/_4957_/B with 100.9 ps (sign-off's SS
+      # parasitics).
+      set chosen ""
+      # the first point is the startpoint (a register's clock pin)
+      foreach pin_name [lreverse [lrange $path_pins 1 end]] {
+        set pin [get_pins -quiet $pin_name]
+        if {[llength $pin] != 1 || [get_property $pin direction] ne "input"} {
+          continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || [[$iterm getInst] isDoNotTouch]
+            || [[$iterm getInst] getMaster] eq $partition_master} {
+          continue
+        }
+        if {[get_property $pin slack_max] >= 30.0} {
+          set chosen $pin
+          break
+        }
+      }
+      if {$chosen eq ""} {
+        utl::warn FLW 994 [format "eco: %s, hold %.1f ps, no pin of its hold path has 30 ps of setup slack" \
+          $name $slack]
         continue
       }
-      lappend endpoints $endpoint
+      if {[get_full_name $chosen] ne $name} {
+        utl::info FLW 996 [format "eco: %s, hold %.1f ps, delay cell at %s (setup slack %.1f ps)" \
+          $name $slack [get_full_name $chosen] [get_property $chosen slack_max]]
+      }
+      lappend endpoints $chosen
     }
     if {![llength $endpoints]} {
       break
@@ -225,12 +254,50 @@ if {$::env(ECO_REPAIR) && ($hold_worst < max($::env(ECO_HOLD_MARGIN), $::env(ECO
   }
   utl::info FLW 995 "eco: $hold_delays delay cells on hold paths, margins $::env(ECO_HOLD_MARGIN) ps and $::env(ECO_PORT_HOLD_MARGIN) ps from the inputs"
 
-  # Cells that kept their footprint stay where they are; resized and new
-  # ones are legalised around them.
+  # A net with a router marker that runs from a long-net repeater
+  # (long_nets.tcl) to one load across a partition gets its repeater moved
+  # below or above that load, so that the net rises straight on M7 and its
+  # turn lies on the repeater's input side, in the channel. On top-16,
+  # u_perf/grt_long_net_1610724 ran up over u_part1 at x 220.5 um and then
+  # 35 um west to its load at the partition's top edge; the router left a
+  # short on M6 inside u_part1 there, and routed it so again in the first
+  # routed repair (variant eco_a).
+  set handle [open $::env(REPORTS_DIR)/../base/5_route_drc.rpt]
+  set marker_nets [lsort -unique [regexp -all -inline {net:\S+} [read $handle]]]
+  close $handle
+  foreach item $marker_nets {
+    set net [$block findNet [string range $item 4 end]]
+    if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] != 2} {
+      continue
+    }
+    set driver ""
+    set load ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        set load [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || $load eq "" || ![string match *grt_long_* [$driver getName]]} {
+      continue
+    }
+    lassign [$driver getLocation] x y
+    set load_x [lindex [$load getLocation] 0]
+    $driver setLocation $load_x $y
+    $driver setPlacementStatus PLACED
+    utl::info FLW 981 [format "eco: %s moved from x %.2f to %.2f um, under its load %s on marker net %s" \
+      [$driver getName] [expr {double($x) / [$block getDbUnitsPerMicron]}] \
+      [expr {double($load_x) / [$block getDbUnitsPerMicron]}] [$load getName] [$net getName]]
+  }
+
+  # Cells that kept their footprint and place stay where they are; resized,
+  # moved and new ones are legalised around them.
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $start_state $name] && [$inst getPlacementStatus] eq "PLACED"
+        && [lrange [dict get $start_state $name] 1 end] eq [$inst getLocation]
         && [regsub {_(L|R|SL)$} [lindex [dict get $start_state $name] 0] {}] eq
            [regsub {_(L|R|SL)$} [[$inst getMaster] getName] {}]} {
       $inst setPlacementStatus LOCKED
@@ -328,6 +395,11 @@ if {[llength $touched_nets]} {
   }
   for {set attempt 1} {1} {incr attempt} {
     set router_log ""
+    # only this attempt's part of the stage log is read on a failure
+    set log_offsets [dict create]
+    foreach log_file [glob -nocomplain $::env(LOG_DIR)/5_4_eco*.log] {
+      dict set log_offsets $log_file [file size $log_file]
+    }
     set failed [catch {
       # tee takes the command as a list and substitutes nothing in it
       tee -variable router_log [list detailed_route \
@@ -342,8 +414,21 @@ if {[llength $touched_nets]} {
     # router's lines when it stopped.
     foreach log_file [glob -nocomplain $::env(LOG_DIR)/5_4_eco*.log] {
       set handle [open $log_file]
+      if {[dict exists $log_offsets $log_file]} {
+        seek $handle [dict get $log_offsets $log_file]
+      }
       append router_log "\n" [read $handle]
       close $handle
+    }
+    # The router can stop after it has written every wire, when it stores
+    # the access points (DRT-0300, preferred access point not found): on
+    # top-16's routed repair (eco_a) that came after 'Complete detail
+    # routing' on the second attempt, for the pin that had no access point
+    # on the first (u_axi/w_data1_q[71] SE). The wires stand then; the
+    # markers are in the router's report and sign-off judges the rest.
+    if {[string match *DRT-0300* $message] && [string match "*Complete detail routing*" $router_log]} {
+      utl::warn FLW 983 "eco: the router stopped on DRT-0300 after it completed routing; its wires are kept"
+      break
     }
     set pins {}
     foreach line [split "$router_log\n$message" "\n"] {
