@@ -420,16 +420,13 @@ if {[llength $touched_nets]} {
       append router_log "\n" [read $handle]
       close $handle
     }
-    # The router can stop after it has written every wire, when it stores
-    # the access points (DRT-0300, preferred access point not found): on
-    # top-16's routed repair (eco_a) that came after 'Complete detail
-    # routing' on the second attempt, for the pin that had no access point
-    # on the first (u_axi/w_data1_q[71] SE). The wires stand then; the
-    # markers are in the router's report and sign-off judges the rest.
-    if {[string match *DRT-0300* $message] && [string match "*Complete detail routing*" $router_log]} {
-      utl::warn FLW 983 "eco: the router stopped on DRT-0300 after it completed routing; its wires are kept"
-      break
-    }
+    # The router can also stop at the end, when it stores the access
+    # points (DRT-0300, preferred access point not found). On top-17 that
+    # came after 'Complete detail routing' on the second attempt, which
+    # followed a DRT-1231 on u_axi/w_data1_q[71] SE, and sign-off's
+    # routing check then found 21 signal nets open, the changed nets
+    # around the new delay cells among them; so it is an error like any
+    # other.
     set pins {}
     foreach line [split "$router_log\n$message" "\n"] {
       if {[string match *DRT-1231* $line]} {
