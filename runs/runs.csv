@@ -25,3 +25,4 @@ top-13,2026-12-24,rast_top,bf2e379 to ddc39e3,6_final (eco),met; output -13.6 (s
 top-14,2026-12-24,rast_top,682cd2c to bf54ae6,6_final (eco),-0.3 (sign-off SS),-0.3,+1.4 (sign-off),0,1 (router short),41263,n/a,top-14.rst
 top-15,2026-12-24,rast_top,046d6b3 to 533f13f,6_final (eco),+1.2 (flow SS; no sign-off run),0 (flow),-8.5 (flow),0,0,41161,n/a,top-15.rst
 top-16,2026-12-24,rast_top,00d0e34 to 1ee8ae9,6_final (eco),+7.3 (sign-off SS),0,-15.8 (sign-off FF),0,1 (router short),41242,n/a,top-16.rst
+top-17,2026-12-24,rast_top,a4c0f6e,6_final (eco_a; top-16 base),+7.4 (sign-off SS; 21 nets open),n/a,-0.35 (sign-off FF; 21 nets open),0,4 (1 EOL fault) and 21 open nets,41252,n/a,top-17.rst

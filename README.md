@@ -68,17 +68,24 @@ Open (top-16, figures in the table below and in `signoff/pending`):
   fails LVS's short check.
 - Hold at FF: -15.8 ps on the scan input of `u_load_slice1/data_q[3]`
   and -6.5 ps from `m_axi_awready` to `u_axi/order_wptr_q[0]` (flat:
-  -15.8 and -12.8 ps). The second has 14.6 ps of setup slack at SS in the
-  flow, too little for a delay cell: its input budget counts from the
-  register nearest the clock's mean arrival, a different register in the
-  top's own and in flat timing.
+  -15.8 and -12.8 ps). The second has 14.6 ps of setup slack at SS at its
+  D pin in the flow, too little for a delay cell there, but its hold path
+  enters through `u_axi/_4957_/B` with 100.9 ps (the routed repair uses
+  that pin). Its input budget counts from the register nearest the
+  clock's mean arrival, a different register in the top's own and in flat
+  timing. The first is a scan hop between two north clock taps, whose
+  clock pins are 73 ps apart in sign-off's FF report.
 - One slew pin, `u_gather_join_east/_029_/A` at 357.9 ps at SS: a gather
   rise (`gather_rise_798_out`) routed with 133.9 um on M2 along the north
   strip.
-- The routed ECO's repair (`ECO_REPAIR = 1`) adds the delay cell and the
-  repeater for the first and third and routes the short's net again, but
-  its routing takes about an hour at 6 threads; it is off in the build.
-  Its run on top-16 is in runs/top-16, section 9.
+- The routed ECO's repair (`ECO_REPAIR = 1`) is off. On top-16's database
+  (run top-17, runs/top-17) it cured the short (its repeater moved under
+  the load), the slew pin and the input hold path (two delay cells on a
+  side pin with setup room), in a partial sign-off run; but the router,
+  run again in the same session after a DRT-1231 on an untouched pin,
+  left 21 signal nets open, and the scan input of
+  `u_load_slice1/data_q[3]` still read -0.35 ps. Routing the changed nets
+  in a session of their own is the next step.
 - The release run (section Release 1.0) reproduces top-14's misses; it
   predates top-15 and top-16.
 
