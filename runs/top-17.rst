@@ -130,3 +130,89 @@ in the same OpenROAD session, passed over the whole die and ended with
 four markers, and then stopped on DRT-0300 when it stored the access
 points. The five open nets that sign-off names are all among the nets
 routed again; the other 16 were not listed.
+
+6. Probe: the changed nets routed in a session of their own
+===========================================================
+
+A scratch script (not in the flow) loaded top-17's routed database in a
+new OpenROAD session (ORFS ``run``, ``FLOW_VARIANT=eco_p``, 8 threads),
+removed the fillers, took as changed every net of a cell that is new or
+moved against top-16's final database (20 nets), added ``net1089`` and the
+short's net, and routed them again, then ran ``do-finish do-gds``:
+
+.. code-block:: tcl
+
+   load_design ../eco/5_route.odb 5_route.sdc
+   remove_fillers
+   # touched: nets of cells that are new or moved against top-16's 6_final.odb,
+   # net1089 and u_perf/grt_long_net_1610724 (21 nets)
+   set_routing_layers -signal M2-M7 -clock M6-M7
+   source route_regions.tcl
+   $partition_master setType CORE
+   global_route -start_incremental -allow_congestion
+   foreach name $touched { odb::dbWire_destroy [[$block findNet $name] getWire] }
+   global_route -end_incremental -allow_congestion
+   $partition_master setType BLOCK
+   detailed_route -droute_end_iter 64 -verbose 1 ...
+   filler_placement $::env(FILL_CELLS)
+   global_connect
+
+No DRT-1231 came up; the router took 43:53 and ended with no marker
+(its report is empty). Partial sign-off of that database (``--only
+slack,electrical,clocks,routing``, ``build/so17p``): every item of the four
+groups passes (setup +7.3 ps at SS, hold +2.3 ps, no slew pin, no
+open, no short); the four groups fail only on the stale pending rows of
+top-16.
+
+Own checks on it with part-12 (``make own-checks``):
+
+.. code-block:: text
+
+   flat_timing: func  SS setup WNS  6.8 ps, hold 13.6 ps     PASS
+   flat_timing: func  FF hold  WNS  2.3 ps                   PASS  (top-16: -15.8 ps)
+   flat_timing: shift SS                                     PASS
+   flat_timing: shift FF hold  WNS -1.7 ps, TNS -4.0 ps      FAIL
+                u_axi/port_b_resp_q[0] from m_axi_bresp[0] -1.7 ps, port_b_resp_q[1] -0.9,
+                port_r_resp_q[1] -0.8, port_r_resp_q[0] -0.6, order_wptr_q[2] 0.0
+   clock_tree: insertion 577.9 ps, skew 87.0 ps              PASS
+   floorplan_measure, cell count (41,252 cells, 18.1% SLVT), scan shift (9 chains), xprop   PASS
+
+The shift-mode misses are input paths from the AXI responses, whose
+budget in mode shift counts from that mode's reference register; the ECO
+repairs hold in mode func only.
+
+7. Probe: whole sign-off
+========================
+
+``signoff run signoff/rast_top.toml -j 12 --out build/so17w`` on the probe
+database (as ``eco/`` in the build folder), with a working copy of
+``signoff/pending`` that held no ``rast_top`` row (the committed file keeps
+the rows of top-16, the database that the flow builds); not recorded
+(no ``--record``):
+
+.. code-block:: text
+
+   SIGNOFF PASS rast_top: 31 passed; not applicable: frozen, antenna, rebuilt
+   PASS  slack 30 of 30, electrical 13 of 13, clocks 16 of 16, routing 5 of 5, lvs 7 of 7,
+         drc 3 of 3 (2,151 s), ir 2 of 2 (0.74% VDD, 0.83% VSS), grid, power, equiv, gatesim,
+         bench, coverage, mutants, faults, levels, goals, record and the rest
+
+This is the first SIGNOFF PASS of the top, on a database that the flow
+does not yet build: its last step is the scratch script of section 6.
+The own checks still fail on flat hold in mode shift (-1.7 ps at FF,
+section 6).
+
+8. Open
+=======
+
+- Build the probe's step into the flow: ``eco.tcl`` writes its database
+  and the list of changed nets before routing, and a step of its own
+  loads it in a new session and routes them (section 6), with
+  ``ECO_REPAIR = 1``; then ``make top-eco`` and a recorded whole sign-off.
+- Flat hold in mode shift at FF: the ECO's hold repair reads mode func
+  only; the five AXI input paths need the shift mode's budget too.
+- The scan hop from ``u_rst_north/rst_q`` to ``u_load_slice1/data_q[3]``
+  crosses from one north clock tap to another, 73 ps later, and needs
+  two delay cells (the probe's worst hold at FF in sign-off, +2.6 ps, is
+  elsewhere, on ``u_axi/order_q[3][0]``); a chain order within one tap
+  would not need them.
