@@ -10,8 +10,10 @@ top-17 is top-16's final database (same synthesis, placement, tree and
 routing) with the routed ECO's repair on (``ECO_REPAIR = 1``) in place of
 the threshold swaps alone. It ran as ``FLOW_VARIANT=eco_a`` of the ORFS
 ``run`` target with ``flow/rast_top/eco.tcl`` at 8 threads, then
-``do-finish do-gds``, on part-12's views; the ECO script is the one landed
-with this record.
+``do-finish do-gds``, on part-12's views, with the ECO script of commit
+a4c0f6e (the later commit 2a5e27c turned the repair off again). The
+layout picture is top-16's: the placement differs by 10 added cells and
+one moved repeater.
 
 1. Causes, read on top-16
 =========================
