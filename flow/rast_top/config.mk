@@ -173,14 +173,16 @@ export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_rc.tcl
 # takes about an hour (the router passes over the whole die). On top-17
 # (top-16's database) it cured the short, the slew pin and the input hold
 # path, but the router, run again in the same session after a DRT-1231,
-# left 21 signal nets open, so it stays off until the changed nets route
-# in a session of their own. The hold margin is 5 ps: with 2 ps, the
+# left 21 signal nets open; the changed nets are therefore routed in a
+# session of their own (eco_route.tcl), as the probe of top-17 that passed
+# sign-off was. The input margin is raised by the drift of the input
+# budgets' reference register (eco.tcl). The hold margin is 5 ps: with 2 ps, the
 # scan input of u_load_slice1/data_q[3] read -0.35 ps in sign-off after
 # its delay cell. The input margin is 25 ps: the ECO read +6.2 ps on
 # m_axi_awready to u_axi/order_wptr_q[0] where sign-off read -6.5 ps and
 # flat timing -12.8 ps (top-16), since its parasitics are the flow's and
 # the input budget's reference register differs in flat timing; with two
 # delay cells the path passed sign-off on top-17.
-export ECO_REPAIR      = 0
+export ECO_REPAIR      = 1
 export ECO_HOLD_MARGIN = 5
 export ECO_PORT_HOLD_MARGIN = 25

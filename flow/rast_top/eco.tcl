@@ -1,9 +1,11 @@
 # ==========================================================================
 # eco.tcl : routed top, clock balance, swaps and repairs
 # ==========================================================================
-# Threshold swaps keep every wire. Slew and hold buffers and nets that the
-# flow's router left with a marker are routed again with every other wire
-# kept; that part runs only when there is something to route.
+# Threshold swaps keep every wire. Slew and hold buffers are placed and
+# globally routed here, and the nets that they change and those that the
+# flow's router left with a marker lose their wires; eco_route.tcl routes
+# them in a session of its own, with every other wire kept. This step
+# writes 5_4_eco.odb and the names of those nets, 5_4_eco_nets.txt.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design ../base/6_final.odb 5_route.sdc
@@ -38,6 +40,38 @@ source $::env(TOP_FLOW_DIR)/clock_vt_balance.tcl
 report_state "after the clock balance"
 source $::env(FLOW_COMMON)/vt_swap.tcl
 report_state "after threshold swaps"
+
+# --------------------------------------------------------------------------
+# Drift of the input budgets' reference register
+# --------------------------------------------------------------------------
+# The SDC budgets the inputs from the register nearest the clock's mean
+# arrival (at_mean_arrival), chosen when it was read, here on the flow's
+# database. The clock balance above moves the arrivals, and a later reading
+# of the SDC (the final report, sign-off, flat timing) chooses the register
+# nearest the new mean. Where that one comes earlier at FF, every hold path
+# from an input of that clock has less slack there than here, by the
+# difference; it is added to those paths' margin. On top-17 the ECO left
+# m_axi_bresp[0] to u_axi/port_b_resp_q[0] without a delay cell at a margin
+# of 25 ps, where the ECO's own timing of the routed result read +6.2 ps,
+# flat timing +2.9 ps in mode func and -1.7 ps in mode shift at FF.
+set reference_drift [dict create]
+foreach clock {clk reg_clk} {
+  set old ""
+  foreach key [array names ::clock_arrival::chosen "$clock,*"] {
+    set old $::clock_arrival::chosen($key)
+  }
+  set new [lindex [at_mean_arrival $clock] end]
+  set drift 0.0
+  if {$old ne "" && $new ne ""} {
+    set drift [expr {[get_property $old arrival_min_rise] - [get_property $new arrival_min_rise]}]
+    utl::info FLW 979 [format "eco: %s inputs budgeted from %s (%.1f ps at FF); read again, from %s (%.1f ps)" \
+      $clock [get_full_name $old] [get_property $old arrival_min_rise] \
+      [get_full_name $new] [get_property $new arrival_min_rise]]
+  } else {
+    utl::warn FLW 978 "eco: no reference register of $clock's input budgets to compare"
+  }
+  dict set reference_drift $clock [expr {max(0.0, $drift)}]
+}
 
 # --------------------------------------------------------------------------
 # Slew and hold repair
@@ -91,7 +125,7 @@ foreach clock {clk reg_clk} {
 set hold_worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set slew_pins [sta::max_slew_violation_count]
 set touched_nets {}
-if {$::env(ECO_REPAIR) && ($hold_worst < max($::env(ECO_HOLD_MARGIN), $::env(ECO_PORT_HOLD_MARGIN)) || $slew_pins > 0
+if {$::env(ECO_REPAIR) && ($hold_worst < max($::env(ECO_HOLD_MARGIN), $::env(ECO_PORT_HOLD_MARGIN) + [tcl::mathfunc::max 0.0 {*}[dict values $reference_drift]]) || $slew_pins > 0
                            || [llength $clock_slew_pins] || [llength $early_pins])} {
   remove_fillers
 
@@ -180,7 +214,7 @@ if {$::env(ECO_REPAIR) && ($hold_worst < max($::env(ECO_HOLD_MARGIN), $::env(ECO
   # of hold here and -14.2 ps flat. Hold paths from the inputs therefore
   # get ECO_PORT_HOLD_MARGIN, the others ECO_HOLD_MARGIN.
   set hold_delays 0
-  set margin [expr {max($::env(ECO_HOLD_MARGIN), $::env(ECO_PORT_HOLD_MARGIN))}]
+  set margin [expr {max($::env(ECO_HOLD_MARGIN), $::env(ECO_PORT_HOLD_MARGIN) + [tcl::mathfunc::max 0.0 {*}[dict values $reference_drift]])}]
   for {set round 0} {$round < 3} {incr round} {
     # The paths are read out before any other timing query, which may
     # free them.
@@ -192,17 +226,23 @@ if {$::env(ECO_REPAIR) && ($hold_worst < max($::env(ECO_HOLD_MARGIN), $::env(ECO
       foreach point [get_property $path points] {
         lappend path_pins [get_full_name [get_property $point pin]]
       }
+      set start_clock [get_property $path startpoint_clock]
       lappend found [list [get_full_name $endpoint] [get_property $endpoint is_port] \
                           [get_property [get_property $path startpoint] is_port] [get_property $path slack] \
-                          $path_pins]
+                          $path_pins [expr {$start_clock eq "" ? "" : [get_full_name $start_clock]}]]
     }
     set endpoints {}
     foreach item $found {
-      lassign $item name to_output from_input slack path_pins
+      lassign $item name to_output from_input slack path_pins start_clock
       if {$to_output} {
         continue
       }
-      if {$slack >= ($from_input ? $::env(ECO_PORT_HOLD_MARGIN) : $::env(ECO_HOLD_MARGIN))} {
+      set needed $::env(ECO_HOLD_MARGIN)
+      if {$from_input} {
+        set needed [expr {$::env(ECO_PORT_HOLD_MARGIN) +
+                          ([dict exists $reference_drift $start_clock] ? [dict get $reference_drift $start_clock] : 0.0)}]
+      }
+      if {$slack >= $needed} {
         continue
       }
       # an HB1xp67 adds about 12 ps at FF and 20 to 25 ps at SS (its
@@ -234,10 +274,8 @@ if {$::env(ECO_REPAIR) && ($hold_worst < max($::env(ECO_HOLD_MARGIN), $::env(ECO
           $name $slack]
         continue
       }
-      if {[get_full_name $chosen] ne $name} {
-        utl::info FLW 996 [format "eco: %s, hold %.1f ps, delay cell at %s (setup slack %.1f ps)" \
-          $name $slack [get_full_name $chosen] [get_property $chosen slack_max]]
-      }
+      utl::info FLW 996 [format "eco: %s, hold %.1f ps (margin %.1f), delay cell at %s (setup slack %.1f ps)" \
+        $name $slack $needed [get_full_name $chosen] [get_property $chosen slack_max]]
       lappend endpoints $chosen
     }
     if {![llength $endpoints]} {
@@ -381,82 +419,18 @@ foreach inst $kept_cells {
 }
 
 # --------------------------------------------------------------------------
-# Routing of the changed nets
+# Global route of the changed nets
 # --------------------------------------------------------------------------
-# The router can stop ten minutes in on a pin without access point
-# (DRT-1231) on a net that was not touched, next to a new cell
-# (u_perf/first_accept_q[11]/SE in top-12). That net loses its wires too
-# and the router runs again, at most four times.
-if {[llength $touched_nets]} {
-  if {$added} {
-    $partition_master setType CORE
-    global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-    $partition_master setType BLOCK
-  }
-  for {set attempt 1} {1} {incr attempt} {
-    set router_log ""
-    # only this attempt's part of the stage log is read on a failure
-    set log_offsets [dict create]
-    foreach log_file [glob -nocomplain $::env(LOG_DIR)/5_4_eco*.log] {
-      dict set log_offsets $log_file [file size $log_file]
-    }
-    set failed [catch {
-      # tee takes the command as a list and substitutes nothing in it
-      tee -variable router_log [list detailed_route \
-        -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
-        -output_maze $::env(RESULTS_DIR)/eco_maze.log \
-        -droute_end_iter 64 -verbose 1]
-    } message]
-    if {!$failed} {
-      break
-    }
-    # The stage's own log is read as well, in case the capture lost the
-    # router's lines when it stopped.
-    foreach log_file [glob -nocomplain $::env(LOG_DIR)/5_4_eco*.log] {
-      set handle [open $log_file]
-      if {[dict exists $log_offsets $log_file]} {
-        seek $handle [dict get $log_offsets $log_file]
-      }
-      append router_log "\n" [read $handle]
-      close $handle
-    }
-    # The router can also stop at the end, when it stores the access
-    # points (DRT-0300, preferred access point not found). On top-17 that
-    # came after 'Complete detail routing' on the second attempt, which
-    # followed a DRT-1231 on u_axi/w_data1_q[71] SE, and sign-off's
-    # routing check then found 21 signal nets open, the changed nets
-    # around the new delay cells among them; so it is an error like any
-    # other.
-    set pins {}
-    foreach line [split "$router_log\n$message" "\n"] {
-      if {[string match *DRT-1231* $line]} {
-        foreach word [regexp -all -inline {\S+/\S+} $line] {
-          # odb keeps the escapes of bus brackets in instance names
-          lappend pins [string trimright $word ".,"] [string trimright [string map {\\ {}} $word] ".,"]
-        }
-      }
-    }
-    set nets {}
-    foreach pin [lsort -unique $pins] {
-      set iterm [$block findITerm $pin]
-      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-        lappend nets [$iterm getNet]
-      }
-    }
-    if {$attempt >= 4 || ![llength $nets]} {
-      error "eco: detailed route failed on attempt $attempt: $message"
-    }
-    foreach net [lsort -unique $nets] {
-      utl::warn FLW 984 "eco: a pin of [$net getName] has no access point; the net is routed again"
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-  }
+# Their detailed route runs in a session of its own (eco_route.tcl), from
+# the database and the list of nets written here: on top-17 the router,
+# run in this session, stopped on DRT-1231 at a net that was not touched,
+# and its second attempt here left 21 signal nets open, while the same
+# nets routed clean in a new session (runs/top-17, section 6).
+if {[llength $touched_nets] && $added} {
+  $partition_master setType CORE
+  global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+  $partition_master setType BLOCK
 }
-filler_placement $::env(FILL_CELLS)
-global_connect
-
 if {[llength $touched_nets]} {
   estimate_parasitics -placement
   report_state "after, placement estimates for the changed nets"
@@ -465,5 +439,9 @@ if {[llength $touched_nets]} {
 # --------------------------------------------------------------------------
 # Write
 # --------------------------------------------------------------------------
-write_db $::env(RESULTS_DIR)/5_route.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
+# The nets as a Tcl list, so that escaped bus brackets survive.
+set handle [open $::env(RESULTS_DIR)/5_4_eco_nets.txt w]
+puts $handle $touched_nets
+close $handle
+write_db $::env(RESULTS_DIR)/5_4_eco.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_4_eco.sdc

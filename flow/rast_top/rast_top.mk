@@ -93,14 +93,18 @@ top-final: top-route
 
 # The ECO works on the final database in its own variant, eco, as the
 # partition's does, and the flow's fill, final report and GDS steps run
-# again from its routed database.
+# again from its routed database. Its changed nets are routed in a second
+# OpenROAD session (eco_route.tcl).
 TOP_ECO := $(TOP_WORK)/results/asap7/rast_top/eco
 
 top-eco: top-final
 	mkdir -p $(TOP_ECO)
+	rm -f $(TOP_ECO)/5_4_eco.odb $(TOP_ECO)/5_4_eco_nets.txt $(TOP_ECO)/5_route.odb
 	cp $(TOP_SDC) $(TOP_ECO)/5_route.sdc
 	$(call orfs,$(TOP_CONFIG),$(TOP_WORK),FLOW_VARIANT=eco run PART_ABSTRACT_DIR=$(TOP_ABSTRACT) \
 	  RUN_SCRIPT=$(PROJECT_ROOT)/flow/rast_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
+	$(call orfs,$(TOP_CONFIG),$(TOP_WORK),FLOW_VARIANT=eco run PART_ABSTRACT_DIR=$(TOP_ABSTRACT) \
+	  RUN_SCRIPT=$(PROJECT_ROOT)/flow/rast_top/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route)
 	$(call orfs,$(TOP_CONFIG),$(TOP_WORK),FLOW_VARIANT=eco do-finish do-gds PART_ABSTRACT_DIR=$(TOP_ABSTRACT))
 	$(PYTHON) $(PROJECT_ROOT)/scripts/cells/count_cells.py $(TOP_ECO)/6_final.odb \
 	  --withdrawn $(CELLS_DIR)/withdrawn.txt
