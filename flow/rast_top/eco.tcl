@@ -125,6 +125,7 @@ foreach clock {clk reg_clk} {
 set hold_worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set slew_pins [sta::max_slew_violation_count]
 set touched_nets {}
+set grt_incremental 0
 if {$::env(ECO_REPAIR) && ($hold_worst < max($::env(ECO_HOLD_MARGIN), $::env(ECO_PORT_HOLD_MARGIN) + [tcl::mathfunc::max 0.0 {*}[dict values $reference_drift]]) || $slew_pins > 0
                            || [llength $clock_slew_pins] || [llength $early_pins])} {
   remove_fillers
@@ -173,6 +174,7 @@ if {$::env(ECO_REPAIR) && ($hold_worst < max($::env(ECO_HOLD_MARGIN), $::env(ECO
   source $::env(TOP_FLOW_DIR)/route_regions.tcl
   $partition_master setType CORE
   global_route -start_incremental -allow_congestion
+  set grt_incremental 1
   $partition_master setType BLOCK
   # Nets over the slew limit get repeaters along their routes, as after
   # global route (long_nets.tcl) but every 90 um, since a routed net may
@@ -217,10 +219,21 @@ if {$::env(ECO_REPAIR) && ($hold_worst < max($::env(ECO_HOLD_MARGIN), $::env(ECO
   set margin [expr {max($::env(ECO_HOLD_MARGIN), $::env(ECO_PORT_HOLD_MARGIN) + [tcl::mathfunc::max 0.0 {*}[dict values $reference_drift]])}]
   for {set round 0} {$round < 3} {incr round} {
     # The paths are read out before any other timing query, which may
-    # free them.
+    # free them. Paths from the inputs are read in a query of their own:
+    # in one query at the input margin, the worst 2,000 endpoints a group
+    # were register paths, and on the first build of top-18 the inputs'
+    # paths of u_axi (m_axi_bresp to port_b_resp_q, flat shift hold
+    # -1.7 ps on top-17) were left out.
     set found {}
-    foreach path [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
-                    -slack_max $margin] {
+    set paths [concat \
+      [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 \
+         -slack_max $::env(ECO_HOLD_MARGIN)] \
+      [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 \
+         -from [all_inputs] -slack_max $margin]]
+    if {[llength $paths] >= 10000} {
+      error "eco: [llength $paths] hold paths under the margins, more than one query reads"
+    }
+    foreach path $paths {
       set endpoint [get_property $path endpoint]
       set path_pins {}
       foreach point [get_property $path points] {
@@ -426,7 +439,7 @@ foreach inst $kept_cells {
 # run in this session, stopped on DRT-1231 at a net that was not touched,
 # and its second attempt here left 21 signal nets open, while the same
 # nets routed clean in a new session (runs/top-17, section 6).
-if {[llength $touched_nets] && $added} {
+if {$grt_incremental} {
   $partition_master setType CORE
   global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
   $partition_master setType BLOCK
