@@ -225,24 +225,23 @@ if {$::env(ECO_REPAIR) && ($hold_worst < max($::env(ECO_HOLD_MARGIN), $::env(ECO
     # paths of u_axi (m_axi_bresp to port_b_resp_q, flat shift hold
     # -1.7 ps on top-17) were left out.
     set found {}
-    set paths [concat \
-      [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 \
-         -slack_max $::env(ECO_HOLD_MARGIN)] \
-      [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 \
-         -from [all_inputs] -slack_max $margin]]
-    if {[llength $paths] >= 10000} {
-      error "eco: [llength $paths] hold paths under the margins, more than one query reads"
-    }
-    foreach path $paths {
-      set endpoint [get_property $path endpoint]
-      set path_pins {}
-      foreach point [get_property $path points] {
-        lappend path_pins [get_full_name [get_property $point pin]]
+    foreach query [list [list -slack_max $::env(ECO_HOLD_MARGIN)] \
+                        [list -from [all_inputs] -slack_max $margin]] {
+      set paths [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 {*}$query]
+      if {[llength $paths] >= 10000} {
+        error "eco: [llength $paths] hold paths under the margin, more than one query reads"
       }
-      set start_clock [get_property $path startpoint_clock]
-      lappend found [list [get_full_name $endpoint] [get_property $endpoint is_port] \
-                          [get_property [get_property $path startpoint] is_port] [get_property $path slack] \
-                          $path_pins [expr {$start_clock eq "" ? "" : [get_full_name $start_clock]}]]
+      foreach path $paths {
+        set endpoint [get_property $path endpoint]
+        set path_pins {}
+        foreach point [get_property $path points] {
+          lappend path_pins [get_full_name [get_property $point pin]]
+        }
+        set start_clock [get_property $path startpoint_clock]
+        lappend found [list [get_full_name $endpoint] [get_property $endpoint is_port] \
+                            [get_property [get_property $path startpoint] is_port] [get_property $path slack] \
+                            $path_pins [expr {$start_clock eq "" ? "" : [get_full_name $start_clock]}]]
+      }
     }
     set endpoints {}
     foreach item $found {
