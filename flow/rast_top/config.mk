@@ -173,9 +173,9 @@ export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_rc.tcl
 # takes about an hour (the router passes over the whole die). On top-17
 # (top-16's database) it cured the short, the slew pin and the input hold
 # path, but the router, run again in the same session after a DRT-1231,
-# left 21 signal nets open; the changed nets are therefore routed in a
-# session of their own (eco_route.tcl), as the probe of top-17 that passed
-# sign-off was. The input margin is raised by the drift of the input
+# left 21 signal nets open. The routing is therefore a session of its own
+# (eco_route.tcl), which routes the whole top again from the guides: on
+# top-18, routing only the changed nets stopped on DRT-1231 there too. The input margin is raised by the drift of the input
 # budgets' reference register (eco.tcl). The hold margin is 5 ps: with 2 ps, the
 # scan input of u_load_slice1/data_q[3] read -0.35 ps in sign-off after
 # its delay cell. The input margin is 25 ps: the ECO read +6.2 ps on

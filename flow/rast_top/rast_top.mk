@@ -93,8 +93,9 @@ top-final: top-route
 
 # The ECO works on the final database in its own variant, eco, as the
 # partition's does, and the flow's fill, final report and GDS steps run
-# again from its routed database. Its changed nets are routed in a second
-# OpenROAD session (eco_route.tcl).
+# again from its routed database. The detailed router then routes the
+# whole top again from the guides, in another OpenROAD session
+# (eco_route.tcl).
 TOP_ECO := $(TOP_WORK)/results/asap7/rast_top/eco
 
 top-eco: top-final
