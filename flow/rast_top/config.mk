@@ -184,5 +184,7 @@ export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_rc.tcl
 # the input budget's reference register differs in flat timing; with two
 # delay cells the path passed sign-off on top-17.
 export ECO_REPAIR      = 1
+export ECO_SOURCE      = base
+export ECO_SOURCE_DRC  = 5_route_drc.rpt
 export ECO_HOLD_MARGIN = 5
 export ECO_PORT_HOLD_MARGIN = 25

@@ -8,7 +8,10 @@
 # writes 5_4_eco.odb and the names of those nets, 5_4_eco_nets.txt.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design ../base/6_final.odb 5_route.sdc
+# ECO_SOURCE names the variant whose final database the ECO starts from
+# (base, the flow's; eco_repair, the first pass's, for the second pass
+# of threshold swaps alone), ECO_SOURCE_DRC its router's marker report.
+load_design ../$::env(ECO_SOURCE)/6_final.odb 5_route.sdc
 set_dont_use $::env(DONT_USE_CELLS)
 
 set block [ord::get_db_block]
@@ -23,7 +26,7 @@ set_propagated_clock [all_clocks]
 # are timed with wire-load models from then on (EST-0027); a placement
 # estimate under the SPEF is refused by the estimator once cells are
 # inserted (EST-0104, inconsistent parasitics state).
-set spef $::env(RESULTS_DIR)/../base/6_final.spef
+set spef $::env(RESULTS_DIR)/../$::env(ECO_SOURCE)/6_final.spef
 read_spef -corner slow $spef
 read_spef -corner fast $spef
 
@@ -312,7 +315,7 @@ if {$::env(ECO_REPAIR) && ($hold_worst < max($::env(ECO_HOLD_MARGIN), $::env(ECO
   # 35 um west to its load at the partition's top edge; the router left a
   # short on M6 inside u_part1 there, and routed it so again in the first
   # routed repair (variant eco_a).
-  set handle [open $::env(REPORTS_DIR)/../base/5_route_drc.rpt]
+  set handle [open $::env(REPORTS_DIR)/../$::env(ECO_SOURCE)/$::env(ECO_SOURCE_DRC)]
   set marker_nets [lsort -unique [regexp -all -inline {net:\S+} [read $handle]]]
   close $handle
   foreach item $marker_nets {
@@ -390,7 +393,7 @@ if {$::env(ECO_REPAIR) && ($hold_worst < max($::env(ECO_HOLD_MARGIN), $::env(ECO
 # top-12's route ended with u_perf/net9652 shorted on M6 to VSS over
 # u_part1; such nets are routed again.
 if {$::env(ECO_REPAIR)} {
-  set handle [open $::env(REPORTS_DIR)/../base/5_route_drc.rpt]
+  set handle [open $::env(REPORTS_DIR)/../$::env(ECO_SOURCE)/$::env(ECO_SOURCE_DRC)]
   foreach {match name} [regexp -all -inline {net:(\S+)} [read $handle]] {
     if {$name ni {VDD VSS}} {
       lappend touched_nets $name

@@ -64,18 +64,21 @@ remove_fillers
 # --------------------------------------------------------------------------
 # Detailed route of the whole top
 # --------------------------------------------------------------------------
-set destroyed 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr destroyed
+# A pass of threshold swaps alone changes no net, and keeps every wire.
+if {[llength $nets]} {
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
   }
+  utl::info FLW 971 "eco_route: wires of $destroyed nets destroyed, guides kept"
+  detailed_route \
+    -output_drc $::env(REPORTS_DIR)/5_5_eco_route_drc.rpt \
+    -output_maze $::env(RESULTS_DIR)/eco_maze.log \
+    -droute_end_iter 64 -verbose 1
 }
-utl::info FLW 971 "eco_route: wires of $destroyed nets destroyed, guides kept"
-detailed_route \
-  -output_drc $::env(REPORTS_DIR)/5_5_eco_route_drc.rpt \
-  -output_maze $::env(RESULTS_DIR)/eco_maze.log \
-  -droute_end_iter 64 -verbose 1
 
 # --------------------------------------------------------------------------
 # Fill and supplies

@@ -91,18 +91,32 @@ top-final: top-route
 	$(PYTHON) $(PROJECT_ROOT)/scripts/cells/count_cells.py $(TOP_RESULTS)/6_final.odb \
 	  --withdrawn $(CELLS_DIR)/withdrawn.txt
 
-# The ECO works on the final database in its own variant, eco, as the
-# partition's does, and the flow's fill, final report and GDS steps run
-# again from its routed database. The detailed router then routes the
-# whole top again from the guides, in another OpenROAD session
-# (eco_route.tcl).
+# The ECO works on the final database in variants of its own, as the
+# partition's does, in two passes. The first (eco_repair) balances the
+# clock, swaps thresholds and adds repeaters and hold delay cells; the
+# detailed router then routes the whole top again from the guides, in
+# another OpenROAD session (eco_route.tcl), and the flow's fill and final
+# report run from its routed database. The second (eco) makes threshold
+# swaps alone on that database, for the last setup and slew misses of
+# the new routing, keeping every wire, and ends with the GDS. On top-18
+# the first pass's routing left setup -5.4 ps at SS on two endpoints and
+# two slew pins.
+TOP_ECO_REPAIR := $(TOP_WORK)/results/asap7/rast_top/eco_repair
 TOP_ECO := $(TOP_WORK)/results/asap7/rast_top/eco
 
 top-eco: top-final
-	mkdir -p $(TOP_ECO)
-	rm -f $(TOP_ECO)/5_4_eco.odb $(TOP_ECO)/5_4_eco_nets.txt $(TOP_ECO)/5_route.odb
+	mkdir -p $(TOP_ECO_REPAIR) $(TOP_ECO)
+	rm -f $(addprefix $(TOP_ECO_REPAIR)/,5_4_eco.odb 5_4_eco_nets.txt 5_route.odb 6_final.odb) \
+	      $(addprefix $(TOP_ECO)/,5_4_eco.odb 5_4_eco_nets.txt 5_route.odb 6_final.odb)
+	cp $(TOP_SDC) $(TOP_ECO_REPAIR)/5_route.sdc
 	cp $(TOP_SDC) $(TOP_ECO)/5_route.sdc
+	$(call orfs,$(TOP_CONFIG),$(TOP_WORK),FLOW_VARIANT=eco_repair run PART_ABSTRACT_DIR=$(TOP_ABSTRACT) \
+	  RUN_SCRIPT=$(PROJECT_ROOT)/flow/rast_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
+	$(call orfs,$(TOP_CONFIG),$(TOP_WORK),FLOW_VARIANT=eco_repair run PART_ABSTRACT_DIR=$(TOP_ABSTRACT) \
+	  RUN_SCRIPT=$(PROJECT_ROOT)/flow/rast_top/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route)
+	$(call orfs,$(TOP_CONFIG),$(TOP_WORK),FLOW_VARIANT=eco_repair do-finish PART_ABSTRACT_DIR=$(TOP_ABSTRACT))
 	$(call orfs,$(TOP_CONFIG),$(TOP_WORK),FLOW_VARIANT=eco run PART_ABSTRACT_DIR=$(TOP_ABSTRACT) \
+	  ECO_SOURCE=eco_repair ECO_SOURCE_DRC=5_5_eco_route_drc.rpt ECO_REPAIR=0 \
 	  RUN_SCRIPT=$(PROJECT_ROOT)/flow/rast_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
 	$(call orfs,$(TOP_CONFIG),$(TOP_WORK),FLOW_VARIANT=eco run PART_ABSTRACT_DIR=$(TOP_ABSTRACT) \
 	  RUN_SCRIPT=$(PROJECT_ROOT)/flow/rast_top/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route)
