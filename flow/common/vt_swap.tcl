@@ -57,8 +57,17 @@ proc kept { inst } {
   [sta::sta_to_db_inst $inst] isDoNotTouch
 }
 
-proc swap_faster { inst } {
-  if { [kept $inst] } {
+# Settings with their defaults, which the partition's ECO uses: endpoints
+# under VT_SWAP_SETUP_FROM ps of setup slack are made faster up to
+# VT_SWAP_SETUP_TARGET ps, and with VT_SWAP_KEPT_SLEW = 1 a kept cell that
+# drives a net over the slew limit may take a faster Vt too (same
+# footprint and pins, every wire kept).
+proc vt_swap_setting { name default } {
+  expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}
+}
+
+proc swap_faster { inst {allow_kept 0} } {
+  if { [kept $inst] && !$allow_kept } {
     return 0
   }
   set master [get_name [get_lib_cells -of_objects $inst]]
@@ -142,12 +151,13 @@ proc setup_at { endpoint } {
 # last, until the endpoint has 10 ps of setup slack. A swap that leaves
 # less than the hold margin through its cell is taken back.
 set hold_margin  $::env(HOLD_SLACK_MARGIN)
-set setup_target 10
+set setup_target [vt_swap_setting VT_SWAP_SETUP_TARGET 10]
+set setup_from   [vt_swap_setting VT_SWAP_SETUP_FROM 0]
 
 # A swap updates the timing and frees the path objects found before it, so
 # the failing endpoints are taken by name and each path is found afresh.
 set endpoints {}
-foreach path [find_timing_paths -path_delay max -scenes slow -slack_max 0 \
+foreach path [find_timing_paths -path_delay max -scenes slow -slack_max $setup_from \
                 -group_path_count 1000 -endpoint_path_count 1] {
   lappend endpoints [get_full_name [get_property $path endpoint]]
 }
@@ -296,7 +306,7 @@ foreach name [lsort -unique $nets] {
     continue
   }
   while { [llength [slew_violators -net $net]] } {
-    if { ![swap_faster $inst] } {
+    if { ![swap_faster $inst [vt_swap_setting VT_SWAP_KEPT_SLEW 0]] } {
       break
     }
   }

@@ -186,5 +186,15 @@ export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_rc.tcl
 export ECO_REPAIR      = 1
 export ECO_SOURCE      = base
 export ECO_SOURCE_DRC  = 5_route_drc.rpt
+# Threshold swaps (flow/common/vt_swap.tcl): setup swaps on endpoints under
+# VT_SWAP_SETUP_FROM ps, up to VT_SWAP_SETUP_TARGET ps. The second ECO pass
+# (rast_top.mk) takes 20 and 20: on top-18 flat timing read the boundary
+# path from u_part4's wb_last to u_axi/order_count_q[1] at -4.9 ps, where
+# the ECO, which times the partitions by their views, read +6.9 ps. It
+# also lets a kept gather driver take a faster Vt on a net over the slew
+# limit (gather_rise_800, 366.5 ps at SS after the first pass's routing).
+export VT_SWAP_SETUP_FROM   = 0
+export VT_SWAP_SETUP_TARGET = 10
+export VT_SWAP_KEPT_SLEW    = 0
 export ECO_HOLD_MARGIN = 5
 export ECO_PORT_HOLD_MARGIN = 25

@@ -100,7 +100,7 @@ top-final: top-route
 # swaps alone on that database, for the last setup and slew misses of
 # the new routing, keeping every wire, and ends with the GDS. On top-18
 # the first pass's routing left setup -5.4 ps at SS on two endpoints and
-# two slew pins.
+# two slew pins, and flat setup -4.9 ps on a boundary path (config.mk).
 TOP_ECO_REPAIR := $(TOP_WORK)/results/asap7/rast_top/eco_repair
 TOP_ECO := $(TOP_WORK)/results/asap7/rast_top/eco
 
@@ -117,6 +117,7 @@ top-eco: top-final
 	$(call orfs,$(TOP_CONFIG),$(TOP_WORK),FLOW_VARIANT=eco_repair do-finish PART_ABSTRACT_DIR=$(TOP_ABSTRACT))
 	$(call orfs,$(TOP_CONFIG),$(TOP_WORK),FLOW_VARIANT=eco run PART_ABSTRACT_DIR=$(TOP_ABSTRACT) \
 	  ECO_SOURCE=eco_repair ECO_SOURCE_DRC=5_5_eco_route_drc.rpt ECO_REPAIR=0 \
+	  VT_SWAP_SETUP_FROM=20 VT_SWAP_SETUP_TARGET=20 VT_SWAP_KEPT_SLEW=1 \
 	  RUN_SCRIPT=$(PROJECT_ROOT)/flow/rast_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
 	$(call orfs,$(TOP_CONFIG),$(TOP_WORK),FLOW_VARIANT=eco run PART_ABSTRACT_DIR=$(TOP_ABSTRACT) \
 	  RUN_SCRIPT=$(PROJECT_ROOT)/flow/rast_top/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route)
