@@ -38,7 +38,17 @@ proc slvt_count { master } {
 proc swap_cell { inst master } {
   set old [get_name [get_lib_cells -of_objects $inst]]
   incr ::slvt_room [expr {[slvt_count $old] - [slvt_count $master]}]
+  # odb refuses a new master on a do-not-touch cell (ODB-0368); a kept
+  # cell that may be swapped is released for the swap alone.
+  set db_inst [sta::sta_to_db_inst $inst]
+  set kept_cell [$db_inst isDoNotTouch]
+  if { $kept_cell } {
+    $db_inst setDoNotTouch 0
+  }
   replace_cell $inst $master
+  if { $kept_cell } {
+    $db_inst setDoNotTouch 1
+  }
 }
 
 # The dont-use flag of a Liberty cell was found clear in one corner's
