@@ -11,9 +11,9 @@ target is ASAP7 with the restricted cell list at 1.0 GHz, slow corner
 (0.63 V, 100 C), built as a top level `rast_top` with eight placed copies of
 one hardened partition `rast_part`.
 
-![Routed top level](runs/top-16.png)
+![Routed top level](runs/top-18.png)
 
-The picture shows the routed top (run top-16) with its flops coloured by
+The picture shows the routed top (run top-18) with its flops coloured by
 unit: the eight partitions in two rows, the top row mirrored, the west strip
 with link, setup, binner and register file, the AXI4 master, the column load
 slices and the counters in the north strip, and the broadcast slices in the
@@ -22,27 +22,17 @@ middle channel, where each column's write-back buses are also gathered.
 ## Status
 
 The design is not signed off. The partition is signed off: its whole
-sign-off run on part-12 (part-11's flow, rebuilt on a new machine) gives
-SIGNOFF PASS, and every own check of the partition passes. The top (run
-top-16, on part-12's views, rebuilt from its tree step at 8 threads with
-`make top-final ORFS_CORES=8` and `make top-eco ORFS_CORES=8`) is routed
-to GDS and has had its whole sign-off run, whose verdict is
-SIGNOFF FAIL (26 checks pass; routing, slack and electrical are open,
-and lvs fails on the router's short, whose row was added to
-`signoff/pending` after the run had read it). The misses are those that `signoff/pending` lists with
-their figures: one short left by the router, one slew pin and hold at FF
-on two endpoints. The figures come from the runs named in each row, with
-records in `runs/` and the table of runs in `runs/runs.csv`.
-
-One database of the top has passed sign-off, but the flow does not build
-it yet: top-16's database with the routed ECO's repair (top-17), whose
-changed nets were then routed again in an OpenROAD session of their own
-by a scratch script. Its whole sign-off run gave SIGNOFF PASS (31 passed;
-frozen, antenna and rebuilt not applicable), with the pending rows of
-top-16 left out of a working copy, and not recorded; the project's flat
-timing still fails on it in mode shift (hold -1.7 ps at FF on AXI
-response inputs). runs/top-17 gives the script and the figures; building
-that step into the flow is the next step.
+sign-off run on part-12 gives SIGNOFF PASS, and a rebuild of the partition
+from a clean clone of commit 80bcd54 (`make signoff SIGNOFF_ARGS=--release`,
+stopped after the partition) gave SIGNOFF PASS with `--release` as well,
+with part-12's slack (setup +14.9 ps, hold +1.8 ps). The top (run top-18:
+top-16's routed database with the two ECO passes of `make top-eco`, on
+part-12's views) is routed to GDS and has had its whole sign-off run
+(runs/top-18, section 6). Its one miss is the slew of one pin, which
+`signoff/pending` lists with its figure; every project check passes on it,
+flat timing in both modes included. The figures come from the runs named
+in each row, with records in `runs/` and the table of runs in
+`runs/runs.csv`.
 
 Closed:
 
@@ -56,49 +46,43 @@ Closed:
 - Partition `rast_part` signed off (part-12): setup +14.9 ps at SS, hold
   +1.8 ps at FF, utilization 51.5%, with its clock gates cloned into groups
   of 16 flip-flops (part-11: mean clock latency from 255.5 to 186.7 ps).
-- Top (top-16): setup at SS (+7.3 ps), clock slew, port skew of both
-  clocks, core clock insertion (577.9 ps against 595 ps) and skew across
-  both levels (87.0 ps), flat setup (+6.8 ps at SS), the power grid, IR
-  drop and the other checks listed in runs/top-16 pass. Long two-pin nets
-  get repeaters at the turn and along the legs of their routes after
-  global route (`long_nets.tcl`), which took the slew pins from 197
-  (top-14) and 64 (top-15) to one; the north row's column channels and the
-  partitions' side margins are closed to the global router below M7
-  (top-15).
+- Top (top-18): setup at SS (+20.3 ps), hold at FF (+4.1 ps), routing
+  (no open, short or rule marker), clock slew and port skew, core clock
+  insertion (576.8 ps against 595 ps) and skew across both levels (87.2 ps),
+  flat setup and hold in modes func and shift (+14.3 ps at SS, +2.5 ps at
+  FF), and the other checks listed in runs/top-18. The routed ECO runs in
+  two passes: the first repairs (delay cells on hold paths, with the input
+  margin raised by the drift of the input budgets' reference register, and
+  repeaters) and routes the whole top again from the guides in an OpenROAD
+  session of its own (`eco_route.tcl`); the second makes threshold swaps
+  alone on that result.
 - Hand-off views (`make handoff`), built and read back on the part-12 and
   top-14 databases (292 s, every view read back, no check failed).
 - The project's own checks (flat timing, clock insertion and skew,
   floorplan figures, cell count, scan shift, four-state reset), each seen
   failing on bad inputs (runs/checks.rst).
 
-Open (top-16, figures in the table below and in `signoff/pending`):
+Open (top-18, figures in the table below and in `signoff/pending`):
 
-- One short left by the router on the net of a repeater added after global
-  route (`u_perf/grt_long_net_1610724`, M6 inside `u_part1`), which also
-  fails LVS's short check.
-- Hold at FF: -15.8 ps on the scan input of `u_load_slice1/data_q[3]`
-  and -6.5 ps from `m_axi_awready` to `u_axi/order_wptr_q[0]` (flat:
-  -15.8 and -12.8 ps). The second has 14.6 ps of setup slack at SS at its
-  D pin in the flow, too little for a delay cell there, but its hold path
-  enters through `u_axi/_4957_/B` with 100.9 ps (the routed repair uses
-  that pin). Its input budget counts from the register nearest the
-  clock's mean arrival, a different register in the top's own and in flat
-  timing. The first is a scan hop between two north clock taps, whose
-  clock pins are 73 ps apart in sign-off's FF report.
-- One slew pin, `u_gather_join_east/_029_/A` at 357.9 ps at SS: a gather
-  rise (`gather_rise_798_out`) routed with 133.9 um on M2 along the north
-  strip.
-- The routed ECO's repair (`ECO_REPAIR = 1`) is off. On top-16's database
-  (run top-17, runs/top-17) it cured the short (its repeater moved under
-  the load), the slew pin and the input hold path (two delay cells on a
-  side pin with setup room), in a partial sign-off run; but the router,
-  run again in the same session after a DRT-1231 on an untouched pin,
-  left 21 signal nets open, and the scan input of
-  `u_load_slice1/data_q[3]` still read -0.35 ps. Routed in a session of
-  their own (a scratch script), the same changed nets routed clean and the
-  database passed sign-off (above).
+- One slew pin, `u_gather_join_east/_031_/A` at 356.8 ps at SS: its
+  gather rise comes from the kept driver `gather_rise_800`, 135 um away,
+  after the ECO routed the whole top again. A repeater needs the ECO's
+  routed repair and another routing pass of the whole top (about 70
+  minutes); the second pass's swap of the driver to SLVT was not enough.
+- `make signoff` from a clean checkout has not been run on the present
+  flow: a clean run started at 80bcd54 built the partition (48:57 to its
+  GDS, SIGNOFF PASS) and was stopped in the top's placement: its routing
+  passes need about 31 GB each, top-18's routing ran at the same time, and
+  the machine has 47 GB. From release 1.0's wall time (4:49:18), the
+  ECO's routing pass of the whole top (1:08:53 on top-18) and its second
+  pass (about 20 minutes), a whole `make signoff` would take about six
+  and a half hours at 8 threads (an estimate, not a measured run).
+- Routing only the ECO's changed nets stopped on pins without access
+  point (DRT-1231) at nets that the ECO had not touched (runs/top-18,
+  section 3), so the ECO routes the whole top again, which costs about 70
+  minutes and changes the routing of every net.
 - The release run (section Release 1.0) reproduces top-14's misses; it
-  predates top-15 and top-16.
+  predates top-15 to top-18.
 
 RTL freeze: the RTL of both levels is frozen since the commit titled
 "RTL freeze". The last changes before it came from sign-off's rtl
@@ -152,15 +136,15 @@ and the run that gave it.
 | Sustained point rate | 350 points per 1,000 cycles | 422 | bench `test=workload`, part-12 and top-14 sign-off |
 | Partition setup at SS, routed, sign-off | >= 0 | +14.9 ps | part-12 |
 | Partition hold at FF, routed, sign-off | >= 0 | +1.8 ps | part-12 |
-| Top setup at SS, routed, sign-off | >= 0 | +7.3 ps | top-16 after its ECO |
-| Top hold at FF, routed, sign-off | >= 0 | -15.8 ps on 2 endpoints (TT -0.7 ps) | top-16 after its ECO |
-| Flat setup and hold across the hierarchy | >= 0 | setup +6.8 ps at SS, hold -15.8 ps (func) and -17.3 ps (shift) at FF; top-17 probe: -1.7 ps (shift) | top-16 and top-17 probe, own check |
+| Top setup at SS, routed, sign-off | >= 0 | +20.3 ps | top-18 |
+| Top hold at FF, routed, sign-off | >= 0 | +4.1 ps | top-18 |
+| Flat setup and hold across the hierarchy | >= 0 | setup +14.3 ps at SS, hold +2.5 ps at FF, in func and shift | top-18, own check |
 | Partition utilization | 53% | 51.5% routed | part-12, own check |
 | Channels between partitions | at most 12 um | 11.88 um between rows, 5.94 um between columns | top-14, own check |
-| SLVT share | at most 25% per level | partition 10.0%, top 18.1% | part-12, top-16 |
-| Withdrawn cells | 0 | 0 in every netlist and database of both levels | part-12, top-16 |
-| Core clock insertion from the corner pin | at most 595 ps | 577.9 ps | top-16, own check |
-| Clock skew, top and partitions | at most 100 ps | 87.0 ps | top-16, own check |
+| SLVT share | at most 25% per level | partition 10.0%, top 18.1% | part-12, top-18 |
+| Withdrawn cells | 0 | 0 in every netlist and database of both levels | part-12, top-18 |
+| Core clock insertion from the corner pin | at most 595 ps | 576.8 ps | top-18, own check |
+| Clock skew, top and partitions | at most 100 ps | 87.2 ps | top-18, own check |
 | Static IR drop | 1.0% partition, 2.0% top | partition 0.83% VSS, 0.76% VDD; top 0.83% VSS, 0.74% VDD | part-12, top-14 (sign-off ir logs) |
 | Line and branch coverage | 90% | partition 99.7%, 99.0%; top passes | part-11, top-14 |
 | Mutants caught | 85% (70% control) | partition 96.7% (85.0% control) | part-11 |
