@@ -8,10 +8,17 @@ top-18: rast_top, routed repair with its own routing session
 
 top-18 is top-16's final database (same synthesis, placement, tree and
 routing, on part-12's views) with the routed ECO as the flow now builds
-it: ``make top-eco ORFS_CORES=8`` on commit 80bcd54, which runs
-``flow/rast_top/eco.tcl`` and then ``flow/rast_top/eco_route.tcl`` in a
-second OpenROAD session (ORFS ``run``, ``FLOW_VARIANT=eco``), then
-``do-finish do-gds``.
+it (``make top-eco`` of a04e4b2): a first pass (variant ``eco_repair``)
+of ``flow/rast_top/eco.tcl`` with the repair on, ``eco_route.tcl`` in an
+OpenROAD session of its own, which routes the whole top again from the
+guides, and the flow's finishing steps; then a second pass (variant
+``eco``) of ``eco.tcl`` with threshold swaps alone, and ``do-finish
+do-gds``. All at 8 threads. The steps ran one by one as the flow changed
+during the run (section 3 and 5): the first pass's ``eco.tcl`` by
+``make top-eco`` on 80bcd54 (its later changes only name the source
+variant), its routing with ``eco_route.tcl`` of a15fe22 and the second pass
+with a04e4b2, each by the ORFS target that the make recipe calls; the
+first pass's results were then copied to ``eco_repair``.
 
 1. Causes, read on top-17
 =========================
@@ -230,4 +237,42 @@ Own checks on the result (``make own-checks``, part-12):
    flat_timing: shift SS                                         PASS
    flat_timing: shift FF hold  WNS  +2.5 ps                      PASS  (top-17's probe -1.7 ps)
    clock_tree:  insertion 576.8 ps at u_part4/u_tile_buffer.u_sram7/rclk, skew 87.2 ps   PASS
-   floorplan_measure (utilization 51.5%, channels 11.88 um), cell counts, scan shift (9 chains)   PASS
+   floorplan_measure (utilization 51.5%, channels 11.88 um), cell counts, scan shift (9 chains), xprop   PASS
+   make own-checks: exit 0, 1,266 s
+
+6. Whole sign-off
+=================
+
+``signoff run signoff/rast_top.toml -j 12 --record`` on the second pass's
+database (``build/signoff/rast_top``), with ``signoff/pending`` holding the
+slew row alone, 1,843 s:
+
+.. code-block:: text
+
+   SIGNOFF OPEN rast_top (not signed off): 29 passed; open: electrical;
+                not applicable: frozen, antenna, rebuilt, record
+   OPEN  electrical   7 of 13: slew, u_gather_join_east/_031_/A, on the pending row
+   PASS  slack 30 of 30 (setup +20.3 ps at SS, hold +4.1 ps at FF, both modes), clocks 16 of 16,
+         routing 5 of 5, lvs 7 of 7 (684 s), drc 3 of 3 (1,797 s; 325 of 1,624 windows),
+         ir 2 of 2 (VSS 0.834%, VDD 0.740%), grid, power, equiv, gatesim, bench, coverage,
+         mutants, faults, levels, goals, lock, design and the rest
+   record     16 figures written to runs/signoff.csv
+
+7. Open
+=======
+
+- The slew pin ``u_gather_join_east/_031_/A`` (356.8 ps at SS): a repeater
+  on ``gather_rise_800_out`` needs the ECO's routed repair, and with it
+  another routing pass of the whole top (1:08:53 here). The cause is that
+  the routing of the gather rises is left to the router: a rule that puts
+  the long rise nets on M7, or repeaters on every gather rise longer than
+  a derived length in the first pass, would remove the class.
+- Routing only the changed nets is not usable at the top (DRT-1231 on pins
+  of nets that the ECO did not touch); routing the whole top again costs
+  about 70 minutes and changes the routing of every net, which is what
+  moved the slew pin and the ``u_perf`` setup paths here.
+- ``make signoff`` from a clean checkout on this flow: a clean clone of
+  80bcd54 rebuilt the partition (48:57 to its GDS; sign-off with
+  ``--release``: SIGNOFF PASS, 28 passed, setup +14.9 ps, hold +1.8 ps, as
+  part-12) and was stopped in the top's placement, since the top's routing
+  (31 GB at its peak) could not run beside this run's routing on 47 GB.

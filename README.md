@@ -27,10 +27,11 @@ from a clean clone of commit 80bcd54 (`make signoff SIGNOFF_ARGS=--release`,
 stopped after the partition) gave SIGNOFF PASS with `--release` as well,
 with part-12's slack (setup +14.9 ps, hold +1.8 ps). The top (run top-18:
 top-16's routed database with the two ECO passes of `make top-eco`, on
-part-12's views) is routed to GDS and has had its whole sign-off run
-(runs/top-18, section 6). Its one miss is the slew of one pin, which
-`signoff/pending` lists with its figure; every project check passes on it,
-flat timing in both modes included. The figures come from the runs named
+part-12's views) is routed to GDS and its whole sign-off run, recorded,
+gives SIGNOFF OPEN: 29 checks pass, and electrical is open on the slew of
+one pin, which `signoff/pending` lists with its figure (runs/top-18,
+section 6). Every project check passes on it, flat timing in both modes
+included. The figures come from the runs named
 in each row, with records in `runs/` and the table of runs in
 `runs/runs.csv`.
 
@@ -145,10 +146,10 @@ and the run that gave it.
 | Withdrawn cells | 0 | 0 in every netlist and database of both levels | part-12, top-18 |
 | Core clock insertion from the corner pin | at most 595 ps | 576.8 ps | top-18, own check |
 | Clock skew, top and partitions | at most 100 ps | 87.2 ps | top-18, own check |
-| Static IR drop | 1.0% partition, 2.0% top | partition 0.83% VSS, 0.76% VDD; top 0.83% VSS, 0.74% VDD | part-12, top-14 (sign-off ir logs) |
+| Static IR drop | 1.0% partition, 2.0% top | partition 0.83% VSS, 0.76% VDD; top 0.83% VSS, 0.74% VDD | part-12, top-18 (sign-off ir) |
 | Line and branch coverage | 90% | partition 99.7%, 99.0%; top passes | part-11, top-14 |
 | Mutants caught | 85% (70% control) | partition 96.7% (85.0% control) | part-11 |
-| Scan shift through every chain | no mismatch | 0 mismatches, 8 partition and 9 top chains | top-14, own check |
+| Scan shift through every chain | no mismatch | 0 mismatches, 8 partition and 9 top chains | part-12, top-18, own check |
 | Outline | partition 16,234 um2, top 160,589 um2 | 16,233.7 um2 and 160,588 um2 | part-12, top-14 |
 
 The partition's die is 130.14 x 124.74 um (16,233.7 um2) with a core of
