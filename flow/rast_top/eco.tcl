@@ -197,6 +197,23 @@ if {$::env(ECO_REPAIR) && ($hold_worst < max($::env(ECO_HOLD_MARGIN), $::env(ECO
       }
     }
   }
+  # Every gather rise from a kept gather driver is offered too: the routed
+  # ECO routes the whole top again, and the router can take any of them
+  # along M2 in the north strip. On top-16 gather_rise_798_out (133.9 um
+  # of M2, 357.9 ps at SS) and on top-18 gather_rise_800_out (its load
+  # 135 um from the driver, 366.5 ps) broke the slew limit, each after
+  # another routing; long_net_repeaters leaves a net whose straight runs
+  # and turns are all under 90 um as it is.
+  foreach inst [$block getInsts] {
+    if {![string match gather_rise_* [$inst getName]] || ![$inst isDoNotTouch]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend slew_nets [[$iterm getNet] getName]
+      }
+    }
+  }
   source $::env(TOP_FLOW_DIR)/long_nets.tcl
   if {[llength $slew_nets]} {
     long_net_repeaters eco_long 90.0 90.0 [lsort -unique $slew_nets]
