@@ -19,15 +19,15 @@ rast_top,bench_cycles,19387
 rast_top,bench_points_per_kcycle,422
 rast_top,bench_window_end_ns,19523
 rast_top,bench_window_start_ns,136
-rast_top,cell_area_um2,6091.86
+rast_top,cell_area_um2,6212.32
 rast_top,core_area_um2,158765
 rast_top,die_area_um2,160587
 rast_top,excepted_endpoints,0
 rast_top,exceptions,2
-rast_top,hold_slack_ns,0.004102
+rast_top,hold_slack_ns,0.005016
 rast_top,period_ns,1
-rast_top,power_mw,522.629
-rast_top,setup_slack_ns,0.02028
+rast_top,power_mw,522.753
+rast_top,setup_slack_ns,0.017471
 rast_top,synth_cells,28804
 rast_top,timed_endpoints,30144
-rast_top,wire_length_um,951481
+rast_top,wire_length_um,963351
