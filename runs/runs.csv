@@ -28,3 +28,5 @@ top-16,2026-12-24,rast_top,00d0e34 to 1ee8ae9,6_final (eco),+7.3 (sign-off SS),0
 top-17,2026-12-24,rast_top,a4c0f6e,6_final (eco_a; top-16 base),+7.4 (sign-off SS; 21 nets open),n/a,-0.35 (sign-off FF; 21 nets open),0,4 (1 EOL fault) and 21 open nets,41252,n/a,top-17.rst
 top-18,2026-12-25,rast_top,80bcd54 (first pass) to a04e4b2 (second pass),6_final (eco; top-16 base),+20.3 (sign-off SS),0,+4.1 (sign-off FF),0,0,41331,n/a,top-18.rst
 top-19,2026-12-25,rast_top,f5c7999,6_final (eco; top-16 base),+17.5 (sign-off SS),0,+5.0 (sign-off FF),0,0,41790,n/a,top-19.rst
+part-13,2026-12-25,rast_part,1eacca2 (make signoff from a clean checkout),6_final (eco),+14.9 (sign-off SS),0,+1.8 (sign-off FF),0,0,39490,n/a,top-20.rst
+top-20,2026-12-25,rast_top,1eacca2 (make signoff from a clean checkout),6_final (eco),+17.7 (sign-off SS),0,+5.0 (sign-off FF),0,0,41790,n/a,top-20.rst

@@ -24,10 +24,10 @@ rast_top,core_area_um2,158765
 rast_top,die_area_um2,160587
 rast_top,excepted_endpoints,0
 rast_top,exceptions,2
-rast_top,hold_slack_ns,0.005016
+rast_top,hold_slack_ns,0.005011
 rast_top,period_ns,1
-rast_top,power_mw,522.753
-rast_top,setup_slack_ns,0.017471
+rast_top,power_mw,522.733
+rast_top,setup_slack_ns,0.017679
 rast_top,synth_cells,28804
 rast_top,timed_endpoints,30144
-rast_top,wire_length_um,963351
+rast_top,wire_length_um,963305

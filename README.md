@@ -11,9 +11,9 @@ target is ASAP7 with the restricted cell list at 1.0 GHz, slow corner
 (0.63 V, 100 C), built as a top level `rast_top` with eight placed copies of
 one hardened partition `rast_part`.
 
-![Routed top level](runs/top-19.png)
+![Routed top level](runs/top-20.png)
 
-The picture shows the routed top (run top-19) with its flops coloured by
+The picture shows the routed top (run top-20) with its flops coloured by
 unit: the eight partitions in two rows, the top row mirrored, the west strip
 with link, setup, binner and register file, the AXI4 master, the column load
 slices and the counters in the north strip, and the broadcast slices in the
@@ -21,18 +21,18 @@ middle channel, where each column's write-back buses are also gathered.
 
 ## Status
 
-The top's database of run top-19 (top-16's routed database with the two
-ECO passes of `make top-eco`, on part-12's views) passes the top's whole
-sign-off run, recorded: SIGNOFF PASS, 30 checks passed (runs/top-19, section 5), with
-`signoff/pending` empty, and every project check passes on it with the
-partition of part-12, flat timing in both modes included. The partition
-is signed off (part-12, SIGNOFF PASS), and a rebuild of the partition
-from a clean clone of commit 80bcd54 (`make signoff SIGNOFF_ARGS=--release`,
-stopped after the partition) gave SIGNOFF PASS with `--release` as well,
-with part-12's slack (setup +14.9 ps, hold +1.8 ps). What is not yet
-shown is one `make signoff` from a clean checkout that builds both levels
-and passes (see Open). The figures come from the runs named in each row,
-with records in `runs/` and the table of runs in `runs/runs.csv`.
+Both levels are signed off from a clean checkout. One `make signoff` in a
+fresh clone of commit 1eacca2, with `build/` empty at the start, built the
+partition (part-13) and the top (top-20) at 8 threads, ran the sign-off
+command on each and the project's own checks: SIGNOFF PASS `rast_part`
+(27 passed), SIGNOFF PASS `rast_top` (29 passed), own checks all passing,
+exit status 0, wall time 4:41:07 (runs/top-20). `signoff/pending` is
+empty. The partition equals part-12 (same final netlist and sign-off
+figures); the top repeats top-16's build up to its routing and top-19's
+first ECO pass, and its ECO routing and second pass differ slightly from
+top-19's (runs/top-20, section 2). The figures come from the runs named in
+each row, with records in `runs/` and the table of runs in
+`runs/runs.csv`.
 
 Closed:
 
@@ -46,41 +46,36 @@ Closed:
 - Partition `rast_part` signed off (part-12): setup +14.9 ps at SS, hold
   +1.8 ps at FF, utilization 51.5%, with its clock gates cloned into groups
   of 16 flip-flops (part-11: mean clock latency from 255.5 to 186.7 ps).
-- Top (top-19): SIGNOFF PASS; setup at SS +17.5 ps, hold at FF +5.0 ps,
-  no slew pin, routing clean, clock slew and port skew, core clock
-  insertion and skew across both levels, flat setup and hold in modes func
-  and shift, IR drop and the other checks listed in runs/top-19. The
+- Top (top-20, from a clean checkout): SIGNOFF PASS; setup at SS
+  +17.7 ps, hold at FF +5.0 ps, no slew pin, routing clean, clock slew and
+  port skew, core clock insertion and skew across both levels, flat setup
+  and hold in modes func and shift, IR drop and the other checks listed in
+  runs/top-20 (top-19, built step by step, passed as well). The
   routed ECO runs in two passes: the first repairs (delay cells on hold
   paths, with the input margin raised by the drift of the input budgets'
   reference register, and repeaters, on every long gather rise too) and
   routes the whole top again from the guides in an OpenROAD session of its
   own (`eco_route.tcl`); the second makes threshold swaps alone on that
   result.
-- Hand-off views (`make handoff`), built and read back on the part-12 and
-  top-14 databases (292 s, every view read back, no check failed).
+- Hand-off views (`make handoff`), built and read back on the databases
+  of the clean run (part-13 and top-20) in its clone (257 s,
+  every view read back, no check failed).
 - The project's own checks (flat timing, clock insertion and skew,
   floorplan figures, cell count, scan shift, four-state reset), each seen
   failing on bad inputs (runs/checks.rst).
 
 Open:
 
-- `make signoff` from a clean checkout has not been run on the present
-  flow, so the top passes on a database whose steps up to its routing
-  were built by earlier commits (top-16, from its tree step) and whose
-  ECO passes ran step by step (runs/top-19). A clean run started at
-  80bcd54 built the partition (48:57 to its GDS, SIGNOFF PASS) and was
-  stopped in the top's placement: its routing
-  passes need about 31 GB each, top-18's routing ran at the same time, and
-  the machine has 47 GB. From release 1.0's wall time (4:49:18), the
-  ECO's routing pass of the whole top (1:08:53 on top-18) and its second
-  pass (about 20 minutes), a whole `make signoff` would take about six
-  and a half hours at 8 threads (an estimate, not a measured run).
 - Routing only the ECO's changed nets stopped on pins without access
   point (DRT-1231) at nets that the ECO had not touched (runs/top-18,
   section 3), so the ECO routes the whole top again, which costs about 70
   minutes and changes the routing of every net.
 - The release run (section Release 1.0) reproduces top-14's misses; it
-  predates top-15 to top-19.
+  predates top-15 to top-20. The clean run of top-20 was made with
+  `--record`, not `--release` (runs/top-20, section 6).
+- `lock` reads the locked limits from outside the repository. In the
+  clean clone it found none and was not applicable; `signoff lock` in
+  the working checkout, with the same `signoff/` files, passes.
 
 RTL freeze: the RTL of both levels is frozen since the commit titled
 "RTL freeze". The last changes before it came from sign-off's rtl
@@ -132,21 +127,21 @@ and the run that gave it.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Sustained point rate | 350 points per 1,000 cycles | 422 | bench `test=workload`, part-12 and top-14 sign-off |
-| Partition setup at SS, routed, sign-off | >= 0 | +14.9 ps | part-12 |
-| Partition hold at FF, routed, sign-off | >= 0 | +1.8 ps | part-12 |
-| Top setup at SS, routed, sign-off | >= 0 | +17.5 ps | top-19 |
-| Top hold at FF, routed, sign-off | >= 0 | +5.0 ps | top-19 |
-| Flat setup and hold across the hierarchy | >= 0 | setup +12.0 ps at SS, hold +2.6 ps at FF, in func and shift | top-19, own check |
-| Partition utilization | 53% | 51.5% routed | part-12, own check |
+| Partition setup at SS, routed, sign-off | >= 0 | +14.9 ps | part-12, part-13 |
+| Partition hold at FF, routed, sign-off | >= 0 | +1.8 ps | part-12, part-13 |
+| Top setup at SS, routed, sign-off | >= 0 | +17.7 ps | top-20 |
+| Top hold at FF, routed, sign-off | >= 0 | +5.0 ps | top-20 |
+| Flat setup and hold across the hierarchy | >= 0 | setup +9.2 ps at SS, hold +2.5 ps at FF, in func and shift | top-20, own check |
+| Partition utilization | 53% | 51.5% routed | part-13, own check |
 | Channels between partitions | at most 12 um | 11.88 um between rows, 5.94 um between columns | top-14, own check |
-| SLVT share | at most 25% per level | partition 10.0%, top 17.9% | part-12, top-19 |
-| Withdrawn cells | 0 | 0 in every netlist and database of both levels | part-12, top-19 |
-| Core clock insertion from the corner pin | at most 595 ps | 577.0 ps | top-19, own check |
-| Clock skew, top and partitions | at most 100 ps | 87.5 ps | top-19, own check |
-| Static IR drop | 1.0% partition, 2.0% top | partition 0.83% VSS, 0.76% VDD; top 0.83% VSS, 0.74% VDD | part-12, top-19 (sign-off ir) |
+| SLVT share | at most 25% per level | partition 10.0%, top 17.9% | part-13, top-20 |
+| Withdrawn cells | 0 | 0 in every netlist and database of both levels | part-13, top-20 |
+| Core clock insertion from the corner pin | at most 595 ps | 577.4 ps | top-20, own check |
+| Clock skew, top and partitions | at most 100 ps | 87.4 ps | top-20, own check |
+| Static IR drop | 1.0% partition, 2.0% top | partition 0.83% VSS, 0.76% VDD; top 0.83% VSS, 0.74% VDD | part-12, top-20 (sign-off ir) |
 | Line and branch coverage | 90% | partition 99.7%, 99.0%; top passes | part-11, top-14 |
 | Mutants caught | 85% (70% control) | partition 96.7% (85.0% control) | part-11 |
-| Scan shift through every chain | no mismatch | 0 mismatches, 8 partition and 9 top chains | part-12, top-19, own check |
+| Scan shift through every chain | no mismatch | 0 mismatches, 8 partition and 9 top chains | part-13, top-20, own check |
 | Outline | partition 16,234 um2, top 160,589 um2 | 16,233.7 um2 and 160,588 um2 | part-12, top-14 |
 
 The partition's die is 130.14 x 124.74 um (16,233.7 um2) with a core of
@@ -180,7 +175,7 @@ The project needs the following installed tools:
 | `make top-eco` | the scripted ECO on the routed top, whose result is signed off |
 | `make top-congestion` | a short global route of the top for its congestion map |
 | `make top-signoff-views` | the partition's sign-off views from its final database |
-| `make signoff` | both levels to GDS after their ECOs, the sign-off command on each and the own checks |
+| `make signoff` | both levels to GDS after their ECOs, the sign-off command on each and the own checks (the partition's sign-off beside the top's build, the own checks beside the top's sign-off; logs in `build/signoff-logs`) |
 | `make own-checks` | the project's own checks on the built levels |
 | `make top-timing` | placed timing of the top at SS |
 | `make model` | the Murphi models |
@@ -193,9 +188,8 @@ layout pictures are in `runs/`, with the table of runs in `runs/runs.csv`.
 
 `make handoff` writes the views for chip integration into `build/handoff`
 from the two ECO databases that sign-off reads, and then reads every view
-back. The design is not signed off (see Status), so the views are those of
-the best routed databases. On the databases of part-12 and top-14 the target
-took 292 s, while the top's sign-off ran beside it.
+back. In the clone of the clean sign-off run (runs/top-20), on the signed-off
+databases of part-13 and top-20, the target took 257 s.
 
 The following table lists the views.
 
