@@ -96,7 +96,7 @@ the insertion delay. Both clocks run at all times, resets included.
 
 The core clock's insertion delay from the corner pin is capped at 595 ps at
 SS and its skew over both levels at 100 ps (section 9 gives the measured
-figures, which still miss both).
+figures).
 
 2.1 Neighbouring port registers
 -------------------------------
@@ -288,35 +288,44 @@ buffer that the mixed halves name.
 ========================
 
 The figures below come from the runs named in the last column. Only this
-table follows the layout from run to run.
+table follows the layout from run to run. ``python3
+scripts/report/layout_figures.py BUILD`` prints each of them with the report
+it comes from, for the build folder of a ``make signoff`` run.
 
 .. table:: Figures that depend on the layout
 
    ========================================  ==========================================  ==========================
    Figure                                    Value                                       Run
    ========================================  ==========================================  ==========================
-   Mean ``clk`` arrival at port registers    538.6, 424.8 and 359.0 ps at SS, TT         top-13, sign-off
+   Mean ``clk`` arrival at port registers    493.1, 404.6 and 356.9 ps at SS, TT         top-20, sign-off
                                              and FF
-   Mean ``reg_clk`` arrival at the same      542.2, 406.2 and 326.6 ps at SS, TT         top-11, sign-off
+   Mean ``reg_clk`` arrival at the same      487.4, 366.4 and 296.9 ps at SS, TT         top-20, sign-off
                                              and FF
-   Port registers about the mean, ``clk``    64.0 ps at SS (limit 50), 140 of 1,428      top-13, sign-off, open
-                                             over, the worst in the north strip
-   The same, ``reg_clk``                     107.1 ps at SS (limit 100), 13 of 104       top-13, sign-off, open
-                                             over, mean 492.3 ps
-   Insertion from the corner pin             657.3 ps at the latest register (limit      top-13 with part-12, own
-                                             595 ps)                                     check, open
-   Skew over both levels                     147.5 ps (limit 100 ps)                     top-13 with part-12, own
-                                                                                         check, open
-   Partition's mean register latency         186.9 ps, as its views record it            part-12
-   Static drop, top                          VSS 0.83%, VDD 0.74% (limit 2.0%)           top-13, sign-off
-   Static drop, partition                    VSS 0.83%, VDD 0.76% (limit 1.0%)           part-12, sign-off
-   Power, sustained workload at TT           528.2 mW, of which 515.4 mW in the          top-11, sign-off, estimate
-                                             partitions and 64 mW in the SRAMs
-   Scan chains 0 to 7                        6,651, then 6,643 (chains 1 to 6) and       top-12 with part-11, own
+   Port registers about the mean, ``clk``    26.8, 30.8 and 34.7 ps at SS, TT and FF     top-20, sign-off, pass
+                                             (limit 50), none of 1,428 over
+   The same, ``reg_clk``                     76.9, 59.4 and 50.1 ps at SS, TT and FF     top-20, sign-off, pass
+                                             (limit 100), none of 104 over
+   Insertion from the corner pin             577.4 ps at SS at the latest register, an   top-20 with part-13, own
+                                             SRAM read clock in u_part4 (limit 595 ps)   check, pass
+   Skew over both levels                     87.4 ps at SS (limit 100 ps)                top-20 with part-13, own
+                                                                                         check, pass
+   Partition's mean register latency         186.9 ps at SS without derate, as its       part-13, views
+                                             views record it
+   Static drop, top                          VSS 0.83%, VDD 0.74% (limit 2.0%), at the   top-20, sign-off, pass
+                                             sign-off's power
+   Static drop, partition                    VSS 0.83%, VDD 0.76% (limit 1.0%), at the   part-13, sign-off, pass
+                                             sign-off's power
+   Power, sustained workload at TT           169.6 mW with each SRAM at 1.0 mW, of       top-20 with part-13,
+                                             which 154.5 mW in the partitions (64 mW     sign-off, estimate
+                                             in the SRAMs) and 15.0 mW in the top's
+                                             own cells; sign-off's 522.7 mW counts
+                                             each SRAM at 6.5 mW, its Liberty's 5.5
+                                             mW and 1.0 mW
+   Scan chains 0 to 7                        6,651, then 6,643 (chains 1 to 6) and       top-20 with part-13, own
                                              6,642 flip-flops (chains 0 to 6             check
                                              inverting, 7 non-inverting)
-   Scan chain 8                              461 flip-flops, inverting                   top-12, own check
-   Scan chains of one partition              749 (chain 0, inverting), 748 (chains       part-11, own check
+   Scan chain 8                              461 flip-flops, inverting                   top-20, own check
+   Scan chains of one partition              749 (chain 0, inverting), 748 (chains       part-13, own check
                                              1 to 7, non-inverting)
    ========================================  ==========================================  ==========================
 
