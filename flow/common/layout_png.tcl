@@ -4,6 +4,8 @@
 # LAYOUT_ODB=DB.odb LAYOUT_PNG=OUT.png LAYOUT_GROUPS="GROUP..." openroad
 # -exit layout_png.tcl. Flops and clock gates are coloured by the first
 # GROUP that their name starts with, SRAMs are grey and pins black.
+# LAYOUT_COLOURS names a file of "INSTANCE COLOUR" lines, which colour any
+# cell by number instead; LAYOUT_LEGEND is passed to layout_png.py.
 foreach name {LAYOUT_ODB LAYOUT_PNG} {
   if { ![info exists ::env($name)] } {
     error "layout_png: $name is not set"
@@ -12,6 +14,15 @@ foreach name {LAYOUT_ODB LAYOUT_PNG} {
 set odb    $::env(LAYOUT_ODB)
 set png    $::env(LAYOUT_PNG)
 set groups [expr { [info exists ::env(LAYOUT_GROUPS)] ? $::env(LAYOUT_GROUPS) : {} }]
+set colours [dict create]
+if { [info exists ::env(LAYOUT_COLOURS)] } {
+  set handle [open $::env(LAYOUT_COLOURS)]
+  foreach line [split [read -nonewline $handle] \n] {
+    set at [string last " " $line]
+    dict set colours [string range $line 0 [expr { $at - 1 }]] [string range $line [expr { $at + 1 }] end]
+  }
+  close $handle
+}
 read_db $odb
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -29,6 +40,9 @@ foreach inst [$block getInsts] {
     set kind macro
   } elseif { [$master getType] eq "CORE_WELLTAP" } {
     set kind tap
+  } elseif { [dict exists $colours [set name [string map {\\ ""} [$inst getName]]]] } {
+    set kind   flop
+    set colour [dict get $colours $name]
   } elseif { [regexp {^(SDF|DFF|ICG)} [$master getName]] } {
     set kind flop
     set name [string map {\\ ""} [$inst getName]]
