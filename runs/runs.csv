@@ -20,13 +20,13 @@ top-10,2026-12-23,rast_top,fe884d2,5_2_route (no GDS),-74.2 (after global route)
 top-11,2026-12-23,rast_top,f9c4a3c with the top ECO,6_final (eco),-17.3 (sign-off SS),-95.3,-35.5 (sign-off FF),0,0,36398,n/a,top-11.rst
 part-11,2026-12-23,rast_part,38e31bc,6_final (eco),+4.8 (sign-off SS),0,+1.9 (sign-off FF),0,0,39485,8081,part-11.rst
 top-12,2026-12-23,rast_top,1bc958c to 9ca49ec,6_final (eco),-37.0 (sign-off SS),-346.1,-32.0 (sign-off FF),0,2 (router),40179,n/a,top-12.rst
-part-12,2026-12-23,rast_part,fca667a (flow of 38e31bc),6_final (eco),+14.9 (sign-off SS),0,+1.8 (sign-off FF),0,0,39490,n/a,part-12.rst
-top-13,2026-12-24,rast_top,bf2e379 to ddc39e3,6_final (eco),met; output -13.6 (sign-off SS),-210.6 (outputs),-42.2 (sign-off FF),0,0,41208,n/a,top-13.rst
-top-14,2026-12-24,rast_top,682cd2c to bf54ae6,6_final (eco),-0.3 (sign-off SS),-0.3,+1.4 (sign-off),0,1 (router short),41263,n/a,top-14.rst
-top-15,2026-12-24,rast_top,046d6b3 to 533f13f,6_final (eco),+1.2 (flow SS; no sign-off run),0 (flow),-8.5 (flow),0,0,41161,n/a,top-15.rst
-top-16,2026-12-24,rast_top,00d0e34 to 1ee8ae9,6_final (eco),+7.3 (sign-off SS),0,-15.8 (sign-off FF),0,1 (router short),41242,n/a,top-16.rst
-top-17,2026-12-24,rast_top,a4c0f6e,6_final (eco_a; top-16 base),+7.4 (sign-off SS; 21 nets open),n/a,-0.35 (sign-off FF; 21 nets open),0,4 (1 EOL fault) and 21 open nets,41252,n/a,top-17.rst
-top-18,2026-12-25,rast_top,80bcd54 (first pass) to a04e4b2 (second pass),6_final (eco; top-16 base),+20.3 (sign-off SS),0,+4.1 (sign-off FF),0,0,41331,n/a,top-18.rst
-top-19,2026-12-25,rast_top,f5c7999,6_final (eco; top-16 base),+17.5 (sign-off SS),0,+5.0 (sign-off FF),0,0,41790,n/a,top-19.rst
-part-13,2026-12-25,rast_part,1eacca2 (make signoff from a clean checkout),6_final (eco),+14.9 (sign-off SS),0,+1.8 (sign-off FF),0,0,39490,n/a,top-20.rst
-top-20,2026-12-25,rast_top,1eacca2 (make signoff from a clean checkout),6_final (eco),+17.7 (sign-off SS),0,+5.0 (sign-off FF),0,0,41790,n/a,top-20.rst
+part-12,2026-12-23,rast_part,fca667a (flow of 38e31bc),6_final (eco),+14.9 (sign-off SS),0,+1.8 (sign-off FF),0,0,39490,8082 (5_3_fillcell),part-12.rst
+top-13,2026-12-24,rast_top,bf2e379 to ddc39e3,6_final (eco),met; output -13.6 (sign-off SS),-210.6 (outputs),-42.2 (sign-off FF),0,0,41208,136219,top-13.rst
+top-14,2026-12-24,rast_top,682cd2c to bf54ae6,6_final (eco),-0.3 (sign-off SS),-0.3,+1.4 (sign-off),0,1 (router short),41263,136231,top-14.rst
+top-15,2026-12-24,rast_top,046d6b3 to 533f13f,6_final (eco),+1.2 (flow SS; no sign-off run),0 (flow),-8.5 (flow),0,0,41161,136207,top-15.rst
+top-16,2026-12-24,rast_top,00d0e34 to 1ee8ae9,6_final (eco),+7.3 (sign-off SS),0,-15.8 (sign-off FF),0,1 (router short),41242,136222,top-16.rst
+top-17,2026-12-24,rast_top,a4c0f6e,6_final (eco_a; top-16 base),+7.4 (sign-off SS; 21 nets open),n/a,-0.35 (sign-off FF; 21 nets open),0,4 (1 EOL fault) and 21 open nets,41252,136223,top-17.rst
+top-18,2026-12-25,rast_top,80bcd54 (first pass) to a04e4b2 (second pass),6_final (eco; top-16 base),+20.3 (sign-off SS),0,+4.1 (sign-off FF),0,0,41331,136228,top-18.rst
+top-19,2026-12-25,rast_top,f5c7999,6_final (eco; top-16 base),+17.5 (sign-off SS),0,+5.0 (sign-off FF),0,0,41790,136348,top-19.rst
+part-13,2026-12-25,rast_part,1eacca2 (make signoff from a clean checkout),6_final (eco),+14.9 (sign-off SS),0,+1.8 (sign-off FF),0,0,39490,8082 (5_3_fillcell),top-20.rst
+top-20,2026-12-25,rast_top,1eacca2 (make signoff from a clean checkout),6_final (eco),+17.7 (sign-off SS),0,+5.0 (sign-off FF),0,0,41790,136348,top-20.rst
