@@ -142,7 +142,7 @@ never share an SRAM port.
 Tile loads leave the AXI4 master's read register on the north edge and are
 registered once more in the north strip above each column, because one
 register cannot reach all eight partitions within a cycle. The master holds
-outgoing write beats in two entries used in turn, so ``m_axi_wready``, which
+outgoing write beats in three entries used in turn, so ``m_axi_wready``, which
 arrives late from L2, reaches only the entry flags and the read pointer and
 not the 256 data enables.
 
@@ -275,51 +275,81 @@ Partitions route on M1 to M6.
 5.2 Top
 -------
 
-The partitions sit in two rows of four. The top row is mirrored about the x
-axis, so that every partition's pins face the middle channel.
+The partitions sit in two rows of four. The north row is mirrored about the
+x axis, so that every partition's pins face the channel between the rows,
+and a north and a south partition have their pins at the same x across it.
+The outline follows from the partition's size and the widths below, with
+the partition origins on whole sites and whole M5 tracks. The figures are
+those of top-20, built around part-13's partition of 130.14 x 124.74 um.
 
-.. table:: Top floorplan
+.. table:: Top floorplan, top-20
 
-   =====================================  ============================
-   Region                                 Size
-   =====================================  ============================
-   Channel between the rows               12 um
-   Channels between columns               6 um
-   West strip (link, setup, binner,       about 12 um
-   register file)
-   North strip (AXI4 master)              about 24 um
-   Outline                                about 530 x 270 um
-   =====================================  ============================
+   ==========================  ======================  ================================================
+   Region                      Size                    Content
+   ==========================  ======================  ================================================
+   Channel between the rows    11.88 um                point bus, broadcast and credit slices, clock
+                                                       H-tree, reset pipeline, write-back gathers, pin
+                                                       drops
+   Channels between columns    5.94 um                 taps, decap and some repair buffers
+   West strip                  17.93 um                link, setup, binner, register file, and the
+                                                       reset and scan-enable roots at the corner
+   North strip                 24.03 um                AXI4 master, load slices, gather joins,
+                                                       counters
+   Core margin                 1.08 um
+   Die                         558.468 x 287.550 um
+   ==========================  ======================  ================================================
 
-Both channel widths are within the specification's 12 um cap. Every
-partition pin is on the edge that faces the middle channel, so a north and a
-south partition have their pins at the same x across it. Each column's two
-write-back buses are gathered there, at the pins, by an AND-OR selected by
-the column's own copies of the AXI4 master's ``wb_ready`` register, which
-are loaded from the same next value, sit above the column and also drive
-the two partitions' ``wb_ready`` pins. With the master's register as the
-select, the path from it to the far column's gather and back to the
-master's write buffer missed by 191 ps at global route (runs/top-10). The
-copies cut that path in two. Each select bit has four copies, one for each
-64-bit quarter of the bus, because one copy driving 256 gather cells along
-the column missed by 17 ps (runs/top-11). The next value of the copies comes
-from the master's registered write order only, because a partition's
-``wb_valid`` through the order logic to the far column missed by 17 ps as
-well. A copy therefore clears itself on its partition's last beat, and the
-next burst starts one cycle later. The master has three write-data entries,
-so that a beat granted a cycle ahead always has room. One 256-bit bus a column then
-rises to the north strip on M7 over the north partition, where the columns
-are joined from the outer ones inward, and one bus enters the master from
-each side. A pin group of 64 load and 64 write-back pins spans 12.3 um and
-so needs 128 tracks of M7, of about 145 after the routing adjustment. With
-both write-back buses taken up, 192 were needed, and the rest spilled along
-the middle channel (runs/top-07). The middle channel also carries the point
-bus, the clock H-tree, the reset pipeline and the short drops to the pins.
-Each column's load slice sits in the north strip above the column, and the
-counters sit at the strip's west end. The point link and
-AXI4-Lite sit on the west edge, the AXI4 master on the north edge, the clocks
-and resets at the southwest corner and the scan ports on the south edge. The
-top routes on M1 to M7, and M8 and M9 carry power.
+Both channel widths are within the specification's 12 um cap. Over a
+partition only M7 is free to the top, and it is vertical. A net between two
+column channels would therefore need a horizontal run where there is none,
+so the combinational cells that the placement's repair leaves in a column
+channel are moved to its nearer end, in the north strip or the middle
+channel. The repairs after placement put some buffers there again.
+
+The tile buses set the north strip and the gathers. Each column's load bus
+runs down and its write-back bus runs up on M7 over the north partition. A
+pin group of 64 load and 64 write-back pins spans 12.3 um, which holds 192
+M7 tracks at the 64 nm pitch, about 173 of them for the global router. The
+128 wires of a load bus and one write-back bus fit there. With both of a
+column's write-back buses taken up, 192 were needed, and the routes
+spilled along the middle channel (run top-07). Each column's
+two write-back buses are therefore gathered at the pins in the middle
+channel, and one 256-bit bus a column rises to the north strip. There the
+columns are joined from the outer ones inward, and one bus enters the
+master from each side. The buses along the strip need about 650 tracks,
+where a 10 um strip gives 273, so the strip is 24 um wide (design review,
+section 1, R9). Each column's load slice sits in the strip above the
+column, and the counters sit at the strip's west end.
+
+The gather of a column is an AND-OR selected by the column's own copies of
+the AXI4 master's ``wb_ready`` register. The copies sit above the column,
+are loaded from the same next value as the master's register and also
+drive the two partitions' ``wb_ready`` pins. With the master's register as
+the select, the path from it to the far column's gather and back to the
+master's write buffer missed by 191 ps at global route (run top-10), and
+the copies cut that path in two. Each select bit has four copies, one for
+each 64-bit quarter of the bus, and their next value comes from the
+master's registered write order only. One copy driving 256 gather cells
+and a partition's ``wb_valid`` through the order logic to the far column
+each missed by 17 ps (run top-11). A copy therefore clears itself on its
+partition's last beat, and the next burst starts one cycle later. The
+master has three write-data entries, so that a beat granted a cycle ahead
+always has room.
+
+For the global router, the column channels of the north row are closed on
+M3 and M5, the partitions' side margins on M2 to M6, and M7 is derated by
+10% only. Every net across the north row then runs on M7. Taken through
+the channels on M3 and M5, about 130 um long, such nets ended 197 pins over
+the slew limit at SS (run top-14).
+
+The west strip is 17.93 x 285.39 um (5,117 um2). The logic of the link,
+setup, binner and register file takes 2,285 um2 of it on top-20 (section
+10.2), which leaves the rest to the inserted cells placed there.
+
+The point link and AXI4-Lite sit on the west edge, the AXI4 master on the
+north edge, the clocks and resets at the southwest corner and the scan
+ports on the south edge. The top routes on M1 to M7, and M8 and M9 carry
+power.
 
 6. Power grid
 =============
@@ -336,101 +366,161 @@ are counted at 1.0 mW each at full load.
 7. Clock structure
 ==================
 
-The core clock enters at the southwest corner. A buffered trunk on M6 and M7
-runs to the centre of the middle channel, and an H-tree there feeds the eight
-partition clock pins, which sit at the middle of each partition's pin edge.
-Every partition therefore sees the same path length.
+7.1 Top
+-------
 
-The insertion delay is capped at 595 ps from the corner pin at SS, measured as
-sign-off times it, with the 5% late derate and the clock port's driving cell
-(about 25 ps). The nominal budget is therefore 595 / 1.05 - 25 = 542 ps for
-the latest clock pin of either level, and the skew over every flip-flop and
-SRAM clock pin of both levels is held to 100 ps. The split below is derived
-from the routed partition part-11 and the tree step of the top top-12, in
-nominal terms (SS, without derate and driver).
+The core clock enters at the southwest corner. A trunk of BUFx16f buffers
+runs up the middle of the west strip and east along the middle channel to
+the centre of an H-tree, which lies midway between the eight partition
+clock pins. The trunk has a buffer at most every 140 um, because on M6 and
+M7 a buffer's own delay of about 25 ps at SS outweighs the wire's. The
+H-tree has three levels. The root buffer sits at the centre, a half buffer
+sits midway between each pair of columns, and a column buffer (BUFx12f)
+sits between each column's two partition pins and drives both across the
+channel. Each partition's clock pin is at the middle of its pin edge, so
+every partition sees the same path. On top-20 the trunk has three buffers
+over 124.1 um up and 278.1 um east, and the eight partition pins are
+reached within 2.4 ps of each other.
+
+The clock nets above the leaves (trunk, H-tree, risers, taps and the upper
+levels of the taps' trees) are routed on M6 and M7, whose resistance is
+about 60% of that of M4 and M5.
+
+The top's own registers hang on taps, each the root of a short tree that
+spans about one column. A column buffer feeds a tap in the middle channel,
+and a half buffer feeds a riser on M7 over each of its columns' north
+partition to a tap in the north strip. The west half buffer also feeds a
+riser back along the middle channel to the west strip's tap. A tap is made
+only where registers need one. The taps of top-20 are listed below.
+
+.. table:: Core clock taps, top-20
+
+   ==============  ==================================  ==========
+   Tap             Fed from                            Registers
+   ==============  ==================================  ==========
+   west            riser from the west half buffer     1,940
+   north0          riser from the west half buffer     876
+   north1          riser from the west half buffer     829
+   north2          riser from the east half buffer     1,138
+   north3          riser from the east half buffer     267
+   middle0         column buffer 0                     73
+   middle1         column buffer 1                     148
+   All taps                                            5,271
+   ==============  ==================================  ==========
+
+The top's 28 clock gates are cloned before the tree into groups of at most
+16 flip-flops within 24 um, as the partition's are (309 copies on top-20).
+The tree builder then buffers only the taps and the register clock, with
+LVT buffers from x8 to x24, and clusters the clock gates in fours within
+50 um. A clock buffer is put halfway along every register clock wire
+longer than 70 um, which quarters the wire's RC and so holds the clock
+slew at the far register (five on top-20).
+
+The register clock comes from its own pin at the corner and has its own
+tree from the tree builder, with 461 registers on top-20. A chain of delay
+buffers at its pin (seven on top-20) brings them to the core clock's
+target (section 7.3).
+
+7.2 Partition
+-------------
+
+Synthesis leaves one clock gate per enable in the partition, 65 in all,
+with up to 271 flip-flops behind one. Each gate is cloned before the tree
+into groups of at most 16 flip-flops within 24 um, with an ICGx4 at the
+group's centre, or an ICGx2 for eight flip-flops or fewer. Part-13 has 665
+gates. The tree builder then builds the tree on the clock pin's net alone,
+with LVT buffers from x8 to x24 and an x24 root, and clusters the gates by
+16 within 40 um. Every gate thus drives its flip-flops directly, and the
+gates are the tree's leaves. With one gate per enable, the mean latency
+was 255.5 ps (part-10, run record of part-11).
+
+The SRAM clock pins are taken off the clock net before the tree is built,
+because the tree builder would clock them early on a macro tree of their
+own and every SRAM input would then need hold buffers. After the tree,
+each SRAM gets a buffer of the leaf size beside its pins, fed from the
+input of the nearest free-running leaf buffer, so that its pins see about
+the registers' latency. The partition's clock nets are routed on M4 and
+M5.
+
+The partition's views record its mean clock latency from the pin, without
+derate or port driver. For part-13 it is 186.9 ps over 5,993 register
+clock pins at SS.
+
+7.3 Balance
+-----------
+
+The top's registers are balanced against the partitions' mean register
+arrival, which is the mean arrival at the partition pins plus 1.05 times
+the views' latency. At the tree step, each tap and the register clock at
+its pin are delayed by BUFx4 buffers of about 25 ps until the latest leaf
+below reaches that target. Every earlier leaf is then padded to the target
+in two rounds. On top-20 the target was 538.8 ps, with 10 delay buffers at
+the taps and the register clock and 209 at the leaves, and the top's
+registers came at 526.2 to 563.9 ps with estimated wires. No balance is
+made after global route. A balance there read the trunk 96 ps later than
+the tree step and left setup and hold over 100 ps short (design review,
+section 3, C4).
+
+The routed ECO balances the tree once more against the extracted
+arrivals, by threshold swaps alone, so that no wire changes. The trunk and
+the H-tree's root take SLVT, and the H-tree's half and column buffers take
+the flavor that brings the latest partition pin earliest with the least
+spread. Each tap's tree is then walked from its riser or tap down, and
+each buffer takes the flavor that brings the mean arrival of the
+registers below it closest to the target at SS and to the taps' mean at
+FF. The register clock aims at the target at SS alone, since its edges
+align with ``clk``'s. A slower flavor is refused where it would take a
+clock pin below it over 75 ps of slew at SS. Clock gates and registers
+keep their flavor. On top-20 the two ECO passes swapped 266 and 30 clock
+buffers. The H-tree's east half buffer ended in RVT, column buffer 1 in
+LVT and the other H-tree buffers in SLVT.
+
+7.4 Insertion budget
+--------------------
+
+The insertion delay is capped at 595 ps from the corner pin at SS, timed
+with the sign-off constraints' 5% late derate and the clock port's driving
+cell (BUFx4, RVT). The skew over every flip-flop and SRAM clock pin of both
+levels is capped at 100 ps. Without the derate the cap is 595 / 1.05 =
+567 ps. Of this, 25 ps is set aside for the port's driver, which leaves
+542 ps for the latest clock pin of either level.
+
+The figures of top-20 (with part-13) are taken with both levels linked
+flat and their extracted parasitics, in mode func at SS, as the own clock
+tree check takes them. ``scripts/report/clock_budget.tcl`` splits them
+into the shares of the budget, with the derate and then without it. A
+partition's pin is read at the two buffers that its clock net reaches
+inside the partition, so the partition's short wire from the pin to those
+buffers counts with the trunk. The shares are given without derate, as
+the budget is, and the last two rows as signed off.
 
 .. table:: Core clock insertion budget
 
-   ==================================  =========  ==============================
-   Part                                Budget     Measured
-   ==================================  =========  ==============================
-   Trunk and H-tree to the partition   300 ps     301.1 ps, top-12 tree step
-   pins
-   Inside a partition, mean            190 ps     186.7 ps, part-11
-   Inside a partition, latest pin      235 ps     231.7 ps, part-11 (SRAM clock)
-   Latest path through a partition     535 ps     532.8 ps
-   Top's own registers, latest         540 ps     558.1 ps, top-12 tree step
-   ==================================  =========  ==============================
+   ============================================  ==============  ==================================
+   Share                                         Budget          top-20
+   ============================================  ==============  ==================================
+   Port driver, to the first trunk buffer        25 ps           7.8 ps
+   Trunk and H-tree to the partition pins        300 ps          302.4 to 304.7 ps
+   Inside a partition, mean                      190 ps          188.3 to 191.4 ps (views 186.9 ps)
+   Inside a partition, latest pin                235 ps          235.1 to 238.2 ps
+   Latest partition pin, less the driver         535 ps          542.1 ps
+   Top's own registers, latest, less the driver  540 ps          524.3 ps
+   Late derate on the latest pin                 28 ps           27.5 ps
+   Insertion, as signed off                      at most 595 ps  577.4 ps, 17.6 ps left
+   Skew, as signed off                           at most 100 ps  87.4 ps, 12.6 ps left
+   ============================================  ==============  ==================================
 
-The partition's figures are taken inside it, so they carry no port driver
-(latest 243.3 ps with derate). The top's figures are derated arrivals from
-the corner pin, less the 25 ps driver. The partition's registers spread by
-80 ps (part-11), so the top's own registers must arrive within about 20 ps
-of the partitions' mean to keep the skew under 100 ps. No margin is left
-for routed against estimated wire: between global route and routing,
-top-11's partition pins came 6 ps later on average and 17 ps later at the
-latest, and at global route top-12's trunk read 96 ps more than the tree
-step's estimate. The top's leaves in the north strip hang on a riser over
-the north partition, a tap, the tap's own tree and one of the top's clock
-gates with up to 257 flip-flops behind it, and at the tree step of top-12
-they reached 577 to 612 ps with derate, beyond the budget, because the
-top's clock gates were not cloned as the partition's are. With the gates
-cloned (top-13) they reached 539.6 to 552.7 ps at the tree step; routed,
-the top's registers spread from 509.8 to 643.9 ps and the partitions'
-latest pin came at 657.3 ps (own clock check, top-13), so the trunk's
-routed delay is still over its share. With the west riser and the routed
-ECO's threshold balance (top-14), the partition pins came at 376.1 to
-380.6 ps, the top's registers spread from 562.1 to 592.0 ps, the skew
-over both levels was 93.1 ps, and the latest partition pin, an SRAM
-clock, came at 635.9 ps: the partition's own tree now holds the insertion
-over its cap. Rebuilt from the tree step, with the north row closed to the global
-router below M7 (top-15) and then with repeaters along the routes of long
-nets (top-16), the partition pins came at about 334 ps at SS on top-15,
-and the latest pin, the same SRAM clock, at 589.2 ps (top-15) and 577.9 ps
-(top-16), under the cap, with a skew of 91.1 and 87.0 ps (own clock
-check); what moved the partition pins about 44 ps earlier than on top-14
-was not traced stage by stage.
+The latest pin is an SRAM read clock, ``u_part4/u_tile_buffer.u_sram7/rclk``,
+at 577.4 ps, which leaves 17.6 ps to the cap. The trunk runs up to 4.7 ps
+and the partition's latest pin up to 3.2 ps over their shares, and
+together they take 542.1 ps of the 542 ps. The margin comes from the
+port's driver, which takes 7.8 ps of the 25 ps set aside.
 
-Inside the partition, synthesis leaves one clock gate per enable, with up
-to 271 flip-flops behind it. Each gate is cloned into groups of at most 16
-flip-flops within 24 um before the tree is built, and the tree builder
-then builds the tree on the clock pin's net alone, so that every copy
-drives its flip-flops directly and the gates are the tree's leaves. This
-took the partition's mean latency from 255.5 ps to 186.7 ps (runs/part-11).
-
-The trunk has a buffer at most every 140 um: on M6 and M7 a buffer's own
-delay outweighs the wire's, so longer stages give less delay than the 70 um
-stages of the first layout. The clock nets above the leaves are routed on M6
-and M7, whose resistance is about 60% of that of M4 and M5.
-
-The top's own registers hang on taps. Each column buffer of the H-tree feeds
-a tap in the middle channel, and each half buffer feeds a riser over each of
-its columns' north partition on M7 to a tap in the north strip, so that each
-tree spans about one column. The west half buffer also feeds a riser back
-along the middle channel to the west strip's tap. That tap sat at the
-trunk's corner up to top-13, behind nine delay buffers, and its registers
-then came 44 to 69 ps before the north strip's at FF once balanced at SS,
-because a delay chain scales with the corner as cells do and the north
-strip's path as wire does. The top's own clock gates are cloned into groups of at most 16
-flip-flops within 24 um before the tree, as the partition's are, and the
-tree builder clusters the gates in fours within 50 um. Every tap, and the
-register clock at its pin, is delayed by buffers until its latest leaf
-reaches the partitions' mean register latency, and every earlier leaf is
-then padded to the same arrival. This balance is made at the tree step
-and not again at global route: a second balance there (top-12) read the
-trunk 96 ps later than the tree step did and left setup at -101.5 ps and
-hold at -113.4 ps (design review, section 3, C4).
-
-The routed ECO balances the tree once more against the extracted arrivals,
-by threshold swaps alone, so that no wire changes. The trunk and the
-H-tree's root take SLVT, and the H-tree's half and column buffers the flavor
-that brings the latest partition pin earliest with the least spread. Each
-tap's tree is then walked from its riser or tap down, and each buffer takes
-the flavor that brings the mean arrival of the registers below it closest
-to the partitions' mean register arrival at SS and to the taps' mean at FF.
-The register clock aims at the same targets, since its edges align with
-``clk``'s. A slower flavor is refused where it would take a clock pin below
-it over 75 ps at SS.
+The skew is set by the partition's own tree. Over the eight copies, the
+partitions' register and SRAM clock pins arrive from 490.0 to 577.4 ps
+(mean 526.3 ps), and the top's 5,271 registers arrive from 507.0 to 558.7
+ps (mean 526.7 ps), inside that range. The skew of 87.4 ps leaves 12.6 ps
+to the cap.
 
 8. Port budgets
 ===============
@@ -470,30 +560,33 @@ latency bounds. The verification plan lists each run.
 ========
 
 The cell counts of section 2.1 are estimates made before synthesis. This
-section gives the counts as built, for the routed top of run top-11 and the
-routed partition of run part-10, counted from their final netlists and DEF
-files by ``scripts/report/unit_cells.py``. They replace the estimates.
+section gives the counts as built, for the signed-off partition part-13 and
+top top-20, counted from their final netlists and DEF files by
+``scripts/report/unit_cells.py``. They replace the estimates. The cell
+areas add up to the areas that sign-off reports for the two levels
+(5,754.06 and 6,212.32 um2).
 
 Cells fall into four classes. Logic is what synthesis wrote: the registers,
 the datapath and control, and the inverters behind registers whose true
 output is read, because the SDFH scan flip-flop has only QN. Clock cells
-are the tree's buffers and inverters and the clock gates. Hold buffers and
-repair buffers are inserted by the flow, the latter by the resizer and by
-the flow's own scripts (port, long-wire, write-back gather and scan-enable
-buffers). Taps, decap and fill cells are counted apart and are not cells in
-the sense of the plan.
+are the clock gates and the clock tree's buffers, the trunk, taps, delay
+and padding buffers included. Hold buffers are inserted by the resizer and,
+at the top, as delay cells by the routed ECO. Repair buffers are inserted
+by the resizer and by the flow's own scripts (port, long-wire, long-net,
+write-back gather and scan-enable buffers). Taps, decap and fill cells are
+counted apart and are not cells in the sense of the plan.
 
 The top keeps the names of its units through synthesis. The partition is
 synthesized flat, so its combinational cells lose theirs. Each is counted
 with the unit whose registers or SRAMs take its output, and a one-input
-cell on a register's output stays with that register. On the top-11
-netlist with the names removed (``--strip-names``), the purely
-combinational write-back gathers (1,571 cells) went to the AXI4 master and
-the top's own logic that they feed, and every other unit that holds
-registers came within 1.1% of its true count.
-In the partition only the tile buffer is purely combinational, and it
-feeds nothing but the SRAMs, so it keeps its cells. The partition's split
-by unit is therefore good to about 1%, and its totals are exact.
+cell on a register's output stays with that register. On the top-20
+netlist with the names removed (``--strip-names``), the write-back gathers
+(1,640 cells, all combinational but for the select copies) went to the
+AXI4 master and the top's own logic that they feed, and every other unit
+that holds registers came within 1.1% of its true count. In the partition
+only the tile buffer is purely combinational, and it feeds nothing but the
+SRAMs, so it keeps its cells. The partition's split by unit is therefore
+good to about 1%, and its totals are exact.
 
 10.1 Partition
 --------------
@@ -501,22 +594,22 @@ by unit is therefore good to about 1%, and its totals are exact.
 ``BLEND_LANES`` stays at 4, although the lanes move the size most. The
 cycle model gives 0.421 points per cycle with four lanes, 0.281 with three
 and 0.264 with two (run record of the throughput cycle model), and only
-four lanes reach the required rate. The partition of part-10 is given
+four lanes reach the required rate. The partition of part-13 is given
 below by unit. The plan gave no split by unit.
 
-.. table:: Partition cells, part-10
+.. table:: Partition cells, part-13
 
    =====================  ================  ========  ========  ==============================================
    Unit                   Planned           As built  Area um2  Content
    =====================  ================  ========  ========  ==============================================
-   ``u_queue``                              6,031     1,051.1   16 entries of 105 bits in flip-flops (1,680 of
+   ``u_queue``                              6,031     1,051.2   16 entries of 105 bits in flip-flops (1,680 of
                                                                 1,892 registers), the 16-to-1 read multiplexer
                                                                 and the clip to the tile ahead of the queue
-   ``u_stepper``                            9,670     1,383.8   two quads of a row scanned each cycle, with
+   ``u_stepper``                            9,670     1,384.0   two quads of a row scanned each cycle, with
                                                                 four column and two row squares, the start
                                                                 products, and a quad FIFO of 9 entries of
                                                                 66 bits
-   ``u_falloff``                            3,967     563.6     the 32-entry table in flip-flops with one
+   ``u_falloff``                            3,967     563.7     the 32-entry table in flip-flops with one
                                                                 32-to-1 read port a lane, and the alpha by
                                                                 coverage products of four lanes
    ``u_blend``                              9,322     1,280.8   four lanes, each with four 8-by-8
@@ -524,16 +617,16 @@ below by unit. The plan gave no split by unit.
                                                                 in three stages (192 registers a lane), and
                                                                 the forwarding multiplexers
    ``u_tile_buffer``                        854       91.1      the multiplexers at the eight SRAMs' inputs
-   ``u_transfer``                           2,154     401.4     the load beat register, the write-back output
+   ``u_transfer``                           2,154     401.6     the load beat register, the write-back output
                                                                 register and its skid entry, 256 bits each
    ``u_slot_ctrl``                          1,416     226.9     the slots' tiles and addresses, the request
                                                                 register and the tile-offset multiply
    ``rast_part``                            22        3.3       reset and partition-number registers, status
-   Logic                  26,000            33,436    5,002.1
-   Clock cells and gates                    1,180     378.0
-   Hold buffers                             4,593     467.7
-   Repair buffers                           2,141     185.4
-   All cells              28,080 to 32,240  41,350    6,033.2
+   Logic                  26,000            33,436    5,002.5
+   Clock cells and gates                    820       239.9
+   Hold buffers                             3,026     308.3
+   Repair buffers                           2,208     203.4
+   All cells              28,080 to 32,240  39,490    5,754.1
    =====================  ================  ========  ========  ==============================================
 
 The planned total adds the plan's 8 to 24% for repair and hold buffers.
@@ -543,85 +636,107 @@ stepper scans two quads of a row each cycle, so that uncovered quads cost
 no cycle (run record of the cycle model), which doubles its distance
 datapath and needs the quad FIFO. The write-back path holds a beat, a skid
 entry and an output register of 256 bits each. The SDFH flip-flop has only
-QN, and 1,942 inverters stand on register outputs. Hold and repair buffers
-add 20.1% to the logic, within the plan's range. Of the 4,593 hold buffers,
-287 lead to SRAM inputs and the rest mostly to flip-flops. The outline was sized from the synthesized area (section
-5.1), so it already holds these cells. Part-11, with the clock gates cloned,
-has the same logic and 39,485 cells (820 clock, 3,022 hold, 2,207 repair).
+QN, and 2,310 inverters take a register's output. Hold and repair buffers
+add 15.7% to the logic, within the plan's range. The clock cells are 665
+clock gates, 8 SRAM clock buffers and 147 buffers and load cells of the
+tree. The outline was sized from the synthesized area (section 5.1), so it
+already holds these cells.
 
-The eight partitions also hold 2,758 taps, 30,407 decap and 22,346 fill
-cells each (part-10) and the eight planned SRAMs.
+Each partition also holds 2,758 taps, 31,594 decap and 22,427 fill cells
+and the eight planned SRAMs.
 
 10.2 Top
 --------
 
-The top of top-11 is given below by unit.
+The top of top-20 is given below by unit.
 
-.. table:: Top cells, top-11
+.. table:: Top cells, top-20
 
    ==============================  ================  ========  ========  ==============================================
    Unit                            Planned           As built  Area um2  Content
    ==============================  ================  ========  ========  ==============================================
-   ``u_setup``                                       10,032    1,425.3   two reciprocal units (seed table and one
+   ``u_setup``                                       9,910     1,404.3   two reciprocal units (seed table and one
                                                                          Newton step, two 16-bit carry-save
                                                                          multiplies each), the two 16-bit products
                                                                          for size and step, and seven stages that
                                                                          carry the point (1,202 registers)
-   ``u_perf``                                        3,563     528.0     twelve 32-bit counters, the latency counters
-                                                                         and the registered partition status
-   ``u_axi``                                         3,445     647.7     request capture for eight partitions, the
-                                                                         address registers, two 256-bit write
+   ``u_axi``                                         3,690     740.9     request capture for eight partitions, the
+                                                                         address registers, three 256-bit write
                                                                          entries and the 256-bit read register
-   ``u_regs``                                        3,193     437.0     the falloff master copy (256 registers), the
+   ``u_regs``                                        3,108     419.0     the falloff master copy (256 registers), the
                                                                          other registers, the read multiplexer and
                                                                          the command slot
-   ``u_binner``                                      2,028     321.8     the entries behind setup, the clip and the
-                                                                         credit counters
-   ``u_load_slice0`` to 3                            2,097     430.7     one 256-bit register above each column,
+   ``u_perf``                                        2,991     465.3     twelve 32-bit counters, the latency counters
+                                                                         and the registered partition status
+   ``u_load_slice0`` to 3                            2,088     441.1     one 256-bit register above each column,
                                                                          added after the plan (section 2.4)
-   ``u_gather_*``                                    1,571     247.9     the write-back AND-OR of each column and the
-                                                                         joins, added after the plan (section 5.2)
-   ``u_link``                                        946       151.4     the two-entry queue of link words ahead of
+   ``u_binner``                                      1,975     314.0     the entries behind setup, the clip and the
+                                                                         credit counters
+   ``u_gather_*``                                    1,640     256.0     the write-back AND-OR of each column with its
+                                                                         select copies, and the joins, added after
+                                                                         the plan (section 5.2)
+   ``u_link``                                        915       147.8     the two-entry queue of link words ahead of
                                                                          setup and the command injection
-   ``u_bcast_slice0``, 1                             472       96.9      the two broadcast slices
-   Credit and reset stages                           50        7.7       ``u_credit_slice`` and the four
+   ``u_bcast_slice0``, 1                             446       94.5      the two broadcast slices
+   Credit and reset stages                           32        6.7       ``u_credit_slice`` and the four
                                                                          ``u_rst_*`` stages
    ``rast_top``                                      24        1.0       tie cells of the partition numbers
-   Logic                           15,000            27,421    4,295.5
-   Clock cells and gates                             1,057     253.0
-   Hold buffers                                      2,313     236.1
-   Repair buffers                                    5,607     757.6
-   All cells                       16,200 to 18,600  36,398    5,542.2
+   Logic                           15,000            26,819    4,290.7
+   Clock cells and gates                             892       234.8
+   Hold buffers                                      2,529     254.2
+   Repair buffers                                    11,550    1,432.7
+   All cells                       16,200 to 18,600  41,790    6,212.3
    ==============================  ================  ========  ========  ==============================================
 
-The logic is 83% above the estimate. Setup alone takes 10,032 cells,
+The logic is 79% above the estimate. Setup alone takes 9,910 cells,
 because its two reciprocals and two products are six 16-bit multiplies in
-carry-save arrays and its seven stages carry the whole point. The load slices and the write-back gathers
-(3,668 cells) came from timing and routing after the plan. The
-counters take 3,563 cells, and 3,290 inverters stand on register
-outputs. The repair buffers are 20.4% of the logic: 2,330 long-wire
-buffers across the 558 um die, 2,048 kept buffers of the write-back
-gathers, 833 port buffers and 396 others. The top also holds 9,135 taps,
-77,907 decap and 20,209 fill cells.
+carry-save arrays and its seven stages carry the whole point. The load
+slices and the write-back gathers (3,728 cells) came from timing and
+routing after the plan. The counters take 2,991 cells, and 3,571
+inverters take a register's output.
+
+Hold and repair buffers add 52.5% to the logic, over twice the plan's
+24%. The hold buffers are 2,441 of the resizer's and 88 delay cells of the
+routed ECO. The repair buffers fall into the groups below, by the names
+that the resizer and the flow's scripts give them.
+
+.. table:: Top repair buffers, top-20
+
+   ==============================================  ========
+   Group                                           Cells
+   ==============================================  ========
+   Resizer's long-wire buffers                     7,404
+   Kept buffers of the write-back gathers          2,048
+   Port buffers                                    833
+   Resizer's slew buffers                          751
+   Long-net repeaters of the routed ECO            460
+   Long-net repeaters after global route           20
+   Scan-enable and scan port buffers               24
+   Other resizer buffers and clones                10
+   All repair buffers                              11,550
+   ==============================================  ========
+
+The long-wire buffers alone are 27.6% of the logic. The top also holds
+9,135 taps, 76,085 decap and 22,234 fill cells.
 
 10.3 Block
 ----------
 
-The corrected size of the block is given below.
+The size of the block as built is given below.
 
 .. table:: Block size, planned and as built
 
-   ===================================  ==========  ====================
+   ===================================  ==========  ==========
    Figure                               Planned     As built
-   ===================================  ==========  ====================
+   ===================================  ==========  ==========
    Logic of one partition               26,000      33,436
-   Logic of the top                     15,000      27,421
-   Unique logic                         41,000      60,857
-   Cells placed, block                  223,000     367,198 (part-10),
-                                                    352,278 (part-11)
+   Logic of the top                     15,000      26,819
+   Unique logic                         41,000      60,255
+   Cells placed, block                  223,000     357,710
    SRAMs                                64          64
-   ===================================  ==========  ====================
+   ===================================  ==========  ==========
 
-The cells placed are eight partitions and the top, inserted cells
-included. Nothing was added to or removed from the design to meet the
-estimate.
+The cells placed are the top's 41,790 and eight partitions of 39,490
+(part-13 and top-20), inserted cells included and taps, decap and fill
+left out. They are 60% over the plan's estimate. Nothing was added to or
+removed from the design to meet the estimate.

@@ -14,14 +14,15 @@ ATTRIBUTE = re.compile(r"\(\*.*?\*\)", re.S)
 COMMENT = re.compile(r"/\*.*?\*/|//[^\n]*", re.S)
 ANONYMOUS = re.compile(r"^_\d+_$")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+REGISTER = re.compile(r"^(SDF|DFF)")
 
 # Inserted cells by instance name, in the order tried. Names the flow's own
 # scripts give are listed beside the resizer's and the tree builder's.
 CLASSES = [
     ("clock", re.compile(r"^(clkbuf|clkload|clk_|delaybuf|sram_clock_driver|gate_clone|cts)")),
-    ("hold", re.compile(r"^hold\d")),
+    ("hold", re.compile(r"^(hold\d|hold_delay_)")),
     ("repair", re.compile(r"^(wire|max_cap|load_slew|input|output|rebuffer|clone|split|place|repair)(\d|$)")),
-    ("repair", re.compile(r"^(gather_rise|gather_drive|scan_en|scan_port)_")),
+    ("repair", re.compile(r"^(gather_rise|gather_drive|scan_en|scan_port|grt_long|eco_long)_")),
 ]
 KINDS = ["logic", "clock", "hold", "repair"]
 
@@ -177,11 +178,14 @@ def read_netlist(path):
 # Classes and units
 # ==========================================================================
 
+# The top's repair and ECO cells may take a unit's path before their own
+# name, so the class is read from the last part of the name.
 def inserted_class(name, master):
     if master.startswith("ICG"):
         return "clock"
+    leaf = name.rsplit("/", 1)[-1]
     for kind, pattern in CLASSES:
-        if pattern.match(name):
+        if pattern.match(leaf):
             return kind
     return None
 
@@ -296,7 +300,8 @@ def count_level(path, def_path, level, directions, areas, blocks, strip=False):
         kind = inserted_class(name, master)
         if kind:
             kinds[name] = kind
-            detail[(kind, re.sub(r"(\d+|_\d+_?)$", "#", re.sub(r"\d+", "#", name)))] += 1
+            leaf = name.rsplit("/", 1)[-1]
+            detail[(kind, re.sub(r"(\d+|_\d+_?)$", "#", re.sub(r"\d+", "#", leaf)))] += 1
         else:
             kinds[name] = "logic"
             if not ANONYMOUS.match(name):
@@ -378,11 +383,20 @@ def count_level(path, def_path, level, directions, areas, blocks, strip=False):
             row[1] += 0 if name in units else 1
             row[2] += area
 
+    # inverters on the QN of a scan flop, whose true output is read
+    inverters = 0
+    for name, kind in kinds.items():
+        if kind == "logic" and masters[name].startswith("INV") and len(cell_inputs[name]) == 1:
+            source = source_of(cell_inputs[name][0])
+            if source and REGISTER.match(masters.get(source, "")):
+                inverters += 1
+
     physical = count_physical(def_path)
     placed = sum(physical.values())
     return {
         "path": path, "def": def_path, "table": table, "kinds": by_kind, "areas": area_kind,
         "physical": physical, "macros": macros, "shared": shared, "attributed": len(anonymous),
+        "inverters": inverters,
         "instances": len(module.instances), "def_components": placed, "detail": detail,
         "ports": {p: d for p, d in module.ports.items()}, "widths": module.widths,
     }
@@ -434,6 +448,7 @@ def report(level, result, show_detail):
     for master, count in sorted(result["macros"].items()):
         print("  %-22s %8d" % ("macro " + master, count))
     print("  %-22s %8d" % ("cells", sum(kinds.values())))
+    print("  inverters on register outputs: %d" % result["inverters"])
     print("  logic attributed by connection: %d cells, %d of them with loads in more than one unit" % (
         result["attributed"], result["shared"]))
     if show_detail:
@@ -488,6 +503,14 @@ def main():
             print("unit_cells: %s: %d instances in the netlist, %d placed in the DEF" % (
                 level, result["instances"], placed))
             failed = True
+
+    # block as placed: the top's own cells and every copy of the partition
+    copies = top["macros"].get("rast_part", 0)
+    top_cells = sum(top["kinds"].values())
+    part_cells = sum(part["kinds"].values())
+    print("block: %d cells placed (rast_top %d and %d x rast_part %d), %d SRAMs" % (
+        top_cells + copies * part_cells, top_cells, copies, part_cells,
+        copies * sum(part["macros"].values())))
     print("UNIT_CELLS %s" % ("FAIL" if failed else "PASS"))
     sys.exit(1 if failed else 0)
 
