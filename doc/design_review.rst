@@ -12,8 +12,13 @@ the requirements. Each finding below was shown with a failing case. The table
 gives the case, its severity, the fix now in the specification and the test
 or run that covers it. Bench runs are named by their plusargs
 (verification plan). A fault is a patch that removes the fix from the RTL and
-that the bench must catch (verification plan, section 5). A finding whose run
-has not been made yet says so.
+that the bench must catch (verification plan, section 5). The last column
+names the run that closed each finding, or the document that holds a fix
+that no run checks. Every bench run and fault named there passed in the
+sign-off of top-20, the run that signed off both levels. The Murphi models
+passed in the last run of ``make model`` (Murphi models of the tile slots
+and blend pipeline, section 1), which sign-off does not run. No finding is
+open at top-20.
 
 1. First review
 ===============
@@ -23,51 +28,54 @@ has not been made yet says so.
    ===  ==============================================  ========  ==============================================  =============================================
    ID   Failing case                                    Severity  Fix                                             Covered by
    ===  ==============================================  ========  ==============================================  =============================================
-   R1   A point near a group edge sends a piece to the  serious   Binned input with group markers that carry      bench ``test=straddle``; ``test=workload``
-        next group's tile, so the partition swaps                 the current and next group. The binner clips
+   R1   A point near a group edge sends a piece to the  serious   Binned input with group markers that carry      bench ``test=straddle``, ``test=workload``
+        next group's tile, so the partition swaps                 the current and next group. The binner clips    (top-20)
         early and misses on the next point. A front               pieces to the marked group, markers reach all
         end listing the point in both groups blends it            partitions, and a slot is retired only on a
         twice.                                                    marker.
    R2   P1 ends with quad (6,6) covering only (12,12),  serious   Write mask is the half select ANDed with each   bench ``test=uncovered``; Murphi model
         P2 starts with quad (6,6) covering only                   sample's coverage. The scoreboard is keyed on   ``blend_pipe``; fault
-        (13,13). P2 writes all four SRAMs with data               slot, word, half and quad position.             ``r2_mask_without_coverage``
+        (13,13). P2 writes all four SRAMs with data               slot, word, half and quad position.             ``r2_mask_without_coverage`` (top-20)
         read before P1's write and loses P1's blend.
-   R3   A falloff-table write behind a diameter-32      serious   Markers, table writes, flushes and              bench ``test=commands``
+   R3   A falloff-table write behind a diameter-32      serious   Markers, table writes, flushes and              bench ``test=commands`` (top-20)
         point changes the coverage of most of it. A               configuration changes travel as items through
         flush behind a point writes back before the               the stepper and distance stage. The table is
         point's last blend.                                       written at the lookup stage.
-   R4   Gaps between pieces and head-of-line blocking   serious   No idle cycle between points in the stepper,    cycle model (run record); bench
-        at the shared broadcast cut throughput below              credits that count the broadcast slices,        ``test=workload`` figure
-        0.35 points per cycle.                                    empty pieces cost nothing, the first marker
+   R4   Gaps between pieces and head-of-line blocking   serious   No idle cycle between points in the stepper,    cycle model, 0.421 points per cycle (run
+        at the shared broadcast cut throughput below              credits that count the broadcast slices,        record); bench ``test=workload``, 422
+        0.35 points per cycle.                                    empty pieces cost nothing, the first marker     points per 1,000 cycles (top-20)
                                                                   loads two groups. Cycle model must reach 0.37.
-   R5   A one-cycle core event is gone before the next  serious   Counters and event records stay in the core     bench ``test=phases``
+   R5   A one-cycle core event is gone before the next  serious   Counters and event records stay in the core     bench ``test=phases`` (top-20)
         ``reg_clk`` edge. A one-cycle register strobe             domain and are read as held values. Register
         is seen on two ``clk`` edges and queues two               commands and core events cross as toggles.
         flushes.
-   R6   ``rst_n`` asserted with read and write bursts   serious   ``rst_n`` is the ARESETn of the AXI4 master     bench ``test=core_reset``
+   R6   ``rst_n`` asserted with read and write bursts   serious   ``rst_n`` is the ARESETn of the AXI4 master     bench ``test=core_reset`` (top-20)
         half done. The L2 port still owes beats, so               and the L2 port ends the master's open
         the next read gets stale data.                            transactions. Ready outputs are low in reset.
-   R7   A point near the screen edge touches tiles      serious   The binner clamps the tile range to the         bench ``test=edges``
+   R7   A point near the screen edge touches tiles      serious   The binner clamps the tile range to the         bench ``test=edges`` (top-20)
         outside the screen, which alias to other                  programmed screen. The stepper clips to the
         memory or to another partition's tile.                    tile.
    R8   A table write during ``rst_n`` is answered      serious   The register domain replays the configuration   bench ``test=core_reset``,
-        OKAY and dropped. A queued flush is lost, so              and table after ``rst_n``. A flush during the   ``test=reg_reset``
+        OKAY and dropped. A queued flush is lost, so              and table after ``rst_n``. A flush during the   ``test=reg_reset`` (top-20)
         ``irq`` never rises. ``reg_rst_n`` alone                  core reset gets SLVERR. ``reg_rst_n`` alone
         changes the screen under the running core.                sends its reset values in order with points.
    R9   Horizontal top routing over the partitions is   serious   A north strip of about 24 um carries the load   top global route, zero overflow on every
-        missing. The tile buses need about 650 tracks             bus and the joined write-back buses. Each       layer (top-08, top-11)
+        missing. The tile buses need about 650 tracks             bus and the joined write-back buses. Each       layer (top-08, top-11, top-20)
         where a 10 um strip gives 273.                            column's write-back buses are gathered at the
                                                                   pins in the middle channel, so one bus a
                                                                   column rises on M7.
-   R10  A 110 um partition holds 26,000 cells only at   serious   The partition is sized from its synthesized     partition utilization: 51.5% routed
-        55 to 66% once scan, hold buffers and repair              area, first estimate 120 x 115 um. HB delay     (part-11, own check)
-        growth are counted.                                       cells are freed for hold.
-   R11  The insertion budget of 560 ps becomes 614 ps   serious   Nominal budget of 540 ps: 320 ps top and 200    flat insertion delay of the routed levels:
-        at sign-off, over the 595 ps cap.                         ps in the partition.                            758.6 ps (top-11, own check), open
+   R10  A 110 um partition holds 26,000 cells only at   serious   The partition is sized from its synthesized     partition utilization, own check, 51.5%
+        55 to 66% once scan, hold buffers and repair              area, first estimate 120 x 115 um. HB delay     against 53% on part-11, closed; 51.5% on
+        growth are counted.                                       cells are freed for hold.                       part-13 (top-20)
+   R11  The insertion budget of 560 ps becomes 614 ps   serious   Nominal budget of 540 ps: 320 ps top and 200    insertion delay of both routed levels, own
+        at sign-off, over the 595 ps cap.                         ps in the partition, since derived again        check, 589.2 ps on top-15, closed; 577.4 ps
+                                                                  from part-11 and the top-12 tree step           on top-20 against 595 ps (top-11: 758.6 ps)
+                                                                  (specification, section 7).
    R12  ``rst_n`` crosses the die in one cycle with     minor     ``rst_n`` is registered at the corner, the      routed timing from ``rst_n`` at SS, +46.6
-        only 550 ps left after its budget.                        H-tree centre and each partition pin.           ps to ``u_axi`` (top-08, sign-off)
+        only 550 ps left after its budget.                        H-tree centre and each partition pin.           ps to ``u_axi`` (top-08, sign-off); +17.7 ps
+                                                                                                                  to ``u_axi/w_last_q[0]`` (top-20)
    R13  The top grid reaches M6 only over the           minor     Rails and M5 and M6 straps in the strips and    sign-off grid check passes; zero M7
-        partitions, so strip and channel cells have               channels stacked to M8. M7 straps take at most  overflow at global route (top-11)
+        partitions, so strip and channel cells have               channels stacked to M8. M7 straps take at most  overflow at global route (top-11, top-20)
         no rails.                                                 20% of the tracks.
    ===  ==============================================  ========  ==============================================  =============================================
 
@@ -81,22 +89,22 @@ has not been made yet says so.
    ===  ==============================================  ========  ==============================================  =============================================
    S1   The last marker of a frame prefetches the next  serious   A flush writes back dirty tiles, waits for the  bench ``test=review``; Murphi model
         frame's first tile. After a flush and a clear             write responses and then invalidates both       ``tile_slot``; fault ``s1_flush_keeps_tiles``
-        of the frame buffer, the next frame renders on            slots, loading ones included, before
+        of the frame buffer, the next frame renders on            slots, loading ones included, before            (top-20)
         the stale prefetched tile.                                ``FLUSH_DONE`` is set.
    S2   A marker right behind a one-quad point into a   serious   A marker, a flush and a configuration change    bench ``test=review``; Murphi model
         clean tile sees the slot still clean and skips            act only after every earlier blend has been     ``tile_slot``; fault
-        the write-back, so the point is lost.                     written. Demand swaps follow the same rule.     ``s2_marker_skips_blends``
+        the write-back, so the point is lost.                     written. Demand swaps follow the same rule.     ``s2_marker_skips_blends`` (top-20)
    S3   ``reg_rst_n`` or a base change leaves a dirty   serious   A configuration change writes back every dirty  bench ``test=reg_reset``, ``test=review``;
-        tile resident. Its write-back then uses the               tile to the address it was loaded from and      fault ``s3_writeback_new_base``
+        tile resident. Its write-back then uses the               tile to the address it was loaded from and      fault ``s3_writeback_new_base`` (top-20)
         new base and lands in the wrong buffer.                   invalidates both slots before the new values
                                                                   apply.
    S4   The port budgets count from the clock pin in    serious   Port budgets count from the mean clock arrival  sign-off timing with the budgets at the
-        the plan, which leaves no room after 520 ps of            at the port registers. The neighbours' latency  mean arrival; integration notes, section 2
-        insertion, or else assume equal latency                   is stated to the integrator as a requirement.
+        the plan, which leaves no room after 520 ps of            at the port registers. The neighbours' latency  mean arrival, passing at every corner
+        insertion, or else assume equal latency                   is stated to the integrator as a requirement.   (top-20); integration notes, section 2
         outside without saying so.
    S5   A marker naming its own group as next loads     serious   No tile is loaded while the other slot holds    bench ``test=review``; Murphi model
         one tile into both slots, and the second copy             it. A marker that reopens the current group     ``tile_slot``; faults ``s5_own_group_next``,
-        later overwrites the first copy's blends in               keeps the current slot. A marker bit marks      ``s5_current_group_again``
+        later overwrites the first copy's blends in               keeps the current slot. A marker bit marks      ``s5_current_group_again`` (top-20)
         L2.                                                       "no next group".
    ===  ==============================================  ========  ==============================================  =============================================
 
@@ -116,36 +124,36 @@ runs.
    ===  ==============================================  ========  ==============================================  =============================================
    ID   Failing case                                    Severity  Fix                                             Covered by
    ===  ==============================================  ========  ==============================================  =============================================
-   C1   The budget's 301 ps trunk is a tree-step        serious   None yet. The trunk is to be budgeted from      own insertion check: 657.3 ps (top-13),
-        estimate. Routed, top-11's partition pins came            routed figures with a margin, and the 96 ps     589.2 ps (top-15), 577.9 ps (top-16)
-        about 41 ps later, which puts part-11's latest            gap between the estimates found.                against 595 ps, closed; what moved the
-        SRAM pin at about 627 ps. At global route the                                                             partition pins about 44 ps earlier than on
-        same trunk read 438 ps, 96 ps over the                                                                    top-14 was not traced
+   C1   The budget's 301 ps trunk is a tree-step        serious   No new budget. The budget keeps the             own insertion check, 589.2 ps on top-15,
+        estimate. Routed, top-11's partition pins came            tree-step trunk (specification, section 7),     closed by measurement; 577.4 ps on top-20,
+        about 41 ps later, which puts part-11's latest            and the 96 ps gap between the estimates was     against 595 ps (top-13: 657.3 ps); what
+        SRAM pin at about 627 ps. At global route the             not traced.                                     moved the partition pins about 44 ps
+        same trunk read 438 ps, 96 ps over the                                                                    earlier than on top-14 was not traced
         placement estimate.
-   C2   The north strip's registers reach 612 ps at     serious   The top's 28 clock gates are cloned into        top-13 tree step and own checks: top
-        the tree step (1,154 over 595 ps), and about              groups of at most 16 flops within 24 um (309    registers 509.8 to 643.9 ps routed (top-12:
-        110 ps of flat skew remains. The balance can              clones), as the partition's are (top-13). The   591.0 to 777.3), skew 147.5 ps, open
-        only delay, and the north taps have no delay              north leaves reach 539.6 to 552.7 ps against
+   C2   The north strip's registers reach 612 ps at     serious   The top's 28 clock gates are cloned into        own clock check, top registers 562.1 to
+        the tree step (1,154 over 595 ps), and about              groups of at most 16 flops within 24 um (309    592.0 ps and skew 93.1 ps on top-14, closed;
+        110 ps of flat skew remains. The balance can              clones), as the partition's are (top-13). The   507.0 to 558.7 ps and 87.4 ps on top-20
+        only delay, and the north taps have no delay              north leaves reach 539.6 to 552.7 ps against    (top-13: 509.8 to 643.9 ps, 147.5 ps)
         to remove.                                                540.0 ps at the tree step; the 619-sink north
                                                                   tap was not split.
    C3   Port skew among the top's port registers is 56  serious   The cloned gates took port skew of clk from     top-14 sign-off: port skew of clk and
-        ps at the tree step (limit 50 ps), and no step            91.5 to 64.0 ps at SS (top-13). The routed ECO  reg_clk passes at every corner
-        balances them among themselves.                           balances the taps by threshold swaps (top-14,
+        ps at the tree step (limit 50 ps), and no step            91.5 to 64.0 ps at SS (top-13). The routed ECO  reg_clk passes at every corner; top-20 the
+        balances them among themselves.                           balances the taps by threshold swaps (top-14,   same, clk at most 34.7 ps
                                                                   section 4).
-   C4   The balance at global route took setup from     serious   The balance after global route is removed; the  top-13 sign-off: setup passes at SS
-        -23.5 to -101.5 ps and hold from +1.6 to                  taps are balanced once, at the tree step
-        -113.4 ps on global-route parasitics, with no             (top-13).
+   C4   The balance at global route took setup from     serious   The balance after global route is removed; the  top-13 sign-off: setup passes at SS;
+        -23.5 to -101.5 ps and hold from +1.6 to                  taps are balanced once, at the tree step        top-20: setup +17.7 ps at SS, hold +5.0 ps
+        -113.4 ps on global-route parasitics, with no             (top-13).                                       at FF
         repair before routing.
    C5   A west-strip leaf drives 14 sinks over 222 um   serious   The tree builder clusters clock gates in fours  top-16 sign-off: clock slew passes at every
         of the strip, 121 ps of clock slew at TT with             within 50 um, where its default was 260 um      corner (top-14: 91.3 ps at TT on
-        estimated wire.                                           (top-13). Clock repeaters halfway along         u_rst_reg/rst_q), closed
-                                                                  register clock wires over 90 um (top-15) and
+        estimated wire.                                           (top-13). Clock repeaters halfway along         u_rst_reg/rst_q), closed; top-20: 45.0 ps
+                                                                  register clock wires over 90 um (top-15) and    at TT
                                                                   over 70 um (top-16).
-   C6   The balance target adds the latency of the      minor     The target adds 1.05 times the views'           top-12 ECO log
-        views (no derate) to derated pin arrivals, so             latency.
+   C6   The balance target adds the latency of the      minor     The target adds 1.05 times the views'           top-12 ECO log; top-20 ECO aims at the same
+        views (no derate) to derated pin arrivals, so             latency.                                        target
         every tap and pad aimed 9.4 ps early.
-   C7   The budget table converts its rows with two     minor     One conversion throughout, the partition's      specification, section 7
-        driver figures (25 and 33.5 ps) and leaves out            rows without driver, and a row for the top's
+   C7   The budget table converts its rows with two     minor     One conversion throughout, the partition's      specification, section 7, a change to the
+        driver figures (25 and 33.5 ps) and leaves out            rows without driver, and a row for the top's    document that no run checks
         the top's own registers, the latest pins.                 registers.
    ===  ==============================================  ========  ==============================================  =============================================
 
@@ -177,21 +185,25 @@ the swaps to SLVT on the trunk took the partition pins from 352.9 to
         so the new riser never changes flavor, though             as it starts each north tap at its riser.
         it moves all 1,940 west registers at once.
    W2   The register clock stays a delay chain from     serious   The register clock aims at the core clock's     top-14 sign-off: hold, output hold and
-        its pin, so at FF it no longer tracks the                 target at SS. Aimed at both corners it came     reg_clk port skew pass at every corner
-        west strip's core clock, and hold on the                  51 ps late at SS and left setup at -111.5 ps
+        its pin, so at FF it no longer tracks the                 target at SS. Aimed at both corners it came     reg_clk port skew pass at every corner;
+        west strip's core clock, and hold on the                  51 ps late at SS and left setup at -111.5 ps    top-20 the same
         crossings from ``reg_clk`` may lose about                 into ``u_perf``.
         60 ps.
    W3   The west strip may now arrive after its         serious   None needed if the swaps reach it. The tree     top-14: 19.1 ps late at the tree step, 565.5
-        target, and the tree step can only delay.                 step's west-tap line is read before routing.    to 584.2 ps against 574.7 ps after the ECO
+        target, and the tree step can only delay.                 step's west-tap line is read before routing.    to 584.2 ps against 574.7 ps after the ECO,
+                                                                                                                  closed; top-20: 19.1 ps late, then 512.1 to
+                                                                                                                  531.8 ps, mean 523.4 ps, against 519.4 ps
    W4   Swaps to RVT slow the clock edges, and the      serious   A slower flavor is refused where a clock pin    top-16 sign-off: clock slew passes at every
         60 ps limit at TT is not timed in the ECO                 below it would pass 75 ps at SS.                corner (top-14: 91.3 ps at TT on
-        (C5 open at 97.0 ps).                                                                                     u_rst_reg/rst_q, C5), closed
-   W5   Sections 4 and 7 of the specification still     minor     Both sections describe the riser and the        specification, sections 4 and 7
-        give the west tap at the trunk's corner and               routed balance.
+        (C5 open at 97.0 ps).                                                                                     u_rst_reg/rst_q, C5), closed; top-20: 45.0
+                                                                                                                  ps at TT
+   W5   Sections 4 and 7 of the specification still     minor     Both sections describe the riser and the        specification, sections 4 and 7, a change
+        give the west tap at the trunk's corner and               routed balance.                                 to the document that no run checks
         every clock buffer as LVT.
-   W6   The figures behind the change have no run       minor     The figures are those of the trial above and    runs/top-14
-        record and disagree between the comments.                 of runs/top-14; the comments use them.
+   W6   The figures behind the change have no run       minor     The figures are those of the trial above and    top-14 run record, a change to the
+        record and disagree between the comments.                 of the top-14 run record, which the comments    document that no run checks
+                                                                  use.
    W7   The trial's balance left -22.9 ps of hold on    minor     None in the tree. Hold at FF is read from the   top-14 sign-off: hold passes at FF; flat
-        ``m_axi_awready``, so the early west strip                top-14 sign-off and flat timing.                hold +1.4 ps at FF
-        does not explain all of top-13's -42.2 ps.
+        ``m_axi_awready``, so the early west strip                top-14 sign-off and flat timing.                hold +1.4 ps at FF; top-20: +5.0 ps, flat
+        does not explain all of top-13's -42.2 ps.                                                                +2.5 ps
    ===  ==============================================  ========  ==============================================  =============================================

@@ -291,37 +291,41 @@ the configuration and table written during the reset were replayed before
 Each review finding whose protection lies in the RTL has a patch under
 ``tests/faults/`` that removes that protection. The sign-off faults check
 applies each patch to a copy of the checkout and requires the bench to fail.
-The table gives each patch and the first failure that the sign-off faults
-check reported for it (run of 2026-12-22, ``--only faults``). The check stops
-at the first run that fails, so later runs may fail as well; that was not
-recorded.
+The table gives, for each patch, the runs that failed in the faults check of
+top-20 (named by their ``test`` value) and the first error of the run that
+the check reports, given in parentheses. Every other run passed.
 
 .. table:: Fault patches
 
    ==============================  =====  ======================  =================================================
-   Patch                           Case   First run that failed   Check that failed
+   Patch                           Case   Runs that failed        Error reported
    ==============================  =====  ======================  =================================================
-   ``r2_mask_without_coverage``    R2     ``test=commands``       L2 image: pixel (28, 28) of the first frame
-   ``s1_flush_keeps_tiles``        S1     ``test=commands``       ``TILE_LOADS`` read 12, expected 20
-   ``s2_marker_skips_blends``      S2     ``test=review``         ``TILE_WRITES`` read 36, expected 38
-   ``s3_writeback_new_base``       S3     ``test=reg_reset``      L2 image: pixel (26, 7) of the frame at base 0
-   ``s5_own_group_next``           S5     ``test=review``         ``TILE_LOADS`` read 24, expected 16
-   ``s5_current_group_again``      S5     ``test=review``         L2 model: write-back of a tile while a load of
-                                                                  it is open
+   ``r2_mask_without_coverage``    R2     commands, edges,        L2 image, pixel (28, 28) of the first frame
+                                          phases, reg_reset,      (``commands``)
+                                          review, setup,
+                                          straddle, uncovered,
+                                          workload
+   ``s1_flush_keeps_tiles``        S1     commands, edges,        ``TILE_LOADS`` read 12, expected 20
+                                          phases, review,         (``commands``)
+                                          straddle
+   ``s2_marker_skips_blends``      S2     review                  ``TILE_WRITES`` read 36, expected 38 (``review``)
+   ``s3_writeback_new_base``       S3     reg_reset, review       L2 image, pixel (26, 7) of the frame at base 0
+                                                                  (``reg_reset``)
+   ``s5_own_group_next``           S5     review                  ``TILE_LOADS`` read 24, expected 16 (``review``)
+   ``s5_current_group_again``      S5     review, straddle        L2 model, write-back of a tile while a load of
+                                                                  it is open (``review``)
    ==============================  =====  ======================  =================================================
 
 6. Mutants and coverage
 =======================
 
-The sign-off mutants check plants 30 mutants in the RTL and 20 in its
-control logic, and the bench must catch them. The partition's mutants are
-planted in ``u_part0`` only. The figures below come from ``--only mutants``
-on 2026-12-23 at commit 069f402, which added the last step of
-``test=demand``. Before it, the top's check at commit 609e574 also left
-control mutant 105 (``skid_last`` of ``u_part0`` loaded when ``to_skid`` is
-low). An earlier run had caught it in ``test=demand``, before the top's
-write-data change of commit 1bc958c. The new step catches it there again
-with a misplaced WLAST.
+The sign-off mutants check plants 30 mutants over the RTL and 20 more in
+its control logic, one at a time, and the bench must catch each. The
+partition's check runs the same bench, which reaches the partition as
+``u_part0``. The top's check draws over the whole top, and in top-20 its
+mutants fell in the top's own units and in all eight partitions. The
+figures below come from one ``make signoff`` at commit 1eacca2, which gave
+part-13 for the partition and top-20 for the top.
 
 .. table:: Mutants caught
 
@@ -332,20 +336,31 @@ with a misplaced WLAST.
    rast_top   28 of 30       20 of 20           0, 18
    =========  =============  =================  ==================
 
-Each survivor was read in the RTL and then given to an equivalence proof.
-The table gives the change as the check lists it and the outcome.
+Control mutant 105 of the top, which loads ``skid_last`` of ``u_part0``
+while ``to_skid`` is low, is caught in ``test=demand``, where WLAST then
+comes on the wrong beat of a write-back. It survived at commit 609e574,
+before the last step of that run was added.
 
-.. table:: Survivors
+Every survivor below is still counted as a survivor by the check. Its own
+proofs set none of them aside, and for the top it reports that the
+survivors were not tried for differences that no output uses, because the
+design is too large. Each survivor was read in the RTL and then given to a
+proof of the project's own (section 6.1), or bounded by reading (section
+6.2). The table gives the change as the check lists it and the reason why
+no test catches it.
+
+.. table:: Survivors of part-13 and top-20
 
    =============  ======================================================  ==============================================
-   Survivor       Change                                                  Outcome
+   Survivor       Change                                                  Reason
    =============  ======================================================  ==============================================
-   rast_part 12   stepper credit limit 6 raised to 7                      alive, timing only (6.2)
+   rast_part 12   stepper credit limit 6 raised to 7                      timing only, no image changes (6.2)
    rast_part 92   ``!wb_valid`` dropped from ``back_idle``                proved equivalent under the interface's rules
    rast_part 95   ``r1_row_far`` loads while the scan stage holds         proved equivalent
    rast_part 101  ``w0_qx`` loads on every cycle                          proved equivalent
-   rast_top 0     ``r1_row_far[1]`` inverted while the stage holds        proved equivalent
-   rast_top 18    ``queue_busy`` dropped from ``st_busy`` of ``u_part0``  alive, proof undecided (6.1)
+   rast_top 0     ``r1_row_far[1]`` of ``u_part5`` inverted while the     proved equivalent
+                  stage holds
+   rast_top 18    ``queue_busy`` dropped from ``st_busy`` of ``u_part0``  no port shows it, proof undecided (6.1)
    =============  ======================================================  ==============================================
 
 6.1 Equivalence proofs
@@ -368,7 +383,10 @@ other pins, so equal pins give equal read words in the real partition too.
 A change that alters an output must fail. The control, the change of top 18
 seen at the partition's own ports, gives ``Networks are not equivalent``
 (output asserted in frame 3). The proofs and their results are listed below
-(run of 2026-12-23, ABC's time in seconds).
+(run of 2026-12-23, ABC's time in seconds). They were not run again for
+top-20. The RTL files that they read have not changed up to commit
+1eacca2. The only RTL change in that time is in the AXI4 master, which no
+proof reads.
 
 .. table:: Proofs
 
@@ -447,15 +465,36 @@ pair in either scan stage, and a pair is started only while it is at most
 the limit, so at most 9 items are ever held. The FIFO holds 9 (the head
 register and 8 in the ring), so the mutant never overflows it and renders
 every image exactly. It only runs ahead sooner. This bound was read from
-the RTL and not proved. In the mutants check its ``test=workload`` run
-reached 424 points per 1,000 cycles, against 422 for the RTL. The specification bounds throughput from below and latency from
-above, and the mutant meets both with more margin, so no test written from
-the specification can fail it, and no equivalence proof applies because
-its timing differs. It stays a survivor.
+the RTL and not proved. In the partition's mutants check of part-13 its
+``test=workload`` run reached 424 points per 1,000 cycles in 19,292 cycles,
+against 422 in 19,387 cycles for the RTL. The specification bounds
+throughput from below and latency from above, and the mutant meets both
+with more margin, so no test written from the specification can fail it,
+and no equivalence proof applies because its timing differs. It stays a
+survivor.
 
-On 2026-12-22 (commit 8a10e53, ``--only coverage,mutants,faults``) lines
-of the top were 99.2% covered (1,348 of 1,359) and branches 98.2% (657 of
-669).
+6.3 Coverage
+------------
+
+The sign-off coverage check counts the lines and branches that the twelve
+bench runs reach, with the instances of a module counted as one. The
+figures below are those of part-13 and top-20.
+
+.. table:: Coverage
+
+   =========  ======================  ======================
+   Level      Lines                   Branches
+   =========  ======================  ======================
+   rast_part  99.7% (612 of 614)      99.0% (297 of 300)
+   rast_top   99.2% (1,357 of 1,368)  98.2% (659 of 671)
+   =========  ======================  ======================
+
+In the partition, the points not reached are the default item of the slot
+controller's state machine and two ``else`` arms of its handshake waits.
+The top adds six arms of the re-blend level encoder and the saturated
+latency count in the counter block, one SLVERR condition of the register
+file's write response, and the upper clamp of a sprite step in the setup
+unit.
 
 7. Requirement coverage
 =======================
@@ -473,8 +512,7 @@ the bench.
    ==========================  ======================================================  ================================
    Sustained rate of 0.35      ``test=workload``, 8,192 points of size 8 over          sign-off goals check of the top
    points per cycle            512x128, binned, with tile swaps                        (``bench_points_per_kcycle``,
-                                                                                       at least 350); the run prints
-                                                                                       422
+                                                                                       at least 350), 422 in top-20
    Re-blend issued at most 4   ``test=latency``: a chain of 12 blends into one         ``LAT_REBLEND`` from 1 to 4,
    cycles after the first      sample of each partition's tile, and a busy stream      chain spread (section 2)
                                of overlapping points; ``test=uncovered``: chains
@@ -498,9 +536,11 @@ the bench.
    after ``reg_rst_n``         first ``reg_clk`` cycle                                 new table word in force
    ==========================  ======================================================  ================================
 
-The review findings are listed below. Rows R9 to R13 concern the layout and
-its timing, so build runs and their checks cover them, not the bench. Their
-run records were not read again for this table.
+The review findings are listed below. Every bench run and fault named in
+the table passed in the sign-off of top-20. Rows R9 to R13 concern the
+layout and its timing, so build runs and their checks cover them, not the
+bench. Their figures are those of top-20 and part-13, and the run in
+parentheses is the first that met the row.
 
 .. table:: First review findings
 
@@ -512,7 +552,7 @@ run records were not read again for this table.
                                                              ``TILE_LOADS`` after each marker
    R2   ``test=uncovered``; fault                            images of the P1 and P2 case and its variants and
         ``r2_mask_without_coverage``; Murphi model           of blend chains; the fault fails ``test=commands``
-        ``blend_pipe``
+        ``blend_pipe``                                       and eight other runs
    R3   ``test=commands``                                    images after table rewrites, byte-strobed table
                                                              words and a configuration write behind large points,
                                                              and a flush behind a point on a tile corner
@@ -526,12 +566,12 @@ run records were not read again for this table.
    R8   ``test=core_reset``, ``test=reg_reset``              replayed table and configuration, SLVERR for a
                                                              flush during ``rst_n``, reset values sent in order
                                                              after ``reg_rst_n``
-   R9   top global route (top-08, top-11)                    zero overflow
-   R10  partition utilization (own check)                    open on the pending list
-   R11  flat insertion delay of the routed levels            open on the pending list
-        (own check)
-   R12  routed timing of the top at sign-off                 setup slack from ``rst_n``
-   R13  sign-off grid check, top global route                grid check, M7 overflow
+   R9   top global route (top-08)                            zero overflow on every layer
+   R10  partition utilization, own check (part-11)           51.5% against the specification's 53%
+   R11  insertion delay of both routed levels from the       577.4 ps against the specification's 595 ps
+        corner pin, own check (top-15)                       (top-15: 589.2 ps)
+   R12  routed timing of the top at sign-off (top-08)        setup slack from ``rst_n``, +17.7 ps at SS
+   R13  sign-off grid check, top global route (top-11)       grid check passes, zero M7 overflow
    ===  ===================================================  ==================================================
 
 The following are not covered, or only in part:
@@ -552,9 +592,8 @@ The following are not covered, or only in part:
 - After ``rst_n`` no AXI4 burst is started in the first cycle, since the
   block, not the bench, starts bursts. The release latency of the AXI4
   ready outputs is not checked (section 9).
-- The Murphi models run outside CI (``make model``).
-- R10 and R11 are not met yet and stand on the pending list with their
-  figures.
+- The Murphi models run outside CI (``make model``), and ``make signoff``
+  does not run them.
 
 8. Running
 ==========
