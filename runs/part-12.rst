@@ -41,4 +41,9 @@ Sign-off
    Mean clock latency (view)     186.7 ps     186.9 ps
    ============================  ===========  ===========
 
+The runs table gives 5,834.5 um2 of standard cells, which is the final
+report's cell total of 15,301.81 um2 less the eight SRAMs (2,247.17 um2)
+and the fill (7,220.16 um2), and includes the 80.4 um2 of tap cells that
+sign-off's cell area leaves out.
+
 The top's views of top-13 come from this database.

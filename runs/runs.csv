@@ -1,32 +1,32 @@
 run,date,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,record
-part-01,2026-12-21,rast_part,before 9da97ad,3_place,0,0,-5.5,n/a,n/a,35456,n/a,part-01.rst
-part-02,2026-12-21,rast_part,9da97ad,3_place,0,0,-5.8,n/a,n/a,35655,n/a,part-02.rst
-part-03,2026-12-22,rast_part,93c4ccf,3_place,0,0,-5.8,n/a,n/a,35614,7339,part-03.rst
-part-04,2026-12-22,rast_part,8a10e53,3_place,0,0,-6.0,n/a,n/a,35622,7339,part-04.rst
-top-02,2026-12-22,rast_top,93c4ccf,3_3 stopped,-1594,n/a,n/a,0.31 (placement),n/a,25673,n/a,top-02.rst
-top-03,2026-12-22,rast_top,8a10e53,3_6 place repair,-4.65,-19.79,4.31,n/a,n/a,35757,135333,top-03.rst
-part-05,2026-12-22,rast_part,cd40b79,5_1_grt,-19.2,-56.7,5.0,0,n/a,39806,n/a,part-05.rst
-part-06,2026-12-22,rast_part,before a4b2357,6_final,0,0,-3.7,0,0,40185,8154,part-06.rst
-top-04,2026-12-22,rast_top,4231a2c,4_cts,-68.5,-769.7,-45.7,n/a,n/a,38975,135547,top-04.rst
-part-07,2026-12-22,rast_part,a4b2357,6_final,-13.4,-13.4,1.6,0,0,41123,8253,part-07.rst
-top-05,2026-12-22,rast_top,bee4240,5_1_grt not finished,n/a,n/a,n/a,not reported,n/a,38975,135547,top-05.rst
-part-08,2026-12-22,rast_part,e637f41,6_final,0,0,1.6,n/a,0,41123,8253,part-08.rst
-top-06,2026-12-22,rast_top,4231a2c,5_1_grt probes,n/a,n/a,n/a,52833 (probe 3),n/a,38975,135547,top-06.rst
-part-09,2026-12-22,rast_part,83c8361,6_final (eco),+12.5 (sign-off),0,+1.9 (sign-off FF),0,0,41350,8280,part-09.rst
-top-08,2026-12-23,rast_top,fc35603,6_final,-153.3 (sign-off SS),-18990,-60.5 (sign-off FF),0,0 (router),36118,135581,top-08.rst
-top-09,2026-12-23,rast_top,3cde849 with counters in the middle channel,5_1_grt failed,-115.5 (after the tree),n/a,+4.4 (after the tree),3008,n/a,n/a,n/a,top-09.rst
-part-10,2026-12-23,rast_part,9b59c31,6_final (eco),+12.5 (sign-off),0,+1.9 (sign-off FF),0,0,41350,8280,part-10.rst
-top-10,2026-12-23,rast_top,fe884d2,5_2_route (no GDS),-74.2 (after global route),-242.9,-3.5 (after global route),0,0 (router),n/a,n/a,top-10.rst
-top-11,2026-12-23,rast_top,f9c4a3c with the top ECO,6_final (eco),-17.3 (sign-off SS),-95.3,-35.5 (sign-off FF),0,0,36398,n/a,top-11.rst
-part-11,2026-12-23,rast_part,38e31bc,6_final (eco),+4.8 (sign-off SS),0,+1.9 (sign-off FF),0,0,39485,8081,part-11.rst
-top-12,2026-12-23,rast_top,1bc958c to 9ca49ec,6_final (eco),-37.0 (sign-off SS),-346.1,-32.0 (sign-off FF),0,2 (router),40179,n/a,top-12.rst
-part-12,2026-12-23,rast_part,fca667a (flow of 38e31bc),6_final (eco),+14.9 (sign-off SS),0,+1.8 (sign-off FF),0,0,39490,8082 (5_3_fillcell),part-12.rst
-top-13,2026-12-24,rast_top,bf2e379 to ddc39e3,6_final (eco),met; output -13.6 (sign-off SS),-210.6 (outputs),-42.2 (sign-off FF),0,0,41208,136219,top-13.rst
-top-14,2026-12-24,rast_top,682cd2c to bf54ae6,6_final (eco),-0.3 (sign-off SS),-0.3,+1.4 (sign-off),0,1 (router short),41263,136231,top-14.rst
-top-15,2026-12-24,rast_top,046d6b3 to 533f13f,6_final (eco),+1.2 (flow SS; no sign-off run),0 (flow),-8.5 (flow),0,0,41161,136207,top-15.rst
-top-16,2026-12-24,rast_top,00d0e34 to 1ee8ae9,6_final (eco),+7.3 (sign-off SS),0,-15.8 (sign-off FF),0,1 (router short),41242,136222,top-16.rst
-top-17,2026-12-24,rast_top,a4c0f6e,6_final (eco_a; top-16 base),+7.4 (sign-off SS; 21 nets open),n/a,-0.35 (sign-off FF; 21 nets open),0,4 (1 EOL fault) and 21 open nets,41252,136223,top-17.rst
-top-18,2026-12-25,rast_top,80bcd54 (first pass) to a04e4b2 (second pass),6_final (eco; top-16 base),+20.3 (sign-off SS),0,+4.1 (sign-off FF),0,0,41331,136228,top-18.rst
-top-19,2026-12-25,rast_top,f5c7999,6_final (eco; top-16 base),+17.5 (sign-off SS),0,+5.0 (sign-off FF),0,0,41790,136348,top-19.rst
-part-13,2026-12-25,rast_part,1eacca2 (make signoff from a clean checkout),6_final (eco),+14.9 (sign-off SS),0,+1.8 (sign-off FF),0,0,39490,8082 (5_3_fillcell),top-20.rst
-top-20,2026-12-25,rast_top,1eacca2 (make signoff from a clean checkout),6_final (eco),+17.7 (sign-off SS),0,+5.0 (sign-off FF),0,0,41790,136348,top-20.rst
+part-01,2026-12-21,rast_part,before 9da97ad,3_place,0,0,-5.5,n/a,n/a,35456,not kept,part-01.rst
+part-02,2026-12-21,rast_part,9da97ad,3_place,0,0,-5.8,n/a,n/a,35655,not kept,part-02.rst
+part-03,2026-12-22,rast_part,93c4ccf,3_place,0,0,-5.8,n/a,n/a,35614,5092,part-03.rst
+part-04,2026-12-22,rast_part,8a10e53,3_place,0,0,-6.0,n/a,n/a,35622,5092,part-04.rst
+top-02,2026-12-22,rast_top,93c4ccf,3_3 stopped,-1594,n/a,n/a,0.31 (placement),n/a,25673,not kept,top-02.rst
+top-03,2026-12-22,rast_top,8a10e53,3_6 place repair,-4.65,-19.79,4.31,n/a,n/a,35757,5464,top-03.rst
+part-05,2026-12-22,rast_part,cd40b79,5_1_grt,-19.2,-56.7,5.0,0,n/a,39806,not kept,part-05.rst
+part-06,2026-12-22,rast_part,before a4b2357,6_final,0,0,-3.7,0,0,40185,5907,part-06.rst
+top-04,2026-12-22,rast_top,4231a2c,4_cts,-68.5,-769.7,-45.7,n/a,n/a,38975,5678,top-04.rst
+part-07,2026-12-22,rast_part,a4b2357,6_final,-13.4,-13.4,1.6,0,0,41123,6006,part-07.rst
+top-05,2026-12-22,rast_top,bee4240,5_1_grt not finished,n/a,n/a,n/a,not reported,n/a,38975,5678,top-05.rst
+part-08,2026-12-22,rast_part,e637f41,6_final,0,0,1.6,n/a,0,41123,6006,part-08.rst
+top-06,2026-12-22,rast_top,4231a2c,5_1_grt probes,n/a,n/a,n/a,52833 (probe 3),n/a,38975,5678,top-06.rst
+part-09,2026-12-22,rast_part,83c8361,6_final (eco),+12.5 (sign-off),0,+1.9 (sign-off FF),0,0,41350,6033,part-09.rst
+top-08,2026-12-23,rast_top,fc35603,6_final,-153.3 (sign-off SS),-18990,-60.5 (sign-off FF),0,0 (router),36118,5712,top-08.rst
+top-09,2026-12-23,rast_top,3cde849 with counters in the middle channel,5_1_grt failed,-115.5 (after the tree),n/a,+4.4 (after the tree),3008,n/a,n/a,not kept,top-09.rst
+part-10,2026-12-23,rast_part,9b59c31,6_final (eco),+12.5 (sign-off),0,+1.9 (sign-off FF),0,0,41350,6033,part-10.rst
+top-10,2026-12-23,rast_top,fe884d2,5_2_route (no GDS),-74.2 (after global route),-242.9,-3.5 (after global route),0,0 (router),n/a,not kept,top-10.rst
+top-11,2026-12-23,rast_top,f9c4a3c with the top ECO,6_final (eco),-17.3 (sign-off SS),-95.3,-35.5 (sign-off FF),0,0,36398,not kept,top-11.rst
+part-11,2026-12-23,rast_part,38e31bc,6_final (eco),+4.8 (sign-off SS),0,+1.9 (sign-off FF),0,0,39485,5834,part-11.rst
+top-12,2026-12-23,rast_top,1bc958c to 9ca49ec,6_final (eco),-37.0 (sign-off SS),-346.1,-32.0 (sign-off FF),0,2 (router),40179,not kept,top-12.rst
+part-12,2026-12-23,rast_part,fca667a (flow of 38e31bc),6_final (eco),+14.9 (sign-off SS),0,+1.8 (sign-off FF),0,0,39490,5834.5,part-12.rst
+top-13,2026-12-24,rast_top,bf2e379 to ddc39e3,6_final (eco),met; output -13.6 (sign-off SS),-210.6 (outputs),-42.2 (sign-off FF),0,0,41208,6349.8,top-13.rst
+top-14,2026-12-24,rast_top,682cd2c to bf54ae6,6_final (eco),-0.3 (sign-off SS),-0.3,+1.4 (sign-off),0,1 (router short),41263,6361.3,top-14.rst
+top-15,2026-12-24,rast_top,046d6b3 to 533f13f,6_final (eco),+1.2 (flow SS; no sign-off run),0 (flow),-8.5 (flow),0,0,41161,6337.8,top-15.rst
+top-16,2026-12-24,rast_top,00d0e34 to 1ee8ae9,6_final (eco),+7.3 (sign-off SS),0,-15.8 (sign-off FF),0,1 (router short),41242,6352.8,top-16.rst
+top-17,2026-12-24,rast_top,a4c0f6e,6_final (eco_a; top-16 base),+7.4 (sign-off SS; 21 nets open),n/a,-0.35 (sign-off FF; 21 nets open),0,4 (1 EOL fault) and 21 open nets,41252,6353.6,top-17.rst
+top-18,2026-12-25,rast_top,80bcd54 (first pass) to a04e4b2 (second pass),6_final (eco; top-16 base),+20.3 (sign-off SS),0,+4.1 (sign-off FF),0,0,41331,6358.2,top-18.rst
+top-19,2026-12-25,rast_top,f5c7999,6_final (eco; top-16 base),+17.5 (sign-off SS),0,+5.0 (sign-off FF),0,0,41790,6478.7,top-19.rst
+part-13,2026-12-25,rast_part,1eacca2 (make signoff from a clean checkout),6_final (eco),+14.9 (sign-off SS),0,+1.8 (sign-off FF),0,0,39490,5834.5,top-20.rst
+top-20,2026-12-25,rast_top,1eacca2 (make signoff from a clean checkout),6_final (eco),+17.7 (sign-off SS),0,+5.0 (sign-off FF),0,0,41790,6478.7,top-20.rst
