@@ -68,12 +68,12 @@ open at top-20.
         55 to 66% once scan, hold buffers and repair              area, first estimate 120 x 115 um. HB delay     against 53% on part-11, closed; 51.5% on
         growth are counted.                                       cells are freed for hold.                       part-13 (top-20)
    R11  The insertion budget of 560 ps becomes 614 ps   serious   Nominal budget of 540 ps: 320 ps top and 200    insertion delay of both routed levels, own
-        at sign-off, over the 595 ps cap.                         ps in the partition, since derived again        check, 589.2 ps on top-15, closed; 577.4 ps
-                                                                  from part-11 and the top-12 tree step           on top-20 against 595 ps (top-11: 758.6 ps)
+        at sign-off, over the 595 ps cap.                         ps in the partition, since derived again        check, 589.2 ps on top-15, closed; 575.8 ps
+                                                                  from part-11 and the top-12 tree step           on top-21 against 595 ps (top-11: 758.6 ps)
                                                                   (specification, section 7).
    R12  ``rst_n`` crosses the die in one cycle with     minor     ``rst_n`` is registered at the corner, the      routed timing from ``rst_n`` at SS, +46.6
-        only 550 ps left after its budget.                        H-tree centre and each partition pin.           ps to ``u_axi`` (top-08, sign-off); +17.7 ps
-                                                                                                                  to ``u_axi/w_last_q[0]`` (top-20)
+        only 550 ps left after its budget.                        H-tree centre and each partition pin.           ps to ``u_axi`` (top-08, sign-off); +15.2 ps
+                                                                                                                  to ``u_axi/port_ar_valid_q`` (top-21)
    R13  The top grid reaches M6 only over the           minor     Rails and M5 and M6 straps in the strips and    sign-off grid check passes; zero M7
         partitions, so strip and channel cells have               channels stacked to M8. M7 straps take at most  overflow at global route (top-11, top-20)
         no rails.                                                 20% of the tracks.
@@ -125,28 +125,28 @@ runs.
    ID   Failing case                                    Severity  Fix                                             Covered by
    ===  ==============================================  ========  ==============================================  =============================================
    C1   The budget's 301 ps trunk is a tree-step        serious   No new budget. The budget keeps the             own insertion check, 589.2 ps on top-15,
-        estimate. Routed, top-11's partition pins came            tree-step trunk (specification, section 7),     closed by measurement; 577.4 ps on top-20,
+        estimate. Routed, top-11's partition pins came            tree-step trunk (specification, section 7),     closed by measurement; 575.8 ps on top-21,
         about 41 ps later, which puts part-11's latest            and the 96 ps gap between the estimates was     against 595 ps (top-13: 657.3 ps); what
         SRAM pin at about 627 ps. At global route the             not traced.                                     moved the partition pins about 44 ps
         same trunk read 438 ps, 96 ps over the                                                                    earlier than on top-14 was not traced
         placement estimate.
    C2   The north strip's registers reach 612 ps at     serious   The top's 28 clock gates are cloned into        own clock check, top registers 562.1 to
         the tree step (1,154 over 595 ps), and about              groups of at most 16 flops within 24 um (309    592.0 ps and skew 93.1 ps on top-14, closed;
-        110 ps of flat skew remains. The balance can              clones), as the partition's are (top-13). The   507.0 to 558.7 ps and 87.4 ps on top-20
+        110 ps of flat skew remains. The balance can              clones), as the partition's are (top-13). The   505.4 to 556.7 ps and 87.1 ps on top-21
         only delay, and the north taps have no delay              north leaves reach 539.6 to 552.7 ps against    (top-13: 509.8 to 643.9 ps, 147.5 ps)
         to remove.                                                540.0 ps at the tree step; the 619-sink north
                                                                   tap was not split.
    C3   Port skew among the top's port registers is 56  serious   The cloned gates took port skew of clk from     top-14 sign-off: port skew of clk and
-        ps at the tree step (limit 50 ps), and no step            91.5 to 64.0 ps at SS (top-13). The routed ECO  reg_clk passes at every corner; top-20 the
-        balances them among themselves.                           balances the taps by threshold swaps (top-14,   same, clk at most 34.7 ps
+        ps at the tree step (limit 50 ps), and no step            91.5 to 64.0 ps at SS (top-13). The routed ECO  reg_clk passes at every corner; top-21 the
+        balances them among themselves.                           balances the taps by threshold swaps (top-14,   same, clk at most 32.7 ps
                                                                   section 4).
    C4   The balance at global route took setup from     serious   The balance after global route is removed; the  top-13 sign-off: setup passes at SS;
-        -23.5 to -101.5 ps and hold from +1.6 to                  taps are balanced once, at the tree step        top-20: setup +17.7 ps at SS, hold +5.0 ps
+        -23.5 to -101.5 ps and hold from +1.6 to                  taps are balanced once, at the tree step        top-21: setup +15.2 ps at SS, hold +5.2 ps
         -113.4 ps on global-route parasitics, with no             (top-13).                                       at FF
         repair before routing.
    C5   A west-strip leaf drives 14 sinks over 222 um   serious   The tree builder clusters clock gates in fours  top-16 sign-off: clock slew passes at every
         of the strip, 121 ps of clock slew at TT with             within 50 um, where its default was 260 um      corner (top-14: 91.3 ps at TT on
-        estimated wire.                                           (top-13). Clock repeaters halfway along         u_rst_reg/rst_q), closed; top-20: 45.0 ps
+        estimated wire.                                           (top-13). Clock repeaters halfway along         u_rst_reg/rst_q), closed; top-21: 46.7 ps
                                                                   register clock wires over 90 um (top-15) and    at TT
                                                                   over 70 um (top-16).
    C6   The balance target adds the latency of the      minor     The target adds 1.05 times the views'           top-12 ECO log; top-20 ECO aims at the same
@@ -191,11 +191,11 @@ the swaps to SLVT on the trunk took the partition pins from 352.9 to
         60 ps.
    W3   The west strip may now arrive after its         serious   None needed if the swaps reach it. The tree     top-14: 19.1 ps late at the tree step, 565.5
         target, and the tree step can only delay.                 step's west-tap line is read before routing.    to 584.2 ps against 574.7 ps after the ECO,
-                                                                                                                  closed; top-20: 19.1 ps late, then 512.1 to
-                                                                                                                  531.8 ps, mean 523.4 ps, against 519.4 ps
+                                                                                                                  closed; top-21: 19.1 ps late, then 510.3 to
+                                                                                                                  531.1 ps, mean 522.0 ps, against 518.0 ps
    W4   Swaps to RVT slow the clock edges, and the      serious   A slower flavor is refused where a clock pin    top-16 sign-off: clock slew passes at every
         60 ps limit at TT is not timed in the ECO                 below it would pass 75 ps at SS.                corner (top-14: 91.3 ps at TT on
-        (C5 open at 97.0 ps).                                                                                     u_rst_reg/rst_q, C5), closed; top-20: 45.0
+        (C5 open at 97.0 ps).                                                                                     u_rst_reg/rst_q, C5), closed; top-21: 46.7
                                                                                                                   ps at TT
    W5   Sections 4 and 7 of the specification still     minor     Both sections describe the riser and the        specification, sections 4 and 7, a change
         give the west tap at the trunk's corner and               routed balance.                                 to the document that no run checks
@@ -204,6 +204,6 @@ the swaps to SLVT on the trunk took the partition pins from 352.9 to
         record and disagree between the comments.                 of the top-14 run record, which the comments    document that no run checks
                                                                   use.
    W7   The trial's balance left -22.9 ps of hold on    minor     None in the tree. Hold at FF is read from the   top-14 sign-off: hold passes at FF; flat
-        ``m_axi_awready``, so the early west strip                top-14 sign-off and flat timing.                hold +1.4 ps at FF; top-20: +5.0 ps, flat
+        ``m_axi_awready``, so the early west strip                top-14 sign-off and flat timing.                hold +1.4 ps at FF; top-21: +5.2 ps, flat
         does not explain all of top-13's -42.2 ps.                                                                +2.5 ps
    ===  ==============================================  ========  ==============================================  =============================================

@@ -297,35 +297,35 @@ it comes from, for the build folder of a ``make signoff`` run.
    ========================================  ==========================================  ==========================
    Figure                                    Value                                       Run
    ========================================  ==========================================  ==========================
-   Mean ``clk`` arrival at port registers    493.1, 404.6 and 356.9 ps at SS, TT         top-20, sign-off
+   Mean ``clk`` arrival at port registers    491.8, 403.3 and 355.6 ps at SS, TT         top-21, sign-off
                                              and FF
-   Mean ``reg_clk`` arrival at the same      487.4, 366.4 and 296.9 ps at SS, TT         top-20, sign-off
+   Mean ``reg_clk`` arrival at the same      486.4, 365.9 and 296.8 ps at SS, TT         top-21, sign-off
                                              and FF
-   Port registers about the mean, ``clk``    26.8, 30.8 and 34.7 ps at SS, TT and FF     top-20, sign-off, pass
+   Port registers about the mean, ``clk``    24.9, 28.9 and 32.7 ps at SS, TT and FF     top-21, sign-off, pass
                                              (limit 50), none of 1,428 over
-   The same, ``reg_clk``                     76.9, 59.4 and 50.1 ps at SS, TT and FF     top-20, sign-off, pass
+   The same, ``reg_clk``                     75.8, 58.9 and 49.9 ps at SS, TT and FF     top-21, sign-off, pass
                                              (limit 100), none of 104 over
-   Insertion from the corner pin             577.4 ps at SS at the latest register, an   top-20 with part-13, own
+   Insertion from the corner pin             575.8 ps at SS at the latest register, an   top-21 with part-14, own
                                              SRAM read clock in u_part4 (limit 595 ps)   check, pass
-   Skew over both levels                     87.4 ps at SS (limit 100 ps)                top-20 with part-13, own
+   Skew over both levels                     87.1 ps at SS (limit 100 ps)                top-21 with part-14, own
                                                                                          check, pass
-   Partition's mean register latency         186.9 ps at SS without derate, as its       part-13, views
+   Partition's mean register latency         186.9 ps at SS without derate, as its       part-14, views
                                              views record it
-   Static drop, top                          VSS 0.83%, VDD 0.74% (limit 2.0%), at the   top-20, sign-off, pass
+   Static drop, top                          VSS 0.83%, VDD 0.74% (limit 2.0%), at the   top-21, sign-off, pass
                                              sign-off's power
-   Static drop, partition                    VSS 0.83%, VDD 0.76% (limit 1.0%), at the   part-13, sign-off, pass
+   Static drop, partition                    VSS 0.83%, VDD 0.76% (limit 1.0%), at the   part-14, sign-off, pass
                                              sign-off's power
-   Power, sustained workload at TT           169.6 mW with each SRAM at 1.0 mW, of       top-20 with part-13,
+   Power, sustained workload at TT           169.6 mW with each SRAM at 1.0 mW, of       top-21 with part-14,
                                              which 154.5 mW in the partitions (64 mW     sign-off, estimate
                                              in the SRAMs) and 15.0 mW in the top's
                                              own cells; sign-off's 522.7 mW counts
                                              each SRAM at 6.5 mW, its Liberty's 5.5
                                              mW and 1.0 mW
-   Scan chains 0 to 7                        6,651, then 6,643 (chains 1 to 6) and       top-20 with part-13, own
+   Scan chains 0 to 7                        6,651, then 6,643 (chains 1 to 6) and       top-21 with part-14, own
                                              6,642 flip-flops (chains 0 to 6             check
                                              inverting, 7 non-inverting)
-   Scan chain 8                              461 flip-flops, inverting                   top-20, own check
-   Scan chains of one partition              749 (chain 0, inverting), 748 (chains       part-13, own check
+   Scan chain 8                              461 flip-flops, inverting                   top-21, own check
+   Scan chains of one partition              749 (chain 0, inverting), 748 (chains       part-14, own check
                                              1 to 7, non-inverting)
    ========================================  ==========================================  ==========================
 

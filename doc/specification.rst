@@ -280,9 +280,9 @@ x axis, so that every partition's pins face the channel between the rows,
 and a north and a south partition have their pins at the same x across it.
 The outline follows from the partition's size and the widths below, with
 the partition origins on whole sites and whole M5 tracks. The figures are
-those of top-20, built around part-13's partition of 130.14 x 124.74 um.
+those of top-21, built around part-14's partition of 130.14 x 124.74 um.
 
-.. table:: Top floorplan, top-20
+.. table:: Top floorplan, top-21
 
    ==========================  ======================  ================================================
    Region                      Size                    Content
@@ -343,7 +343,7 @@ the channels on M3 and M5, about 130 um long, such nets ended 197 pins over
 the slew limit at SS (run top-14).
 
 The west strip is 17.93 x 285.39 um (5,117 um2). The logic of the link,
-setup, binner and register file takes 2,285 um2 of it on top-20 (section
+setup, binner and register file takes 2,285 um2 of it on top-21 (section
 10.2), which leaves the rest to the inserted cells placed there.
 
 The point link and AXI4-Lite sit on the west edge, the AXI4 master on the
@@ -378,9 +378,9 @@ H-tree has three levels. The root buffer sits at the centre, a half buffer
 sits midway between each pair of columns, and a column buffer (BUFx12f)
 sits between each column's two partition pins and drives both across the
 channel. Each partition's clock pin is at the middle of its pin edge, so
-every partition sees the same path. On top-20 the trunk has three buffers
+every partition sees the same path. On top-21 the trunk has three buffers
 over 124.1 um up and 278.1 um east, and the eight partition pins are
-reached within 2.4 ps of each other.
+reached within 2.7 ps of each other.
 
 The clock nets above the leaves (trunk, H-tree, risers, taps and the upper
 levels of the taps' trees) are routed on M6 and M7, whose resistance is
@@ -391,9 +391,9 @@ spans about one column. A column buffer feeds a tap in the middle channel,
 and a half buffer feeds a riser on M7 over each of its columns' north
 partition to a tap in the north strip. The west half buffer also feeds a
 riser back along the middle channel to the west strip's tap. A tap is made
-only where registers need one. The taps of top-20 are listed below.
+only where registers need one. The taps of top-21 are listed below.
 
-.. table:: Core clock taps, top-20
+.. table:: Core clock taps, top-21
 
    ==============  ==================================  ==========
    Tap             Fed from                            Registers
@@ -409,16 +409,16 @@ only where registers need one. The taps of top-20 are listed below.
    ==============  ==================================  ==========
 
 The top's 28 clock gates are cloned before the tree into groups of at most
-16 flip-flops within 24 um, as the partition's are (309 copies on top-20).
+16 flip-flops within 24 um, as the partition's are (309 copies on top-21).
 The tree builder then buffers only the taps and the register clock, with
 LVT buffers from x8 to x24, and clusters the clock gates in fours within
 50 um. A clock buffer is put halfway along every register clock wire
 longer than 70 um, which quarters the wire's RC and so holds the clock
-slew at the far register (five on top-20).
+slew at the far register (five on top-21).
 
 The register clock comes from its own pin at the corner and has its own
-tree from the tree builder, with 461 registers on top-20. A chain of delay
-buffers at its pin (seven on top-20) brings them to the core clock's
+tree from the tree builder, with 461 registers on top-21. A chain of delay
+buffers at its pin (seven on top-21) brings them to the core clock's
 target (section 7.3).
 
 7.2 Partition
@@ -427,7 +427,7 @@ target (section 7.3).
 Synthesis leaves one clock gate per enable in the partition, 65 in all,
 with up to 271 flip-flops behind one. Each gate is cloned before the tree
 into groups of at most 16 flip-flops within 24 um, with an ICGx4 at the
-group's centre, or an ICGx2 for eight flip-flops or fewer. Part-13 has 665
+group's centre, or an ICGx2 for eight flip-flops or fewer. Part-14 has 665
 gates. The tree builder then builds the tree on the clock pin's net alone,
 with LVT buffers from x8 to x24 and an x24 root, and clusters the gates by
 16 within 40 um. Every gate thus drives its flip-flops directly, and the
@@ -443,7 +443,7 @@ the registers' latency. The partition's clock nets are routed on M4 and
 M5.
 
 The partition's views record its mean clock latency from the pin, without
-derate or port driver. For part-13 it is 186.9 ps over 5,993 register
+derate or port driver. For part-14 it is 186.9 ps over 5,993 register
 clock pins at SS.
 
 7.3 Balance
@@ -454,7 +454,7 @@ arrival, which is the mean arrival at the partition pins plus 1.05 times
 the views' latency. At the tree step, each tap and the register clock at
 its pin are delayed by BUFx4 buffers of about 25 ps until the latest leaf
 below reaches that target. Every earlier leaf is then padded to the target
-in two rounds. On top-20 the target was 538.8 ps, with 10 delay buffers at
+in two rounds. On top-21 the target was 538.8 ps, with 10 delay buffers at
 the taps and the register clock and 209 at the leaves, and the top's
 registers came at 526.2 to 563.9 ps with estimated wires. No balance is
 made after global route. A balance there read the trunk 96 ps later than
@@ -471,7 +471,7 @@ registers below it closest to the target at SS and to the taps' mean at
 FF. The register clock aims at the target at SS alone, since its edges
 align with ``clk``'s. A slower flavor is refused where it would take a
 clock pin below it over 75 ps of slew at SS. Clock gates and registers
-keep their flavor. On top-20 the two ECO passes swapped 266 and 30 clock
+keep their flavor. On top-21 the two ECO passes swapped 266 and 39 clock
 buffers. The H-tree's east half buffer ended in RVT, column buffer 1 in
 LVT and the other H-tree buffers in SLVT.
 
@@ -485,7 +485,7 @@ levels is capped at 100 ps. Without the derate the cap is 595 / 1.05 =
 567 ps. Of this, 25 ps is set aside for the port's driver, which leaves
 542 ps for the latest clock pin of either level.
 
-The figures of top-20 (with part-13) are taken with both levels linked
+The figures of top-21 with part-14 are taken with both levels linked
 flat and their extracted parasitics, in mode func at SS, as the own clock
 tree check takes them. ``scripts/report/clock_budget.tcl`` splits them
 into the shares of the budget, with the derate and then without it. A
@@ -497,29 +497,29 @@ the budget is, and the last two rows as signed off.
 .. table:: Core clock insertion budget
 
    ============================================  ==============  ==================================
-   Share                                         Budget          top-20
+   Share                                         Budget          top-21
    ============================================  ==============  ==================================
    Port driver, to the first trunk buffer        25 ps           7.8 ps
-   Trunk and H-tree to the partition pins        300 ps          302.4 to 304.7 ps
+   Trunk and H-tree to the partition pins        300 ps          300.8 to 303.5 ps
    Inside a partition, mean                      190 ps          188.3 to 191.4 ps (views 186.9 ps)
    Inside a partition, latest pin                235 ps          235.1 to 238.2 ps
-   Latest partition pin, less the driver         535 ps          542.1 ps
-   Top's own registers, latest, less the driver  540 ps          524.3 ps
-   Late derate on the latest pin                 28 ps           27.5 ps
-   Insertion, as signed off                      at most 595 ps  577.4 ps, 17.6 ps left
-   Skew, as signed off                           at most 100 ps  87.4 ps, 12.6 ps left
+   Latest partition pin, less the driver         535 ps          540.6 ps
+   Top's own registers, latest, less the driver  540 ps          522.4 ps
+   Late derate on the latest pin                 28 ps           27.4 ps
+   Insertion, as signed off                      at most 595 ps  575.8 ps, 19.2 ps left
+   Skew, as signed off                           at most 100 ps  87.1 ps, 12.9 ps left
    ============================================  ==============  ==================================
 
 The latest pin is an SRAM read clock, ``u_part4/u_tile_buffer.u_sram7/rclk``,
-at 577.4 ps, which leaves 17.6 ps to the cap. The trunk runs up to 4.7 ps
+at 575.8 ps, which leaves 19.2 ps to the cap. The trunk runs up to 3.5 ps
 and the partition's latest pin up to 3.2 ps over their shares, and
-together they take 542.1 ps of the 542 ps. The margin comes from the
-port's driver, which takes 7.8 ps of the 25 ps set aside.
+together they take 540.6 ps of the 542 ps. Most of the margin comes from
+the port's driver, which takes 7.8 ps of the 25 ps set aside.
 
 The skew is set by the partition's own tree. Over the eight copies, the
-partitions' register and SRAM clock pins arrive from 490.0 to 577.4 ps
-(mean 526.3 ps), and the top's 5,271 registers arrive from 507.0 to 558.7
-ps (mean 526.7 ps), inside that range. The skew of 87.4 ps leaves 12.6 ps
+partitions' register and SRAM clock pins arrive from 488.7 to 575.8 ps
+(mean 524.9 ps), and the top's 5,271 registers arrive from 505.4 to 556.7
+ps (mean 525.3 ps), inside that range. The skew of 87.1 ps leaves 12.9 ps
 to the cap.
 
 8. Port budgets
@@ -560,8 +560,8 @@ latency bounds. The verification plan lists each run.
 ========
 
 The cell counts of section 2.1 are estimates made before synthesis. This
-section gives the counts as built, for the signed-off partition part-13 and
-top top-20, counted from their final netlists and DEF files by
+section gives the counts as built, for the signed-off partition part-14 and
+top top-21, counted from their final netlists and DEF files by
 ``scripts/report/unit_cells.py``. They replace the estimates. The cell
 areas add up to the areas that sign-off reports for the two levels
 (5,754.06 and 6,212.32 um2).
@@ -579,7 +579,7 @@ counted apart and are not cells in the sense of the plan.
 The top keeps the names of its units through synthesis. The partition is
 synthesized flat, so its combinational cells lose theirs. Each is counted
 with the unit whose registers or SRAMs take its output, and a one-input
-cell on a register's output stays with that register. On the top-20
+cell on a register's output stays with that register. On the top-21
 netlist with the names removed (``--strip-names``), the write-back gathers
 (1,640 cells, all combinational but for the select copies) went to the
 AXI4 master and the top's own logic that they feed, and every other unit
@@ -594,10 +594,10 @@ good to about 1%, and its totals are exact.
 ``BLEND_LANES`` stays at 4, although the lanes move the size most. The
 cycle model gives 0.421 points per cycle with four lanes, 0.281 with three
 and 0.264 with two (run record of the throughput cycle model), and only
-four lanes reach the required rate. The partition of part-13 is given
+four lanes reach the required rate. The partition of part-14 is given
 below by unit. The plan gave no split by unit.
 
-.. table:: Partition cells, part-13
+.. table:: Partition cells, part-14
 
    =====================  ================  ========  ========  ==============================================
    Unit                   Planned           As built  Area um2  Content
@@ -648,9 +648,9 @@ and the eight planned SRAMs.
 10.2 Top
 --------
 
-The top of top-20 is given below by unit.
+The top of top-21 is given below by unit.
 
-.. table:: Top cells, top-20
+.. table:: Top cells, top-21
 
    ==============================  ================  ========  ========  ==============================================
    Unit                            Planned           As built  Area um2  Content
@@ -700,7 +700,7 @@ Hold and repair buffers add 52.5% to the logic, over twice the plan's
 routed ECO. The repair buffers fall into the groups below, by the names
 that the resizer and the flow's scripts give them.
 
-.. table:: Top repair buffers, top-20
+.. table:: Top repair buffers, top-21
 
    ==============================================  ========
    Group                                           Cells
@@ -737,6 +737,6 @@ The size of the block as built is given below.
    ===================================  ==========  ==========
 
 The cells placed are the top's 41,790 and eight partitions of 39,490
-(part-13 and top-20), inserted cells included and taps, decap and fill
+(part-14 and top-21), inserted cells included and taps, decap and fill
 left out. They are 60% over the plan's estimate. Nothing was added to or
 removed from the design to meet the estimate.

@@ -292,7 +292,7 @@ Each review finding whose protection lies in the RTL has a patch under
 ``tests/faults/`` that removes that protection. The sign-off faults check
 applies each patch to a copy of the checkout and requires the bench to fail.
 The table gives, for each patch, the runs that failed in the faults check of
-top-20 (named by their ``test`` value) and the first error of the run that
+top-21 (named by their ``test`` value) and the first error of the run that
 the check reports, given in parentheses. Every other run passed.
 
 .. table:: Fault patches
@@ -322,10 +322,10 @@ the check reports, given in parentheses. Every other run passed.
 The sign-off mutants check plants 30 mutants over the RTL and 20 more in
 its control logic, one at a time, and the bench must catch each. The
 partition's check runs the same bench, which reaches the partition as
-``u_part0``. The top's check draws over the whole top, and in top-20 its
+``u_part0``. The top's check draws over the whole top, and in top-21 its
 mutants fell in the top's own units and in all eight partitions. The
-figures below come from one ``make signoff`` at commit 1eacca2, which gave
-part-13 for the partition and top-20 for the top.
+figures below come from one ``make signoff`` at commit e6c7f79, which gave
+part-14 for the partition and top-21 for the top.
 
 .. table:: Mutants caught
 
@@ -349,7 +349,7 @@ proof of the project's own (section 6.1), or bounded by reading (section
 6.2). The table gives the change as the check lists it and the reason why
 no test catches it.
 
-.. table:: Survivors of part-13 and top-20
+.. table:: Survivors of part-14 and top-21
 
    =============  ======================================================  ==============================================
    Survivor       Change                                                  Reason
@@ -384,8 +384,8 @@ A change that alters an output must fail. The control, the change of top 18
 seen at the partition's own ports, gives ``Networks are not equivalent``
 (output asserted in frame 3). The proofs and their results are listed below
 (run of 2026-12-23, ABC's time in seconds). They were not run again for
-top-20. The RTL files that they read have not changed up to commit
-1eacca2. The only RTL change in that time is in the AXI4 master, which no
+top-21. The RTL files that they read have not changed up to commit
+e6c7f79. The only RTL change in that time is in the AXI4 master, which no
 proof reads.
 
 .. table:: Proofs
@@ -465,7 +465,7 @@ pair in either scan stage, and a pair is started only while it is at most
 the limit, so at most 9 items are ever held. The FIFO holds 9 (the head
 register and 8 in the ring), so the mutant never overflows it and renders
 every image exactly. It only runs ahead sooner. This bound was read from
-the RTL and not proved. In the partition's mutants check of part-13 its
+the RTL and not proved. In the partition's mutants check of part-14 its
 ``test=workload`` run reached 424 points per 1,000 cycles in 19,292 cycles,
 against 422 in 19,387 cycles for the RTL. The specification bounds
 throughput from below and latency from above, and the mutant meets both
@@ -478,7 +478,7 @@ survivor.
 
 The sign-off coverage check counts the lines and branches that the twelve
 bench runs reach, with the instances of a module counted as one. The
-figures below are those of part-13 and top-20.
+figures below are those of part-14 and top-21.
 
 .. table:: Coverage
 
@@ -512,7 +512,7 @@ the bench.
    ==========================  ======================================================  ================================
    Sustained rate of 0.35      ``test=workload``, 8,192 points of size 8 over          sign-off goals check of the top
    points per cycle            512x128, binned, with tile swaps                        (``bench_points_per_kcycle``,
-                                                                                       at least 350), 422 in top-20
+                                                                                       at least 350), 422 in top-21
    Re-blend issued at most 4   ``test=latency``: a chain of 12 blends into one         ``LAT_REBLEND`` from 1 to 4,
    cycles after the first      sample of each partition's tile, and a busy stream      chain spread (section 2)
                                of overlapping points; ``test=uncovered``: chains
@@ -537,9 +537,9 @@ the bench.
    ==========================  ======================================================  ================================
 
 The review findings are listed below. Every bench run and fault named in
-the table passed in the sign-off of top-20. Rows R9 to R13 concern the
+the table passed in the sign-off of top-21. Rows R9 to R13 concern the
 layout and its timing, so build runs and their checks cover them, not the
-bench. Their figures are those of top-20 and part-13, and the run in
+bench. Their figures are those of top-21 and part-14, and the run in
 parentheses is the first that met the row.
 
 .. table:: First review findings
@@ -568,9 +568,9 @@ parentheses is the first that met the row.
                                                              after ``reg_rst_n``
    R9   top global route (top-08)                            zero overflow on every layer
    R10  partition utilization, own check (part-11)           51.5% against the specification's 53%
-   R11  insertion delay of both routed levels from the       577.4 ps against the specification's 595 ps
+   R11  insertion delay of both routed levels from the       575.8 ps against the specification's 595 ps
         corner pin, own check (top-15)                       (top-15: 589.2 ps)
-   R12  routed timing of the top at sign-off (top-08)        setup slack from ``rst_n``, +17.7 ps at SS
+   R12  routed timing of the top at sign-off (top-08)        setup slack from ``rst_n``, +15.2 ps at SS
    R13  sign-off grid check, top global route (top-11)       grid check passes, zero M7 overflow
    ===  ===================================================  ==================================================
 
