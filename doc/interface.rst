@@ -132,8 +132,9 @@ holds tiles 4gx to 4gx + 3 and 2gy to 2gy + 1, one for each partition.
 
 Setup reads each binary32 field as sign, biased exponent E and fraction F.
 A value with E = 0 (zero or denormal) is taken as zero. A point is dropped,
-and counted in ``POINTS_DROPPED``, when w is a NaN, an infinity, zero or
-negative, or when size is a NaN or an infinity.
+counted in ``POINTS_DROPPED`` and flagged in ``IRQ_STATUS.POINT_DROPPED``
+(section 6.2), when w is a NaN, an infinity, zero or negative, or when size is
+a NaN or an infinity.
 
 Both reciprocals use the same unit. For a mantissa M = {1, F} of 24 bits:
 
@@ -427,8 +428,9 @@ The registers are listed below. Counters are 32 bits wide, wrap, and count
    0x000   ID                RO    0x52415354
    0x004   STATUS            RO    0            [0] core busy, [1] flush in progress,
                                                 [2] core in reset or replay
-   0x008   IRQ_STATUS        W1C   0            [0] FLUSH_DONE, [1] AXI_ERROR
-   0x00C   IRQ_ENABLE        RW    0            [1:0]
+   0x008   IRQ_STATUS        W1C   0            [0] FLUSH_DONE, [1] AXI_ERROR,
+                                                [2] POINT_DROPPED
+   0x00C   IRQ_ENABLE        RW    0            [2:0]
    0x010   FB_BASE_LO        RW    0            [31:12] base[31:12]; [11:0] read 0
    0x014   FB_BASE_HI        RW    0            [7:0] base[39:32]
    0x018   SCREEN            RW    0x0003000F   [5:0] Wt - 1, [21:16] Ht - 1
@@ -456,7 +458,27 @@ The registers are listed below. Counters are 32 bits wide, wrap, and count
 any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set until one cycle after none
 is. A bit of ``IRQ_STATUS`` that an event sets at the same edge at which a
 write clears it stays set. A flush write with bit 0 clear does nothing and
-answers OKAY.
+answers OKAY. Bits [31:3] of ``IRQ_STATUS`` and ``IRQ_ENABLE`` read 0, and
+writes to them are ignored.
+
+``POINT_DROPPED`` is set by every point that setup drops, which is every
+event that ``POINTS_DROPPED`` counts. Setup drops a point at the eighth
+rising edge of ``clk`` after the edge at which the point was accepted, and
+the bit is set at the first rising edge of ``reg_clk`` after the drop, 9 or
+10 ``clk`` cycles after the acceptance. An item ahead of the point that
+waits for partition credits can delay the drop. Two
+drops within one ``reg_clk`` cycle set the bit at the same edge, and drops
+in consecutive ``clk`` cycles set it at one edge or at two edges in a row.
+No drop is lost. A write of 1 to bit 2 of ``IRQ_STATUS`` clears the bit at
+the first rising edge of ``reg_clk`` after the write is taken. A drop that
+sets the bit at that same edge leaves it set, as an event does for bits 0
+and 1. Bit 2 of ``IRQ_ENABLE`` enables the bit onto ``irq`` with the timing
+given above for bits 0 and 1.
+
+Release 1.1 lacks bit 2 of both registers. In that release the bit reads 0
+and is never set, and a write of 1 to bit 2 of ``IRQ_ENABLE`` is ignored.
+Software can therefore tell the releases apart by writing that bit and
+reading it back.
 
 6.3 Reset of one domain alone
 -----------------------------
@@ -479,6 +501,17 @@ from 0. ``STATUS`` bit 2 is set from the reset until the replay has been
 taken, and ``STATUS`` reads 4 during the reset. ``IRQ_STATUS`` keeps the bits set before the reset, and no event is
 raised by the reset itself.
 
+``rst_n`` loses no drop that setup has already made. Let R be the first
+edge of ``clk`` at which ``rst_n`` is sampled low. A point that setup drops
+at edge R or earlier sets ``POINT_DROPPED``, although the bit may be set
+only at the first ``reg_clk`` edge after R. A point still in setup at edge R
+is discarded by the reset and sets nothing. With no item ahead of it waiting
+for partition credits, a dropped point accepted at edge R - 8 or earlier
+therefore sets the bit, and one accepted at R - 7 or later does not. A
+credit wait ahead of a point delays its drop, so for such a point accepted
+at R - 8 or earlier either outcome is correct and a test must accept both.
+``IRQ_ENABLE`` is not affected by ``rst_n``.
+
 ``reg_rst_n`` alone returns every register to its reset value, so
 ``IRQ_STATUS`` is cleared and an interrupt pending before the reset is lost.
 The counters and ``STATUS`` are kept in the core domain and are not
@@ -490,6 +523,13 @@ was a command write, the command may or may not have reached the core before
 the reset, and the reset values follow it in either case. A flush that
 reaches the core and completes after the register reset sets ``FLUSH_DONE``
 as usual.
+
+``reg_rst_n`` alone clears ``POINT_DROPPED`` and bit 2 of ``IRQ_ENABLE``
+with the other bits. Let H be the first edge of ``reg_clk`` at which
+``reg_rst_n`` is sampled high again. A point that setup drops at edge H of
+``clk`` or later sets ``POINT_DROPPED`` as usual. A drop before edge H,
+including every drop while ``reg_rst_n`` is asserted, sets no bit and is
+lost, although ``POINTS_DROPPED`` counts it.
 
 6.4 Counters
 ------------
@@ -637,6 +677,11 @@ order is free, either outcome is correct and a test must accept both.
                                            if at the same edge or earlier.
    ``IRQ_STATUS`` clear and its event      The bit stays set if the event comes at the same edge as
                                            the write that clears it. A later event sets it again.
+                                           A drop comes at the first ``reg_clk`` edge after setup
+                                           drops the point (section 6.2).
+   Two drops in one ``reg_clk`` cycle      Both set ``POINT_DROPPED`` at the same edge. Drops in
+                                           consecutive ``clk`` cycles set it at one edge or at two
+                                           edges in a row. None is lost.
    Command write and point words           The command follows every word accepted before the write
                                            was taken and precedes every word accepted after its
                                            response. The order is free for a word accepted between.
@@ -680,8 +725,14 @@ order is free, either outcome is correct and a test must accept both.
    ``rst_n`` and an open command write     Flush: SLVERR. ``PERF_CLEAR``: OKAY, no effect. Other
                                            commands: OKAY, applied by the replay (section 6.3).
    ``rst_n`` and an answered flush         The flush is abandoned and sets no ``FLUSH_DONE``.
+   ``rst_n`` and a dropped point           A drop at or before the first ``clk`` edge at which
+                                           ``rst_n`` is sampled low sets ``POINT_DROPPED``. A point
+                                           still in setup at that edge sets nothing (section 6.3).
    ``reg_rst_n`` and an open access        No response. A command may or may not reach the core, and
                                            the reset values follow it (section 6.3).
+   ``reg_rst_n`` and a dropped point       A drop before the first ``reg_clk`` edge at which
+                                           ``reg_rst_n`` is sampled high is lost. ``POINTS_DROPPED``
+                                           still counts it (section 6.3).
    Both resets together                    As after power-up: the core leaves reset empty and
                                            receives the reset values by the replay.
    ======================================  ==========================================================

@@ -206,6 +206,7 @@ crossing is a timed path between related clocks.
    Command (table, flush, config)       reg to clk  toggle with data held until taken
    Command taken                        clk to reg  toggle
    Flush complete, AXI error            clk to reg  toggle per event
+   Point dropped                        clk to reg  pulse held for two cycles
    Counters, status                     clk to reg  held values, read directly
    Core reset and replay state          clk to reg  level
    ===================================  ==========  =====================================
@@ -625,3 +626,14 @@ The corrected size of the block is given below.
 The cells placed are eight partitions and the top, inserted cells
 included. Nothing was added to or removed from the design to meet the
 estimate.
+
+11. Changes after release 1.1
+=============================
+
+The changes made after release 1.1 are listed below.
+
+* Release 1.2 adds ``IRQ_STATUS`` bit 2, ``POINT_DROPPED``, with its enable
+  in ``IRQ_ENABLE`` bit 2, so that a point dropped by setup can raise
+  ``irq`` (interface document, section 6.2). It is made as an ECO on the
+  release 1.1 top and changes only the register file and the two wires that
+  bring it the core clock and the drop event.
