@@ -313,7 +313,15 @@ if {$::env(ECO_REPAIR) && ($hold_worst < max($::env(ECO_HOLD_MARGIN), $::env(ECO
     if {![llength $endpoints]} {
       break
     }
-    foreach endpoint [lsort -unique $endpoints] {
+    # By name: a pin handle holds the pin's address, which differs from
+    # session to session, so sorting handles gave the delay cells another
+    # order, other names and another routing on each build (top-21).
+    set by_name [dict create]
+    foreach endpoint $endpoints {
+      dict set by_name [get_full_name $endpoint] $endpoint
+    }
+    foreach name [lsort [dict keys $by_name]] {
+      set endpoint [dict get $by_name $name]
       set iterm [sta::sta_to_db_pin $endpoint]
       set box [[$iterm getInst] getBBox]
       insert_buffer -load_pins $endpoint -buffer_cell HB1xp67_ASAP7_75t_L \
