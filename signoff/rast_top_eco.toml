@@ -60,11 +60,12 @@ except = [
 # --------------------------------------------------------------------------
 # Change size
 # --------------------------------------------------------------------------
-# Bounds from the derived change and its placement on top-20's database:
-# 40 cells and 3 flops of the change list and 2 hold delay cells added,
-# the change list's 7 cells removed, and its 117 nets with the 2 nets of
-# the delay cells routed again (the nets whose pins change, with the
-# removed cells' nets).
+# Bounds from the derived change and its placement and routing trial on
+# top-20's database: 40 cells and 3 flops of the change list and 2 hold
+# delay cells added, the change list's 7 cells removed, and its 117 nets
+# with the 2 nets of the delay cells routed again, with the 49 nets that
+# the router added in the trial (one on a pin without access point, 48
+# moved beside the new wires).
 [[goal]]
 figure = "cells_moved"
 max    = 0
@@ -79,7 +80,7 @@ max    = 7
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 119
+max    = 168
 
 # --------------------------------------------------------------------------
 # Modes

@@ -172,8 +172,30 @@ again are those whose pins change, with the nets of removed cells.
 
 The sign-off's frozen check, run on the placed database of top-20, passed
 ports, pins, pin order, outline and placement, and measured 45 cells
-added, 7 removed and none moved or resized. The routing (``make
-eco-route``) was not run, so nets that the router may add (at a pin
-without access point, or neighbours that it moves) are not counted yet. It
-records every net whose wires change, with the reason, in
-``5_5_eco_rerouted.txt`` of its results.
+added, 7 removed and none moved or resized.
+
+7. Routing trial on top-20
+==========================
+
+``make eco-route`` on the placed database of top-20, at 6 threads, took
+two attempts. The first stopped on a pin without access point,
+``u_load_slice3/data_q[15]/SE``, whose net (``net10669``) the change does
+not touch, and the second routed that net again as well. Its record of the
+nets whose wires changed is summed below.
+
+.. table:: Nets routed again in the trial on top-20
+
+   ================================================  ====
+   Reason                                            Nets
+   ================================================  ====
+   Pins changed by the change                        112
+   Pin without access point (DRT-1231), its net      1
+   Moved by the router beside the nets routed again  48
+   All                                               161
+   ================================================  ====
+
+The router repairs its violations beside the new wires by moving wires of
+other nets. The bound on ``nets_rerouted`` is therefore the change's 119
+nets with the 49 of the trial that the router added, 168 in all, set
+before the change was routed
+on release 1.1's database.
