@@ -121,7 +121,7 @@ The project needs the following installed tools:
 | Command | What it does |
 |---|---|
 | `.ci/run` | the test command: installs pytest and runs `make ci` |
-| `make ci` | lock, model tests, bench, faults, coverage and mutants of the top; the partition through global placement with its checks; the early sign-off of both levels |
+| `make ci` | lock, model tests, bench, faults, coverage and mutants of the top; lock, model tests and bench of the ECO's patched copy; the partition through global placement with its checks; the early sign-off of both levels |
 | `make part-place` | partition synthesis, floorplan and placement |
 | `make part-checks` | the placed partition against the floorplan and scan targets, constraints, macros and supplies |
 | `make part-timing` | placed timing of the partition at SS |
@@ -134,31 +134,9 @@ The project needs the following installed tools:
 | `make top-signoff-views` | the partition's sign-off views from its final database |
 | `make signoff` | both levels to GDS after their ECOs, the sign-off command on each and the own checks (the partition's sign-off beside the top's build, the own checks beside the top's sign-off; logs in `build/signoff-logs`) |
 | `make own-checks` | the project's own checks on the built levels |
-| `make top-timing` | placed timing of the top at SS |
-| `make model` | the Murphi models |
-| `make cycle-model` | the throughput cycle model |
-
-The build folder `build/` may be a link to a folder elsewhere. Run records and
-layout pictures are in `runs/`, with the table of runs in `runs/runs.csv`.
-
-## Use
-
-| Command | What it does |
-|---|---|
-| `.ci/run` | the test command: installs pytest and runs `make ci` |
-| `make ci` | lock, model tests, bench, faults, coverage and mutants of the top; the partition through global placement with its checks; the early sign-off of both levels |
-| `make part-place` | partition synthesis, floorplan and placement |
-| `make part-checks` | the placed partition against the floorplan and scan targets, constraints, macros and supplies |
-| `make part-timing` | placed timing of the partition at SS |
-| `make top-place` | partition views, top synthesis, floorplan and placement |
-| `make top-cts` | the top's clock trunk, H-tree, taps and tree |
-| `make part-final`, `make top-final` | each level to GDS |
-| `make part-eco` | the scripted ECO on the routed partition |
-| `make top-eco` | the scripted ECO on the routed top, whose result is signed off |
-| `make top-congestion` | a short global route of the top for its congestion map |
-| `make top-signoff-views` | the partition's sign-off views from its final database |
-| `make signoff` | both levels to GDS after their ECOs, the sign-off command on each and the own checks (the partition's sign-off beside the top's build, the own checks beside the top's sign-off; logs in `build/signoff-logs`) |
-| `make own-checks` | the project's own checks on the built levels |
+| `make eco-src` | the copy of the sources with the ECO's patches (`eco/point_drop_irq/`) in `build/eco/src` |
+| `make eco-top ECO_RELEASE=DIR` | the point-drop interrupt ECO on release 1.1's build in DIR: synthesis of the patched RTL, the derived netlist change, its placement and the routing of its nets |
+| `make eco-own-checks ECO_RELEASE=DIR`, `make eco-handoff ECO_RELEASE=DIR` | the own checks and the hand-off views of the ECO's top with release 1.1's partition |
 | `make top-timing` | placed timing of the top at SS |
 | `make model` | the Murphi models |
 | `make cycle-model` | the throughput cycle model |
