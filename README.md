@@ -62,6 +62,15 @@ Open:
   their nets differ from run to run, and the router starts from a
   different order (run top-21, section 6).
 
+In progress: the point-drop interrupt (`IRQ_STATUS` bit 2, interface
+document section 6.2) as an ECO on release 1.1's top, for release 1.2. Its
+patches, bench cases and scripts are in `eco/` and `flow/eco/`, and CI runs
+its lock, design and bench. The first build on release 1.1's databases
+(run top-22) added 45 cells, removed 7 and moved none, and passes the own
+checks, but its sign-off fails: clock slew 79.5 ps at TT on the new flop's
+clock leaf (limit 60), 173 nets routed again (bound 168), and the record
+and level checks, which need a whole run. Release 1.2 has not been made.
+
 RTL freeze: the RTL of both levels is frozen since the commit titled "RTL
 freeze". Four changes to the top came after it, each with its report in
 the commit message (runs top-10 to top-12). A later change to `rtl/` needs
