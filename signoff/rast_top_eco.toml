@@ -27,10 +27,13 @@ gds   = "build/eco/rast_top/results/asap7/rast_top/point_drop/6_final.gds"
 # --------------------------------------------------------------------------
 # Hardened partition and its SRAM
 # --------------------------------------------------------------------------
+# The partition is release 1.1's, judged by release 1.1's own sign-off run
+# of it (make signoff writes its report).
 [[macro]]
-name = "rast_part"
-lef  = "$views/rast_part.lef"
-gds  = "$release/rast_part/results/asap7/rast_part/eco/6_final.gds"
+name   = "rast_part"
+lef    = "$views/rast_part.lef"
+gds    = "$release/rast_part/results/asap7/rast_part/eco/6_final.gds"
+report = "$release/signoff/rast_part/report.json"
 lib  = { slow = "$views/rast_part_slow.lib", typical = "$views/rast_part_typ.lib", fast = "$views/rast_part_fast.lib" }
 
 [[macro]]
@@ -60,12 +63,15 @@ except = [
 # --------------------------------------------------------------------------
 # Change size
 # --------------------------------------------------------------------------
-# Bounds from the derived change and its placement and routing trial on
-# top-20's database: 40 cells and 3 flops of the change list and 2 hold
-# delay cells added, the change list's 7 cells removed, and its 117 nets
-# with the 2 nets of the delay cells routed again, with the 49 nets that
-# the router added in the trial (one on a pin without access point, 48
-# moved beside the new wires).
+# Bounds from the change list and the routing trial on top-21's database
+# (eco/point_drop_irq/change.rst, sections 6 and 7): 40 logic cells and 3
+# flops of the list and up to 2 hold delay cells added, the list's 7 cells
+# removed. Nets routed again: the list's 117 nets (those whose pins
+# change, the removed cells' nets, and each new flop's clock leaf, scan
+# enable and chain link) and the 2 of the delay cells, with 16 for nets
+# whose wires the new wires meet and the router therefore routes again,
+# twice the 8 of the trial. Every other net keeps its wires
+# (flow/eco/hold_wires.tcl).
 [[goal]]
 figure = "cells_moved"
 max    = 0
@@ -80,7 +86,7 @@ max    = 7
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 168
+max    = 135
 
 # --------------------------------------------------------------------------
 # Modes

@@ -10,9 +10,10 @@ The interrupt is added to release 1.1's final top database as a netlist
 change, without a new placement or routing of the top. The change is
 derived by ``flow/eco/derive_change.py`` (``make eco-change``), which
 writes the reviewed list ``change.tcl`` beside this record, and placed by
-``flow/eco/eco_apply.tcl`` (``make eco-apply``). The figures below were
+``flow/eco/eco_apply.tcl`` (``make eco-apply``). The derivation was
 measured on the databases of run top-20, whose synthesized netlist
-release 1.1 repeats.
+release 1.1 repeats; placement and routing on top-21's (run top-23), with
+top-20's where the text says so.
 
 1. Derivation
 =============
@@ -96,106 +97,126 @@ logic replaces. They are removed, as listed below.
 Every cell of the release is fixed. Each new cell takes the fill cells
 nearest to its drivers and loads in the west strip, whole fill cells
 where it can, and a fill cell that it cuts leaves sites that new fill
-cells take again (``ECO_FILL_*``). On top-20 the 43 cells were placed at
-most 4.0 um from their targets and took 56 fill cells. No cell of the release
-moved, turned or changed its master.
+cells take again (``ECO_FILL_*``). No cell of the release moves, turns or
+changes its master.
 
 Each new flop hangs on the clock leaf of the nearest flop of its clock
-below the north strip, and follows the nearest flop of its clock in that
-flop's scan chain, whose order is otherwise kept. The table below gives
-the result on top-20.
+below the north strip, and is placed inside the box of that leaf's
+registers, at the point of the box nearest to its drivers and loads. On
+run top-22, which placed ``drop_late_q`` beside its loads 34 um beyond its
+leaf's farthest register, the leaf's far pins saw a clock slew of 79.5 ps
+at TT against the limit of 60. Each new flop follows the nearest flop of
+its clock in that flop's scan chain, whose order is otherwise kept. The
+table below gives the result on top-21's database (run top-23).
 
-.. table:: Clock leaves and scan chains of the new flops
+.. table:: Clock leaves and scan chains of the new flops on top-21
 
    ======================  ============================================  ============
    Flop                    Clock leaf                                    Chain
    ======================  ============================================  ============
-   ``irq_status_q[2]``     ``clknet_leaf_6_reg_clk_regs``                8 (reg_clk)
-   ``irq_enable_q[2]``     ``clknet_leaf_4_reg_clk_regs``                8 (reg_clk)
+   ``irq_status_q[2]``     ``clknet_leaf_5_reg_clk_regs``                8 (reg_clk)
+   ``irq_enable_q[2]``     ``clknet_leaf_5_reg_clk_regs``                8 (reg_clk)
    ``drop_late_q``         ``clknet_leaf_8_clk_top_tap_west_out_regs``   3 (clk)
    ======================  ============================================  ============
 
-Chain 8 grows by two flops and chain 3 by one. Since the scan flops have
-only an inverting output, a chain that grows by one flop inverts the data
-after the new flop.
+``drop_late_q``'s target, at y = 268.4 um beside its loads, was taken to
+the top edge of its leaf's registers at y = 234.9 um; the two reg_clk
+flops lay inside their leaf's box already. Chain 8 grows by two flops and
+chain 3 by one. Since the scan flops have only an inverting output, a
+chain that grows by one flop inverts the data after the new flop.
 
 5. Timing at placement
 ======================
 
-The new paths were timed with placement estimates for every net, at SS
-for setup and at FF for hold. The scan input of ``drop_late_q``, after
-``u_binner/ev_culled_q`` of the north clock tap, read -14.5 ps of hold,
-and got two ``HB1xp67_ASAP7_75t_L`` delay cells, as in the closure ECO
-(margin 5 ps). The table below gives the slack after them.
+The new paths are timed with placement estimates for every net, at SS
+for setup and at FF for hold. A hold slack under 5 ps gets
+``HB1xp67_ASAP7_75t_L`` delay cells in front of its endpoint, as in the
+closure ECO. On top-21's database (run top-23) no path needed one; on
+top-20's, where ``drop_late_q`` followed ``u_binner/ev_culled_q`` of the
+north clock tap in its chain, its scan input read -14.5 ps and got two.
+The table below gives the slack on top-21's database.
 
-.. table:: Slack of the new paths at placement (ps)
+.. table:: Slack of the new paths at placement on top-21 (ps)
 
-   ========================================  ========  =======
-   Endpoint                                  Setup SS  Hold FF
-   ========================================  ========  =======
-   ``drop_late_q`` D                         724.3     24.5
-   ``drop_late_q`` SI                        804.4     7.3
-   ``irq_enable_q[2]`` D                     1375.4    55.6
-   ``irq_enable_q[2]`` SI                    1853.9    24.6
-   ``irq_status_q[2]`` D                     675.8     58.9
-   ``irq_status_q[2]`` SI                    1761.1    64.0
-   ``irq_q`` D                               1044.5    93.7
-   ``rdata_q[2]`` D                          766.1     29.0
-   ``u_link/ev_stall_q`` SI (after the new)  798.3     16.0
-   ``screen_h_q[1]`` SI (after the new)      1803.6    29.9
-   ``fb_base_lo_q[6]`` SI (after the new)    1788.5    30.9
-   ========================================  ========  =======
+   ============================================  ========  =======
+   Endpoint                                      Setup SS  Hold FF
+   ============================================  ========  =======
+   ``drop_late_q`` D                             673.3     50.4
+   ``drop_late_q`` SI                            872.8     16.1
+   ``irq_enable_q[2]`` D                         1375.3    51.7
+   ``irq_enable_q[2]`` SI                        1835.4    11.4
+   ``irq_status_q[2]`` D                         639.9     50.2
+   ``irq_status_q[2]`` SI                        1747.0    53.0
+   ``irq_q`` D                                   1046.6    93.6
+   ``rdata_q[2]`` D                              766.1     29.0
+   ``u_link/perf_clear_q`` SI (after the new)    843.9     26.9
+   ``screen_h_q[1]`` SI (after the new)          1797.1    28.2
+   ``fb_base_lo_q[6]`` SI (after the new)        1790.6    31.5
+   ============================================  ========  =======
 
 The worst slack of the whole top with the same estimates was -23.8 ps of
-setup and -32.2 ps of hold both before and after the change. These
+setup and -28.3 ps of hold both before and after the change. These
 estimates are not the sign-off's parasitics, and the paths concerned are
 not touched by the change.
 
 6. Figures
 ==========
 
-The change list justifies the first column, and its placement on top-20
-the second, which the sign-off configuration takes as its bounds
-(``cells_moved`` is 0). Fill cells are not counted: 56 were taken by new
-cells and 8 new ones fill the sites that removed cells left. Nets routed
-again are those whose pins change, with the nets of removed cells.
+The change list justifies the first column below. Fill cells are not
+counted: new cells take fill cells' sites, and new fill cells take the
+sites that removed cells leave. Nets routed again are the nets whose pins
+change, the removed cells' nets, and each new flop's clock leaf, scan
+enable and chain link; two new flops that share a leaf and a scan enable
+count them once.
 
 .. table:: Size of the change
 
-   =================  ===========  ================  ==========================
-   Figure             Change list  Placed on top-20  Difference
-   =================  ===========  ================  ==========================
-   ``cells_added``    43           45                2 hold delay cells
-   ``cells_removed``  7            7
-   ``nets_rerouted``  117          119               the delay cells' nets
-   =================  ===========  ================  ==========================
+   =================  ===========  ================  ================  ======
+   Figure             Change list  Placed on top-20  Placed on top-21  Bound
+   =================  ===========  ================  ================  ======
+   ``cells_added``    43           45                43                45
+   ``cells_removed``  7            7                 7                 7
+   ``nets_rerouted``  117          119               115               135
+   =================  ===========  ================  ================  ======
 
-The sign-off's frozen check, run on the placed database of top-20, passed
-ports, pins, pin order, outline and placement, and measured 45 cells
-added, 7 removed and none moved or resized.
+The bounds, which the sign-off configuration sets, are the change list's
+figures with up to two hold delay cells (section 5) and their two nets,
+and 16 nets for the router's conflicts of section 7, twice the eight of
+the trial on top-21. They were set after that trial and before the
+release run. ``cells_moved`` is bounded at 0.
 
-7. Routing trial on top-20
-==========================
+7. Routing
+==========
 
-``make eco-route`` on the placed database of top-20, at 6 threads, took
-two attempts. The first stopped on a pin without access point,
-``u_load_slice3/data_q[15]/SE``, whose net (``net10669``) the change does
-not touch, and the second routed that net again as well. Its record of the
-nets whose wires changed is summed below.
+Only the nets whose pins changed are routed again
+(``flow/eco/eco_route.tcl``, ``make eco-route``). Every other routed net is
+held: its wires become special wires, which the router leaves as they
+are, and its own wire is given back unchanged after the route
+(``flow/eco/hold_wires.tcl``). Without that, the router moved nets beside
+the new wires: 48 on the trial on top-20's database and 59 on run top-22,
+which took the count of nets routed again to 173. With the held wires
+fixed, a violation between a new wire and a held one can be left. Each
+attempt stops the router after 16 iterations; each held net in a
+violation that is left is freed and routed again in the next attempt, in
+a new session, and recorded with the net that it met. A pin without an
+access point (DRT-1231) frees its net, or the nets of the cells within
+1 um, the same way.
 
-.. table:: Nets routed again in the trial on top-20
+On top-21's database (run top-23) three attempts routed the 108 changed
+nets that the placement left with pins. The table gives the violations
+left after each attempt and the nets that they freed.
 
-   ================================================  ====
-   Reason                                            Nets
-   ================================================  ====
-   Pins changed by the change                        112
-   Pin without access point (DRT-1231), its net      1
-   Moved by the router beside the nets routed again  48
-   All                                               161
-   ================================================  ====
+.. table:: Attempts of the routing trial on top-21
 
-The router repairs its violations beside the new wires by moving wires of
-other nets. The bound on ``nets_rerouted`` is therefore the change's 119
-nets with the 49 of the trial that the router added, 168 in all, set
-before the change was routed
-on release 1.1's database.
+   =======  ================================  ================  ===========
+   Attempt  Violations by iteration           Left (Short, M2)  Nets freed
+   =======  ================================  ================  ===========
+   1        668, 216, 141, 26, 18, ... 9      9                 7
+   2        720, 189, 125, 15, 1, ... 1       1                 1
+   3        143, 11, 7, 1, 1, 0               0                 -
+   =======  ================================  ================  ===========
+
+Its record, ``5_5_eco_rerouted.txt``, lists 116 nets: the 108 changed
+nets and the eight freed ones, each with the net it met. The sign-off's
+frozen check counts 123, the 116 and the seven nets that the removed
+cells leave without pins. The 44,498 held nets kept their wires.

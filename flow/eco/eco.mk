@@ -23,7 +23,7 @@ ECO_WORK    := $(PROJECT_ROOT)/build/eco/rast_top
 ECO_RESULTS := $(ECO_WORK)/results/asap7/rast_top
 ECO_SYNTH   := $(ECO_RESULTS)/base/1_2_yosys.v
 
-.PHONY: eco-src eco-synth eco-change eco-apply eco-route eco-top eco-own-checks eco-handoff
+.PHONY: eco-src eco-synth eco-change eco-apply eco-route eco-top eco-own-checks eco-handoff eco-signoff eco-script-tests
 
 # --------------------------------------------------------------------------
 # Patched copy
@@ -153,3 +153,38 @@ eco-own-checks:
 eco-handoff:
 	$(MAKE) --no-print-directory handoff HANDOFF_DIR=$(PROJECT_ROOT)/build/eco/handoff \
 	  HANDOFF_TOP_RESULTS=$(ECO_PLACED) HANDOFF_PART_RESULTS=$(ECO_PART_RESULTS)/eco
+
+# --------------------------------------------------------------------------
+# ECO from its release's build to hand-off
+# --------------------------------------------------------------------------
+# After make signoff has built and judged release 1.1 in ECO_RELEASE: the
+# ECO (eco-top), its sign-off (signoff/rast_top_eco.toml, with
+# SIGNOFF_ARGS) beside its own checks, and its hand-off views. Release 1.2
+# is make signoff SIGNOFF_ARGS=--release, then make eco-signoff
+# SIGNOFF_ARGS=--release, in one clean checkout.
+eco-signoff:
+	$(MAKE) --no-print-directory eco-top ORFS_CORES=$(SIGNOFF_JOBS)
+	@mkdir -p $(SIGNOFF_LOGS); failed=; start=$$(date +%s); \
+	$(MAKE) --no-print-directory eco-own-checks > $(SIGNOFF_LOGS)/eco-own-checks.log 2>&1 & own=$$!; \
+	signoff run signoff/rast_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
+	  -D release=$(ECO_RELEASE) -D views=$(ECO_RELEASE)/rast_top/views || failed="$$failed rast_top_eco"; \
+	wait $$own || failed="$$failed eco-own-checks"; \
+	echo "eco-signoff: own checks:"; cat $(SIGNOFF_LOGS)/eco-own-checks.log; \
+	$(MAKE) --no-print-directory eco-handoff || failed="$$failed eco-handoff"; \
+	echo "eco-signoff: failed:$${failed:- none}, $$(( $$(date +%s) - start )) s after the ECO's build"; \
+	test -z "$$failed"
+
+# --------------------------------------------------------------------------
+# Tests of the ECO's scripts
+# --------------------------------------------------------------------------
+# def_patches.py reads a DEF's patches as expected, and stops on one that
+# it cannot read.
+ECO_CASES := $(PROJECT_ROOT)/tests/cases/def_patches
+
+eco-script-tests:
+	mkdir -p $(PROJECT_ROOT)/build/eco
+	python3 $(PROJECT_ROOT)/flow/eco/def_patches.py $(ECO_CASES)/good.def | diff - $(ECO_CASES)/expected.txt
+	@if python3 $(PROJECT_ROOT)/flow/eco/def_patches.py $(ECO_CASES)/bad.def > /dev/null 2> $(PROJECT_ROOT)/build/eco/def_patches_bad.txt; then \
+	  echo "eco-script-tests: def_patches.py read a patch with three numbers"; exit 1; fi
+	grep -q "cannot read 'NEW M2 ( 3000 2000 ) RECT ( -23 -9 0 )'" $(PROJECT_ROOT)/build/eco/def_patches_bad.txt
+	@echo "eco-script-tests: passed"

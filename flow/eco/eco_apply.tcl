@@ -355,6 +355,77 @@ proc target_of {inst} {
   return [list [expr {min(max($x, $::west_x0), $::west_x1)}] $y]
 }
 
+# clock port behind a clock pin, empty behind a gate
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  for {set hops 0} {$hops < 64 && $net ne "NULL"} {incr hops} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set name [[[$driver getInst] getMaster] getName]
+    if {![regexp {^(BUF|HB|CKBUF)} $name]} {
+      return ""
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return ""
+}
+
+set scan_flops {}
+foreach inst [$block getInsts] {
+  if {[regexp {^SDF[HL]x} [[$inst getMaster] getName]] && [lsearch -exact $new_insts $inst] < 0} {
+    lappend scan_flops [list $inst [clock_root [$inst findITerm CLK]]]
+  }
+}
+
+# flops of a clock in the west strip (below the north strip where
+# below_north is 1), nearest to (x, y) first
+proc flops_by_distance {x y clock below_north} {
+  set found {}
+  foreach item $::scan_flops {
+    lassign $item flop root
+    lassign [$flop getLocation] flop_x flop_y
+    if {$root ne $clock || $flop_x >= $::west_x1 || ($below_north && $flop_y >= $::north_y0)} {
+      continue
+    }
+    lappend found [list [expr {abs($flop_x - $x) + abs($flop_y - $y)}] $flop]
+  }
+  return [lmap item [lsort -integer -index 0 $found] {lindex $item 1}]
+}
+
+
+# Clock leaf of a new flop: that of the nearest flop of its clock on the
+# west tap, and the box of the leaf's sinks. The flop is placed inside the
+# box, since a flop beyond the leaf's last sink lengthens the leaf's wire
+# and its slew (79.5 ps at TT on run top-22, with the flop 34 um beyond).
+proc leaf_of {inst clock x y} {
+  set clock_flop [lindex [flops_by_distance $x $y $clock 1] 0]
+  if {$clock_flop eq ""} {
+    utl::error FLW 811 "eco_apply: no flop on $clock's west leaves for [$inst getName]"
+  }
+  set leaf [[$clock_flop findITerm CLK] getNet]
+  set box {}
+  foreach iterm [$leaf getITerms] {
+    set sink [$iterm getInst]
+    if {[$iterm getIoType] ne "INPUT" || ![$sink isPlaced]} {
+      continue
+    }
+    set sink_box [$sink getBBox]
+    if {$box eq ""} {
+      set box [list [$sink_box xMin] [$sink_box yMin] [$sink_box xMax] [$sink_box yMax]]
+    } else {
+      lassign $box x0 y0 x1 y1
+      set box [list [expr {min($x0, [$sink_box xMin])}] [expr {min($y0, [$sink_box yMin])}] \
+                    [expr {max($x1, [$sink_box xMax])}] [expr {max($y1, [$sink_box yMax])}]]
+    }
+  }
+  return [list $clock_flop $leaf $box]
+}
+
 # ==========================================================================
 # Placement of the new cells
 # ==========================================================================
@@ -362,6 +433,11 @@ proc target_of {inst} {
 
 set removed_fill {}
 set unplaced $new_insts
+set flop_clocks [dict create]
+set flop_leaves [dict create]
+foreach item $new_flops {
+  dict set flop_clocks {*}$item
+}
 while {[llength $unplaced]} {
   set best ""
   set best_count -2
@@ -391,6 +467,17 @@ while {[llength $unplaced]} {
   if {![llength $target]} {
     utl::error FLW 806 "eco_apply: [$best getName] has no placed neighbour"
   }
+  if {[dict exists $flop_clocks $best]} {
+    # a flop goes inside the box of its clock leaf's sinks
+    lassign [leaf_of $best [dict get $flop_clocks $best] {*}$target] clock_flop leaf box
+    dict set flop_leaves $best [list $clock_flop $leaf]
+    lassign $target x y
+    lassign $box x0 y0 x1 y1
+    set target [list [expr {min(max($x, $x0), $x1)}] [expr {min(max($y, $y0), $y1)}]]
+    note "[$best getName]: clock leaf [$leaf getName] with its sinks in ([um $x0], [um $y0]) to\
+      ([um $x1], [um $y1]); placement target ([um $x], [um $y]) taken to ([um [lindex $target 0]],\
+      [um [lindex $target 1]])"
+  }
   set placed [place_cell $best {*}$target]
   note "placed [$best getName] ([[$best getMaster] getName]) at $placed"
   set unplaced [lsearch -all -inline -not -exact $unplaced $best]
@@ -399,49 +486,6 @@ while {[llength $unplaced]} {
 # ==========================================================================
 # Clock leaves and scan chains of the new flops
 # ==========================================================================
-
-# clock port behind a clock pin, empty behind a gate
-proc clock_root {iterm} {
-  set net [$iterm getNet]
-  for {set hops 0} {$hops < 64 && $net ne "NULL"} {incr hops} {
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set name [[[$driver getInst] getMaster] getName]
-    if {![regexp {^(BUF|HB|CKBUF)} $name]} {
-      return ""
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-  return ""
-}
-
-set scan_flops {}
-foreach inst [$block getInsts] {
-  if {[regexp {^SDF[HL]x} [[$inst getMaster] getName]] && [lsearch -exact $new_insts $inst] < 0} {
-    lappend scan_flops [list $inst [clock_root [$inst findITerm CLK]]]
-  }
-}
-
-# flops of a clock in the west strip (below the north strip where
-# below_north is 1), nearest first
-proc flops_by_distance {inst clock below_north} {
-  lassign [$inst getLocation] x y
-  set found {}
-  foreach item $::scan_flops {
-    lassign $item flop root
-    lassign [$flop getLocation] flop_x flop_y
-    if {$root ne $clock || $flop_x >= $::west_x1 || ($below_north && $flop_y >= $::north_y0)} {
-      continue
-    }
-    lappend found [list [expr {abs($flop_x - $x) + abs($flop_y - $y)}] $flop]
-  }
-  return [lmap item [lsort -integer -index 0 $found] {lindex $item 1}]
-}
 
 # the scan input (or scan_out port) that a flop's output feeds, through
 # buffers and delay cells only
@@ -483,19 +527,16 @@ proc chain_end {flop} {
 set chain_changes {}
 foreach item $new_flops {
   lassign $item inst clock
-  # clock leaf and scan enable of the nearest flop of the same clock on the
-  # west tap
-  set clock_flop [lindex [flops_by_distance $inst $clock 1] 0]
-  if {$clock_flop eq ""} {
-    utl::error FLW 811 "eco_apply: no flop on $clock's west leaves for [$inst getName]"
-  }
-  set leaf [[$clock_flop findITerm CLK] getNet]
+  # clock leaf chosen at placement, and the scan enable of the flop whose
+  # leaf it is
+  lassign [dict get $flop_leaves $inst] clock_flop leaf
   [$inst findITerm CLK] connect $leaf
   [$inst findITerm SE] connect [[$clock_flop findITerm SE] getNet]
 
   # the nearest flop of the same clock that a scan input follows
   set neighbour ""
-  foreach flop [lrange [flops_by_distance $inst $clock 0] 0 19] {
+  lassign [$inst getLocation] x y
+  foreach flop [lrange [flops_by_distance $x $y $clock 0] 0 19] {
     set next [next_scan_pin $flop]
     if {$next ne "" && ![string match *dbBTerm* $next]} {
       set neighbour $flop
