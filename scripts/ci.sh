@@ -6,8 +6,7 @@
 # placement with its checks, partition views, top synthesis and the early
 # sign-off of both levels) and the function lane (lock, model, bench,
 # coverage, mutants and faults, then lock, model and bench of the ECO's
-# patched copy and the test of its routing's patch reader). Each step's
-# log is in build/ci/.
+# patched copy). Each step's log is in build/ci/.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -45,7 +44,6 @@ function_lane() {
 
     # ECO of the point-drop interrupt, on its patched copy
     step eco_src       make --no-print-directory eco-src ECO_COMPLETE=1
-    step eco_scripts   make --no-print-directory eco-script-tests
     step eco_model     python3 -m pytest -q build/eco/src/model
     step eco_function  signoff run signoff/rast_top_eco.toml -j "$jobs" --only lock,design,bench --out build/ci/eco_function
 }
@@ -60,7 +58,7 @@ passed=0
 failed=0
 failures=()
 for name in lock model top_function part_function top_mutants \
-            eco_src eco_scripts eco_model eco_function part_flow part_checks part_early top_early; do
+            eco_src eco_model eco_function part_flow part_checks part_early top_early; do
     status_file=build/ci/$name.status
     if [ ! -f "$status_file" ]; then
         result="FAIL (did not run)"

@@ -63,15 +63,14 @@ except = [
 # --------------------------------------------------------------------------
 # Change size
 # --------------------------------------------------------------------------
-# Bounds from the change list and the routing trial on top-21's database
+# Bounds from the change list and its routing on three databases
 # (eco/point_drop_irq/change.rst, sections 6 and 7): 40 logic cells and 3
 # flops of the list and up to 2 hold delay cells added, the list's 7 cells
 # removed. Nets routed again: the list's 117 nets (those whose pins
 # change, the removed cells' nets, and each new flop's clock leaf, scan
-# enable and chain link) and the 2 of the delay cells, with 16 for nets
-# whose wires the new wires meet and the router therefore routes again,
-# twice the 8 of the trial. Every other net keeps its wires
-# (flow/eco/hold_wires.tcl).
+# enable and chain link) and the 2 of the delay cells, 119, with 108 for
+# the nets that the router moves beside the new wires and cells, one and a
+# half times the most of three builds (48, 59 and 72).
 [[goal]]
 figure = "cells_moved"
 max    = 0
@@ -86,7 +85,7 @@ max    = 7
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 135
+max    = 227
 
 # --------------------------------------------------------------------------
 # Modes
@@ -186,5 +185,12 @@ fails = "bench"
 
 [[fault]]
 patch = "tests/faults/s5_current_group_again.patch"
+build = "make eco-src"
+fails = "bench"
+
+# The ECO's own logic: the set term of POINT_DROPPED without the late copy
+# of the drop pulse.
+[[fault]]
+patch = "tests/faults/eco_drop_late_lost.patch"
 build = "make eco-src"
 fails = "bench"

@@ -12,8 +12,8 @@ derived by ``flow/eco/derive_change.py`` (``make eco-change``), which
 writes the reviewed list ``change.tcl`` beside this record, and placed by
 ``flow/eco/eco_apply.tcl`` (``make eco-apply``). The derivation was
 measured on the databases of run top-20, whose synthesized netlist
-release 1.1 repeats; placement and routing on top-21's (run top-23), with
-top-20's where the text says so.
+release 1.1 repeats; placement and routing on top-21's (runs top-23 and
+top-24), with top-20's where the text says so.
 
 1. Derivation
 =============
@@ -107,7 +107,8 @@ run top-22, which placed ``drop_late_q`` beside its loads 34 um beyond its
 leaf's farthest register, the leaf's far pins saw a clock slew of 79.5 ps
 at TT against the limit of 60. Each new flop follows the nearest flop of
 its clock in that flop's scan chain, whose order is otherwise kept. The
-table below gives the result on top-21's database (run top-23).
+table below gives the result on top-21's database (runs top-23 and
+top-24, which share one placement).
 
 .. table:: Clock leaves and scan chains of the new flops on top-21
 
@@ -131,7 +132,8 @@ chain that grows by one flop inverts the data after the new flop.
 The new paths are timed with placement estimates for every net, at SS
 for setup and at FF for hold. A hold slack under 5 ps gets
 ``HB1xp67_ASAP7_75t_L`` delay cells in front of its endpoint, as in the
-closure ECO. On top-21's database (run top-23) no path needed one; on
+closure ECO. On top-21's database (runs top-23 and top-24) no path
+needed one; on
 top-20's, where ``drop_late_q`` followed ``u_binner/ev_culled_q`` of the
 north clock tap in its chain, its scan input read -14.5 ps and got two.
 The table below gives the slack on top-21's database.
@@ -167,7 +169,7 @@ counted: new cells take fill cells' sites, and new fill cells take the
 sites that removed cells leave. Nets routed again are the nets whose pins
 change, the removed cells' nets, and each new flop's clock leaf, scan
 enable and chain link; two new flops that share a leaf and a scan enable
-count them once.
+count them once. The nets that the router moves come on top (section 7).
 
 .. table:: Size of the change
 
@@ -176,47 +178,55 @@ count them once.
    =================  ===========  ================  ================  ======
    ``cells_added``    43           45                43                45
    ``cells_removed``  7            7                 7                 7
-   ``nets_rerouted``  117          119               115               135
+   ``nets_rerouted``  117          119               115               227
    =================  ===========  ================  ================  ======
 
 The bounds, which the sign-off configuration sets, are the change list's
 figures with up to two hold delay cells (section 5) and their two nets,
-and 16 nets for the router's conflicts of section 7, twice the eight of
-the trial on top-21. They were set after that trial and before the
-release run. ``cells_moved`` is bounded at 0.
+and for ``nets_rerouted`` the nets that the router moves (section 7).
+``cells_moved`` is bounded at 0.
 
 7. Routing
 ==========
 
-Only the nets whose pins changed are routed again
-(``flow/eco/eco_route.tcl``, ``make eco-route``). Every other routed net is
-held: its wires become special wires, which the router leaves as they
-are, and its own wire is given back unchanged after the route
-(``flow/eco/hold_wires.tcl``). Without that, the router moved nets beside
-the new wires: 48 on the trial on top-20's database and 59 on run top-22,
-which took the count of nets routed again to 173. With the held wires
-fixed, a violation between a new wire and a held one can be left. Each
-attempt stops the router after 16 iterations; each held net in a
-violation that is left is freed and routed again in the next attempt, in
-a new session, and recorded with the net that it met. A pin without an
-access point (DRT-1231) frees its net, or the nets of the cells within
-1 um, the same way.
+Only the nets whose pins changed lose their wires and are routed again
+(``flow/eco/eco_route.tcl``, ``make eco-route``). The router may move
+other nets' wires where the new wires or the new cells need their room:
+the new cells take fill cells' sites, over which release 1.1's wires run
+on M1 and M2. Each net whose wires changed is recorded with its reason in
+``5_5_eco_rerouted.txt``. A pin without an access point (DRT-1231) stops
+the router; its net, or the nets of the cells within 1 um when its own
+net is already routed again, is then routed again too, in another attempt
+in a new session.
 
-On top-21's database (run top-23) three attempts routed the 108 changed
-nets that the placement left with pins. The table gives the violations
-left after each attempt and the nets that they freed.
+.. table:: Routing of the change on three databases
 
-.. table:: Attempts of the routing trial on top-21
+   ==================  ========  =============  ============  ===========  ==========
+   Database            Attempts  Changed nets   DRT-1231      Moved by     Sign-off's
+                                 routed again   nets          the router   count
+   ==================  ========  =============  ============  ===========  ==========
+   top-20 (trial)      2         112            1             48           n/a
+   top-21 (top-22)     1         112            0             59           173
+   top-21 (top-24)     1         108            0             72           TBD
+   ==================  ========  =============  ============  ===========  ==========
 
-   =======  ================================  ================  ===========
-   Attempt  Violations by iteration           Left (Short, M2)  Nets freed
-   =======  ================================  ================  ===========
-   1        668, 216, 141, 26, 18, ... 9      9                 7
-   2        720, 189, 125, 15, 1, ... 1       1                 1
-   3        143, 11, 7, 1, 1, 0               0                 -
-   =======  ================================  ================  ===========
+Run top-22 placed ``drop_late_q`` beside its loads and needed two hold
+delay cells; top-24 places it inside its clock leaf (section 4) and
+needs none, so its change has 108 nets with pins.
 
-Its record, ``5_5_eco_rerouted.txt``, lists 116 nets: the 108 changed
-nets and the eight freed ones, each with the net it met. The sign-off's
-frozen check counts 123, the 116 and the seven nets that the removed
-cells leave without pins. The 44,498 held nets kept their wires.
+Holding every other net was tried on top-21's database (run top-23): each
+routed net not changed became a special net whose wires the router keeps,
+and got its own wire back after the route. The router then moved no net,
+and its own count of violations fell to 0 in three attempts, each freeing
+the held nets of the violations that it left (116 nets routed again, 123
+in sign-off's count). But sign-off's routing check found 94 violations
+with 83 held nets: corner spacing on M2 to M4 between new and held wires,
+and held wires over the new cells' pins on M2, which the router does not
+check against special wires. The method was dropped.
+
+The router's moves vary from database to database and with the place of
+the new cells: 48, 59 and 72 on the three builds. The bound on
+``nets_rerouted`` is the change list's 117 nets with the two nets of up
+to two delay cells, 119, and 108 for the nets that the router moves, one
+and a half times the most of the three builds: 227. It was set after run
+top-24 and before the release run.

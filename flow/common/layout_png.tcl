@@ -6,6 +6,8 @@
 # GROUP that their name starts with, SRAMs are grey and pins black.
 # LAYOUT_COLOURS names a file of "INSTANCE COLOUR" lines, which colour any
 # cell by number instead; LAYOUT_LEGEND is passed to layout_png.py.
+# LAYOUT_WINDOW="X0 Y0 X1 Y1" (um) draws only that part of the die, with
+# each box cut at its edges.
 foreach name {LAYOUT_ODB LAYOUT_PNG} {
   if { ![info exists ::env($name)] } {
     error "layout_png: $name is not set"
@@ -30,7 +32,25 @@ set boxes [file rootname $png].boxes
 
 set out [open $boxes w]
 set die [$block getDieArea]
-puts $out "die [$die xMin] [$die yMin] [$die xMax] [$die yMax] 0"
+set window [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+if { [info exists ::env(LAYOUT_WINDOW)] } {
+  set window [lmap value $::env(LAYOUT_WINDOW) { expr { round($value * $dbu) } }]
+}
+lassign $window window_x0 window_y0 window_x1 window_y1
+puts $out "die $window_x0 $window_y0 $window_x1 $window_y1 0"
+
+# a box cut at the window's edges, or nothing outside it
+proc clip { box } {
+  lassign $box x0 y0 x1 y1
+  set x0 [expr { max($x0, $::window_x0) }]
+  set y0 [expr { max($y0, $::window_y0) }]
+  set x1 [expr { min($x1, $::window_x1) }]
+  set y1 [expr { min($y1, $::window_y1) }]
+  if { $x0 >= $x1 || $y0 >= $y1 } {
+    return {}
+  }
+  return "$x0 $y0 $x1 $y1"
+}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set box    [$inst getBBox]
@@ -53,7 +73,10 @@ foreach inst [$block getInsts] {
       }
     }
   }
-  puts $out "$kind [$box xMin] [$box yMin] [$box xMax] [$box yMax] $colour"
+  set cut [clip [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+  if { $cut ne "" } {
+    puts $out "$kind $cut $colour"
+  }
 }
 foreach bterm [$block getBTerms] {
   if { [$bterm getSigType] in {POWER GROUND} } {
@@ -61,7 +84,10 @@ foreach bterm [$block getBTerms] {
   }
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
-      puts $out "pin [$box xMin] [$box yMin] [$box xMax] [$box yMax] 0"
+      set cut [clip [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+      if { $cut ne "" } {
+        puts $out "pin $cut 0"
+      }
     }
   }
 }

@@ -23,7 +23,7 @@ ECO_WORK    := $(PROJECT_ROOT)/build/eco/rast_top
 ECO_RESULTS := $(ECO_WORK)/results/asap7/rast_top
 ECO_SYNTH   := $(ECO_RESULTS)/base/1_2_yosys.v
 
-.PHONY: eco-src eco-synth eco-change eco-apply eco-route eco-top eco-own-checks eco-handoff eco-signoff eco-script-tests
+.PHONY: eco-src eco-synth eco-change eco-apply eco-route eco-top eco-own-checks eco-handoff eco-signoff
 
 # --------------------------------------------------------------------------
 # Patched copy
@@ -173,18 +173,3 @@ eco-signoff:
 	$(MAKE) --no-print-directory eco-handoff || failed="$$failed eco-handoff"; \
 	echo "eco-signoff: failed:$${failed:- none}, $$(( $$(date +%s) - start )) s after the ECO's build"; \
 	test -z "$$failed"
-
-# --------------------------------------------------------------------------
-# Tests of the ECO's scripts
-# --------------------------------------------------------------------------
-# def_patches.py reads a DEF's patches as expected, and stops on one that
-# it cannot read.
-ECO_CASES := $(PROJECT_ROOT)/tests/cases/def_patches
-
-eco-script-tests:
-	mkdir -p $(PROJECT_ROOT)/build/eco
-	python3 $(PROJECT_ROOT)/flow/eco/def_patches.py $(ECO_CASES)/good.def | diff - $(ECO_CASES)/expected.txt
-	@if python3 $(PROJECT_ROOT)/flow/eco/def_patches.py $(ECO_CASES)/bad.def > /dev/null 2> $(PROJECT_ROOT)/build/eco/def_patches_bad.txt; then \
-	  echo "eco-script-tests: def_patches.py read a patch with three numbers"; exit 1; fi
-	grep -q "cannot read 'NEW M2 ( 3000 2000 ) RECT ( -23 -9 0 )'" $(PROJECT_ROOT)/build/eco/def_patches_bad.txt
-	@echo "eco-script-tests: passed"

@@ -4,7 +4,6 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_eco.odb 5_4_eco.sdc
-source [file dirname [info script]]/hold_wires.tcl
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -18,11 +17,9 @@ set handle [open $::env(RESULTS_DIR)/5_4_eco_nets.txt]
 set changed_nets [read $handle]
 close $handle
 
-# Nets routed again because of an earlier attempt, one a line: net, pin
-# or the other net of a violation, attempt, and the cause: the net holds a
-# pin without access point (on), passes beside one (beside), or is in a
-# violation that the router left with a routed net (drc). make starts each
-# attempt in a new session.
+# Nets routed again because of a pin without access point in an earlier
+# attempt, one a line: net, pin, attempt, and whether the net holds the
+# pin or passes beside it. make starts each attempt in a new session.
 set access_file $::env(RESULTS_DIR)/5_5_eco_access.txt
 set access_nets [dict create]
 if {[file exists $access_file]} {
@@ -109,14 +106,6 @@ if {[llength $unrouted]} {
 # ==========================================================================
 # The fill cells are taken out for the router, as in the flow, and put
 # back as they were, with their names.
-#
-# Every other routed net is held (hold_wires.tcl): the router sees its
-# wires as fixed and routes only the nets above. Without that it moved
-# nets beside the new wires (48 on the trial on top-20's database, 59 on
-# run top-22). The router then writes access points only for the pins that
-# it routes to, and stops (signal 11) on the release's access points of
-# the held nets' pins, so those are taken out first; no later step reads
-# them.
 
 set fill_cells {}
 foreach inst [$block getInsts] {
@@ -126,31 +115,6 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 
-set hold_def $::env(RESULTS_DIR)/5_5_eco_hold.def
-write_def $hold_def
-exec python3 [file dirname [info script]]/def_patches.py $hold_def > $::env(RESULTS_DIR)/5_5_eco_patches.txt 2>@ stderr
-file delete $hold_def
-
-set access_points 0
-foreach access_point [$block getAccessPoints] {
-  odb::dbAccessPoint_destroy $access_point
-  incr access_points
-}
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    $iterm clearPrefAccessPoints
-  }
-}
-set held_nets {}
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL" && [lsearch -exact $nets $net] < 0} {
-    lappend held_nets $net
-  }
-}
-lassign [hold::hold $held_nets $::env(RESULTS_DIR)/5_5_eco_patches.txt] held boxes patches
-utl::info FLW 827 "eco_route: $held nets held ($boxes wire boxes and $patches patches),\
-  $access_points access points of the release taken out"
-
 # A pin without access point (DRT-1231) stops the router, and the
 # message names the pin in the log only. A pin of a net that is not routed
 # again sends that net back to the router. A pin of a net that is, whose
@@ -158,30 +122,21 @@ utl::info FLW 827 "eco_route: $held nets held ($boxes wire boxes and $patches pa
 # cells within 1 um of its cell, so that the router can move them. Either
 # way make starts another attempt in a new session: a second route in the
 # same session left nets open on top-17.
-proc read_log {attempt} {
-  set log ""
-  if {[file exists $::env(LOG_DIR)/5_5_eco_route_$attempt.log]} {
-    set handle [open $::env(LOG_DIR)/5_5_eco_route_$attempt.log]
-    set log [read $handle]
-    close $handle
-  }
-  return $log
-}
-# With the held wires fixed, the violations left stop falling after about
-# ten iterations (668, 216, 141, 26, 18 and then 9 from the ninth to the
-# fourteenth on the first attempt on top-21's database); the held nets in
-# them are then freed for the next attempt.
-set end_iteration 16
 set router_log ""
 set status [catch {
   # tee takes the command as a list and substitutes nothing in it
   tee -variable router_log [list detailed_route \
     -output_drc $::env(REPORTS_DIR)/5_5_eco_route_drc.rpt \
     -output_maze $::env(RESULTS_DIR)/eco_maze.log \
-    -droute_end_iter $end_iteration -verbose 1]
+    -droute_end_iter 64 -verbose 1]
 } message]
 if {$status} {
-  set log [read_log $attempt]
+  set log ""
+  if {[file exists $::env(LOG_DIR)/5_5_eco_route_$attempt.log]} {
+    set handle [open $::env(LOG_DIR)/5_5_eco_route_$attempt.log]
+    set log [read $handle]
+    close $handle
+  }
   set matches [regexp -all -inline {Pin (\S+) does not have access point} "$router_log\n$log\n$message"]
   if {![llength $matches]} {
     error $message
@@ -231,54 +186,6 @@ if {$status} {
   exit 3
 }
 
-# Violations left: each held net in one is routed again in the next
-# attempt, with the net that it meets.
-set violations ""
-foreach text [list [read_log $attempt] $router_log] {
-  foreach {line count} [regexp -all -inline {Number of violations = (\d+)} $text] {
-    set violations $count
-  }
-  if {$violations ne ""} {
-    break
-  }
-}
-if {$violations eq ""} {
-  utl::error FLW 828 "eco_route: the router's log gives no number of violations"
-}
-if {$violations > 0} {
-  set added {}
-  set handle [open $::env(REPORTS_DIR)/5_5_eco_route_drc.rpt]
-  foreach line [split [read $handle] "\n"] {
-    if {![regexp {^\s*srcs:} $line]} {
-      continue
-    }
-    set names [lmap {match name} [regexp -all -inline {net:(\S+)} $line] {set name}]
-    foreach name $names {
-      set net [$block findNet $name]
-      if {$net eq "NULL" || [lsearch -exact $held_nets $net] < 0} {
-        continue
-      }
-      set other [lsearch -inline -not -exact $names $name]
-      lappend added [list $name [expr {$other eq "" ? "-" : $other}] $attempt drc]
-    }
-  }
-  close $handle
-  set added [lsort -unique -index 0 $added]
-  if {![llength $added]} {
-    utl::error FLW 829 "eco_route: $violations violations left, none with a held net"
-  }
-  set handle [open $access_file a]
-  foreach item $added {
-    puts $handle $item
-  }
-  close $handle
-  utl::warn FLW 834 "eco_route: $violations violations left; [llength $added] held nets are routed\
-    again in attempt [expr {$attempt + 1}]"
-  exit 3
-}
-
-utl::info FLW 835 "eco_route: [hold::release] held nets given their own wires back"
-
 foreach item $fill_cells {
   lassign $item name master x y orient
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
@@ -319,15 +226,11 @@ foreach net [$block getNets] {
   }
   if {[dict exists $access_nets $name]} {
     lassign [dict get $access_nets $name] pin_name pin_attempt place
-    if {$place eq "drc"} {
-      set reason "violation with $pin_name left in attempt $pin_attempt"
-    } else {
-      set reason "no access point at $pin_name ($place the net) in attempt $pin_attempt (DRT-1231)"
-    }
+    set reason "no access point at $pin_name ($place the net) in attempt $pin_attempt (DRT-1231)"
   } elseif {[lsearch -exact $changed_nets $name] >= 0} {
     set reason "pins changed by the ECO"
   } else {
-    utl::error FLW 836 "eco_route: held net $name has other wires"
+    set reason "moved by the detailed router beside the nets routed again"
   }
   dict incr counts $reason
   puts $handle [format "%-48s %s" $name $reason]

@@ -2,8 +2,10 @@
 # ==========================================================================
 # layout_figures.py : the figures of doc/integration.rst section 9
 # ==========================================================================
-# usage: python3 scripts/report/layout_figures.py BUILD
-# BUILD is a build folder after 'make signoff' (build/ or a copy of it). Each
+# usage: python3 scripts/report/layout_figures.py BUILD [--eco]
+# BUILD is a build folder after 'make signoff' (build/ or a copy of it), and
+# with --eco after 'make eco-signoff' as well: the top's figures then come
+# from the ECO's database, sign-off and own checks. Each
 # figure is printed with the file it comes from. The script fails on a
 # missing report, a line it cannot parse or a report older than the
 # database it describes; it runs no tool. The power with each SRAM at
@@ -44,10 +46,19 @@ def show(figure, value, source):
 
 
 def main():
-    if len(sys.argv) != 2 or not os.path.isdir(sys.argv[1]):
-        sys.exit("usage: layout_figures.py BUILD")
-    build = os.path.abspath(sys.argv[1])
-    top_db = "rast_top/results/asap7/rast_top/eco/6_final.odb"
+    arguments = sys.argv[1:]
+    eco = "--eco" in arguments
+    if eco:
+        arguments.remove("--eco")
+    if len(arguments) != 1 or not os.path.isdir(arguments[0]):
+        sys.exit("usage: layout_figures.py BUILD [--eco]")
+    build = os.path.abspath(arguments[0])
+    if eco:
+        top_db = "eco/rast_top/results/asap7/rast_top/point_drop/6_final.odb"
+        top_name, own_log = "rast_top_eco", "signoff-logs/eco-own-checks.log"
+    else:
+        top_db = "rast_top/results/asap7/rast_top/eco/6_final.odb"
+        top_name, own_log = "rast_top", "signoff-logs/own-checks.log"
     part_db = "rast_part/results/asap7/rast_part/eco/6_final.odb"
     for database in (top_db, part_db):
         path_of(build, database)
@@ -56,13 +67,14 @@ def main():
     # Sign-off reports of both levels
     reports = {}
     for level, database in (("rast_top", top_db), ("rast_part", part_db)):
-        source = path_of(build, "signoff/%s/report.json" % level, database)
+        name = top_name if level == "rast_top" else level
+        source = path_of(build, "signoff/%s/report.json" % name, database)
         with open(source) as handle:
             report = json.load(handle)
         items = {(check, item["name"]): (item["status"], item["text"])
                  for check, body in report["checks"].items() for item in body["items"]}
         reports[level] = (source, report, items)
-        show("sign-off verdict, %s" % level, "%s (release %s)" % (report["verdict"], report["release"]), source)
+        show("sign-off verdict, %s" % name, "%s (release %s)" % (report["verdict"], report["release"]), source)
 
     def item(level, check, name):
         source, _, items = reports[level]
@@ -90,7 +102,7 @@ def main():
                  source + " clocks")
 
     # Insertion and skew over both levels, the own check
-    source = path_of(build, "signoff-logs/own-checks.log", top_db)
+    source = path_of(build, own_log, top_db)
     text = open(source).read()
     found = search(r"^clock_tree: insertion +([\d.]+) ps at (\S+) \(limit ([\d.]+)\)$", text, source)
     show("insertion from the corner pin", "%s ps at %s (limit %s)" % found.groups(), source)
@@ -115,7 +127,8 @@ def main():
     # Power on the sustained workload at TT, each SRAM at 1.0 mW
     tables = {}
     for level, database in (("rast_top", top_db), ("rast_part", part_db)):
-        source = path_of(build, "signoff/%s/power/instances.tsv" % level, database)
+        name = top_name if level == "rast_top" else level
+        source = path_of(build, "signoff/%s/power/instances.tsv" % name, database)
         with open(source) as handle:
             rows = list(csv.DictReader(handle, delimiter="\t"))
         if not rows or "total_w" not in rows[0]:

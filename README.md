@@ -130,7 +130,7 @@ The project needs the following installed tools:
 | Command | What it does |
 |---|---|
 | `.ci/run` | the test command: installs pytest and runs `make ci` |
-| `make ci` | lock, model tests, bench, faults, coverage and mutants of the top; lock, model tests and bench of the ECO's patched copy and the test of its patch reader; the partition through global placement with its checks; the early sign-off of both levels |
+| `make ci` | lock, model tests, bench, faults, coverage and mutants of the top; lock, model tests and bench of the ECO's patched copy; the partition through global placement with its checks; the early sign-off of both levels |
 | `make part-place` | partition synthesis, floorplan and placement |
 | `make part-checks` | the placed partition against the floorplan and scan targets, constraints, macros and supplies |
 | `make part-timing` | placed timing of the partition at SS |
@@ -147,7 +147,6 @@ The project needs the following installed tools:
 | `make eco-top ECO_RELEASE=DIR` | the point-drop interrupt ECO on release 1.1's build in DIR: synthesis of the patched RTL, the derived netlist change, its placement and the routing of its nets |
 | `make eco-own-checks ECO_RELEASE=DIR`, `make eco-handoff ECO_RELEASE=DIR` | the own checks and the hand-off views of the ECO's top with release 1.1's partition |
 | `make eco-signoff` | after `make signoff` in the same checkout: `make eco-top`, the sign-off command on `signoff/rast_top_eco.toml` (with `SIGNOFF_ARGS`) beside `make eco-own-checks`, then `make eco-handoff` (logs in `build/signoff-logs`) |
-| `make eco-script-tests` | the DEF patch reader of the ECO's routing on a good and a bad case |
 | `make top-timing` | placed timing of the top at SS |
 | `make model` | the Murphi models |
 | `make cycle-model` | the throughput cycle model |
