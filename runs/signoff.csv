@@ -31,3 +31,19 @@ rast_top,setup_slack_ns,0.017679
 rast_top,synth_cells,28804
 rast_top,timed_endpoints,30144
 rast_top,wire_length_um,963305
+rast_top_eco,bench_cycles,19387
+rast_top_eco,bench_points_per_kcycle,422
+rast_top_eco,bench_window_end_ns,19523
+rast_top_eco,bench_window_start_ns,136
+rast_top_eco,cell_area_um2,6216.59
+rast_top_eco,core_area_um2,158765
+rast_top_eco,die_area_um2,160587
+rast_top_eco,excepted_endpoints,0
+rast_top_eco,exceptions,2
+rast_top_eco,hold_slack_ns,0.005205
+rast_top_eco,period_ns,1
+rast_top_eco,power_mw,522.747
+rast_top_eco,setup_slack_ns,0.01624
+rast_top_eco,synth_cells,28823
+rast_top_eco,timed_endpoints,30156
+rast_top_eco,wire_length_um,963876

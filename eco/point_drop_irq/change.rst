@@ -207,7 +207,7 @@ in a new session.
    ==================  ========  =============  ============  ===========  ==========
    top-20 (trial)      2         112            1             48           n/a
    top-21 (top-22)     1         112            0             59           173
-   top-21 (top-24)     1         108            0             72           TBD
+   top-21 (top-24)     1         108            0             72           185
    ==================  ========  =============  ============  ===========  ==========
 
 Run top-22 placed ``drop_late_q`` beside its loads and needed two hold
