@@ -475,8 +475,9 @@ sets the bit at that same edge leaves it set, as an event does for bits 0
 and 1. Bit 2 of ``IRQ_ENABLE`` enables the bit onto ``irq`` with the timing
 given above for bits 0 and 1.
 
-Release 1.1 lacks bit 2 of both registers. In that release the bit reads 0
-and is never set, and a write of 1 to bit 2 of ``IRQ_ENABLE`` is ignored.
+Release 1.2 carries bit 2 of both registers. Release 1.1 lacks it: in that
+release the bit reads 0 and is never set, and a write of 1 to bit 2 of
+``IRQ_ENABLE`` is ignored.
 Software can therefore tell the releases apart by writing that bit and
 reading it back.
 

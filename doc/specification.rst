@@ -747,8 +747,11 @@ removed from the design to meet the estimate.
 
 The changes made after release 1.1 are listed below.
 
-* Release 1.2 is to add ``IRQ_STATUS`` bit 2, ``POINT_DROPPED``, with its enable
+* Release 1.2 adds ``IRQ_STATUS`` bit 2, ``POINT_DROPPED``, with its enable
   in ``IRQ_ENABLE`` bit 2, so that a point dropped by setup can raise
   ``irq`` (interface document, section 6.2). It is made as an ECO on the
   release 1.1 top and changes only the register file and the two wires that
-  bring it the core clock and the drop event.
+  bring it the core clock and the drop event: 43 cells added (40 logic
+  cells and 3 scan flops) and 7 removed in the west strip, no cell of
+  release 1.1 moved, and the partition unchanged (run top-26). The top
+  then has 41,826 cells, 36 more than in section 10.

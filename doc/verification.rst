@@ -671,8 +671,12 @@ RTL and failed, and 16 of 17 hand-made changes to the new logic were
 caught. The one that survives clears ``drop_late_q`` on ``reg_rst_n``,
 which no port can observe.
 
-The sign-off command's coverage and mutants checks on the ECO's
-configuration were run with the build of run top-22: line coverage
-99.2%, branch coverage 98.2%, 28 of 30 mutants caught (93.3%) and 20 of 20
-control mutants. Its six deliberate faults of the released review
-findings were each caught by the bench.
+In release 1.2's run (top-26), the sign-off command's checks of the
+ECO's configuration gave line coverage 99.2%, branch coverage 98.2%, 28
+of 30 mutants caught (93.3%) and 20 of 20 control mutants. No mutant of
+that draw lies in the ECO's new lines, so the configuration also plants
+one deliberate fault in them, ``tests/faults/eco_drop_late_lost.patch``
+(the set term of ``POINT_DROPPED`` without the late copy of the drop
+pulse), which the bench catches in ``test=core_reset,drop_core_reset``;
+the six deliberate faults of the released review findings are caught as
+well (7 of 7).

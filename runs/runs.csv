@@ -35,3 +35,6 @@ top-21,2026-12-25,rast_top,e6c7f79 (release 1.1 run from a clean checkout),6_fin
 top-22,2026-12-25,rast_top,48da01d (ECO of the point-drop interrupt on top-21),6_final (point_drop),+13.8 (sign-off SS),0,+2.4 (sign-off FF),0,0,41828,6483.1,top-22.rst
 top-23,2026-12-26,rast_top,eeb9f6c (ECO of the point-drop interrupt on top-21; every other net held),6_final (point_drop),+13.8 (sign-off SS),0,+5.2 (sign-off FF),0,94 (sign-off routing check; run stopped),41826,6483.0,top-23.rst
 top-24,2026-12-26,rast_top,a9a26da (ECO of the point-drop interrupt on top-21),6_final (point_drop),+16.2 (sign-off SS),0,+5.2 (sign-off FF),0,0,41826,6483.0,top-24.rst
+part-15,2026-12-26,rast_part,d148c49 (release 1.2 run from a clean checkout),6_final (eco),+14.9 (sign-off SS),0,+1.8 (sign-off FF),0,0,39490,5834.5,top-25.rst
+top-25,2026-12-26,rast_top,d148c49 (release 1.2 run from a clean checkout),6_final (eco),+19.5 (sign-off SS),0,+5.2 (sign-off FF),0,0,41790,6478.7,top-25.rst
+top-26,2026-12-26,rast_top,a73d4e8 (release 1.2 run: ECO of the point-drop interrupt on top-25),6_final (point_drop),+17.7 (sign-off SS),0,+5.2 (sign-off FF),0,0,41826,6483.0,top-26.rst

@@ -199,7 +199,7 @@ the router; its net, or the nets of the cells within 1 um when its own
 net is already routed again, is then routed again too, in another attempt
 in a new session.
 
-.. table:: Routing of the change on three databases
+.. table:: Routing of the change on four builds
 
    ==================  ========  =============  ============  ===========  ==========
    Database            Attempts  Changed nets   DRT-1231      Moved by     Sign-off's
@@ -208,11 +208,12 @@ in a new session.
    top-20 (trial)      2         112            1             48           n/a
    top-21 (top-22)     1         112            0             59           173
    top-21 (top-24)     1         108            0             72           185
+   top-25 (top-26)     1         108            0             63           175
    ==================  ========  =============  ============  ===========  ==========
 
 Run top-22 placed ``drop_late_q`` beside its loads and needed two hold
-delay cells; top-24 places it inside its clock leaf (section 4) and
-needs none, so its change has 108 nets with pins.
+delay cells; top-24 and top-26 place it inside its clock leaf (section 4)
+and need none, so their change has 108 nets with pins.
 
 Holding every other net was tried on top-21's database (run top-23): each
 routed net not changed became a special net whose wires the router keeps,
@@ -229,4 +230,5 @@ the new cells: 48, 59 and 72 on the three builds. The bound on
 ``nets_rerouted`` is the change list's 117 nets with the two nets of up
 to two delay cells, 119, and 108 for the nets that the router moves, one
 and a half times the most of the three builds: 227. It was set after run
-top-24 and before the release run.
+top-24 and before the release run, whose ECO (top-26, on release 1.2's
+own build of release 1.1's design) then moved 63.

@@ -18,58 +18,86 @@ coloured by unit: the eight partitions in two rows, the top row mirrored,
 the west strip with link, setup, binner and register file, the AXI4 master,
 the column load slices and the counters in the north strip, and the
 broadcast slices in the middle channel, where each column's write-back
-buses are also gathered. The partition of the same run is drawn in
-`runs/part-14.png`.
+buses are also gathered. Release 1.2's top before its ECO (run top-25)
+gives the same picture, byte for byte. The partition is drawn in
+`runs/part-14.png`, and the ECO's cells in `runs/top-26.png`.
 
 ## Status
 
-Release 1.1 is signed off. One `make signoff SIGNOFF_ARGS=--release` in a
-fresh clone of commit e6c7f79, with `build/` empty at the start and the
-locked limits beside the clone, built the partition (run part-14) and the
-top (run top-21) at 8 threads, and ran the sign-off command on each level
-and the project's own checks. The figures in this README come from that
-run (record in `runs/top-21.rst`).
+Release 1.2 is signed off. It is release 1.1's design with one functional
+ECO on the top: `IRQ_STATUS` bit 2, `POINT_DROPPED`, and its enable in
+`IRQ_ENABLE` bit 2, so that a point that setup drops can raise `irq`
+(interface document, section 6.2). Release 1.1 lacks the bit.
+
+The release run used one fresh clone with `build/` empty at the start and
+the locked limits beside it, at 8 threads:
+
+1. `make signoff SIGNOFF_ARGS=--release` at commit d148c49 built both
+   levels of release 1.1's design and signed them off (runs part-15 and
+   top-25, record in `runs/top-25.rst`), from 00:09:07 to 04:07:25 UTC on
+   2026-12-26 (3:58:18), exit 0.
+2. At 03:59, while step 1's top sign-off was still running, the clone was
+   fast-forwarded to commit a73d4e8 and `make eco-signoff
+   SIGNOFF_ARGS=--release` was started beside it. It made the ECO on step
+   1's databases, signed it off, ran the own checks on it and wrote its
+   hand-off views (run top-26, record in `runs/top-26.rst`), from 03:59:25
+   to 05:20:29 UTC (1:21:04), exit 0. The commits between d148c49 and
+   a73d4e8 touch only the ECO's scripts, its sign-off configuration and
+   deliberate fault, two report scripts, records and documents. Of these,
+   step 1 reads only `runs/signoff.csv`, in its record check, whose rows
+   for `rast_part` and `rast_top` are unchanged; the ECO's rows were added.
 
 | Level or step | Verdict |
 |---|---|
-| `rast_part`, `signoff run --release` | SIGNOFF PASS, 29 passed, lock and record included |
-| `rast_top`, `signoff run --release` | SIGNOFF PASS, 31 passed, lock and record included |
-| Own checks | all pass (flat timing, clock tree, floorplan figures, cell count, scan shift, four-state reset) |
-| `make handoff` on the same databases | every view written and read back, 225 s |
+| `rast_part`, `signoff run --release` | SIGNOFF PASS, 29 passed, lock and record included (part-15) |
+| `rast_top` before the ECO, `signoff run --release` | SIGNOFF PASS, 31 passed, lock and record included (top-25) |
+| `rast_top_eco`, `signoff run --release` | SIGNOFF PASS, 32 passed, lock, record, frozen and goals included (top-26) |
+| Own checks, before and after the ECO | all pass (flat timing, clock tree, floorplan figures, cell count, scan shift, four-state reset) |
+| `make eco-handoff` | every view written from the ECO's top and the partition, and read back, 226 s |
 
-The run took 3:56:18 (18:12:21 to 22:08:39 UTC on 2026-12-25). The lock
-check ran in the clone and passed at both levels. `signoff/pending` is
-empty.
+The ECO's sign-off compares its final top with release 1.1's final top of
+the same run: ports, pins and their order, the outline and every cell's
+place are unchanged (the frozen check), and the change's size is within
+the bounds that its record sets before the release run
+(`eco/point_drop_irq/change.rst`).
+
+| ECO figure | Measured (top-26) | Bound |
+|---|---|---|
+| Cells added | 43 (40 logic cells and 3 scan flops) | 45 |
+| Cells removed | 7 | 7 |
+| Cells moved | 0 | 0 |
+| Nets routed again | 175 in sign-off's count; the ECO's record lists 108 whose pins changed and 63 that the router moved | 227 |
+| Setup at SS, sign-off | +19.5 ps before, +17.7 ps after | >= 0 |
+| Hold at FF, sign-off | +5.2 ps before, +5.2 ps after | >= 0 |
+| Wire length | 963,368 um before, 963,929 um after | |
+
+`signoff/pending` is empty.
 
 Closed: the specification and interface documents, the reference, cycle
-and Murphi models, the RTL of both levels (frozen), the testbench with its
-faults, coverage and mutants, the flows of both levels to GDS with their
-ECOs, the sign-off of both levels, the project's own checks, and the
-hand-off views.
+and Murphi models, the RTL of both levels (frozen; the ECO's RTL is a
+patch in `eco/`, applied to a copy), the testbench with its faults,
+coverage and mutants, the flows of both levels to GDS with their ECOs, the
+point-drop interrupt ECO, the sign-off of both levels and of the ECO, the
+project's own checks, and the hand-off views.
 
 Open:
 
 - The closure ECO of the top routes the whole top again, because routing
   only its changed nets stopped on pins without an access point (DRT-1231)
-  at nets that it had not touched (run top-18). That routing is not
-  repeatable to the wire. Three builds whose first passes made the same
-  cells at the same places gave 963,350 um (top-19), 963,305 um (top-20)
-  and 963,317 um (top-21) of wire,
-  then 23, 15 and 27 threshold swaps in the second pass, and setup of
-  +17.5, +17.7 and +15.2 ps at SS. Each build passes sign-off. The first
-  pass inserts its hold delay cells in an order that comes from the
-  addresses of the timer's pin objects, so their names and the order of
-  their nets differ from run to run, and the router starts from a
-  different order (run top-21, section 6).
-
-In progress: the point-drop interrupt (`IRQ_STATUS` bit 2, interface
-document section 6.2) as an ECO on release 1.1's top, for release 1.2. Its
-patches, bench cases and scripts are in `eco/` and `flow/eco/`, and CI runs
-its lock, design and bench. The first build on release 1.1's databases
-(run top-22) added 45 cells, removed 7 and moved none, and passes the own
-checks, but its sign-off fails: clock slew 79.5 ps at TT on the new flop's
-clock leaf (limit 60), 173 nets routed again (bound 168), and the record
-and level checks, which need a whole run. Release 1.2 has not been made.
+  at nets that it had not touched (run top-18). Its first pass now sorts
+  its hold delay cells by name, since their order came from the addresses
+  of the timer's pin objects and changed from run to run (run top-21,
+  section 6). Release 1.2's run is the first build with that order: its
+  whole-top routing gave 963,368 um (release 1.1's builds: 963,350,
+  963,305 and 963,317 um) and 22 threshold swaps. Whether the build now
+  repeats to the wire was not run.
+- The point-drop ECO lets the router move other nets beside the change
+  (72 on top-24, 63 on top-26). Holding them as fixed wires was tried
+  (run top-23) and dropped, because the router does not check corner
+  spacing against such wires nor their overlap with the new cells' pins.
+- Sign-off's mutant draw has no mutant in the ECO's new lines. The ECO's
+  configuration plants one as a deliberate fault instead, which the bench
+  catches.
 
 RTL freeze: the RTL of both levels is frozen since the commit titled "RTL
 freeze". Four changes to the top came after it, each with its report in
@@ -83,33 +111,35 @@ The table lists the releases and their verdicts.
 
 | Release | Commit of the figures | Verdict | Runs |
 |---|---|---|---|
+| 1.2 | d148c49 (both levels) and a73d4e8 (ECO) | signed off, SIGNOFF PASS with `--release` for `rast_part`, `rast_top` and `rast_top_eco`, own checks pass before and after the ECO | part-15, top-25, top-26 |
 | 1.1 | e6c7f79 | signed off, SIGNOFF PASS at both levels with `--release`, own checks pass | part-14, top-21 |
 | 1.0 | 907b6d0 | not signed off, `rast_top` SIGNOFF FAIL (routing, slack, clocks, electrical), own checks fail on flat timing and insertion | part-12, top-14 |
 
 ## Targets
 
 The table gives each target of the specification against the measured
-figure of release 1.1.
+figure of release 1.2: the partition of its run (part-15) and the top
+after the ECO (top-26).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained point rate | 350 points per 1,000 cycles | 422 | part-14 and top-21, bench `test=workload` |
-| Partition setup at SS, routed | >= 0 | +14.9 ps | part-14, sign-off |
-| Partition hold at FF, routed | >= 0 | +1.8 ps | part-14, sign-off |
-| Top setup at SS, routed | >= 0 | +15.2 ps | top-21, sign-off |
-| Top hold at FF, routed | >= 0 | +5.2 ps | top-21, sign-off |
-| Flat setup and hold across the hierarchy | >= 0 | setup +10.1 ps at SS, hold +2.5 ps at FF, in func and shift | top-21, own check |
-| Partition utilization | 53% | 51.5% | part-14, own check |
-| Channels between partitions | at most 12 um | widest 11.88 um | top-21, own check |
-| SLVT share | at most 25% per level | partition 10.0%, top 17.9% | part-14, top-21, own check |
-| Withdrawn cells | 0 | 0 in every netlist and database of both levels | part-14, top-21, own check |
-| Core clock insertion from the corner pin | at most 595 ps | 575.8 ps | top-21, own check |
-| Clock skew, top and partitions | at most 100 ps | 87.1 ps | top-21, own check |
-| Static IR drop | 1.0% partition, 2.0% top | partition 0.83% VSS, 0.76% VDD; top 0.83% VSS, 0.74% VDD | part-14, top-21, sign-off |
-| Line and branch coverage | 90% | partition 99.7% and 99.0%, top 99.2% and 98.2% | part-14, top-21, sign-off |
-| Mutants caught | 85% (70% control) | partition 96.7% (control 85.0%), top 93.3% (control 100%) | part-14, top-21, sign-off |
-| Scan shift through every chain | no mismatch | 0 mismatches in 8 partition and 9 top chains | part-14, top-21, own check |
-| Outline | partition 16,234 um2, top 160,589 um2 | 16,233.7 um2 and 160,588 um2 | part-14, top-21, sign-off |
+| Sustained point rate | 350 points per 1,000 cycles | 422 | part-15 and top-26, bench `test=workload` |
+| Partition setup at SS, routed | >= 0 | +14.9 ps | part-15, sign-off |
+| Partition hold at FF, routed | >= 0 | +1.8 ps | part-15, sign-off |
+| Top setup at SS, routed | >= 0 | +17.7 ps | top-26, sign-off |
+| Top hold at FF, routed | >= 0 | +5.2 ps | top-26, sign-off |
+| Flat setup and hold across the hierarchy | >= 0 | setup +11.7 ps at SS, hold +2.5 ps at FF, in func and shift | top-26 with part-15, own check |
+| Partition utilization | 53% | 51.5% | part-15, own check |
+| Channels between partitions | at most 12 um | widest 11.88 um | top-26, own check |
+| SLVT share | at most 25% per level | partition 10.0%, top 18.0% | part-15, top-26, own check |
+| Withdrawn cells | 0 | 0 in every netlist and database of both levels | part-15, top-26, own check |
+| Core clock insertion from the corner pin | at most 595 ps | 576.9 ps | top-26 with part-15, own check |
+| Clock skew, top and partitions | at most 100 ps | 87.5 ps | top-26 with part-15, own check |
+| Static IR drop | 1.0% partition, 2.0% top | partition 0.83% VSS, 0.76% VDD; top 0.83% VSS, 0.74% VDD | part-15, top-26, sign-off |
+| Line and branch coverage | 90% | partition 99.7% and 99.0%, top 99.2% and 98.2% | part-15, top-26, sign-off |
+| Mutants caught | 85% (70% control) | partition 96.7% (control 85.0%), top 93.3% (control 100%) | part-15, top-26, sign-off |
+| Scan shift through every chain | no mismatch | 0 mismatches in 8 partition and 9 top chains | part-15, top-26, own check |
+| Outline | partition 16,234 um2, top 160,589 um2 | 16,233.7 um2 and 160,587 um2 | part-15, top-26, sign-off |
 
 The partition's die is 130.14 x 124.74 um with a core of 15,687.8 um2. The
 top's die is 558.47 x 287.55 um with a core of 556.31 x 285.39 um.
