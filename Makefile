@@ -14,7 +14,6 @@ all: ci
 -include model/model.mk
 -include scripts/sta/own.mk
 -include flow/handoff/handoff.mk
--include flow/eco/eco.mk
 
 # --------------------------------------------------------------------------
 # Continuous integration

@@ -69,14 +69,14 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=commands",
-      "+test=core_reset",
+      "+test=core_reset,drop_core_reset",
       "+test=demand",
       "+test=edges",
       "+test=latency",
-      "+test=phases",
-      "+test=reg_reset",
+      "+test=phases,drop_enable,drop_clear",
+      "+test=reg_reset,drop_reg_reset",
       "+test=review",
-      "+test=setup",
+      "+test=setup,drop_events",
       "+test=straddle",
       "+test=uncovered",
       "+test=workload"

@@ -45,10 +45,11 @@ FALLOFF_RESET   = 0xFFFFFFFF
 FB_BASE_LO_BITS = 0xFFFFF000
 FB_BASE_HI_BITS = 0x000000FF
 SCREEN_BITS     = 0x003F003F
-IRQ_BITS        = 0x00000003
+IRQ_BITS        = 0x00000007
 
 FLUSH_DONE      = 1
 AXI_ERROR       = 2
+POINT_DROPPED   = 4
 
 COUNTER_NAMES = {
     0x080: 'POINTS_IN',
@@ -265,6 +266,7 @@ class RastModel:
         self.partitions = [Partition(p) for p in range(8)]
         self.counters = {name: 0 for name in COUNTER_NAMES.values()}
         self.in_reset = False
+        self.reg_in_reset = False
         self.tick = 0
         self.binned = False
         self.group = None
@@ -406,8 +408,16 @@ class RastModel:
         self.replay()
 
     def reg_reset(self):
+        self.reg_reset_assert()
+        self.reg_reset_release()
+
+    def reg_reset_assert(self):
         # Counters live in the core domain and keep counting.
         self.reset_registers()
+        self.reg_in_reset = True
+
+    def reg_reset_release(self):
+        self.reg_in_reset = False
         if not self.in_reset:
             self.replay()
 
@@ -518,6 +528,8 @@ class RastModel:
         w_bits = (word >> 64) & MASK32
         if drop_reason(size_bits, w_bits) is not None:
             self.count('POINTS_DROPPED')
+            if not self.reg_in_reset:
+                self.irq_status |= POINT_DROPPED
             return
 
         size, step = size_and_step(size_bits, w_bits)[:2]

@@ -5,8 +5,7 @@
 # Two lanes run side by side: the flow lane (partition through global
 # placement with its checks, partition views, top synthesis and the early
 # sign-off of both levels) and the function lane (lock, model, bench,
-# coverage, mutants and faults, then lock, model and bench of the ECO's
-# patched copy). Each step's log is in build/ci/.
+# coverage, mutants and faults). Each step's log is in build/ci/.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -41,11 +40,6 @@ function_lane() {
     step top_function  signoff run signoff/rast_top.toml  -j "$jobs" --only lock,design,bench,faults --out build/ci/top_function
     step part_function signoff run signoff/rast_part.toml -j "$jobs" --only lock,design,bench --out build/ci/part_function
     step top_mutants   signoff run signoff/rast_top.toml  -j "$jobs" --only coverage,mutants --out build/ci/top_mutants
-
-    # ECO of the point-drop interrupt, on its patched copy
-    step eco_src       make --no-print-directory eco-src ECO_COMPLETE=1
-    step eco_model     python3 -m pytest -q build/eco/src/model
-    step eco_function  signoff run signoff/rast_top_eco.toml -j "$jobs" --only lock,design,bench --out build/ci/eco_function
 }
 
 start=$SECONDS
@@ -58,7 +52,7 @@ passed=0
 failed=0
 failures=()
 for name in lock model top_function part_function top_mutants \
-            eco_src eco_model eco_function part_flow part_checks part_early top_early; do
+            part_flow part_checks part_early top_early; do
     status_file=build/ci/$name.status
     if [ ! -f "$status_file" ]; then
         result="FAIL (did not run)"

@@ -124,3 +124,9 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/s5_current_group_again.patch"
 fails = "bench"
+
+# The point-drop interrupt's set term without the late copy of the drop
+# pulse.
+[[fault]]
+patch = "tests/faults/drop_late_lost.patch"
+fails = "bench"

@@ -30,6 +30,12 @@ module rast_tb;
   localparam logic [7:0] OP_IRQ_ALLOW    = 8'h14;
   localparam logic [7:0] OP_L2_COUNT     = 8'h15;
   localparam logic [7:0] OP_CHAIN        = 8'h16;
+  localparam logic [7:0] OP_ALIGN        = 8'h17;
+  localparam logic [7:0] OP_SPAN         = 8'h18;
+  localparam logic [7:0] OP_IRQ_AT       = 8'h19;
+
+  // Cases, read from the project's root
+  localparam string CASE_ROOT = "tests/cases/";
 
   // Commands replayed after rst_n: one configuration item and eight table words at least
   localparam int REPLAY_MIN = 9;
@@ -248,6 +254,17 @@ module rast_tb;
   longint       crst_cycle     = 0;
   bit           replay_armed   = 0;
   longint       rrst_cycle     = 0;
+  longint       case_start     = 0;
+  int           loads_before   = 0;
+  int           stores_before  = 0;
+
+  // Recorded edges of clk, numbered by cycle at the edge
+  longint       accept_edge    = -1;
+  longint       take_edge      = -1;
+  longint       takes          = 0;
+  longint       crst_edge      = -1;
+  longint       rrst_edge      = -1;
+  longint       reg_edge       = 0;
 
   function automatic string reg_name(input logic [11:0] addr);
     case (addr)
@@ -289,6 +306,28 @@ module rast_tb;
     return lfsr;
   endfunction
 
+  function automatic bit on_reg_edge(input longint at);
+    return ((at - reg_edge) & 1) == 0;
+  endfunction
+
+  function automatic longint edge_of(input logic [1:0] source);
+    case (source)
+      2'd0:    return accept_edge;
+      2'd1:    return take_edge;
+      2'd2:    return crst_edge;
+      default: return rrst_edge;
+    endcase
+  endfunction
+
+  function automatic string edge_name(input logic [1:0] source);
+    case (source)
+      2'd0:    return "link word accepted";
+      2'd1:    return "write taken";
+      2'd2:    return "rst_n first sampled low";
+      default: return "reg_rst_n first sampled high";
+    endcase
+  endfunction
+
   task automatic fail(input string message);
     if (ended)
       return;
@@ -303,7 +342,8 @@ module rast_tb;
     ended = 1;
     total = errors + l2.errors;
     $display("bench: %s, %0d clk cycles, %0d link words, %0d loads, %0d write-backs, %0d error responses, %0d errors",
-             test, cycle, accepted, l2.loads, l2.stores, l2.error_beats + l2.error_bresps, total);
+             test, cycle, accepted, loads_before + l2.loads, stores_before + l2.stores,
+             l2.error_beats + l2.error_bresps, total);
     if (total == 0)
       $display("BENCH PASS");
     else
@@ -325,6 +365,7 @@ module rast_tb;
     core_high = rst_n ? core_high + 1 : 0;
 
     if (pt_valid && pt_ready && rst_n) begin
+      accept_edge = cycle;
       accepted <= accepted + 1;
       if (first_accept < 0) begin
         first_accept    <= cycle;
@@ -349,7 +390,7 @@ module rast_tb;
       $display("ERROR too many errors, run stopped");
       end_run();
     end
-    if (!ended && cycle > watchdog) begin
+    if (!ended && cycle - case_start > watchdog) begin
       fail($sformatf("watchdog: run exceeded %0d cycles", watchdog));
       end_run();
     end
@@ -365,6 +406,7 @@ module rast_tb;
   bit          reg_live    = 0;
 
   always @(posedge reg_clk) begin
+    reg_edge = cycle;
     reg_cycle <= reg_cycle + 1;
     reg_low = reg_rst_n ? 0 : reg_low + 1;
 
@@ -468,6 +510,10 @@ module rast_tb;
       if (r_taken) begin
         r_value = s_axil_rdata;
         r_resp  = s_axil_rresp;
+      end
+      if (aw_taken) begin
+        take_edge = cycle;
+        takes++;
       end
       #(drive_ns);
       if (aw_taken) begin
@@ -639,10 +685,13 @@ module rast_tb;
     data = op[127:0];
 
     case (code)
+      // arg[23] asks for the word to be taken at the first edge offered,
+      // which must be a reg_clk edge if arg[22] is set and not one if clear
       OP_POINT: begin
-        repeat (int'(arg)) tick();
+        repeat (int'(arg[15:0])) tick();
         pt_data  = data;
         pt_valid = 1;
+        start    = cycle;
         forever begin
           @(posedge clk);
           if (pt_ready && rst_n)
@@ -651,6 +700,12 @@ module rast_tb;
         end
         #(drive_ns);
         pt_valid = 0;
+        if (arg[23] && accept_edge != start)
+          fail($sformatf("link word taken at edge %0d, %0d edges after it was offered", accept_edge,
+                         accept_edge - start));
+        else if (arg[23] && on_reg_edge(accept_edge) != arg[22])
+          fail($sformatf("link word taken at edge %0d, expected %s reg_clk edge", accept_edge,
+                         arg[22] ? "a" : "no"));
       end
 
       OP_WRITE: begin
@@ -740,6 +795,7 @@ module rast_tb;
         $display("bench: rst_n asserted at cycle %0d", cycle);
         rst_n      = 0;
         crst_cycle = cycle;
+        crst_edge  = cycle;
       end
 
       OP_CRST_RELEASE: begin
@@ -766,6 +822,7 @@ module rast_tb;
           #(drive_ns);
         end while (reg_cycle - rrst_cycle < longint'(data[15:0]));
         reg_rst_n = 1;
+        rrst_edge = cycle + 1;
       end
 
       OP_L2_CONFIG: begin
@@ -825,6 +882,59 @@ module rast_tb;
         #(drive_ns);
       end
 
+      OP_ALIGN:
+        while (on_reg_edge(cycle - 1) != arg[0])
+          tick();
+
+      // Distance from one recorded edge (arg[1:0]) to another (arg[3:2])
+      OP_SPAN: begin
+        if (edge_of(arg[1:0]) < 0 || edge_of(arg[3:2]) < 0)
+          fail($sformatf("span from %s to %s: an edge is not recorded", edge_name(arg[1:0]),
+                         edge_name(arg[3:2])));
+        else if (edge_of(arg[3:2]) - edge_of(arg[1:0]) != longint'(signed'(data[31:0])))
+          fail($sformatf("%s %0d edges after %s, the case expects %0d", edge_name(arg[3:2]),
+                         edge_of(arg[3:2]) - edge_of(arg[1:0]), edge_name(arg[1:0]), signed'(data[31:0])));
+      end
+
+      // irq after each edge: arg[3] until data[15:0] edges after the recorded
+      // edge arg[1:0], arg[4] after that edge. With arg[2] the edge is the
+      // take of a write posted before this operation.
+      OP_IRQ_AT: begin
+        longint target;
+        longint seen;
+        bit     known;
+        seen  = takes;
+        start = cycle;
+        forever begin
+          known  = !(arg[2] && takes == seen);
+          target = edge_of(arg[1:0]) + longint'(data[15:0]);
+          if (known && cycle - 1 >= target) begin
+            fail($sformatf("irq check at %0d edges after %s comes too late", data[15:0], edge_name(arg[1:0])));
+            break;
+          end
+          tick();
+          known  = !(arg[2] && takes == seen);
+          target = edge_of(arg[1:0]) + longint'(data[15:0]);
+          if (!known || cycle - 1 < target) begin
+            if (irq !== arg[3]) begin
+              fail($sformatf("irq is %b at edge %0d, %0d edges after %s, expected %b until %0d edges after it",
+                             irq, cycle - 1, cycle - 1 - edge_of(arg[1:0]), edge_name(arg[1:0]), arg[3],
+                             data[15:0]));
+              break;
+            end
+          end else begin
+            if (irq !== arg[4])
+              fail($sformatf("irq is %b at edge %0d, %0d edges after %s, expected %b", irq, cycle - 1,
+                             data[15:0], edge_name(arg[1:0]), arg[4]));
+            break;
+          end
+          if (cycle - start > 2000) begin
+            fail("irq check: the write was not taken");
+            break;
+          end
+        end
+      end
+
       OP_IRQ_ALLOW:
         if (arg[0])
           irq_allowed = 1;
@@ -844,18 +954,53 @@ module rast_tb;
   // Run
   // ========================================================================
 
-  initial begin : main
+  // L2 behaviour of a case that sets none
+  task automatic l2_defaults();
+    l2.rd_lat      = 24;
+    l2.rd_extra    = 0;
+    l2.ar_stall    = 0;
+    l2.r_gap       = 0;
+    l2.aw_stall    = 0;
+    l2.w_stall     = 0;
+    l2.b_lat       = 12;
+    l2.b_extra     = 0;
+    l2.reorder     = 0;
+    l2.interleave  = 0;
+    l2.b_reorder   = 0;
+    l2.err_beat    = 0;
+    l2.err_read    = 0;
+    l2.err_write   = 0;
+    l2.err_code    = 2'd2;
+    l2.reads_seen  = 0;
+    l2.writes_seen = 0;
+    l2.trig_kind   = 0;
+    l2.loads       = 0;
+    l2.stores      = 0;
+  endtask
+
+  task automatic run_case(input string name, input bit first);
     int count;
+    case_start = cycle;
+
+    // A later case starts from both resets, with the bench's state cleared
+    if (!first) begin
+      rst_n         = 0;
+      reg_rst_n     = 0;
+      irq_allowed   = 0;
+      irq_grace     = 4;
+      replay_armed  = 0;
+      first_accept  = -1;
+      last_accept   = -1;
+      loads_before  = loads_before + l2.loads;
+      stores_before = stores_before + l2.stores;
+      l2_defaults();
+    end
+
     for (int i = 0; i < 16; i++)
       cfg[i] = '0;
     for (int i = 0; i < MAX_OPS; i++)
       ops[i] = '0;
-    if (!$value$plusargs("test=%s", test)) begin
-      $display("ERROR no +test= given");
-      errors++;
-      end_run();
-    end
-    folder = {"tests/cases/", test};
+    folder = {CASE_ROOT, name};
     $readmemh({folder, "/cfg.hex"}, cfg);
     count = int'(cfg[10]);
     if (cfg[1] == 0 || count == 0 || count > MAX_OPS) begin
@@ -879,17 +1024,20 @@ module rast_tb;
     end
     l2.init_memory();
     $display("bench: %s, %0d operations, L2 window 0x%010h of %0d pages, clk %0.3f ns",
-             test, count, l2.mem_base, l2.mem_pages, period_ns);
+             name, count, l2.mem_base, l2.mem_pages, period_ns);
 
     // Both resets from the start, released together on an edge of reg_clk.
     // Checks wait 12 cycles, because a netlist starts from random state and
     // rst_n passes registers before it reaches the ports.
-    rst_n     = 0;
-    reg_rst_n = 0;
-    repeat (12) @(posedge clk);
-    #(drive_ns);
-    checks_on = 1;
-    repeat (8) tick();
+    if (first) begin
+      rst_n     = 0;
+      reg_rst_n = 0;
+      repeat (12) @(posedge clk);
+      #(drive_ns);
+      checks_on = 1;
+      repeat (8) tick();
+    end else
+      repeat (20) tick();
     @(posedge reg_clk);
     #(drive_ns);
     rst_n     = 1;
@@ -901,8 +1049,7 @@ module rast_tb;
           fail("AXI4-Lite access still open at the end");
         if (!l2.quiet())
           fail("AXI4 transactions still open at the end");
-        end_run();
-        break;
+        return;
       end
       run_op(ops[pc]);
     end
@@ -910,6 +1057,28 @@ module rast_tb;
       fail("operation list has no end");
       end_run();
     end
+  endtask
+
+  // +test= names one case, or several separated by commas
+  initial begin : main
+    string name;
+    bit    first;
+    if (!$value$plusargs("test=%s", test)) begin
+      $display("ERROR no +test= given");
+      errors++;
+      end_run();
+    end
+    name  = "";
+    first = 1;
+    for (int i = 0; i <= test.len(); i++) begin
+      if (i == test.len() || test[i] == ",") begin
+        run_case(name, first);
+        name  = "";
+        first = 0;
+      end else
+        name = {name, string'(test[i])};
+    end
+    end_run();
   end
 
 endmodule

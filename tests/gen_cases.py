@@ -83,10 +83,19 @@ OP_IRQ_LEVEL    = 0x13
 OP_IRQ_ALLOW    = 0x14
 OP_L2_COUNT     = 0x15
 OP_CHAIN        = 0x16
+OP_ALIGN        = 0x17
+OP_SPAN         = 0x18
+OP_IRQ_AT       = 0x19
 
 READ_COMPARE, READ_SAVE, READ_DELTA, READ_RANGE, READ_SHOW = range(5)
 
 TRIGGER_NOW, TRIGGER_R_BEAT, TRIGGER_W_BEAT = range(3)
+
+# Edges the bench records, for OP_SPAN and OP_IRQ_AT
+ACCEPT, TAKE, CRST, RRST = range(4)
+
+# A point that setup drops: w is zero
+DROP_W = 0x00000000
 
 
 # ==========================================================================
@@ -170,6 +179,7 @@ class Case:
         self.unsynced = set()
         self.snapshots = []
         self.irq_allowed = False
+        self.irq_settles = False
         self.extra_status = 0
 
         # Bursts the L2 model must have seen: counts before each PERF_CLEAR,
@@ -209,11 +219,16 @@ class Case:
             self.allow_irq(True)
         flags = (1 if posted else 0) | (0 if check else 2)
         self.op(OP_WRITE, flags, (addr & 0xFFF) | (data & M32) << 32 | strb << 64 | resp << 72)
-        if not allowed:
+        if not allowed and posted:
+            self.irq_settles = True
+        elif not allowed:
             self.allow_irq(False)
 
     def wait_b(self):
         self.op(OP_WAIT_B)
+        if self.irq_settles:
+            self.irq_settles = False
+            self.allow_irq(False)
 
     def read(self, addr, expect=None, mask=M32, resp=None, posted=False):
         value, got = self.model.reg_read(addr)
@@ -270,12 +285,26 @@ class Case:
         info = setup(word, screen=(wt, ht), group=group)
         return [self.image.page(base + (ty * wt + tx) * PAGE) for tx, ty in info.get('tiles', [])]
 
-    def word(self, word, gap=0):
+    def word(self, word, gap=0, phase=None):
         m = self.model
         group = m.group if m.binned else None
         self.unsynced.update(self.pieces(word, m.core_base, m.core_width, m.core_height, group))
         m.link(word)
-        self.op(OP_POINT, gap, word)
+
+        # A dropped point can raise the interrupt with no register access
+        if m.irq:
+            self.allow_irq(True)
+        self.point_op(word, gap, phase)
+
+    def point_op(self, word, gap=0, phase=None):
+        # With a phase, the word must be taken at the first edge offered,
+        # on a reg_clk edge (1) or between two (0)
+        flags = 0 if phase is None else 1 << 23 | phase << 22
+        self.op(OP_POINT, flags | gap, word)
+
+    def discarded(self, word, gap=0, phase=None):
+        """A point that a core reset catches in setup: the model never sees it."""
+        self.point_op(word, gap, phase)
 
     def ambiguous(self, word, configs, gap=0):
         """A word whose order against a command depends on timing: its tiles leave the comparison."""
@@ -305,6 +334,15 @@ class Case:
 
     def irq_level(self, level):
         self.op(OP_IRQ_LEVEL, level)
+
+    def align(self, phase):
+        self.op(OP_ALIGN, phase)
+
+    def span(self, first, second, edges):
+        self.op(OP_SPAN, first | second << 2, edges & M32)
+
+    def irq_at(self, source, edges, before, after, posted=False):
+        self.op(OP_IRQ_AT, source | int(posted) << 2 | before << 3 | after << 4, edges)
 
     def wait_irq(self, timeout=40000):
         assert self.irq_allowed, 'waiting for an interrupt that is not enabled'
@@ -368,12 +406,13 @@ class Case:
         self.op(OP_CRST_RELEASE, 0, hold)
 
     def reg_reset_assert(self):
-        self.model.reg_reset()
+        self.model.reg_reset_assert()
         self.extra_status = 0
         self.irq_allowed = False
         self.op(OP_RRST_ASSERT)
 
     def reg_reset_release(self, hold=8):
+        self.model.reg_reset_release()
         self.op(OP_RRST_RELEASE, 0, hold)
 
     def figure(self, points):
@@ -1318,6 +1357,384 @@ def case_review():
     return case
 
 
+# ==========================================================================
+# Point-drop interrupt (IRQ_STATUS bit 2)
+# ==========================================================================
+
+POINT_DROPPED = 4
+
+
+class Timeline:
+    """Edges of clk as the bench places its operations, from an alignment on
+    a reg_clk edge (edge 0). Valid until an operation that waits on the design."""
+
+    def __init__(self, case):
+        self.case = case
+        case.align(1)
+        self.now = 0
+
+    @staticmethod
+    def reg(edge):
+        return edge % 2 == 0
+
+    @staticmethod
+    def next_reg(edge):
+        return edge + 2 - edge % 2
+
+    def point(self, word, at, kept=True):
+        # Offered after edge at - 1, taken at edge at
+        gap = at - self.now - 1
+        assert gap >= 0
+        if kept:
+            self.case.model.link(word)
+        self.case.point_op(word, gap, int(self.reg(at)))
+        self.now = at
+
+    def idle_to(self, edge):
+        assert edge >= self.now
+        if edge > self.now:
+            self.case.idle(edge - self.now)
+        self.now = edge
+
+    def take_after(self):
+        """Take edge of a write offered now."""
+        return self.next_reg(self.now) + 2
+
+    def release_after(self):
+        """First edge with reg_rst_n sampled high, for a release issued now."""
+        return self.next_reg(self.now) + 2
+
+
+def dropped_at(accept):
+    """reg_clk edge at which a drop sets POINT_DROPPED, for a point taken at accept."""
+    return Timeline.next_reg(accept + 8)
+
+
+def drop_word(case, reason='w zero'):
+    size = {'size NaN': 0x7FC00000, 'size infinite': 0xFF800000}.get(reason, f32_bits(4.0))
+    w = {'w zero': DROP_W, 'w negative': f32_bits(-2.0), 'w NaN': 0xFFC00001,
+         'w infinite': 0x7F800000, 'w denormal': 0x00000010}.get(reason, f32_bits(1.0))
+    x = case.rng.randrange(16 * 8, 16 * 120)
+    y = case.rng.randrange(16 * 8, 16 * 56)
+    return point_word_raw(x, y, size, w, case.colour())
+
+
+def drops_against_clear(case, phase, count, distance):
+    """count drops on consecutive edges from edge A, on a reg_clk edge when
+    phase is 1, and a write of 1 to bit 2 of IRQ_STATUS taken at A + distance.
+    POINT_DROPPED is set beforehand and IRQ_ENABLE bit 2 is set."""
+    line = Timeline(case)
+    first = 2 if phase else 1
+    accepts = [first + n for n in range(count)]
+    take = first + distance
+    clear = Timeline.next_reg(take)
+    for at in accepts:
+        line.point(drop_word(case), at)
+    line.idle_to(take - 3)
+    assert line.take_after() == take
+    case.write(IRQ_STATUS, POINT_DROPPED, posted=True, to_model=False, resp=OKAY)
+
+    # The bit stays set if a drop comes at the clearing edge or later
+    later = [dropped_at(at) for at in accepts if dropped_at(at) >= clear]
+    if not later:
+        case.irq_at(TAKE, clear + 2 - take, 1, 0, posted=True)
+    elif later[0] == clear:
+        case.irq_at(TAKE, clear + 6 - take, 1, 1, posted=True)
+    else:
+        case.irq_at(TAKE, clear + 2 - take, 1, 0, posted=True)
+        case.irq_at(TAKE, later[0] + 2 - take, 0, 1)
+    case.wait_b()
+    case.span(ACCEPT, TAKE, take - accepts[-1])
+    case.model.irq_status &= ~POINT_DROPPED
+    if later:
+        case.model.irq_status |= POINT_DROPPED
+    case.idle(4)
+    case.read(IRQ_STATUS)
+
+
+def case_drop_events():
+    base = 0x05_5000_0000
+    case = Case('drop_events', 201, [(base, 4, 2)], origin=base - 2 * PAGE)
+    case.l2(rd_lat=20, b_lat=10)
+    case.read(IRQ_STATUS, 0)
+    case.read(IRQ_ENABLE, 0)
+    case.program(base, 4, 2, irq_enable=0)
+    case.write(PERF_CLEAR, 1)
+    one = f32_bits(1.0)
+
+    # Points that setup keeps set nothing: rendered, culled and off screen
+    case.point(20.5, 20.5, 8.0)
+    empty = [word for word in (point_word_raw(16 * 70 + fx, 16 * 21 + 15 - fx, one, one, case.colour())
+                               for fx in range(16)) if setup(word)['box_empty']]
+    case.word(empty[0])
+    case.point(-40.0, 20.0, 8.0)
+    case.point(300.0, 20.0, 4.0)
+    case.marker(0, 0, 0, 0, no_next=True)
+    case.point(100.5, 40.5, 6.0)
+    case.flush_sync()
+    case.read(IRQ_STATUS, 0)
+    case.check_counters(['POINTS_IN', 'POINTS_DROPPED', 'POINTS_CULLED'])
+
+    # Every drop rule sets the bit, which only a 1 in bit 2 clears
+    for reason in ('w zero', 'w negative', 'w NaN', 'w infinite', 'w denormal', 'size NaN',
+                   'size infinite'):
+        case.word(drop_word(case, reason))
+        case.idle(12)
+        case.read(IRQ_STATUS)
+        case.write(IRQ_STATUS, M32 & ~POINT_DROPPED)
+        case.read(IRQ_STATUS)
+        case.write(IRQ_STATUS, POINT_DROPPED, strb=0x0)
+        case.read(IRQ_STATUS)
+    case.check_counters(['POINTS_IN', 'POINTS_DROPPED', 'POINTS_CULLED'])
+
+    # Bits above 2 read 0 and ignore writes
+    case.word(drop_word(case))
+    case.idle(12)
+    case.write(IRQ_STATUS, 0xFFFFFFF8)
+    case.read(IRQ_STATUS, POINT_DROPPED)
+    case.write(IRQ_ENABLE, M32)
+    case.read(IRQ_ENABLE, 0x7)
+    case.write(IRQ_ENABLE, 0)
+    case.write(IRQ_STATUS, M32)
+    case.read(IRQ_STATUS, 0)
+
+    # irq rises one reg_clk cycle after the edge that sets the bit, from a
+    # drop, two drops in one reg_clk cycle, and drops on consecutive edges
+    case.write(IRQ_ENABLE, POINT_DROPPED)
+    for phase, count in ((1, 1), (0, 1), (1, 2), (0, 2), (0, 3), (1, 5)):
+        line = Timeline(case)
+        first = 2 if phase else 1
+        case.allow_irq(True)
+        for n in range(count):
+            line.point(drop_word(case), first + n)
+        case.irq_at(ACCEPT, dropped_at(first) + 2 - (first + count - 1), 0, 1)
+        case.read(IRQ_STATUS)
+        case.write(IRQ_STATUS, POINT_DROPPED)
+        case.quiet(20)
+    case.check_counters(['POINTS_IN', 'POINTS_DROPPED', 'POINTS_CULLED'])
+    case.finish()
+    return case
+
+
+def case_drop_clear():
+    base = 0x05_6000_0000
+    case = Case('drop_clear', 202, [(base, 4, 2)], origin=base - 2 * PAGE)
+    case.l2(rd_lat=20, b_lat=10)
+    case.program(base, 4, 2, irq_enable=POINT_DROPPED)
+    case.write(PERF_CLEAR, 1)
+
+    # Drops before, at and after the edge at which a write clears the bit:
+    # single drops on both phases, pairs, triples and a run of six
+    plans = ((1, 1, 6), (1, 1, 8), (1, 1, 10), (0, 1, 5), (0, 1, 7), (0, 1, 9),
+             (1, 2, 8), (1, 2, 10), (0, 2, 7), (0, 2, 9), (0, 2, 11),
+             (1, 3, 10), (0, 3, 9), (0, 3, 11), (1, 6, 12), (1, 6, 14))
+    for phase, count, distance in plans:
+        case.word(drop_word(case))
+        case.idle(14)
+        drops_against_clear(case, phase, count, distance)
+        case.write(IRQ_STATUS, POINT_DROPPED)
+        case.quiet(8)
+    case.check_counters(['POINTS_IN', 'POINTS_DROPPED'])
+    case.finish()
+    return case
+
+
+def case_drop_enable():
+    base = 0x05_7000_0000
+    case = Case('drop_enable', 203, [(base, 4, 2)], origin=base - 2 * PAGE)
+    case.l2(rd_lat=20, b_lat=10)
+    case.program(base, 4, 2, irq_enable=0)
+
+    # Set and masked: irq stays low, also with bits 0 and 1 enabled
+    case.word(drop_word(case))
+    case.idle(12)
+    case.quiet(20)
+    case.write(IRQ_ENABLE, 0x3)
+    case.quiet(20)
+    case.read(IRQ_STATUS, POINT_DROPPED)
+
+    # Enable and disable take effect two reg_clk cycles after the write is taken
+    for value, before, after in ((0x7, 0, 1), (0x3, 1, 0), (0x4, 0, 1), (0x0, 1, 0)):
+        case.allow_irq(True)
+        case.write(IRQ_ENABLE, value, posted=True)
+        case.irq_at(TAKE, 4, before, after, posted=True)
+        case.wait_b()
+        case.allow_irq(bool(after))
+        case.read(IRQ_ENABLE, value)
+
+    # A clear of bit 2 drops irq on the same timing
+    case.write(IRQ_ENABLE, 0x4, posted=True)
+    case.irq_at(TAKE, 4, 0, 1, posted=True)
+    case.wait_b()
+    case.write(IRQ_STATUS, POINT_DROPPED, posted=True)
+    case.irq_at(TAKE, 4, 1, 0, posted=True)
+    case.wait_b()
+    case.allow_irq(False)
+    case.quiet(20)
+
+    # FLUSH_DONE under enable bit 2 alone leaves irq low, then bit 0 takes it
+    case.write(FLUSH, 1)
+    case.poll(IRQ_STATUS, 1, 1)
+    case.quiet(30)
+    case.read(IRQ_STATUS, 1)
+    case.allow_irq(True)
+    case.write(IRQ_ENABLE, 0x5, posted=True)
+    case.irq_at(TAKE, 4, 0, 1, posted=True)
+    case.wait_b()
+
+    # A drop behind FLUSH_DONE keeps irq high when bit 0 is cleared
+    case.word(drop_word(case))
+    case.idle(12)
+    case.write(IRQ_STATUS, 1, posted=True)
+    case.irq_at(TAKE, 8, 1, 1, posted=True)
+    case.wait_b()
+    case.read(IRQ_STATUS, POINT_DROPPED)
+    case.write(IRQ_STATUS, POINT_DROPPED, posted=True)
+    case.irq_at(TAKE, 4, 1, 0, posted=True)
+    case.wait_b()
+    case.allow_irq(False)
+
+    # Byte strobes select the enable bits, and bit 2 reads back
+    case.write(IRQ_ENABLE, M32, strb=0x2)
+    case.read(IRQ_ENABLE, 0x5)
+    case.write(IRQ_ENABLE, 0x2, strb=0x1)
+    case.read(IRQ_ENABLE, 0x2)
+    case.finish()
+    return case
+
+
+def case_drop_core_reset():
+    base = 0x05_8000_0000
+    case = Case('drop_core_reset', 204, [(base, 8, 2)], origin=base - 2 * PAGE, watchdog=150000)
+    rng = case.rng
+    case.l2(rd_lat=150, b_lat=40)
+    case.program(base, 8, 2, irq_enable=POINT_DROPPED)
+
+    def traffic():
+        for tx, ty in ((0, 0), (5, 0), (2, 1), (7, 1), (4, 0), (1, 1)):
+            case.point(32 * tx + rng.uniform(8, 24), 32 * ty + rng.uniform(8, 24), 6.0)
+        case.idle(6)
+
+    # Drops taken from 7 edges before the reset on are still in setup and lost
+    for phase in (1, 0):
+        traffic()
+        line = Timeline(case)
+        first = 2 if phase else 1
+        for n in range(7):
+            line.point(drop_word(case), first + n, kept=False)
+        case.core_reset_assert()
+        case.span(ACCEPT, CRST, 1)
+        case.quiet(30)
+        case.read(IRQ_STATUS, 0)
+        case.write(FALLOFF + 4 * phase, rng.randrange(1 << 32))
+        case.read(IRQ_ENABLE, POINT_DROPPED)
+        case.core_reset_release()
+        case.read(IRQ_STATUS, posted=True)
+        case.write(IRQ_STATUS, POINT_DROPPED, posted=True)
+        case.wait_r()
+        case.wait_b()
+        case.quiet(20)
+        case.check_counters(['POINTS_IN', 'POINTS_DROPPED'])
+
+    # A drop taken 8 edges before it sets the bit, on the reg_clk edge after
+    # the reset edge, and irq rises one reg_clk cycle later
+    for phase in (1, 0):
+        traffic()
+        line = Timeline(case)
+        first = 2 if phase else 1
+        line.point(drop_word(case), first)
+        for n in range(1, 8):
+            line.point(drop_word(case), first + n, kept=False)
+        case.allow_irq(True)
+        case.core_reset_assert()
+        case.span(ACCEPT, CRST, 1)
+        reset_edge = first + 8
+        case.irq_at(CRST, dropped_at(first) + 2 - reset_edge, 0, 1)
+        case.read(IRQ_STATUS, POINT_DROPPED)
+        case.core_reset_release()
+        case.read(IRQ_STATUS, posted=True)
+        case.write(IRQ_STATUS, POINT_DROPPED, posted=True)
+        case.wait_r()
+        case.wait_b()
+        case.allow_irq(False)
+        case.idle(8)
+        case.irq_level(0)
+        case.read(IRQ_STATUS, 0)
+        case.read(IRQ_ENABLE, POINT_DROPPED)
+
+    # The core drops points as before
+    case.word(drop_word(case))
+    case.idle(12)
+    case.read(IRQ_STATUS, POINT_DROPPED)
+    case.write(IRQ_STATUS, POINT_DROPPED)
+    case.allow_irq(False)
+    case.check_counters(['POINTS_IN', 'POINTS_DROPPED'])
+    case.finish()
+    return case
+
+
+def case_drop_reg_reset():
+    case = Case('drop_reg_reset', 205, [(0, 16, 4)], origin=0, watchdog=150000)
+    rng = case.rng
+    case.l2(rd_lat=100, b_lat=40)
+    case.program(0, 16, 4, irq_enable=POINT_DROPPED)
+    case.write(PERF_CLEAR, 1)
+
+    def traffic():
+        for _ in range(6):
+            case.point(rng.uniform(8, 504), rng.uniform(8, 120), 6.0)
+
+    # Set and pending before the reset, lost with it; drops during the reset
+    # and on the edge before its end are counted but set nothing
+    case.word(drop_word(case))
+    case.idle(12)
+    case.irq_level(1)
+    traffic()
+    case.reg_reset_assert()
+    for _ in range(3):
+        case.word(drop_word(case), gap=rng.randrange(4))
+    case.idle(20)
+    line = Timeline(case)
+    line.point(drop_word(case), 1)
+    line.idle_to(6)
+    assert line.release_after() == 10
+    case.reg_reset_release()
+    case.span(ACCEPT, RRST, 9)
+    case.read(IRQ_STATUS, posted=True)
+    case.write(IRQ_ENABLE, POINT_DROPPED, posted=True)
+    case.wait_r()
+    case.wait_b()
+    case.quiet(30)
+    case.read(IRQ_STATUS, 0)
+    case.read(IRQ_ENABLE, POINT_DROPPED)
+    case.check_counters(['POINTS_IN', 'POINTS_DROPPED'])
+
+    # A drop at the first edge after the reset sets the bit as usual
+    traffic()
+    case.reg_reset_assert()
+    case.idle(20)
+    line = Timeline(case)
+    case.model.reg_reset_release()
+    line.point(drop_word(case), 2)
+    line.idle_to(6)
+    assert line.release_after() == 10
+    case.op(OP_RRST_RELEASE, 0, 8)
+    case.span(ACCEPT, RRST, 8)
+    case.read(IRQ_ENABLE, posted=True)
+    case.write(IRQ_ENABLE, POINT_DROPPED, posted=True)
+    case.wait_r()
+    case.wait_b()
+    case.idle(8)
+    case.irq_level(1)
+    case.read(IRQ_STATUS, POINT_DROPPED)
+    case.write(IRQ_STATUS, POINT_DROPPED)
+    case.idle(8)
+    case.irq_level(0)
+    case.check_counters(['POINTS_IN', 'POINTS_DROPPED'])
+    case.finish()
+    return case
+
+
 CASES = {
     'workload':   case_workload,
     'straddle':   case_straddle,
@@ -1331,6 +1748,11 @@ CASES = {
     'demand':     case_demand,
     'latency':    case_latency,
     'review':     case_review,
+    'drop_events':     case_drop_events,
+    'drop_clear':      case_drop_clear,
+    'drop_enable':     case_drop_enable,
+    'drop_core_reset': case_drop_core_reset,
+    'drop_reg_reset':  case_drop_reg_reset,
 }
 
 
@@ -1343,7 +1765,7 @@ def main():
         case = CASES[name]()
         case.write_files(os.path.join(args.out, name))
         points = sum(1 for op in case.ops if op >> 152 == OP_POINT)
-        print('%-10s %6d ops %5d link words %3d pages %d images, %d pages excluded'
+        print('%-15s %6d ops %5d link words %3d pages %d images, %d pages excluded'
               % (name, len(case.ops), points, case.mem_pages, len(case.snapshots),
                  len(case.excluded)))
 

@@ -1,9 +1,10 @@
 # ==========================================================================
 # eco.mk : point-drop interrupt ECO on the released top
 # ==========================================================================
-# Included by the project's Makefile after rast_top.mk. The released
-# sources stay as they are, and the ECO's patches are applied to a copy
-# under build/.
+# Release 1.2 was built with this ECO on release 1.1's databases, from the
+# sources of the commit tagged v1.2, where the project's Makefile included
+# this file after rast_top.mk. The patches are part of the RTL since, so
+# the file is kept for that commit and no longer included.
 include $(dir $(lastword $(MAKEFILE_LIST)))../common/common.mk
 
 ECO_NAME     ?= point_drop_irq

@@ -123,6 +123,7 @@ module rast_top (
     wire        cmd_ack;
     wire        flush_toggle;
     wire        error_toggle;
+    wire        ev_dropped;
     wire [5:0]  rd_index;
     wire [31:0] core_rd_data;
 
@@ -148,6 +149,7 @@ module rast_top (
         .s_axil_rvalid  (s_axil_rvalid),
         .s_axil_rready  (s_axil_rready),
         .irq            (irq),
+        .clk            (clk),
         .core_rst_n     (rst_core_n),
         .cmd_req        (cmd_req),
         .cmd_type       (cmd_type),
@@ -156,6 +158,7 @@ module rast_top (
         .cmd_ack        (cmd_ack),
         .flush_toggle   (flush_toggle),
         .error_toggle   (error_toggle),
+        .ev_dropped     (ev_dropped),
         .rd_index       (rd_index),
         .core_rd_data   (core_rd_data)
     );
@@ -245,7 +248,6 @@ module rast_top (
     wire [97:0] slice0_item;
     wire [7:0]  part_pt_valid;
     wire [97:0] part_pt_data;
-    wire        ev_dropped;
     wire        ev_culled;
     wire        binner_busy;
 
