@@ -65,6 +65,10 @@ set_input_delay  {*}$outside -min 0          [get_ports {tr_ready tr_done}]
 set_output_delay {*}$outside -max $half_path [get_ports st_*]
 set_output_delay {*}$outside -min 0          [get_ports st_*]
 
+# release of a configuration change, registered at the pin
+set_input_delay  {*}$outside -max $half_path [get_ports cfg_go]
+set_input_delay  {*}$outside -min 0          [get_ports cfg_go]
+
 # identity and reset
 set_input_delay  {*}$outside -max $half_path [get_ports {part_id[*] rst_n}]
 set_input_delay  {*}$outside -min 0          [get_ports {part_id[*] rst_n}]

@@ -32,6 +32,7 @@
     "files": [
       "rtl/top/rast_axi_master.v",
       "rtl/top/rast_bcast_slice.v",
+      "rtl/top/rast_cfg_barrier.v",
       "rtl/top/rast_binner.v",
       "rtl/top/rast_csa_multiply.v",
       "rtl/top/rast_link.v",

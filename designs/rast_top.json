@@ -16,6 +16,7 @@
     "rtl/part/rast_transfer.v",
     "rtl/top/rast_axi_master.v",
     "rtl/top/rast_bcast_slice.v",
+    "rtl/top/rast_cfg_barrier.v",
     "rtl/top/rast_binner.v",
     "rtl/top/rast_credit_slice.v",
     "rtl/top/rast_csa_multiply.v",

@@ -130,3 +130,9 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/drop_late_lost.patch"
 fails = "bench"
+
+# A configuration change applied in one partition before the others have
+# their write-backs answered.
+[[fault]]
+patch = "tests/faults/cfg_apply_early.patch"
+fails = "bench"

@@ -55,7 +55,7 @@ set west_of_clock [concat \
 set east_of_clock [concat \
   scan_en [bus_bits $block {scan_in\[*\]}] [bus_bits $block {scan_out\[*\]}] \
   tr_valid tr_ready tr_write [bus_bits $block {tr_addr\[*\]}] tr_done \
-  st_busy st_flush_done st_quads [bus_bits $block {st_samples\[*\]}] st_loads \
+  st_busy st_flush_done st_cfg_done cfg_go st_quads [bus_bits $block {st_samples\[*\]}] st_loads \
   [bus_bits $block {st_reblend\[*\]}] \
   ld_valid ld_last wb_valid wb_ready wb_last]
 

@@ -30,6 +30,8 @@ module rast_part #(
 
     output reg          st_busy,
     output wire         st_flush_done,
+    output wire         st_cfg_done,
+    input  wire         cfg_go,
     output wire         st_quads,
     output wire [2:0]   st_samples,
     output wire         st_loads,
@@ -57,6 +59,12 @@ module rast_part #(
     // The tied partition number is registered so that no logic path starts at the pin
     always @(posedge clk)
         part <= part_id;
+
+    // Release of a configuration change, registered at the pin
+    reg cfg_go_q;
+
+    always @(posedge clk)
+        cfg_go_q <= cfg_go;
 
     // ======================================================================
     // Point queue
@@ -296,7 +304,9 @@ module rast_part #(
         .slot_tile_b      (slot_tile_b),
         .idle             (ctrl_idle),
         .st_flush_done    (st_flush_done),
-        .busy             (ctrl_busy)
+        .busy             (ctrl_busy),
+        .cfg_done         (st_cfg_done),
+        .cfg_go           (cfg_go_q)
     );
 
     rast_transfer u_transfer (

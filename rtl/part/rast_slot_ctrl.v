@@ -40,7 +40,13 @@ module rast_slot_ctrl (
     output wire [11:0] slot_tile_b,
     output wire        idle,
     output reg         st_flush_done,
-    output wire        busy
+    output wire        busy,
+
+    // Configuration change across the partitions: cfg_done toggles once this
+    // partition's write-backs under the old configuration have their
+    // responses, and the new configuration applies when cfg_go equals it
+    output reg         cfg_done,
+    input  wire        cfg_go
 );
 
     localparam JOB_MARKER = 2'd0;
@@ -59,6 +65,7 @@ module rast_slot_ctrl (
     localparam S_NEXT     = 4'd9;
     localparam S_FL_LOADS = 4'd10;
     localparam S_FL_END   = 4'd11;
+    localparam S_CFG_WAIT = 4'd12;
 
     localparam MODE_OPS    = 2'd0;
     localparam MODE_FLUSH  = 2'd1;
@@ -158,6 +165,7 @@ module rast_slot_ctrl (
             start_back    <= 1'b0;
             start_slot    <= 1'b0;
             st_flush_done <= 1'b0;
+            cfg_done      <= 1'b0;
             base          <= 28'd0;
             width_m1      <= 6'd15;
             height_m1     <= 6'd3;
@@ -329,14 +337,25 @@ module rast_slot_ctrl (
                         slot_ready <= 2'b00;
                         dirty      <= 2'b00;
                         claimed    <= 2'b00;
-                        state      <= S_IDLE;
-                        if (mode == MODE_FLUSH)
+                        if (mode == MODE_FLUSH) begin
                             st_flush_done <= 1'b1;
-                        else begin
-                            base      <= new_config[27:0];
-                            width_m1  <= new_config[33:28];
-                            height_m1 <= new_config[39:34];
+                            state         <= S_IDLE;
+                        end else begin
+                            cfg_done <= !cfg_done;
+                            state    <= S_CFG_WAIT;
                         end
+                    end
+
+                // The new base and screen apply only once every partition has
+                // its write-backs under the old ones answered, since a tile
+                // address under the new configuration may be another
+                // partition's under the old
+                S_CFG_WAIT:
+                    if (cfg_go == cfg_done) begin
+                        base      <= new_config[27:0];
+                        width_m1  <= new_config[33:28];
+                        height_m1 <= new_config[39:34];
+                        state     <= S_IDLE;
                     end
 
                 default:

@@ -503,6 +503,19 @@ module rast_top (
     wire [7:0]  st_loads;
     wire [23:0] st_reblend;
 
+    // Release of configuration changes: no partition applies a new base and
+    // screen before every partition's write-backs under the old ones have
+    // their responses
+    wire [7:0]  st_cfg_done;
+    wire        cfg_go;
+
+    rast_cfg_barrier u_cfg_barrier (
+        .clk       (clk),
+        .rst_n     (rst_part_n),
+        .part_done (st_cfg_done),
+        .go        (cfg_go)
+    );
+
     rast_perf u_perf (
         .clk           (clk),
         .rst_n         (rst_part_n),
@@ -567,6 +580,8 @@ module rast_top (
         .tr_done       (tr_done[0]),
         .st_busy       (st_busy[0]),
         .st_flush_done (st_flush_done[0]),
+        .st_cfg_done   (st_cfg_done[0]),
+        .cfg_go        (cfg_go),
         .st_quads      (st_quads[0]),
         .st_samples    (st_samples[2:0]),
         .st_loads      (st_loads[0]),
@@ -597,6 +612,8 @@ module rast_top (
         .tr_done       (tr_done[1]),
         .st_busy       (st_busy[1]),
         .st_flush_done (st_flush_done[1]),
+        .st_cfg_done   (st_cfg_done[1]),
+        .cfg_go        (cfg_go),
         .st_quads      (st_quads[1]),
         .st_samples    (st_samples[5:3]),
         .st_loads      (st_loads[1]),
@@ -627,6 +644,8 @@ module rast_top (
         .tr_done       (tr_done[2]),
         .st_busy       (st_busy[2]),
         .st_flush_done (st_flush_done[2]),
+        .st_cfg_done   (st_cfg_done[2]),
+        .cfg_go        (cfg_go),
         .st_quads      (st_quads[2]),
         .st_samples    (st_samples[8:6]),
         .st_loads      (st_loads[2]),
@@ -657,6 +676,8 @@ module rast_top (
         .tr_done       (tr_done[3]),
         .st_busy       (st_busy[3]),
         .st_flush_done (st_flush_done[3]),
+        .st_cfg_done   (st_cfg_done[3]),
+        .cfg_go        (cfg_go),
         .st_quads      (st_quads[3]),
         .st_samples    (st_samples[11:9]),
         .st_loads      (st_loads[3]),
@@ -687,6 +708,8 @@ module rast_top (
         .tr_done       (tr_done[4]),
         .st_busy       (st_busy[4]),
         .st_flush_done (st_flush_done[4]),
+        .st_cfg_done   (st_cfg_done[4]),
+        .cfg_go        (cfg_go),
         .st_quads      (st_quads[4]),
         .st_samples    (st_samples[14:12]),
         .st_loads      (st_loads[4]),
@@ -717,6 +740,8 @@ module rast_top (
         .tr_done       (tr_done[5]),
         .st_busy       (st_busy[5]),
         .st_flush_done (st_flush_done[5]),
+        .st_cfg_done   (st_cfg_done[5]),
+        .cfg_go        (cfg_go),
         .st_quads      (st_quads[5]),
         .st_samples    (st_samples[17:15]),
         .st_loads      (st_loads[5]),
@@ -747,6 +772,8 @@ module rast_top (
         .tr_done       (tr_done[6]),
         .st_busy       (st_busy[6]),
         .st_flush_done (st_flush_done[6]),
+        .st_cfg_done   (st_cfg_done[6]),
+        .cfg_go        (cfg_go),
         .st_quads      (st_quads[6]),
         .st_samples    (st_samples[20:18]),
         .st_loads      (st_loads[6]),
@@ -777,6 +804,8 @@ module rast_top (
         .tr_done       (tr_done[7]),
         .st_busy       (st_busy[7]),
         .st_flush_done (st_flush_done[7]),
+        .st_cfg_done   (st_cfg_done[7]),
+        .cfg_go        (cfg_go),
         .st_quads      (st_quads[7]),
         .st_samples    (st_samples[23:21]),
         .st_loads      (st_loads[7]),

@@ -41,6 +41,7 @@ SLICE_FILES = [
     "rtl/top/rast_bcast_slice.v",
     "rtl/top/rast_credit_slice.v",
     "rtl/top/rast_perf.v",
+    "rtl/top/rast_cfg_barrier.v",
     "scripts/formal/top_slice.v",
 ]
 

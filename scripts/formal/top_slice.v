@@ -26,6 +26,7 @@ module rast_top_slice (
     output wire [97:0]  part_pt_data,
     input  wire [7:1]   other_busy,
     input  wire [7:1]   other_flush_done,
+    input  wire [7:1]   other_cfg_done,
     input  wire [7:1]   other_quads,
     input  wire [23:3]  other_samples,
     input  wire [7:1]   other_loads,
@@ -141,6 +142,8 @@ module rast_top_slice (
     // Partition 0
     wire       st_busy;
     wire       st_flush_done;
+    wire       st_cfg_done;
+    wire       cfg_go;
     wire       st_quads;
     wire [2:0] st_samples;
     wire       st_loads;
@@ -167,6 +170,8 @@ module rast_top_slice (
         .tr_done       (tr_done),
         .st_busy       (st_busy),
         .st_flush_done (st_flush_done),
+        .st_cfg_done   (st_cfg_done),
+        .cfg_go        (cfg_go),
         .st_quads      (st_quads),
         .st_samples    (st_samples),
         .st_loads      (st_loads),
@@ -174,6 +179,14 @@ module rast_top_slice (
         .scan_en       (1'b0),
         .scan_in       (8'd0),
         .scan_out      ()
+    );
+
+    // Release of configuration changes
+    rast_cfg_barrier u_cfg_barrier (
+        .clk       (clk),
+        .rst_n     (rst_part_n),
+        .part_done ({other_cfg_done, st_cfg_done}),
+        .go        (cfg_go)
     );
 
     // Counters and status
