@@ -53,15 +53,15 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_part0",
     "plusargs": [
-      "+test=commands",
-      "+test=core_reset",
+      "+test=commands,config_alias",
+      "+test=core_reset,drop_core_reset",
       "+test=demand",
       "+test=edges",
       "+test=latency",
-      "+test=phases",
-      "+test=reg_reset",
-      "+test=review",
-      "+test=setup",
+      "+test=phases,drop_enable,drop_clear",
+      "+test=reg_reset,drop_reg_reset",
+      "+test=review,config_overlap",
+      "+test=setup,drop_events",
       "+test=straddle",
       "+test=uncovered",
       "+test=workload"

@@ -69,14 +69,14 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=commands",
+      "+test=commands,config_alias",
       "+test=core_reset,drop_core_reset",
       "+test=demand",
       "+test=edges",
       "+test=latency",
       "+test=phases,drop_enable,drop_clear",
       "+test=reg_reset,drop_reg_reset",
-      "+test=review",
+      "+test=review,config_overlap",
       "+test=setup,drop_events",
       "+test=straddle",
       "+test=uncovered",

@@ -124,13 +124,19 @@ errors or at its watchdog.
                    until READY. ``m_axi_rready`` and ``m_axi_bready`` high
                    whenever a beat or response is offered. Bursts of 128
                    beats of 32 bytes, INCR, 4 KB aligned, with the owning
-                   partition as ID. At most one read and one write open per
-                   ID. No access outside the frame buffers, so guard pages
-                   are never read or written. No read of a tile whose
-                   write-back awaits its response, and no write-back of a
-                   tile while a load of it is open, since two slots would
-                   then hold it. WSTRB all ones, WLAST on the 128th beat and
-                   only there.
+                   partition as ID. Where the frame buffers of a run
+                   overlap, the owner under any of them is accepted. At
+                   most one read and one write open per ID. No access
+                   outside the frame buffers, so guard pages are never read
+                   or written. No read of a tile whose write-back awaits its
+                   response, no write-back of a tile while a load of it is
+                   open, since two slots would then hold it, and never two
+                   writes of one tile open at once. A write-back carries
+                   the tile as its own ID last loaded it, so a load of that
+                   tile by another ID in between fails at the write
+                   address, because it read the tile while a write-back of
+                   it was still to come. WSTRB all ones, WLAST on the 128th
+                   beat and only there.
    AXI4-Lite       No ready or valid output from the second edge of
                    ``reg_rst_n``. ``s_axil_awready`` equal to
                    ``s_axil_wready``. Responses held until taken, never
@@ -680,3 +686,39 @@ one deliberate fault in them, ``tests/faults/eco_drop_late_lost.patch``
 pulse), which the bench catches in ``test=core_reset,drop_core_reset``;
 the six deliberate faults of the released review findings are caught as
 well (7 of 7).
+
+11. Configuration changes between partitions
+============================================
+
+A configuration change can give a tile address to another partition, which
+must not load it before the old owner's write-back of it has its response
+(interface document, sections 4.3, 5 and 9). Two cases drive this against a
+slow write channel, whose ``m_axi_wready`` is high in about one cycle in
+five and whose responses come 100 to 200 cycles after the last beat. Their
+frame buffers overlap, so the AXI4 checks of section 2 see a tile read while
+another partition still holds it, and the images show the lost blends.
+
+.. table:: Configuration change cases
+
+   ==================  ==============================================================
+   Case                What it drives and checks
+   ==================  ==============================================================
+   ``config_alias``    Base 0x40000 with 16x4 tiles and twelve small points at full
+                       rate into tiles (4, 0) and (8, 0) of partition 0. ``SCREEN``
+                       then sets 4x4 tiles at the same base, taken about 554 edges
+                       into the case, and twelve points follow into tiles (0, 1) of
+                       partition 4 and (0, 2) of partition 0, at the same addresses.
+   ``config_overlap``  Two dirty tiles in every partition and three diameter-32
+                       points on tile corners. ``FB_BASE_LO`` then moves up one
+                       page, so that each new tile lies where the next partition's
+                       old tile was, and the same points follow. Then a 4x4 screen
+                       at base 0 leaves dirty tiles in partitions 4 to 7 when
+                       ``reg_rst_n`` alone replays base 0 and 16x4 tiles, and points
+                       follow into the tiles of partitions 0 to 3 at the same
+                       addresses.
+   ==================  ==============================================================
+
+``config_alias`` runs after ``commands``, and ``config_overlap`` after
+``review``, in the benches of both levels. Both fail with the deliberate
+fault ``cfg_apply_early``, in which a partition applies a change without
+waiting for the others.

@@ -170,6 +170,18 @@ module rast_tb_l2 (
     return (tx & 3) + 4 * (ty & 1);
   endfunction
 
+  // Frame buffers may overlap with other widths or bases, so an address is a
+  // tile of every partition that owns it under one of them
+  function automatic bit owned_by(input logic [39:0] addr, input logic [3:0] id);
+    logic [27:0] page;
+    page = addr[39:12];
+    for (int f = 0; f < frame_count; f++)
+      if (page >= frame_page[f] && page < frame_page[f] + 28'(frame_wt[f] * frame_ht[f])
+          && owner_of(f, addr) == int'(id))
+        return 1;
+    return 0;
+  endfunction
+
   function automatic string where(input logic [39:0] addr, input int word);
     int f;
     int tile;
@@ -276,6 +288,11 @@ module rast_tb_l2 (
   int           r_burst  = -1;
   int           b_slot   = -1;
   longint       order    = 0;
+
+  // Latest load of each tile, and of each tile by each ID
+  logic [3:0]   tile_reader [logic [27:0]];
+  longint       tile_read   [logic [27:0]];
+  longint       id_read     [logic [31:0]];
 
   initial
     for (int s = 0; s < SLOTS; s++) begin
@@ -437,6 +454,9 @@ module rast_tb_l2 (
       end
       rd_open = '0;
       wr_open = '0;
+      tile_reader.delete();
+      tile_read.delete();
+      id_read.delete();
       r_slot  = -1;
       r_burst = -1;
       b_slot  = -1;
@@ -456,13 +476,16 @@ module rast_tb_l2 (
         f = frame_of(araddr);
         if (f < 0)
           fail($sformatf("AR id %0d reads 0x%010h, outside every frame buffer", arid, araddr));
-        else if (owner_of(f, araddr) != int'(arid))
+        else if (!owned_by(araddr, arid))
           fail($sformatf("AR id %0d reads 0x%010h, a tile of partition %0d", arid, araddr, owner_of(f, araddr)));
         if (rd_open[arid])
           fail($sformatf("AR id %0d with a read of that id still open", arid));
         for (int k = 0; k < SLOTS; k++)
           if (wr_busy[k] && wr_addr[k][39:12] == araddr[39:12])
             fail($sformatf("AR id %0d reads 0x%010h while its write-back awaits the response", arid, araddr));
+        tile_reader[araddr[39:12]]     = arid;
+        tile_read[araddr[39:12]]       = cycle;
+        id_read[{arid, araddr[39:12]}] = cycle;
         s = free_slot(0);
         if (s < 0)
           fail("more than 16 reads open");
@@ -504,7 +527,7 @@ module rast_tb_l2 (
         f = frame_of(awaddr);
         if (f < 0)
           fail($sformatf("AW id %0d writes 0x%010h, outside every frame buffer", awid, awaddr));
-        else if (owner_of(f, awaddr) != int'(awid))
+        else if (!owned_by(awaddr, awid))
           fail($sformatf("AW id %0d writes 0x%010h, a tile of partition %0d", awid, awaddr, owner_of(f, awaddr)));
         if (wr_open[awid])
           fail($sformatf("AW id %0d with a write of that id still open", awid));
@@ -512,6 +535,18 @@ module rast_tb_l2 (
           if (rd_busy[k] && rd_addr[k][39:12] == awaddr[39:12])
             fail($sformatf("AW id %0d writes 0x%010h back while a load of it is open, so two slots hold it",
                            awid, awaddr));
+        for (int k = 0; k < SLOTS; k++)
+          if (wr_busy[k] && wr_addr[k][39:12] == awaddr[39:12])
+            fail($sformatf("AW id %0d writes 0x%010h while the write of id %0d to it is open",
+                           awid, awaddr, wr_id[k]));
+
+        // A write-back carries the tile as loaded by its own ID, so a load of
+        // that tile by another ID in between read it while a write-back of it
+        // was still to come
+        if (id_read.exists({awid, awaddr[39:12]}) && tile_reader[awaddr[39:12]] != awid)
+          fail($sformatf("AW id %0d writes back 0x%010h, loaded by it at cycle %0d and read by id %0d at cycle %0d",
+                         awid, awaddr, id_read[{awid, awaddr[39:12]}], tile_reader[awaddr[39:12]],
+                         tile_read[awaddr[39:12]]));
         s = free_slot(1);
         if (s < 0)
           fail("more than 16 writes open");

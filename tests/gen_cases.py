@@ -1735,6 +1735,94 @@ def case_drop_reg_reset():
     return case
 
 
+# ==========================================================================
+# Configuration changes between partitions
+# ==========================================================================
+
+def tile_points(case, tiles, offsets, size, jitter=0.0):
+    """A point at each offset within each tile, tile after tile, at full rate."""
+    rng = case.rng
+    for tx, ty in tiles:
+        for dx, dy in offsets:
+            case.point(32 * tx + dx + rng.uniform(-jitter, jitter),
+                       32 * ty + dy + rng.uniform(-jitter, jitter), size)
+
+
+def case_config_alias():
+    base = 0x00_0004_0000
+    case = Case('config_alias', 206, [(base, 16, 4), (base, 4, 4)], origin=base - 2 * PAGE)
+    rng = case.rng
+
+    # Idle cycles place the first points at about edge 238 of the case and
+    # the screen change at about edge 554
+    case.idle(77)
+    case.write(FB_BASE_LO, base)
+    case.write(FB_BASE_HI, 0)
+    case.write(SCREEN, 0x0003000F)
+    case.table(ramp_table(rng))
+
+    # m_axi_wready in about one cycle in five, responses 100 to 200 cycles late
+    case.l2(w_stall=205, b_lat=100, b_extra=100)
+    case.idle(1)
+    offsets = [(rng.uniform(6, 26), rng.uniform(6, 26)) for _ in range(6)]
+    tile_points(case, [(4, 0), (8, 0)], offsets, 6.0)
+
+    # Under 4x4 tiles, tile (0, 1) of partition 4 lies where tile (4, 0) of
+    # partition 0 did, and tile (0, 2) where tile (8, 0) did. Partition 0
+    # writes both back through the slow write channel while partition 4 has
+    # nothing to write.
+    case.idle(301)
+    case.write(SCREEN, 0x00030003)
+    tile_points(case, [(0, 1), (0, 2)], offsets, 6.0, jitter=1.0)
+    case.write(IRQ_ENABLE, 1)
+    case.finish()
+    return case
+
+
+def case_config_overlap():
+    old = 0x00_0005_0000
+    new = old + PAGE
+    frames = [(0, 16, 4), (0, 4, 4), (old, 16, 4), (new, 16, 4)]
+    case = Case('config_overlap', 207, frames, origin=0, watchdog=150000)
+    rng = case.rng
+    case.program(old, 16, 4, table=ramp_table(rng))
+    case.l2(w_stall=205, b_lat=100, b_extra=100)
+
+    # Every partition holds two dirty tiles of the old buffer, and large
+    # points leave corners of four tiles dirty in four partitions
+    offsets = [(rng.uniform(6, 26), rng.uniform(6, 26)) for _ in range(3)]
+    tile_points(case, [(tx, ty) for ty in range(2) for tx in range(1, 9)], offsets, 6.0)
+    for x, y in ((64.0, 32.0), (160.0, 32.0), (224.0, 32.0)):
+        case.point(x + rng.uniform(-2, 2), y + rng.uniform(-2, 2), 32.0)
+
+    # One page up, tile (tx, ty) of the new buffer lies where tile (tx + 1, ty)
+    # of the old one did, which the next partition owns
+    case.write(FB_BASE_LO, new)
+    tile_points(case, [(tx, ty) for ty in range(2) for tx in range(8)], offsets, 6.0, jitter=1.0)
+    for x, y in ((32.0, 32.0), (128.0, 32.0), (192.0, 32.0)):
+        case.point(x + rng.uniform(-2, 2), y + rng.uniform(-2, 2), 32.0)
+    case.flush_sync()
+    case.check_counters()
+    case.compare()
+
+    # A 4x4 screen at base 0 leaves tiles dirty when reg_rst_n replays base 0
+    # with 16x4 tiles. Tiles (0, 1), (1, 1), (2, 1), (3, 1), (0, 3) and
+    # (1, 3) of partitions 4 to 7 lie where tiles (4, 0), (5, 0), (6, 0),
+    # (7, 0), (12, 0) and (13, 0) of partitions 0 to 3 will.
+    case.program(0, 4, 4, table=ramp_table(rng))
+    tiles = [(0, 1), (1, 1), (2, 1), (3, 1), (0, 3), (1, 3)]
+    tile_points(case, tiles, offsets, 6.0)
+    case.reg_reset_assert()
+    case.reg_reset_release()
+
+    # The write waits until the core has taken the replay, so the points
+    # follow it in the stream
+    case.write(IRQ_ENABLE, 1)
+    tile_points(case, [(4 * ty + tx, 0) for tx, ty in tiles], offsets, 6.0, jitter=1.0)
+    case.finish()
+    return case
+
+
 CASES = {
     'workload':   case_workload,
     'straddle':   case_straddle,
@@ -1753,6 +1841,8 @@ CASES = {
     'drop_enable':     case_drop_enable,
     'drop_core_reset': case_drop_core_reset,
     'drop_reg_reset':  case_drop_reg_reset,
+    'config_alias':    case_config_alias,
+    'config_overlap':  case_config_overlap,
 }
 
 
