@@ -279,7 +279,8 @@ A frame is rendered as follows.
 4. Clear ``IRQ_STATUS`` bit 0.
 
 Every write of ``FB_BASE_LO``, ``FB_BASE_HI`` or ``SCREEN`` writes back the
-resident tiles to the old frame buffer before the new value applies. Both
+resident tiles to the old frame buffer before the new value applies in any
+partition, so the new buffer may overlap the old one. Both
 halves of the base must therefore be written before the first point of the
 new buffer, and a point sent between the two writes is rendered into the
 buffer that the mixed halves name.

@@ -287,6 +287,13 @@ unbinned mode. After a flush, once all eight partitions have done so,
 ``IRQ_STATUS.FLUSH_DONE`` is set. A configuration change raises no interrupt.
 The new base and screen apply to every point behind the command.
 
+A partition applies a configuration change only once all eight partitions
+have their write responses for it, because a tile address under the new
+base and screen can belong to another partition under the old ones. The new
+frame buffer may therefore overlap the old one. Points behind the change
+enter the partitions' queues meanwhile, and the binner waits only for
+credits.
+
 5. AXI4 master
 ==============
 
@@ -588,6 +595,9 @@ since the last clear. ``LAT_FIRST`` stops at 65,535 and ``LAT_REBLEND`` at
    ``tr_done``             in     one-cycle write response for this partition
    ``st_busy``             out    items queued, blends in flight or bursts open
    ``st_flush_done``       out    one-cycle pulse: flush finished here
+   ``st_cfg_done``         out    toggles when a configuration change has
+                                  its write responses here
+   ``cfg_go``              in     configuration changes released by the top
    ``st_quads``            out    one-cycle pulse per quad blended
    ``st_samples[2:0]``     out    samples written this cycle
    ``st_loads``            out    one-cycle pulse per completed load
@@ -601,6 +611,9 @@ The top starts with 16 credits for each partition, spends one for each item it
 sends, and regains one for each cycle with ``pt_ready`` high. Load beats are
 never refused. The partition issues write-back beats only after its write
 request was taken, and the top takes them in the order of the write requests.
+The top toggles ``cfg_go`` once every partition's ``st_cfg_done`` differs
+from it, and a partition applies its waiting configuration change when
+``cfg_go`` equals its ``st_cfg_done``. Both are 0 after ``rst_n``.
 
 7.1 Queue items
 ---------------
@@ -693,7 +706,11 @@ order is free, either outcome is correct and a test must accept both.
                                            point mixes the two.
    Configuration change and points         Points ahead render into their tiles, which are written
                                            back to the addresses that they were loaded from. Points
-                                           behind use the new base and screen (section 4.3).
+                                           behind use the new base and screen (section 4.3). No tile
+                                           is read under the new base and screen before every
+                                           write-back under the old ones has its response, in every
+                                           partition, whether the change was written or replayed
+                                           after a reset.
    Flush and points in flight              The flush writes back every blend of every point ahead of
                                            it. A point behind it is rendered after the slots are
                                            invalidated, into a tile loaded again from L2.
