@@ -41,7 +41,7 @@ open at top-20.
         point changes the coverage of most of it. A               configuration changes travel as items through
         flush behind a point writes back before the               the stepper and distance stage. The table is
         point's last blend.                                       written at the lookup stage.
-   R4   Gaps between pieces and head-of-line blocking   serious   No idle cycle between points in the stepper,    cycle model, 0.421 points per cycle (run
+   R4   Gaps between pieces and head-of-line blocking   serious   Few stepper idle cycles (specification 2.2),    cycle model, 0.421 points per cycle (run
         at the shared broadcast cut throughput below              credits that count the broadcast slices,        record); bench ``test=workload``, 422
         0.35 points per cycle.                                    empty pieces cost nothing, the first marker     points per 1,000 cycles (top-20)
                                                                   loads two groups. Cycle model must reach 0.37.

@@ -34,9 +34,9 @@ the pins. The two clocks are timed together as one family and no crossing
 between them uses a synchronizer. Both clocks run at all times, resets
 included, because every reset is synchronous. A reset must be held for at
 least 8 cycles of its own clock. After power-up each reset must have been
-asserted once before the block is used, in either order or together,
-because the point link opens only after the register domain has replayed
-its registers to a core that has left reset (section 6.3).
+asserted once before the block is used, in either order or together, and
+no word may be offered on the point link until both resets have been
+asserted and released, whatever ``pt_ready`` shows.
 
 No port takes a transfer at a rising edge at which its domain's reset is
 sampled low, even where a ready output is still high at that edge. The
@@ -59,8 +59,9 @@ is counted as the first.
                                            which ``reg_rst_n`` is sampled high, for a read
                                            that is already offered
    ``s_axil_awready``, ``s_axil_wready``   only once the replay that follows the end of
-                                           either reset has been taken by the core
-                                           (section 6.3)
+                                           either reset has been taken by the core,
+                                           except for a write that counts as written
+                                           during the core reset (section 6.3)
    ======================================  =================================================
 
 2. Point link
@@ -70,11 +71,12 @@ The point link carries one 128-bit word per transfer, with a valid and ready
 handshake on ``clk``. A word is accepted on a rising edge of ``clk`` at which
 ``pt_valid``, ``pt_ready`` and ``rst_n`` are all high. ``pt_ready`` is a
 register output. It is low while ``rst_n`` is asserted and until the
-register replay after the reset has been taken (section 6.3), while the
-stream behind the link is stalled, and in a cycle in which the core inserts
-a command into the stream. The block reads ``pt_data`` only at an accepting
-edge, so ``pt_valid`` and ``pt_data`` may change freely while ``pt_ready``
-is low.
+replay that follows it has been taken (section 6.3), while the stream
+behind the link is stalled, and in a cycle in which the core inserts a
+command into the stream. After power-up it must not be relied on until
+both resets have been asserted and released (section 1). The block reads
+``pt_data`` only at an accepting edge, so ``pt_valid`` and ``pt_data`` may
+change freely while ``pt_ready`` is low.
 
 The word is either a point or a group marker. The table below gives the
 fields of a point.
@@ -216,7 +218,7 @@ a frame buffer must not cross the top of the address space. Within a tile,
 quad (qx, qy) holds pixels 2qx, 2qx + 1 and 2qy, 2qy + 1, and quad position
 b is ``(px mod 2) + 2 (py mod 2)``. The tile is stored as 128 beats of 32
 bytes. Beat k lies at offset 32k and holds quads n = 2k and n = 2k + 1,
-where n = 16 qy + qx.
+where n = 16 qy + qx. The bytes of a beat are given below.
 
 .. table:: Bytes of beat k
 
@@ -225,22 +227,26 @@ where n = 16 qy + qx.
    ===========  ==============================
    0 to 3       position 0 of quad 2k
    4 to 7       position 0 of quad 2k + 1
-   8 to 15      position 1 of quads 2k, 2k + 1
-   16 to 23     position 2 of quads 2k, 2k + 1
-   24 to 31     position 3 of quads 2k, 2k + 1
+   8 to 11      position 1 of quad 2k
+   12 to 15     position 1 of quad 2k + 1
+   16 to 19     position 2 of quad 2k
+   20 to 23     position 2 of quad 2k + 1
+   24 to 27     position 3 of quad 2k
+   28 to 31     position 3 of quad 2k + 1
    ===========  ==============================
 
 4. Tile residency
 =================
 
 Each partition holds two tiles, in slots A and B, each with its L2 address, a
-valid flag and a dirty flag. A tile is loaded with one read burst and written
-back with one write burst. A write-back always writes the whole tile and uses
-the address that the tile was loaded from. No tile is loaded while the other
-slot holds it. No tile is read from L2 while a write-back of it is waiting to
-be issued or awaiting its response. A slot is written back, evicted or given
-a new tile only after every earlier blend into it has been written and its own
-load, if one is open, has completed.
+valid flag and a dirty flag. A slot becomes dirty when a sample is written
+into it. A tile is loaded with one read burst and written back with one write
+burst. A write-back always writes the whole tile and uses the address that
+the tile was loaded from. No tile is loaded while the other slot holds it. No
+tile is read from L2 while a write-back of it is waiting to be issued or
+awaiting its response. A slot is written back, evicted or given a new tile
+only after every earlier blend into it has been written and its own load, if
+one is open, has completed.
 
 4.1 Unbinned mode
 -----------------
@@ -249,7 +255,8 @@ After a reset, a flush or a configuration change the binner sends each piece
 to its owner, and the partition loads tiles on demand. A piece for a tile that
 no slot holds waits while the partition evicts a slot (an invalid slot first,
 else the one rendered least recently), writes it back if dirty, and loads the
-tile.
+tile. A slot is rendered when a piece is stepped in it, whether or not the
+piece covers a sample, and when a marker makes it the rendering slot.
 
 4.2 Binned mode
 ---------------
@@ -339,16 +346,17 @@ L2 port is required to terminate the master's open transactions.
    ======================  =====  ============================================
 
 Each partition has at most one read and one write outstanding, so at most
-eight of each are open, and bit 3 of every ID is 0. Read and write requests
-of different partitions are granted in turn, each channel by its own
-round-robin. Read beats of different IDs may interleave, and the beats of
-one burst are taken in order as beats 0 to 127 of the tile. Write responses
-may return in any order. No write beat is sent before its write address has
-been accepted, and write data follows the order of the accepted write
-addresses, one whole burst after another. ``m_axi_wvalid`` may drop between
-beats. A beat with an error response is used as it is, and a write with an
-error response counts as complete. L2 must send beats and responses only
-for transactions that are open.
+eight of each are open, and bit 3 of every ID is 0. Read and write requests of
+different partitions are granted by a round-robin of each channel, in
+increasing partition number after the last grant, wrapping from 7 to 0, and
+from the lowest after ``rst_n``. Read beats of different IDs may interleave,
+and the beats of one burst are taken in order as beats 0 to 127 of the tile.
+Write responses may return in any order. ``m_axi_wvalid`` rises only after the
+write address of its burst has been accepted, and write data follows the order
+of the accepted write addresses, one whole burst after another.
+``m_axi_wvalid`` may drop between beats. A beat with an error response is used
+as it is, and a write with an error response counts as complete. L2 must send
+beats and responses only for transactions that are open.
 
 No read of a tile is issued while a write-back of that tile is queued in its
 partition or awaiting its response, and no write-back of a tile is issued
@@ -363,16 +371,19 @@ writes of one tile are open at the same time.
 
 The port has 12-bit byte addresses and 32-bit data on ``reg_clk``. Address
 bits [1:0] are ignored, so every access reads or writes a whole 32-bit
-register. ``s_axil_awready`` and ``s_axil_wready`` are always equal. They
-rise for one cycle, one cycle after the port, with no write open, has seen
-``s_axil_awvalid`` and ``s_axil_wvalid`` both high, and the write is taken
-at the edge that ends that cycle. A master must therefore offer the address
-and the data together and hold both until they are taken. Reads are taken
-the same way through ``s_axil_arready``. The port handles one write and one
-read at a time, and the write and the read are handled independently, so a
-read is served while a write waits for the core. While ``reg_rst_n`` is
-asserted every ready and valid output is low, and an access that was open
-at its assertion gets no response.
+register. ``s_axil_awready`` and ``s_axil_wready`` are always equal. They rise
+for one cycle after the first ``reg_clk`` edge at which the port, with no
+write open, samples ``s_axil_awvalid`` and ``s_axil_wvalid`` both high, and
+the write is taken at the next edge. A master must therefore offer the address
+and the data together and hold both until they are taken. ``s_axil_arready``
+likewise rises for one cycle after the first ``reg_clk`` edge at which the
+port, with no read open, samples ``s_axil_arvalid`` high, and the read is
+taken at the next edge. The response of a read, and of a write that is not a
+command, is valid from the first ``reg_clk`` edge after the take. The port
+handles one write and one read at a time, and the write and the read are
+handled independently, so a read is served while a write waits for the core.
+While ``reg_rst_n`` is asserted every ready and valid output is low, and an
+access that was open at its assertion gets no response.
 
 ``s_axil_wstrb`` selects the bytes written in every read-write register,
 ``FALLOFF0`` to ``FALLOFF7`` included. It has no effect on the other types:
@@ -434,7 +445,8 @@ The registers are listed below. Counters are 32 bits wide, wrap, and count
    ======  ================  ====  ===========  =====================================
    0x000   ID                RO    0x52415354
    0x004   STATUS            RO    0            [0] core busy, [1] flush in progress,
-                                                [2] core in reset or replay
+                                                [2] core in reset or in the replay
+                                                that follows ``rst_n``
    0x008   IRQ_STATUS        W1C   0            [0] FLUSH_DONE, [1] AXI_ERROR,
                                                 [2] POINT_DROPPED
    0x00C   IRQ_ENABLE        RW    0            [2:0]
@@ -446,7 +458,8 @@ The registers are listed below. Counters are 32 bits wide, wrap, and count
            (0x040 to 0x05C)
    0x080   POINTS_IN         RO    0            point words accepted (not markers)
    0x084   POINTS_DROPPED    RO    0            points dropped by setup
-   0x088   POINTS_CULLED     RO    0            points with no piece
+   0x088   POINTS_CULLED     RO    0            points that the binner culls (empty
+                                                box or no tile left)
    0x08C   MARKERS           RO    0            markers accepted
    0x090   QUADS             RO    0            quads blended, all partitions
    0x094   SAMPLES           RO    0            samples written, all partitions
@@ -467,6 +480,13 @@ is. A bit of ``IRQ_STATUS`` that an event sets at the same edge at which a
 write clears it stays set. A flush write with bit 0 clear does nothing and
 answers OKAY. Bits [31:3] of ``IRQ_STATUS`` and ``IRQ_ENABLE`` read 0, and
 writes to them are ignored.
+
+``AXI_ERROR`` is set at the first ``reg_clk`` edge at least three ``clk``
+edges after the edge that takes a read beat or a write response that carries
+an error (non-zero ``m_axi_rresp`` or ``m_axi_bresp``), that is 3 or 4 ``clk``
+cycles later. An error taken one or two ``clk`` edges after another may set it
+one ``clk`` cycle later, at the first ``reg_clk`` edge at least four ``clk``
+edges after its take.
 
 ``POINT_DROPPED`` is set by every point that setup drops, which is every
 event that ``POINTS_DROPPED`` counts. Setup drops a point at the eighth
@@ -503,11 +523,14 @@ was waiting for the core when ``rst_n`` was asserted answers SLVERR if it was
 a flush, OKAY with no effect if it was ``PERF_CLEAR``, and OKAY and is
 replayed otherwise. A flush that the core had already taken, and whose
 write-back the reset cuts short, is abandoned: ``FLUSH_DONE`` is not set for
-it. From the end of ``rst_n`` until the replay has been taken, writes wait
-(``s_axil_awready`` stays low) and reads are served. The counters restart
+it. A write taken no later than two ``clk`` edges after the first edge at
+which ``rst_n`` is sampled high counts as written during the core reset,
+because ``s_axil_awready`` rises one ``reg_clk`` cycle before the take
+(section 6.1). Later writes wait until the replay has been taken
+(``s_axil_awready`` stays low), and reads are served. The counters restart
 from 0. ``STATUS`` bit 2 is set from the reset until the replay has been
-taken, and ``STATUS`` reads 4 during the reset. ``IRQ_STATUS`` keeps the bits set before the reset, and no event is
-raised by the reset itself.
+taken, and ``STATUS`` reads 4 during the reset. ``IRQ_STATUS`` keeps the
+bits set before the reset, and no event is raised by the reset itself.
 
 ``rst_n`` loses no drop that setup has already made. Let R be the first
 edge of ``clk`` at which ``rst_n`` is sampled low. A point that setup drops
@@ -522,15 +545,16 @@ at R - 8 or earlier either outcome is correct and a test must accept both.
 
 ``reg_rst_n`` alone returns every register to its reset value, so
 ``IRQ_STATUS`` is cleared and an interrupt pending before the reset is lost.
-The counters and ``STATUS`` are kept in the core domain and are not
-affected. The core keeps running and receives the reset values of the
-configuration and the falloff table as commands, in order with points, as
-if they had been written. Until the core has taken them, writes wait and
-reads are served. An access open at the assertion gets no response. If it
-was a command write, the command may or may not have reached the core before
-the reset, and the reset values follow it in either case. A flush that
-reaches the core and completes after the register reset sets ``FLUSH_DONE``
-as usual.
+The counters and ``STATUS`` are kept in the core domain and are not affected.
+The core keeps running and receives the reset values of the configuration and
+the falloff table as commands, in order with points, as if they had been
+written. Point words may be accepted between the commands of this replay, and
+``STATUS`` bit 2 stays clear during it, because only ``rst_n`` closes the
+point link. Until the core has taken the replay, writes wait and reads are
+served. An access open at the assertion gets no response. If it was a command
+write, the command may or may not have reached the core before the reset, and
+the reset values follow it in either case. A flush that reaches the core and
+completes after the register reset sets ``FLUSH_DONE`` as usual.
 
 ``reg_rst_n`` alone clears ``POINT_DROPPED`` and bit 2 of ``IRQ_ENABLE``
 with the other bits. Let H be the first edge of ``reg_clk`` at which
@@ -545,6 +569,13 @@ lost, although ``POINTS_DROPPED`` counts it.
 A read of a counter or of ``STATUS`` returns the value that it held at one
 edge of ``clk`` between the read's address handshake and its response.
 Reads of two counters are not taken at the same cycle.
+
+``POINTS_IN``, ``MARKERS``, ``LINK_STALLS``, ``TILE_LOADS`` and
+``TILE_WRITES`` count an event within six ``clk`` cycles of the edge at the
+ports that shows it, and a read burst counts at its last beat.
+``POINTS_DROPPED`` and ``POINTS_CULLED`` count a point one cycle after
+setup drops it or the binner culls it, 9 cycles after its acceptance when
+no item ahead of it waits for partition credits.
 
 A write of ``PERF_CLEAR`` with bit 0 set clears the counters, the
 latency registers and any latency measurement in progress one ``clk``

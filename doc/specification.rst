@@ -45,7 +45,14 @@ RGBA8 colour, with centres uniform over a screen of 4x2 tile groups
 (512x128 pixels), binned by group in walk order. A point that touches two
 groups is listed in both. The figure counts distinct points per 1,000 cycles
 from the first accepted word to the last sample written, with the first
-group's loads and every tile swap inside the window.
+group's loads and every tile swap inside the window, and with L2 returning
+the first beat of a read up to 400 cycles after its address and one beat per
+cycle.
+
+The peak fill is the blenders' capacity, one quad in each partition every
+cycle. Because the stepper leaves idle cycles at the edges of a point
+(section 2.2), eight partitions busy with 20-pixel points centred on pixel
+corners blend 7.97 quads per cycle, and with 32-pixel points 7.77.
 
 2. Structure
 ============
@@ -95,13 +102,22 @@ In each partition the point queue holds 16 entries in flip-flops. Markers,
 falloff-table writes, flushes and configuration changes travel as items
 through the queue, the stepper and the distance stage. The quad stepper clips
 the point to the partition's tile and emits only quads with a covered sample,
-one per cycle, with no idle cycle between rows or between points. The
-distance stage computes each sample's normalized squared radial distance, the
-falloff table gives its coverage, and coverage scales the point's alpha. The
-blender has ``BLEND_LANES`` lanes, each doing an exactly rounded source-over
-blend on one RGBA8 sample. A scoreboard keyed on slot, word, half and quad
-position tracks the samples in flight and forwards a result to a second blend
-of the same sample.
+at most one per cycle. The distance stage computes each sample's normalized
+squared radial distance, the falloff table gives its coverage, and coverage
+scales the point's alpha. The blender has ``BLEND_LANES`` lanes, each doing an
+exactly rounded source-over blend on one RGBA8 sample. A scoreboard keyed on
+slot, word, half and quad position tracks the samples in flight and forwards a
+result to a second blend of the same sample.
+
+The stepper scans two quads of a row per cycle and runs only a few quads ahead
+of the blender, so a row whose covered quads are fewer than half of its box
+can leave the blender idle. Measured in one partition with its tile resident,
+at diameters of 1 to 32 pixels in half-pixel steps and 64 centre positions
+each, one point leaves at most 4 idle cycles up to 20 pixels and at most 11
+above. Points that follow each other can leave a few more between them. A run
+of six 32-pixel points centred on a pixel corner leaves 34 (1,296 quads in
+1,330 cycles from the first sample write to the last), against 4 for one such
+point.
 
 2.3 Latency budget
 ------------------
@@ -633,8 +649,8 @@ below by unit. The plan gave no split by unit.
 The planned total adds the plan's 8 to 24% for repair and hold buffers.
 The logic is 29% above the estimate. The estimate came before the
 microarchitecture was fixed, and several choices made since add to it. The
-stepper scans two quads of a row each cycle, so that uncovered quads cost
-no cycle (run record of the cycle model), which doubles its distance
+stepper scans two quads of a row each cycle, so that most uncovered quads
+cost no cycle (run record of the cycle model), which doubles its distance
 datapath and needs the quad FIFO. The write-back path holds a beat, a skid
 entry and an output register of 256 bits each. The SDFH flip-flop has only
 QN, and 2,310 inverters take a register's output. Hold and repair buffers
