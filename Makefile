@@ -5,7 +5,7 @@
 SHELL  := /bin/bash
 PYTHON ?= python3
 
-.PHONY: all ci model-test bench early model signoff clean
+.PHONY: all ci model-test barrier-proof bench early model signoff clean
 
 all: ci
 
@@ -24,6 +24,11 @@ ci:
 
 model-test:
 	$(PYTHON) -m pytest -q model
+
+# Configuration barrier against eight free partitions and wire delays
+barrier-proof:
+	mkdir -p build/formal
+	cd scripts/formal && sby -f --prefix $(CURDIR)/build/formal/cfg_barrier cfg_barrier.sby
 
 # --------------------------------------------------------------------------
 # Sign-off

@@ -722,3 +722,14 @@ another partition still holds it, and the images show the lost blends.
 ``review``, in the benches of both levels. Both fail with the deliberate
 fault ``cfg_apply_early``, in which a partition applies a change without
 waiting for the others.
+
+The barrier's rule is also proved (``make barrier-proof``, in CI).
+``scripts/formal/cfg_barrier_env.v`` connects ``rast_cfg_barrier`` to
+eight abstract partitions, each of which finishes its write-backs at a free
+cycle, through wires that delay each level by a free number of cycles. The
+proof (ABC's PDR) shows that no partition applies a change before all eight
+have finished it, and a cover trace shows all eight released twice. The
+abstract partition follows the slot controller's states ``S_FL_END`` and
+``S_CFG_WAIT`` by reading, and the RTL partition is not part of the proof.
+A barrier that releases once any partition has finished fails the proof at
+step 8.

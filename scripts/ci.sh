@@ -2,10 +2,11 @@
 # ==========================================================================
 # ci.sh : continuous-integration steps with a pass and fail count
 # ==========================================================================
-# Two lanes run side by side: the flow lane (partition through global
+# Three lanes run side by side: the flow lane (partition through global
 # placement with its checks, partition views, top synthesis and the early
-# sign-off of both levels) and the function lane (lock, model, bench,
-# coverage, mutants and faults). Each step's log is in build/ci/.
+# sign-off of both levels), the function lane (lock, model, bench,
+# coverage, mutants and faults) and the configuration barrier's proof.
+# Each step's log is in build/ci/.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -45,13 +46,15 @@ function_lane() {
 start=$SECONDS
 flow_lane &
 flow_pid=$!
+step barrier_proof make --no-print-directory barrier-proof &
+proof_pid=$!
 function_lane
-wait "$flow_pid"
+wait "$flow_pid" "$proof_pid"
 
 passed=0
 failed=0
 failures=()
-for name in lock model top_function part_function top_mutants \
+for name in lock model top_function part_function top_mutants barrier_proof \
             part_flow part_checks part_early top_early; do
     status_file=build/ci/$name.status
     if [ ! -f "$status_file" ]; then

@@ -143,7 +143,7 @@ MUTANTS = {
         },
     },
     "top18": {
-        "about": "rast_part.v:361, queue_busy stuck at 0 in st_busy of u_part0",
+        "about": "rast_part.v:371, queue_busy stuck at 0 in st_busy of u_part0",
         "top": "rast_top_slice",
         "env": "env_reset_length",
         "cut": CUT_BACKEND,
