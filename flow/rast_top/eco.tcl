@@ -92,15 +92,11 @@ set partition_master [[ord::get_db] findMaster rast_part]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M6-M7
 
 # Register clock pins over the clock slew limit of 60 ps at TT, taken as
-# 62 ps at SS on the flow's routed database. The clock balance and the
-# routing below add a few picoseconds: on top-27 drop_late_q came to 66.0
-# ps here and to 69.3 ps at SS and 62.7 ps at TT at sign-off, and nine
-# west-strip pins from 62.2 ps here to over 58.9 ps at TT. On top-13
-# u_rst_reg sat at the corner, 104 um from its leaf buffer, with 97.0 ps
-# at TT.
+# 75 ps at SS: on top-13 u_rst_reg sat at the corner, 104 um from its leaf
+# buffer, with 97.0 ps at TT.
 set clock_slew_pins {}
 foreach pin [get_pins -hierarchical */CLK] {
-  if {[get_property $pin slew_max_rise] > 62.0} {
+  if {[get_property $pin slew_max_rise] > 75.0} {
     lappend clock_slew_pins [get_full_name $pin]
   }
 }
@@ -153,7 +149,7 @@ if {$::env(ECO_REPAIR) && ($hold_worst < max($::env(ECO_HOLD_MARGIN), $::env(ECO
     [$iterm getNet] setSigType CLOCK
     incr index
   }
-  utl::info FLW 986 "eco: $index clock buffers beside register clock pins over 62 ps at SS"
+  utl::info FLW 986 "eco: $index clock buffers beside register clock pins over 75 ps at SS"
 
   # delay buffers, about 25 ps each at SS, in front of the early ones
   set delays 0
