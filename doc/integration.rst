@@ -290,11 +290,12 @@ buffer that the mixed halves name.
 
 The figures below are release 1.2's and come from the runs named in the
 last column: top-26 is the point-drop interrupt ECO on top-25, and part-15
-the partition of the same run. Only this table follows the layout from
-run to run. ``python3 scripts/report/layout_figures.py BUILD --eco``
+the partition of the same run. They were not measured again for the
+layout with the configuration barrier. Only this table follows the layout
+from run to run. ``python3 scripts/report/layout_figures.py BUILD``
 prints each of them with the report it comes from, for the build folder
-of a ``make signoff`` and ``make eco-signoff`` run (without ``--eco``, for
-the top before the ECO).
+of a ``make signoff`` run (with ``--eco``, at the commit tagged v1.2, for
+the build folder of its ``make eco-signoff``).
 
 .. table:: Figures that depend on the layout
 
@@ -350,8 +351,9 @@ of every netlist and database. The top's GDS contains the partitions'. The
 step reads every view back and fails on a missing view, a warning or an
 error. The repository itself contains none of the views.
 
-Release 1.2's views are written by ``make eco-handoff`` into
-``build/eco/handoff``, after ``make signoff`` and ``make eco-top``: the
+Release 1.2's views are written, at the commit tagged v1.2, by ``make
+eco-handoff`` into ``build/eco/handoff``, after ``make signoff`` and
+``make eco-top``: the
 same files, with the top's GDS, netlist, SPEF and SDC taken from the
 point-drop interrupt ECO's final database and the partition's views from
 the partition of the same run, which the ECO does not change. Its ports,

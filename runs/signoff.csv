@@ -3,34 +3,34 @@ rast_part,bench_cycles,19387
 rast_part,bench_points_per_kcycle,422
 rast_part,bench_window_end_ns,19523
 rast_part,bench_window_start_ns,136
-rast_part,cell_area_um2,5754.06
-rast_part,core_area_um2,15687.8
-rast_part,die_area_um2,16233.7
+rast_part,cell_area_um2,5713.67
+rast_part,core_area_um2,15618.7
+rast_part,die_area_um2,16163.4
 rast_part,excepted_endpoints,0
 rast_part,exceptions,2
-rast_part,hold_slack_ns,0.001829
+rast_part,hold_slack_ns,0.002636
 rast_part,period_ns,1
-rast_part,power_mw,63.4623
-rast_part,setup_slack_ns,0.014911
-rast_part,synth_cells,35665
-rast_part,timed_endpoints,28176
-rast_part,wire_length_um,245702
+rast_part,power_mw,63.2396
+rast_part,setup_slack_ns,0.021067
+rast_part,synth_cells,35518
+rast_part,timed_endpoints,28098
+rast_part,wire_length_um,243286
 rast_top,bench_cycles,19387
 rast_top,bench_points_per_kcycle,422
 rast_top,bench_window_end_ns,19523
 rast_top,bench_window_start_ns,136
-rast_top,cell_area_um2,6212.32
-rast_top,core_area_um2,158765
-rast_top,die_area_um2,160587
+rast_top,cell_area_um2,6238.5
+rast_top,core_area_um2,158164
+rast_top,die_area_um2,159984
 rast_top,excepted_endpoints,0
 rast_top,exceptions,2
-rast_top,hold_slack_ns,0.005011
+rast_top,hold_slack_ns,0.000806
 rast_top,period_ns,1
-rast_top,power_mw,522.733
-rast_top,setup_slack_ns,0.017679
-rast_top,synth_cells,28804
-rast_top,timed_endpoints,30144
-rast_top,wire_length_um,963305
+rast_top,power_mw,521.04
+rast_top,setup_slack_ns,0.02002
+rast_top,synth_cells,28873
+rast_top,timed_endpoints,30208
+rast_top,wire_length_um,961966
 rast_top_eco,bench_cycles,19387
 rast_top_eco,bench_points_per_kcycle,422
 rast_top_eco,bench_window_end_ns,19523

@@ -11,99 +11,88 @@ target is ASAP7 with the restricted cell list at 1.0 GHz, slow corner
 (0.63 V, 100 C), built as a top level `rast_top` with eight placed copies of
 one hardened partition `rast_part`.
 
-![Routed top level](runs/top-21.png)
+![Routed top level](runs/top-27.png)
 
-The picture shows the routed top of release 1.1 (run top-21) with its flops
-coloured by unit: the eight partitions in two rows, the top row mirrored,
-the west strip with link, setup, binner and register file, the AXI4 master,
-the column load slices and the counters in the north strip, and the
-broadcast slices in the middle channel, where each column's write-back
-buses are also gathered. Release 1.2's top before its ECO (run top-25)
-gives the same picture, byte for byte. The partition is drawn in
-`runs/part-14.png`, and the ECO's cells in `runs/top-26.png`.
+The picture shows the routed top of run top-27 with its flops coloured by
+unit: the eight partitions in two rows, the top row mirrored, the west
+strip with link, setup, binner and register file, the AXI4 master, the
+column load slices and the counters in the north strip, and the broadcast
+slices in the middle channel, where each column's write-back buses are
+also gathered. The partition of the same build is drawn in
+`runs/part-16.png`.
 
 ## Status
 
-Release 1.2 is signed off. It is release 1.1's design with one functional
-ECO on the top: `IRQ_STATUS` bit 2, `POINT_DROPPED`, and its enable in
-`IRQ_ENABLE` bit 2, so that a point that setup drops can raise `irq`
-(interface document, section 6.2). Release 1.1 lacks the bit.
+The design on main is release 1.2's with two changes in the RTL, and both
+levels were laid out again. A configuration change now applies in the
+partitions only once every partition's write-backs under the old base and
+screen have their responses, so a new frame buffer may overlap the old
+one (interface document, section 4.3). The point-drop interrupt, which
+release 1.2 added by an ECO on release 1.1's top, is now part of the
+sources. The partition is signed off. The top is not: its sign-off fails
+on clock slew at TT alone. Release 1.2 remains the last release.
 
-The release run used one fresh clone with `build/` empty at the start and
-the locked limits beside it, at 8 threads:
-
-1. `make signoff SIGNOFF_ARGS=--release` at commit d148c49 built both
-   levels of release 1.1's design and signed them off (runs part-15 and
-   top-25, record in `runs/top-25.rst`), from 00:09:07 to 04:07:25 UTC on
-   2026-12-26 (3:58:18), exit 0.
-2. At 03:59, while step 1's top sign-off was still running, the clone was
-   fast-forwarded to commit a73d4e8 and `make eco-signoff
-   SIGNOFF_ARGS=--release` was started beside it. It made the ECO on step
-   1's databases, signed it off, ran the own checks on it and wrote its
-   hand-off views (run top-26, record in `runs/top-26.rst`), from 03:59:25
-   to 05:20:29 UTC (1:21:04), exit 0. The commits between d148c49 and
-   a73d4e8 touch only the ECO's scripts, its sign-off configuration and
-   deliberate fault, two report scripts, records and documents. Of these,
-   step 1 reads only `runs/signoff.csv`, in its record check, whose rows
-   for `rast_part` and `rast_top` are unchanged; the ECO's rows were added.
+One `make signoff SIGNOFF_ARGS=--record` ran in a fresh clone of commit
+d051d8c, with `build/` empty at the start and the locked limits beside
+it, from 12:59:35 to 16:51:08 UTC on 2026-12-26 at 8 threads (runs
+part-16 and top-27, record in `runs/top-27.rst`). The clone was
+fast-forwarded to 7f88ff6 before the partition's sign-off, so both
+sign-offs ran the benches with the configuration cases. The later commits
+touch no input of the layout.
 
 | Level or step | Verdict |
 |---|---|
-| `rast_part`, `signoff run --release` | SIGNOFF PASS, 29 passed, lock and record included (part-15) |
-| `rast_top` before the ECO, `signoff run --release` | SIGNOFF PASS, 31 passed, lock and record included (top-25) |
-| `rast_top_eco`, `signoff run --release` | SIGNOFF PASS, 32 passed, lock, record, frozen and goals included (top-26) |
-| Own checks, before and after the ECO | all pass (flat timing, clock tree, floorplan figures, cell count, scan shift, four-state reset) |
-| `make eco-handoff` | every view written from the ECO's top and the partition, and read back, 226 s |
+| `rast_part` (part-16) | SIGNOFF PASS, 28 passed, lock included, record written |
+| `rast_top` (top-27) | SIGNOFF FAIL, 29 passed, failed: clocks (slew at TT 62.7 ps, limit 60, on 3 of 5,744 register clock pins) |
+| Own checks | all pass (flat timing, clock tree, floorplan figures, cell count, scan shift, four-state reset) |
+| `make handoff` | not run on these databases |
 
-The ECO's sign-off compares its final top with release 1.1's final top of
-the same run: ports, pins and their order, the outline and every cell's
-place are unchanged (the frozen check), and the change's size is within
-the bounds that its record sets before the release run
-(`eco/point_drop_irq/change.rst`).
+The three pins lie on one `clk` leaf of the west strip
+(`u_regs/drop_late_q`, 62.7 ps, and `u_binner/bcast_item_q[90]` and
+`[91]`, 61.4 and 60.1 ps). The closure ECO buffers register clock pins
+over 75 ps at SS, which these pins did not reach before its clock
+balance and rerouting. Threshold swaps alone leave one pin at 60.6 ps. A
+rerun of the closure ECO that buffered pins over 62 ps stopped before
+routing, because two of the new nets got no global route, and the flow
+is back at 75 ps. The same leaf also feeds `u_rst_corner`, which sets the
+insertion (592.6 ps of 595) and the port skew of `clk` (49.8 ps of 50 at
+SS), so the repair is expected in the tree step.
 
-| ECO figure | Measured (top-26) | Bound |
-|---|---|---|
-| Cells added | 43 (40 logic cells and 3 scan flops) | 45 |
-| Cells removed | 7 | 7 |
-| Cells moved | 0 | 0 |
-| Nets routed again | 175 in sign-off's count; the ECO's record lists 108 whose pins changed and 63 that the router moved | 227 |
-| Setup at SS, sign-off | +19.5 ps before, +17.7 ps after | >= 0 |
-| Hold at FF, sign-off | +5.2 ps before, +5.2 ps after | >= 0 |
-| Wire length | 963,368 um before, 963,929 um after | |
+`signoff/pending` is empty, so sign-off reports the failure as FAIL, not
+OPEN.
 
-`signoff/pending` is empty.
-
-Closed: the specification and interface documents, the reference, cycle
-and Murphi models, the RTL of both levels (frozen; the ECO's RTL is a
-patch in `eco/`, applied to a copy), the testbench with its faults,
-coverage and mutants, the flows of both levels to GDS with their ECOs, the
-point-drop interrupt ECO, the sign-off of both levels and of the ECO, the
-project's own checks, and the hand-off views.
+Closed: the configuration change across partitions in RTL, bench
+(`config_alias`, `config_overlap`, deliberate fault `cfg_apply_early`)
+and proof (`make barrier-proof`); the interface and specification
+statements of the last review of the documents; the partition's layout
+and sign-off with the change.
 
 Open:
 
+- The top's clock slew at TT, above. Until it is fixed, main's top is not
+  signed off.
+- `make handoff` and the integration notes' figures (section 9, which
+  gives release 1.2's) have not been redone on this build.
+- The partition synthesized to 147 fewer cells than part-15 and has 78
+  fewer timed endpoints, although its RTL only gained logic. The cause was
+  not traced.
 - The closure ECO of the top routes the whole top again, because routing
   only its changed nets stopped on pins without an access point (DRT-1231)
-  at nets that it had not touched (run top-18). Its first pass now sorts
-  its hold delay cells by name, since their order came from the addresses
-  of the timer's pin objects and changed from run to run (run top-21,
-  section 6). Release 1.2's run is the first build with that order: its
-  whole-top routing gave 963,368 um (release 1.1's builds: 963,350,
-  963,305 and 963,317 um) and 22 threshold swaps. Whether the build now
-  repeats to the wire was not run.
-- The point-drop ECO lets the router move other nets beside the change
-  (72 on top-24, 63 on top-26). Holding them as fixed wires was tried
-  (run top-23) and dropped, because the router does not check corner
-  spacing against such wires nor their overlap with the new cells' pins.
-- Sign-off's mutant draw has no mutant in the ECO's new lines. The ECO's
-  configuration plants one as a deliberate fault instead, which the bench
-  catches.
+  at nets that it had not touched (run top-18).
+- Release 1.2's ECO scripts and patches (`eco/point_drop_irq`,
+  `flow/eco`, `signoff/rast_top_eco.toml`, `designs/rast_top_eco.json`)
+  are kept for the commit tagged v1.2, where they run. They are outside
+  the build and CI, since their patches are now part of the sources.
 
 RTL freeze: the RTL of both levels is frozen since the commit titled "RTL
 freeze". Four changes to the top came after it, each with its report in
-the commit message (runs top-10 to top-12). A later change to `rtl/` needs
-a reason from a report, a review or a failing test, given in its commit
-message.
+the commit message (runs top-10 to top-12). The point-drop interrupt came
+next, as release 1.2's ECO, and its patches are now in the sources. The
+configuration barrier followed, for a failing case in which a
+configuration change let one partition load a tile that another still
+had to write back (bench case `config_alias`). A later change to `rtl/`
+needs a reason from a report, a review or a failing test, given in its
+commit message.
 
 ## Releases
 
@@ -118,31 +107,33 @@ The table lists the releases and their verdicts.
 ## Targets
 
 The table gives each target of the specification against the measured
-figure of release 1.2: the partition of its run (part-15) and the top
-after the ECO (top-26).
+figure of main's build (part-16 and top-27) and of release 1.2 (part-15,
+and top-26 after its ECO).
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Sustained point rate | 350 points per 1,000 cycles | 422 | part-15 and top-26, bench `test=workload` |
-| Partition setup at SS, routed | >= 0 | +14.9 ps | part-15, sign-off |
-| Partition hold at FF, routed | >= 0 | +1.8 ps | part-15, sign-off |
-| Top setup at SS, routed | >= 0 | +17.7 ps | top-26, sign-off |
-| Top hold at FF, routed | >= 0 | +5.2 ps | top-26, sign-off |
-| Flat setup and hold across the hierarchy | >= 0 | setup +11.7 ps at SS, hold +2.5 ps at FF, in func and shift | top-26 with part-15, own check |
-| Partition utilization | 53% | 51.5% | part-15, own check |
-| Channels between partitions | at most 12 um | widest 11.88 um | top-26, own check |
-| SLVT share | at most 25% per level | partition 10.0%, top 18.0% | part-15, top-26, own check |
-| Withdrawn cells | 0 | 0 in every netlist and database of both levels | part-15, top-26, own check |
-| Core clock insertion from the corner pin | at most 595 ps | 576.9 ps | top-26 with part-15, own check |
-| Clock skew, top and partitions | at most 100 ps | 87.5 ps | top-26 with part-15, own check |
-| Static IR drop | 1.0% partition, 2.0% top | partition 0.83% VSS, 0.76% VDD; top 0.83% VSS, 0.74% VDD | part-15, top-26, sign-off |
-| Line and branch coverage | 90% | partition 99.7% and 99.0%, top 99.2% and 98.2% | part-15, top-26, sign-off |
-| Mutants caught | 85% (70% control) | partition 96.7% (control 85.0%), top 93.3% (control 100%) | part-15, top-26, sign-off |
-| Scan shift through every chain | no mismatch | 0 mismatches in 8 partition and 9 top chains | part-15, top-26, own check |
-| Outline | partition 16,234 um2, top 160,589 um2 | 16,233.7 um2 and 160,587 um2 | part-15, top-26, sign-off |
+| Target | Limit | Main | Release 1.2 | Source |
+|---|---|---|---|---|
+| Sustained point rate | 350 points per 1,000 cycles | 422 | 422 | bench `test=workload` |
+| Partition setup at SS, routed | >= 0 | +21.1 ps | +14.9 ps | sign-off |
+| Partition hold, routed | >= 0 | +2.6 ps | +1.8 ps | sign-off |
+| Top setup at SS, routed | >= 0 | +20.0 ps | +17.7 ps | sign-off |
+| Top hold, routed | >= 0 | +0.8 ps at SS, +4.7 ps at FF | +5.2 ps at FF | sign-off |
+| Clock slew at TT | at most 60 ps | partition 45.2 ps; top 62.7 ps, **missed** | partition 45.0 ps, top 47.5 ps | sign-off |
+| Flat setup and hold across the hierarchy | >= 0 | setup +3.7 ps at SS, hold +0.8 ps at SS and +2.6 ps at FF, in func and shift | setup +11.7 ps, hold +2.5 ps | own check |
+| Partition utilization | 53% | 51.5% | 51.5% | own check |
+| Channels between partitions | at most 12 um | widest 11.88 um | 11.88 um | own check |
+| SLVT share | at most 25% per level | partition 9.5%, top 17.0% | 10.0%, 18.0% | own check |
+| Withdrawn cells | 0 | 0 in every netlist and database of both levels | 0 | own check |
+| Core clock insertion from the corner pin | at most 595 ps | 592.6 ps | 576.9 ps | own check |
+| Clock skew, top and partitions | at most 100 ps | 88.5 ps | 87.5 ps | own check |
+| Static IR drop | 1.0% partition, 2.0% top | partition 0.86% VSS, 0.80% VDD; top 0.87% VSS, 0.77% VDD | 0.83%/0.76%, 0.83%/0.74% | sign-off |
+| Line and branch coverage | 90% | partition 99.7% and 99.0%, top 99.2% and 98.2% | the same | sign-off |
+| Mutants caught | 85% (70% control) | partition 96.7% (control 85.0%), top 93.3% (control 100%) | the same | sign-off |
+| Scan shift through every chain | no mismatch | 0 mismatches in 8 partition and 9 top chains | the same | own check |
+| Outline | partition 16,234 um2, top 160,589 um2 | 16,163.4 um2 and 159,984 um2 | 16,233.7 and 160,587 um2 | sign-off |
 
-The partition's die is 130.14 x 124.74 um with a core of 15,687.8 um2. The
-top's die is 558.47 x 287.55 um with a core of 556.31 x 285.39 um.
+On main the partition's die is 130.14 x 124.20 um with a core of 15,618.7
+um2, and the top's die is 558.47 x 286.47 um with a core of 556.31 x
+284.31 um.
 
 ## Tools
 
@@ -160,7 +151,8 @@ The project needs the following installed tools:
 | Command | What it does |
 |---|---|
 | `.ci/run` | the test command: installs pytest and runs `make ci` |
-| `make ci` | lock, model tests, bench, faults, coverage and mutants of the top; lock, model tests and bench of the ECO's patched copy; the partition through global placement with its checks; the early sign-off of both levels |
+| `make ci` | lock, model tests, bench, faults, coverage and mutants of the top; lock and bench of the partition; the configuration barrier's proof; the partition through global placement with its checks; the early sign-off of both levels |
+| `make barrier-proof` | the proof that no partition applies a configuration change before all have their write-backs answered (SymbiYosys) |
 | `make part-place` | partition synthesis, floorplan and placement |
 | `make part-checks` | the placed partition against the floorplan and scan targets, constraints, macros and supplies |
 | `make part-timing` | placed timing of the partition at SS |
@@ -173,10 +165,6 @@ The project needs the following installed tools:
 | `make top-signoff-views` | the partition's sign-off views from its final database |
 | `make signoff` | both levels to GDS after their ECOs, the sign-off command on each and the own checks (the partition's sign-off beside the top's build, the own checks beside the top's sign-off; logs in `build/signoff-logs`) |
 | `make own-checks` | the project's own checks on the built levels |
-| `make eco-src` | the copy of the sources with the ECO's patches (`eco/point_drop_irq/`) in `build/eco/src` |
-| `make eco-top ECO_RELEASE=DIR` | the point-drop interrupt ECO on release 1.1's build in DIR: synthesis of the patched RTL, the derived netlist change, its placement and the routing of its nets |
-| `make eco-own-checks ECO_RELEASE=DIR`, `make eco-handoff ECO_RELEASE=DIR` | the own checks and the hand-off views of the ECO's top with release 1.1's partition |
-| `make eco-signoff` | after `make signoff` in the same checkout: `make eco-top`, the sign-off command on `signoff/rast_top_eco.toml` (with `SIGNOFF_ARGS`) beside `make eco-own-checks`, then `make eco-handoff` (logs in `build/signoff-logs`) |
 | `make top-timing` | placed timing of the top at SS |
 | `make model` | the Murphi models |
 | `make cycle-model` | the throughput cycle model |
