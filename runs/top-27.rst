@@ -143,6 +143,13 @@ and so delays ``u_rst_corner`` further. A repair in the tree step, which would
 feed ``clk_far_repeater_3`` from its tap rather than through the west
 strip's leaf, was not tried.
 
+The tree step (``flow/rast_top/clock_post.tcl``) repeats a register clock
+pin only when it lies more than 70 um from the driver of its net. Here
+the two binner flops lie about 50 um from ``wire9356``, a BUFx6f, and
+``drop_late_q`` about 65 um from the leaf's BUFx24 with 12 other sinks, so
+none was repeated. The distance alone does not bound the slew once the
+driver is weak or loaded.
+
 5. Not checked
 ==============
 
