@@ -6,7 +6,7 @@ design         = "designs/rast_top_eco.json"
 related_clocks = [["clk", "reg_clk"]]
 
 # The design reads the patched copy under build/eco/src (make eco-src).
-# This configuration and flow/eco/eco.mk run at the commit tagged v1.2,
+# This configuration and flow/eco/eco.mk run at commit 956677a (Release 1.2),
 # which built release 1.2. The ECO's patches are part of the RTL since.
 
 [vars]

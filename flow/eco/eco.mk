@@ -2,7 +2,7 @@
 # eco.mk : point-drop interrupt ECO on the released top
 # ==========================================================================
 # Release 1.2 was built with this ECO on release 1.1's databases, from the
-# sources of the commit tagged v1.2, where the project's Makefile included
+# sources of commit 956677a (Release 1.2), where the project's Makefile included
 # this file after rast_top.mk. The patches are part of the RTL since, so
 # the file is kept for that commit and no longer included.
 include $(dir $(lastword $(MAKEFILE_LIST)))../common/common.mk
