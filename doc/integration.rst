@@ -288,56 +288,57 @@ buffer that the mixed halves name.
 9. Figures from the runs
 ========================
 
-The figures below are release 1.2's and come from the runs named in the
-last column: top-26 is the point-drop interrupt ECO on top-25, and part-15
-the partition of the same run. They were not measured again for the
-layout with the configuration barrier. Only this table follows the layout
-from run to run. ``python3 scripts/report/layout_figures.py BUILD``
-prints each of them with the report it comes from, for the build folder
-of a ``make signoff`` run (with ``--eco``, at the commit tagged v1.2, for
-the build folder of its ``make eco-signoff``).
+The figures below are those of main's layout, with the configuration
+barrier: run top-28 and the partition part-16 of the same build. Release
+1.2's, of top-26 and part-15, stand in this document at commit 956677a
+(Release 1.2). Only this table follows the layout from run to run.
+``python3 scripts/report/layout_figures.py BUILD`` prints each of them
+with the report it comes from, for the build folder of a ``make signoff``
+run (with ``--eco``, at commit 956677a, for the build folder of its
+``make eco-signoff``).
 
 .. table:: Figures that depend on the layout
 
    ========================================  ==========================================  ==========================
    Figure                                    Value                                       Run
    ========================================  ==========================================  ==========================
-   Mean ``clk`` arrival at port registers    492.6, 404.1 and 356.4 ps at SS, TT         top-26, sign-off
+   Mean ``clk`` arrival at port registers    529.5, 439.8 and 392.1 ps at SS, TT         top-28, sign-off
                                              and FF
-   Mean ``reg_clk`` arrival at the same      487.1, 366.4 and 297.2 ps at SS, TT         top-26, sign-off
+   Mean ``reg_clk`` arrival at the same      528.7, 387.2 and 307.4 ps at SS, TT         top-28, sign-off
                                              and FF
-   Port registers about the mean, ``clk``    25.9, 29.9 and 33.8 ps at SS, TT and FF     top-26, sign-off, pass
+   Port registers about the mean, ``clk``    22.1, 22.2 and 25.8 ps at SS, TT and FF     top-28, sign-off, pass
                                              (limit 50), none of 1,428 over
-   The same, ``reg_clk``                     76.2, 59.2 and 50.3 ps at SS, TT and FF     top-26, sign-off, pass
+   The same, ``reg_clk``                     70.2, 56.5 and 49.6 ps at SS, TT and FF     top-28, sign-off, pass
                                              (limit 100), none of 104 over
-   Insertion from the corner pin             576.9 ps at SS at the latest register, an   top-26 with part-15, own
-                                             SRAM read clock in u_part4 (limit 595 ps)   check, pass
-   Skew over both levels                     87.5 ps at SS (limit 100 ps)                top-26 with part-15, own
+   Insertion from the corner pin             613.0 ps at SS at the latest register, an   top-28 with part-16, own
+                                             SRAM write clock in u_part6 (limit 595      check, **fail**
+                                             ps)
+   Skew over both levels                     83.0 ps at SS (limit 100 ps)                top-28 with part-16, own
                                                                                          check, pass
-   Partition's mean register latency         186.9 ps at SS without derate, as its       part-15, views
+   Partition's mean register latency         183.9 ps at SS without derate, as its       part-16, views
                                              views record it
-   Static drop, top                          VSS 0.83%, VDD 0.74% (limit 2.0%), at the   top-26, sign-off, pass
+   Static drop, top                          VSS 0.87%, VDD 0.77% (limit 2.0%), at the   top-28, sign-off, pass
                                              sign-off's power
-   Static drop, partition                    VSS 0.83%, VDD 0.76% (limit 1.0%), at the   part-15, sign-off, pass
+   Static drop, partition                    VSS 0.86%, VDD 0.80% (limit 1.0%), at the   part-16, sign-off, pass
                                              sign-off's power
-   Power, sustained workload at TT           169.6 mW with each SRAM at 1.0 mW, of       top-26 with part-15,
-                                             which 154.5 mW in the partitions (64 mW     sign-off, estimate
+   Power, sustained workload at TT           167.9 mW with each SRAM at 1.0 mW, of       top-28 with part-16,
+                                             which 152.8 mW in the partitions (64 mW     sign-off, estimate
                                              in the SRAMs) and 15.1 mW in the top's
-                                             own cells; sign-off's 522.8 mW counts
+                                             own cells; sign-off's 521.0 mW counts
                                              each SRAM at 6.5 mW, its Liberty's 5.5
                                              mW and 1.0 mW
-   Scan chains 0 to 7                        6,651, then 6,643 (chains 1, 2, 4 to 6),    top-26 with part-15, own
-                                             6,644 (chain 3) and 6,642 flip-flops        check
-                                             (chains 3 and 7 non-inverting, the others
-                                             inverting)
-   Scan chain 8                              463 flip-flops, inverting                   top-26, own check
-   Scan chains of one partition              749 (chain 0, inverting), 748 (chains       part-15, own check
-                                             1 to 7, non-inverting)
+   Scan chains 0 to 7                        6,653 (chain 0, inverting), 6,652           top-28 with part-16, own
+                                             (chains 1 to 3) and 6,644 (chains 4 to      check
+                                             7) flip-flops, chains 1 to 7
+                                             non-inverting
+   Scan chain 8                              463 flip-flops, inverting                   top-28, own check
+   Scan chains of one partition              749 (chains 0 to 3, inverting), 748         part-16, own check
+                                             (chains 4 to 7, non-inverting)
    ========================================  ==========================================  ==========================
 
-The ECO hangs ``drop_late_q`` in chain 3, which therefore grows by one
-flip-flop and no longer inverts, and the two new register-clock flops in
-chain 8 (release 1.1: 6,643 inverting and 461).
+The insertion misses its limit on this layout: the H-tree's west arm was
+routed partly on M4 and came about 25 ps late, and the clock balance
+then delayed the east arm to match (``runs/top-28.rst``, section 4).
 
 10. Views
 =========
@@ -351,7 +352,7 @@ of every netlist and database. The top's GDS contains the partitions'. The
 step reads every view back and fails on a missing view, a warning or an
 error. The repository itself contains none of the views.
 
-Release 1.2's views are written, at the commit tagged v1.2, by ``make
+Release 1.2's views are written, at commit 956677a (Release 1.2), by ``make
 eco-handoff`` into ``build/eco/handoff``, after ``make signoff`` and
 ``make eco-top``: the
 same files, with the top's GDS, netlist, SPEF and SDC taken from the

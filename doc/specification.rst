@@ -431,7 +431,19 @@ The tree builder then buffers only the taps and the register clock, with
 LVT buffers from x8 to x24, and clusters the clock gates in fours within
 50 um. A clock buffer is put halfway along every register clock wire
 longer than 70 um, which quarters the wire's RC and so holds the clock
-slew at the far register (five on top-21).
+slew at the far register (five on top-21). A register more than 120 um
+from its driver gets a branch of its own from its tap instead, a buffer
+halfway, which the leaf padding then delays to the target like any other
+leaf (``u_rst_corner`` on top-28). Last, every register clock pin whose
+slew, estimated from the placement at SS, exceeds 45 ps is mended: the
+loads of its buffer that lie at least halfway towards the worst pin move
+to a copy of that buffer, fed from the same net and placed at their
+centre, and a clock gate becomes an ICGx4. On top-28 this made one copy,
+of the west strip's leaf buffer for its eight northern registers, and
+enlarged two gates; the highest estimate fell from 62.8 to 43.8 ps. The
+routed slew at SS came out up to 1.18 times this estimate on top-27, and
+the slew at TT about 0.96 times that at SS, so 45 ps leaves room below the
+limit of 60 ps at TT.
 
 The register clock comes from its own pin at the corner and has its own
 tree from the tree builder, with 461 registers on top-21. A chain of delay

@@ -11,9 +11,9 @@ target is ASAP7 with the restricted cell list at 1.0 GHz, slow corner
 (0.63 V, 100 C), built as a top level `rast_top` with eight placed copies of
 one hardened partition `rast_part`.
 
-![Routed top level](runs/top-27.png)
+![Routed top level](runs/top-28.png)
 
-The picture shows the routed top of run top-27 with its flops coloured by
+The picture shows the routed top of run top-28 with its flops coloured by
 unit: the eight partitions in two rows, the top row mirrored, the west
 strip with link, setup, binner and register file, the AXI4 master, the
 column load slices and the counters in the north strip, and the broadcast
@@ -29,59 +29,67 @@ partitions only once every partition's write-backs under the old base and
 screen have their responses, so a new frame buffer may overlap the old
 one (interface document, section 4.3). The point-drop interrupt, which
 release 1.2 added by an ECO on release 1.1's top, is now part of the
-sources. The partition is signed off. The top is not: its sign-off fails
-on clock slew at TT alone. Release 1.2 remains the last release.
+sources. The sign-off command passes both levels. The project's own
+checks do not: the top's clock insertion is 613.0 ps against 595, and
+flat timing misses by 0.2 ps in setup and 1.7 ps in hold. Release 1.2
+remains the last release.
 
-One `make signoff SIGNOFF_ARGS=--record` ran in a fresh clone of commit
-d051d8c, with `build/` empty at the start and the locked limits beside
-it, from 12:59:35 to 16:51:08 UTC on 2026-12-26 at 8 threads (runs
-part-16 and top-27, record in `runs/top-27.rst`). The clone was
-fast-forwarded to 7f88ff6 before the partition's sign-off, so both
-sign-offs ran the benches with the configuration cases. The later commits
-touch no input of the layout.
+The partition (part-16) comes from one `make signoff
+SIGNOFF_ARGS=--record` in a fresh clone of commit d051d8c, with `build/`
+empty at the start (record in `runs/top-27.rst`). The top of that run,
+top-27, failed sign-off on clock slew at TT on three register clock pins
+of one west-strip leaf (62.7 ps against 60). The tree step now hangs a
+register more than 120 um from its clock driver on a branch of its own
+from its tap, and mends every register clock pin over 45 ps of estimated
+slew at SS (commit 428ae8d). The top was then built again from that step
+on, on top-27's placement, by `make signoff SIGNOFF_ARGS=--record` in a
+clone of 428ae8d, from 17:56:20 to 20:56:47 UTC on 2026-12-26 at 8
+threads (run top-28, record in `runs/top-28.rst`). The run also signed
+off the partition again, after its ECO had run again and given part-16's
+netlist byte for byte.
 
 | Level or step | Verdict |
 |---|---|
-| `rast_part` (part-16) | SIGNOFF PASS, 28 passed, lock included, record written |
-| `rast_top` (top-27) | SIGNOFF FAIL, 29 passed, failed: clocks (slew at TT 62.7 ps, limit 60, on 3 of 5,744 register clock pins) |
-| Own checks | all pass (flat timing, clock tree, floorplan figures, cell count, scan shift, four-state reset) |
-| `make handoff` | not run on these databases |
+| `rast_part` (part-16) | SIGNOFF PASS, 28 passed, record written |
+| `rast_top` (top-28) | SIGNOFF PASS, 30 passed, record written |
+| Own checks | fail: clock tree (insertion 613.0 ps, limit 595) and flat timing (func setup -0.2 ps at SS, shift hold -1.7 ps at FF); floorplan figures, cell count, scan shift and four-state reset pass |
+| `make handoff` | passed on these databases in the same clone, 220 s, every view read back ("check_views: failed: none") |
 
-The three pins lie on one `clk` leaf of the west strip
-(`u_regs/drop_late_q`, 62.7 ps, and `u_binner/bcast_item_q[90]` and
-`[91]`, 61.4 and 60.1 ps). The closure ECO buffers register clock pins
-over 75 ps at SS, which these pins did not reach before its clock
-balance and rerouting. Threshold swaps alone leave one pin at 60.6 ps. A
-rerun of the closure ECO that buffered pins over 62 ps stopped before
-routing, because two of the new nets got no global route, and the flow
-is back at 75 ps. The same leaf also feeds `u_rst_corner`, which sets the
-insertion (592.6 ps of 595) and the port skew of `clk` (49.8 ps of 50 at
-SS), so the repair is expected in the tree step.
+The clock slew at TT is now 46.7 ps at most, and the port skew of `clk`
+at SS 22.1 ps (top-27: 49.8 ps at `u_rst_corner`). But the whole clock
+came about 25 ps later than on top-27. The router ran the H-tree root's
+net, which feeds both half buffers, 160 um on M4 and 110 um on M6
+(top-27: 113 and 159 um), although the flow gives clock nets M6 and M7,
+and the west half buffer's output came 24 ps later on the routed base. The closure ECO's clock balance
+then slowed the east half to match, and the top's registers followed the
+partitions. The latest register is now an SRAM clock in `u_part6`. The
+two flat misses are port paths whose budgets count from the clock's mean
+arrival at a reference register. The sign-off command, which times the
+partitions by their views, has the same setup path at +5.0 ps.
 
-`signoff/pending` is empty, so sign-off reports the failure as FAIL, not
-OPEN.
+`signoff/pending` is empty.
 
 Closed: the configuration change across partitions in RTL, bench
 (`config_alias`, `config_overlap`, deliberate fault `cfg_apply_early`)
 and proof (`make barrier-proof`); the interface and specification
-statements of the last review of the documents; the partition's layout
-and sign-off with the change.
+statements of the last review of the documents; the sign-off of both
+levels with the change; the top's clock slew.
 
 Open:
 
-- The top's clock slew at TT, above. Until it is fixed, main's top is not
-  signed off.
-- `make handoff` and the integration notes' figures (section 9, which
-  gives release 1.2's) have not been redone on this build.
-- The partition synthesized to 147 fewer cells than part-15 and has 78
-  fewer timed endpoints, although its RTL only gained logic. The cause was
-  not traced.
+- The clock insertion and the flat timing, above. A repair would keep the
+  trunk and the H-tree on M6 and M7 in the router and rebuild the top
+  from global route. It was not tried.
 - The closure ECO of the top routes the whole top again, because routing
   only its changed nets stopped on pins without an access point (DRT-1231)
   at nets that it had not touched (run top-18).
+- The partition's timed endpoints fell by 78 against part-15. Gate clones
+  Had each gate's enable counted once, 46 fewer gate clones, placed
+  differently, and 3 more flops would account for 43; the other 35 were
+  not traced (`runs/top-28.rst`, section 5).
 - Release 1.2's ECO scripts and patches (`eco/point_drop_irq`,
   `flow/eco`, `signoff/rast_top_eco.toml`, `designs/rast_top_eco.json`)
-  are kept for the commit tagged v1.2, where they run. They are outside
+  are kept for commit 956677a (Release 1.2), where they run. They are outside
   the build and CI, since their patches are now part of the sources.
 
 RTL freeze: the RTL of both levels is frozen since the commit titled "RTL
@@ -107,7 +115,7 @@ The table lists the releases and their verdicts.
 ## Targets
 
 The table gives each target of the specification against the measured
-figure of main's build (part-16 and top-27) and of release 1.2 (part-15,
+figure of main's build (part-16 and top-28) and of release 1.2 (part-15,
 and top-26 after its ECO).
 
 | Target | Limit | Main | Release 1.2 | Source |
@@ -115,16 +123,16 @@ and top-26 after its ECO).
 | Sustained point rate | 350 points per 1,000 cycles | 422 | 422 | bench `test=workload` |
 | Partition setup at SS, routed | >= 0 | +21.1 ps | +14.9 ps | sign-off |
 | Partition hold, routed | >= 0 | +2.6 ps | +1.8 ps | sign-off |
-| Top setup at SS, routed | >= 0 | +20.0 ps | +17.7 ps | sign-off |
-| Top hold, routed | >= 0 | +0.8 ps at SS, +4.7 ps at FF | +5.2 ps at FF | sign-off |
-| Clock slew at TT | at most 60 ps | partition 45.2 ps; top 62.7 ps, **missed** | partition 45.0 ps, top 47.5 ps | sign-off |
-| Flat setup and hold across the hierarchy | >= 0 | setup +3.7 ps at SS, hold +0.8 ps at SS and +2.6 ps at FF, in func and shift | setup +11.7 ps, hold +2.5 ps | own check |
+| Top setup at SS, routed | >= 0 | +5.0 ps | +17.7 ps | sign-off |
+| Top hold, routed | >= 0 | +3.4 ps at FF, +12.4 ps at SS | +5.2 ps at FF | sign-off |
+| Clock slew at TT | at most 60 ps | partition 45.2 ps, top 46.7 ps | partition 45.0 ps, top 47.5 ps | sign-off |
+| Flat setup and hold across the hierarchy | >= 0 | func setup -0.2 ps at SS, **missed**; hold +12.4 ps at SS and +2.6 ps at FF in func, -1.7 ps at FF in shift, **missed** | setup +11.7 ps, hold +2.5 ps | own check |
 | Partition utilization | 53% | 51.5% | 51.5% | own check |
 | Channels between partitions | at most 12 um | widest 11.88 um | 11.88 um | own check |
 | SLVT share | at most 25% per level | partition 9.5%, top 17.0% | 10.0%, 18.0% | own check |
 | Withdrawn cells | 0 | 0 in every netlist and database of both levels | 0 | own check |
-| Core clock insertion from the corner pin | at most 595 ps | 592.6 ps | 576.9 ps | own check |
-| Clock skew, top and partitions | at most 100 ps | 88.5 ps | 87.5 ps | own check |
+| Core clock insertion from the corner pin | at most 595 ps | 613.0 ps, **missed** | 576.9 ps | own check |
+| Clock skew, top and partitions | at most 100 ps | 83.0 ps | 87.5 ps | own check |
 | Static IR drop | 1.0% partition, 2.0% top | partition 0.86% VSS, 0.80% VDD; top 0.87% VSS, 0.77% VDD | 0.83%/0.76%, 0.83%/0.74% | sign-off |
 | Line and branch coverage | 90% | partition 99.7% and 99.0%, top 99.2% and 98.2% | the same | sign-off |
 | Mutants caught | 85% (70% control) | partition 96.7% (control 85.0%), top 93.3% (control 100%) | the same | sign-off |
