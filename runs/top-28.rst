@@ -145,8 +145,20 @@ um). The guides that the global route wrote for the net already hold 19 boxes on
 The east half is as before. The closure ECO's clock balance then gave
 the west arm SLVT and the east half buffer RVT, which brings the latest
 partition pin earliest with the least spread, so that both halves came
-about 25 ps late; the top's registers followed the partitions. Why the
-router left the clock layer range for this net was not traced.
+about 25 ps late; the top's registers followed the partitions.
+
+Two global-route probes ran after the run on this run's tree database,
+with the flow's ``route_layers.tcl`` (clock nets on M6 and M7) and
+``write_guides``, at 4 threads; neither is part of the flow. With every
+net routed, the root's net got 171 um of guide on M4 and 114 um on M6,
+and ``clk_trunk_2_out`` 71 um on M2 and 55 um on M4. With only the 15
+trunk, H-tree and riser nets routed (``set_nets_to_route``), the root's
+net still got 139 um on M4 and 137 um on M6, and ``clk_trunk_2_out``
+139 um on M4 alone, while ``clk_trunk_1_out`` and the east half's net
+ran on M6. The two nets that leave M6 share the stretch of the middle
+channel between x 149 and 288 um, so there the router takes M4 without
+any congestion from other nets. What keeps M6 from them there was not
+found.
 
 The two flat misses are port paths whose budgets count from the clock's
 mean arrival at a reference register, which the later clock moved. The

@@ -77,9 +77,12 @@ levels with the change; the top's clock slew.
 
 Open:
 
-- The clock insertion and the flat timing, above. A repair would keep the
-  trunk and the H-tree on M6 and M7 in the router and rebuild the top
-  from global route. It was not tried.
+- The clock insertion and the flat timing, above. A global-route probe
+  with only the trunk, H-tree and riser nets routed still put the trunk's
+  last net and half of the root's net on M4, along the middle channel
+  between x 149 and 288 um (`runs/top-28.rst`, section 4), so the cause
+  there is not congestion. A repair would hold these nets on M6 and M7
+  and rebuild the top from global route. It was not tried.
 - The closure ECO of the top routes the whole top again, because routing
   only its changed nets stopped on pins without an access point (DRT-1231)
   at nets that it had not touched (run top-18).
