@@ -157,8 +157,16 @@ net still got 139 um on M4 and 137 um on M6, and ``clk_trunk_2_out``
 139 um on M4 alone, while ``clk_trunk_1_out`` and the east half's net
 ran on M6. The two nets that leave M6 share the stretch of the middle
 channel between x 149 and 288 um, so there the router takes M4 without
-any congestion from other nets. What keeps M6 from them there was not
-found.
+any congestion from other nets.
+
+The power grid's M6 straps in the middle channel run the die's width at
+y 131.049 to 131.337 um (VSS) and 131.433 to 131.721 um (VDD), read from
+the tree database. The trunk's and H-tree's buffers stand on the line of
+the partition clock pins, y 131.2 um (``clock.tcl``), so their pins lie
+in the global-route cell row from 131.1 to 131.64 um, which the two
+straps fill on M6. On the west stretch the router ran the nets along that
+row, where only M4 was left; on the east stretch it ran them one row
+lower, on M6. No probe has yet moved the line off the straps.
 
 The two flat misses are port paths whose budgets count from the clock's
 mean arrival at a reference register, which the later clock moved. The

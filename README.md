@@ -81,8 +81,11 @@ Open:
   with only the trunk, H-tree and riser nets routed still put the trunk's
   last net and half of the root's net on M4, along the middle channel
   between x 149 and 288 um (`runs/top-28.rst`, section 4), so the cause
-  there is not congestion. A repair would hold these nets on M6 and M7
-  and rebuild the top from global route. It was not tried.
+  there is not congestion. The buffers stand on the line of the partition
+  clock pins, y 131.2 um, whose global-route cells the power grid's M6
+  strap pair at y 131.05 to 131.72 um fills. A repair would move that line
+  or the straps apart and rebuild the top from the tree step. It was not
+  tried.
 - The closure ECO of the top routes the whole top again, because routing
   only its changed nets stopped on pins without an access point (DRT-1231)
   at nets that it had not touched (run top-18).
