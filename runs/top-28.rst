@@ -163,8 +163,8 @@ The power grid's M6 straps in the middle channel run the die's width at
 y 131.049 to 131.337 um (VSS) and 131.433 to 131.721 um (VDD), read from
 the tree database. The trunk's and H-tree's buffers stand on the line of
 the partition clock pins, y 131.2 um (``clock.tcl``), so their pins lie
-in the global-route cell row from 131.1 to 131.64 um, which the two
-straps fill on M6. On the west stretch the router ran the nets along that
+in the global-route cell row from 131.10 to 131.67 um, which the two
+straps cover on M6. On the west stretch the router ran the nets along that
 row, where only M4 was left; on the east stretch it ran them one row
 lower, on M6. No probe has yet moved the line off the straps.
 
