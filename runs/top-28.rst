@@ -166,7 +166,17 @@ the partition clock pins, y 131.2 um (``clock.tcl``), so their pins lie
 in the global-route cell row from 131.10 to 131.67 um, which the two
 straps cover on M6. On the west stretch the router ran the nets along that
 row, where only M4 was left; on the east stretch it ran them one row
-lower, on M6. No probe has yet moved the line off the straps.
+lower, on M6.
+
+A third probe moved the trunk and H-tree line 2.7 um down, half the
+straps' pitch, in a scratch copy of ``clock.tcl`` (not committed), and
+ran the tree step and both probes again on top-27's placement. With only
+the 15 clock nets routed, every one ran on M6 (the root's net 274 um).
+With every net routed, the root's net still had 80 um on M4 (171 before)
+and ``clk_trunk_2_out`` 95 um on M4 (126 um on M2 and M4 before). Moving
+the line is therefore not enough by itself: the signal nets of that
+stretch of the channel take M6 from the clock as well, and a repair also
+has to keep M6 for the clock nets there.
 
 The two flat misses are port paths whose budgets count from the clock's
 mean arrival at a reference register, which the later clock moved. The

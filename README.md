@@ -83,9 +83,11 @@ Open:
   between x 149 and 288 um (`runs/top-28.rst`, section 4), so the cause
   there is not congestion. The buffers stand on the line of the partition
   clock pins, y 131.2 um, whose global-route cells the power grid's M6
-  strap pair at y 131.05 to 131.72 um fills. A repair would move that line
-  or the straps apart and rebuild the top from the tree step. It was not
-  tried.
+  strap pair at y 131.05 to 131.72 um fills. Moved 2.7 um down in a
+  probe, the line took all 15 clock nets onto M6 when they were routed
+  alone, but with every net routed the root's net still had 80 um on M4.
+  A repair has to move the line and keep M6 for the clock nets in that
+  stretch, and then rebuild the top from the tree step. It was not tried.
 - The closure ECO of the top routes the whole top again, because routing
   only its changed nets stopped on pins without an access point (DRT-1231)
   at nets that it had not touched (run top-18).
