@@ -170,8 +170,11 @@ domains, since they are timed inputs. Each must be held for at least 8
 cycles of its own clock, with both clocks running. After power-up each must
 have been asserted once before the block is used, in either order or
 together, and no word may be offered on the point link until both have
-been asserted and released, whatever ``pt_ready`` shows. After that either
-may be asserted alone, and the order of release is free.
+been asserted and released, whatever ``pt_ready`` shows. After power-up,
+``IRQ_STATUS`` can hold bits raised by the core before its first reset, so
+software must clear it once both resets have been asserted and released,
+before it enables an interrupt. After that either reset may be asserted
+alone, and the order of release is free.
 
 ``rst_n`` is the ARESETn of the AXI4 master. The cluster's port to L2 must
 end the master's open transactions when it is asserted and deliver no beat

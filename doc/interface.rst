@@ -36,7 +36,10 @@ included, because every reset is synchronous. A reset must be held for at
 least 8 cycles of its own clock. After power-up each reset must have been
 asserted once before the block is used, in either order or together, and
 no word may be offered on the point link until both resets have been
-asserted and released, whatever ``pt_ready`` shows.
+asserted and released, whatever ``pt_ready`` shows. After power-up,
+``IRQ_STATUS`` can hold bits raised by the core before its first reset, so
+software must clear it once both resets have been asserted and released,
+before it enables an interrupt.
 
 No port takes a transfer at a rising edge at which its domain's reset is
 sampled low, even where a ready output is still high at that edge. The

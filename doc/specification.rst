@@ -114,10 +114,11 @@ of the blender, so a row whose covered quads are fewer than half of its box
 can leave the blender idle. Measured in one partition with its tile resident,
 at diameters of 1 to 32 pixels in half-pixel steps and 64 centre positions
 each, one point leaves at most 4 idle cycles up to 20 pixels and at most 11
-above. Points that follow each other can leave a few more between them. A run
-of six 32-pixel points centred on a pixel corner leaves 34 (1,296 quads in
-1,330 cycles from the first sample write to the last), against 4 for one such
-point.
+above. Points that follow each other can leave more between them, and no
+bound is given for two or more points: only the figures of section 1 bind
+runs of points. A run of six 32-pixel points centred on a pixel corner
+leaves 34 (1,296 quads in 1,330 cycles from the first sample write to the
+last), against 4 for one such point.
 
 2.3 Latency budget
 ------------------
