@@ -89,6 +89,51 @@ if {[llength $column_x] != 4} {
 }
 set centre_x [expr {([lindex $column_x 1] + [lindex $column_x 2]) / 2}]
 
+# The trunk and H-tree buffers stand on one line along the middle channel.
+# On the partition pins' line itself (y 131.2 um) the power grid's M6 strap
+# pair fills the global-route row of the buffers' pins, and the router ran
+# the H-tree root net 160 um on M4 there (top-28). The line is therefore
+# the middle of the gap between that strap pair and the one below it, so
+# that M6 is free over the buffers' row; the column buffers reach their two
+# partition pins across the channel as before.
+set strap_y {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+        continue
+    }
+    foreach swire [$net getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M6"} {
+                continue
+            }
+            if {[um [$wire xMin]] <= $centre_x && [um [$wire xMax]] >= $centre_x} {
+                lappend strap_y [um [expr {([$wire yMin] + [$wire yMax]) / 2}]]
+            }
+        }
+    }
+}
+# Each pair is a VSS and a VDD strap about 0.4 um apart.
+set pairs {}
+foreach y [lsort -real -unique $strap_y] {
+    if {[llength $pairs] && $y - [lindex $pairs end end] < 1.0} {
+        lset pairs end end $y
+    } else {
+        lappend pairs [list $y $y]
+    }
+}
+if {[llength $pairs] == 0} {
+    utl::error FLW 983 "clock: no M6 power strap crosses the H-tree centre"
+}
+set line_y $pin_y
+for {set i 1} {$i < [llength $pairs]} {incr i} {
+    lassign [lindex $pairs $i] lo hi
+    if {$lo - 0.5 <= $pin_y && $hi + 0.5 >= $pin_y} {
+        set line_y [expr {([lindex $pairs [expr {$i - 1}] 1] + $lo) / 2}]
+    }
+}
+utl::info FLW 984 [format "clock: partition pins' line y %.3f um, trunk and H-tree line y %.3f um" \
+    $pin_y $line_y]
+
 # ==========================================================================
 # Trunk
 # ==========================================================================
@@ -100,7 +145,7 @@ set part_x0  [lindex [lsort -real [lmap iterm $part_pins {um [[[$iterm getInst] 
 set strip_x  [expr {([um [[$block getCoreArea] xMin]] + $part_x0) / 2}]
 
 set points [list [list $strip_x $port_y]]
-set rise [expr {$pin_y - $port_y}]
+set rise [expr {$line_y - $port_y}]
 set count [expr {int(ceil($rise / $step))}]
 for {set i 1} {$i <= $count} {incr i} {
     lappend points [list $strip_x [expr {$port_y + $rise * $i / $count}]]
@@ -108,7 +153,7 @@ for {set i 1} {$i <= $count} {incr i} {
 set run [expr {$centre_x - $strip_x}]
 set count [expr {int(ceil($run / $step))}]
 for {set i 1} {$i < $count} {incr i} {
-    lappend points [list [expr {$strip_x + $run * $i / $count}] $pin_y]
+    lappend points [list [expr {$strip_x + $run * $i / $count}] $line_y]
 }
 
 foreach iterm [$port_net getITerms] {
@@ -136,7 +181,7 @@ foreach iterm $part_pins {
 }
 set north_y [expr {$north_y0 + 6.0}]
 
-set root_net [clock_buffer clk_htree_root $trunk_master $centre_x $pin_y $net]
+set root_net [clock_buffer clk_htree_root $trunk_master $centre_x $line_y $net]
 set halves [list \
     [list west [expr {([lindex $column_x 0] + [lindex $column_x 1]) / 2}] [lrange $column_x 0 1]] \
     [list east [expr {([lindex $column_x 2] + [lindex $column_x 3]) / 2}] [lrange $column_x 2 3]]]
@@ -144,10 +189,10 @@ set column_nets [dict create]
 set half_nets   [dict create]
 foreach half $halves {
     lassign $half side half_x half_columns
-    set half_net [clock_buffer clk_htree_$side $trunk_master $half_x $pin_y $root_net]
+    set half_net [clock_buffer clk_htree_$side $trunk_master $half_x $line_y $root_net]
     foreach x $half_columns {
         set column [lsearch -real $column_x $x]
-        set column_net [clock_buffer clk_htree_column$column $tree_master $x $pin_y $half_net]
+        set column_net [clock_buffer clk_htree_column$column $tree_master $x $line_y $half_net]
         foreach iterm [dict get $columns $x] {
             $iterm connect $column_net
         }
@@ -202,15 +247,15 @@ foreach iterm $top_sinks {
         regexp {^([a-z]+)([0-9]*)$} $tap -> strip column
         if {$strip eq "west"} {
             set riser_net [clock_buffer clk_riser_west $trunk_master [expr {[lindex $column_x 0] - 9.0}] \
-                $pin_y [dict get $half_nets 0]]
-            set tap_net [clock_buffer clk_top_tap_west $tree_master $strip_x $pin_y $riser_net 0]
+                $line_y [dict get $half_nets 0]]
+            set tap_net [clock_buffer clk_top_tap_west $tree_master $strip_x $line_y $riser_net 0]
         } elseif {$strip eq "middle"} {
             set x [lindex $column_x $column]
-            set tap_net [clock_buffer clk_top_tap_$tap $tree_master [expr {$x + 3.0}] $pin_y \
+            set tap_net [clock_buffer clk_top_tap_$tap $tree_master [expr {$x + 3.0}] $line_y \
                 [dict get $column_nets $column] 0]
         } else {
             set x [lindex $column_x $column]
-            set riser_net [clock_buffer clk_riser$column $trunk_master [expr {$x - 3.0}] $pin_y \
+            set riser_net [clock_buffer clk_riser$column $trunk_master [expr {$x - 3.0}] $line_y \
                 [dict get $half_nets $column]]
             set tap_net [clock_buffer clk_top_tap_$tap $tree_master $x $north_y $riser_net 0]
         }

@@ -67,3 +67,7 @@ foreach inst $kept_cells {
     $inst setDoNotTouch 1
 }
 utl::info FLW 976 "route_layers: supplies connected on [llength $kept_cells] do-not-touch cells"
+
+# The trunk, H-tree and riser nets get their M6 before the signal nets of
+# the middle channel (clock_route.tcl says why).
+source $::env(TOP_FLOW_DIR)/clock_route.tcl
