@@ -29,8 +29,11 @@ if {[llength [info commands ::global_route_all_nets]] == 0} {
         set incremental [expr {[lsearch -exact $args -start_incremental] >= 0 || \
                                [lsearch -exact $args -end_incremental] >= 0}]
         set status [catch {uplevel 1 [list ::global_route_all_nets {*}$args]} result options]
-        if {$status || $incremental || [info exists ::clock_routed_first]} {
+        if {$status} {
             return -options $options $result
+        }
+        if {$incremental || [info exists ::clock_routed_first]} {
+            return $result
         }
         set ::clock_routed_first 1
         clock_route_first
