@@ -89,13 +89,25 @@ if {[llength $column_x] != 4} {
 }
 set centre_x [expr {([lindex $column_x 1] + [lindex $column_x 2]) / 2}]
 
-# The trunk and H-tree buffers stand on one line along the middle channel.
-# On the partition pins' line itself (y 131.2 um) the power grid's M6 strap
-# pair fills the global-route row of the buffers' pins, and the router ran
-# the H-tree root net 160 um on M4 there (top-28). The line is therefore
-# the middle of the gap between that strap pair and the one below it, so
-# that M6 is free over the buffers' row; the column buffers reach their two
-# partition pins across the channel as before.
+# The trunk and H-tree buffers stand on three lines along the middle
+# channel, in the gap between two of the power grid's M6 strap pairs.
+#
+# On the partition pins' line itself (y 131.2 um) a strap pair fills the
+# global-route row of the buffers' pins, and the router ran the H-tree
+# root net 160 um on M4 there (top-28). The lines therefore lie in the gap
+# between that strap pair and the one below it.
+#
+# With trunk and H-tree on one line, routed on M6 side by side, the root
+# net's west arm ran beside the trunk's last net over their whole 136 um,
+# and the half buffers' nets beside the root's arms: 32 of the root net's
+# 55 fF were coupling to other clock nets of the trunk and H-tree, and the
+# partition pins came at 382 to 430 ps at SS on the routed base. Without
+# those couplings (the same extraction less them) they came at 294 to 306
+# ps (run top-29, stopped after its base route). So the trunk and the root buffer take the
+# lowest line, the half buffers the middle one, and the column buffers,
+# risers and middle-channel taps the highest, 1.4 um (about 17 M6 tracks)
+# apart. Each net's shortest route then keeps to one line with a single
+# jog at its driver, and no two of these nets share a line over a stretch.
 set strap_y {}
 foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND}} {
@@ -131,8 +143,12 @@ for {set i 1} {$i < [llength $pairs]} {incr i} {
         set line_y [expr {([lindex $pairs [expr {$i - 1}] 1] + $lo) / 2}]
     }
 }
-utl::info FLW 984 [format "clock: partition pins' line y %.3f um, trunk and H-tree line y %.3f um" \
-    $pin_y $line_y]
+set line_step 1.4
+set trunk_y  [expr {$line_y - $line_step}]
+set half_y   $line_y
+set column_y [expr {$line_y + $line_step}]
+utl::info FLW 984 [format "clock: partition pins' line y %.3f um; trunk and root at y %.3f, half buffers at %.3f, columns, risers and taps at %.3f um" \
+    $pin_y $trunk_y $half_y $column_y]
 
 # ==========================================================================
 # Trunk
@@ -145,7 +161,7 @@ set part_x0  [lindex [lsort -real [lmap iterm $part_pins {um [[[$iterm getInst] 
 set strip_x  [expr {([um [[$block getCoreArea] xMin]] + $part_x0) / 2}]
 
 set points [list [list $strip_x $port_y]]
-set rise [expr {$line_y - $port_y}]
+set rise [expr {$trunk_y - $port_y}]
 set count [expr {int(ceil($rise / $step))}]
 for {set i 1} {$i <= $count} {incr i} {
     lappend points [list $strip_x [expr {$port_y + $rise * $i / $count}]]
@@ -153,7 +169,7 @@ for {set i 1} {$i <= $count} {incr i} {
 set run [expr {$centre_x - $strip_x}]
 set count [expr {int(ceil($run / $step))}]
 for {set i 1} {$i < $count} {incr i} {
-    lappend points [list [expr {$strip_x + $run * $i / $count}] $line_y]
+    lappend points [list [expr {$strip_x + $run * $i / $count}] $trunk_y]
 }
 
 foreach iterm [$port_net getITerms] {
@@ -181,7 +197,7 @@ foreach iterm $part_pins {
 }
 set north_y [expr {$north_y0 + 6.0}]
 
-set root_net [clock_buffer clk_htree_root $trunk_master $centre_x $line_y $net]
+set root_net [clock_buffer clk_htree_root $trunk_master $centre_x $trunk_y $net]
 set halves [list \
     [list west [expr {([lindex $column_x 0] + [lindex $column_x 1]) / 2}] [lrange $column_x 0 1]] \
     [list east [expr {([lindex $column_x 2] + [lindex $column_x 3]) / 2}] [lrange $column_x 2 3]]]
@@ -189,10 +205,10 @@ set column_nets [dict create]
 set half_nets   [dict create]
 foreach half $halves {
     lassign $half side half_x half_columns
-    set half_net [clock_buffer clk_htree_$side $trunk_master $half_x $line_y $root_net]
+    set half_net [clock_buffer clk_htree_$side $trunk_master $half_x $half_y $root_net]
     foreach x $half_columns {
         set column [lsearch -real $column_x $x]
-        set column_net [clock_buffer clk_htree_column$column $tree_master $x $line_y $half_net]
+        set column_net [clock_buffer clk_htree_column$column $tree_master $x $column_y $half_net]
         foreach iterm [dict get $columns $x] {
             $iterm connect $column_net
         }
@@ -247,15 +263,15 @@ foreach iterm $top_sinks {
         regexp {^([a-z]+)([0-9]*)$} $tap -> strip column
         if {$strip eq "west"} {
             set riser_net [clock_buffer clk_riser_west $trunk_master [expr {[lindex $column_x 0] - 9.0}] \
-                $line_y [dict get $half_nets 0]]
-            set tap_net [clock_buffer clk_top_tap_west $tree_master $strip_x $line_y $riser_net 0]
+                $column_y [dict get $half_nets 0]]
+            set tap_net [clock_buffer clk_top_tap_west $tree_master $strip_x $column_y $riser_net 0]
         } elseif {$strip eq "middle"} {
             set x [lindex $column_x $column]
-            set tap_net [clock_buffer clk_top_tap_$tap $tree_master [expr {$x + 3.0}] $line_y \
+            set tap_net [clock_buffer clk_top_tap_$tap $tree_master [expr {$x + 3.0}] $column_y \
                 [dict get $column_nets $column] 0]
         } else {
             set x [lindex $column_x $column]
-            set riser_net [clock_buffer clk_riser$column $trunk_master [expr {$x - 3.0}] $line_y \
+            set riser_net [clock_buffer clk_riser$column $trunk_master [expr {$x - 3.0}] $column_y \
                 [dict get $half_nets $column]]
             set tap_net [clock_buffer clk_top_tap_$tap $tree_master $x $north_y $riser_net 0]
         }

@@ -15,9 +15,9 @@
 #
 # The first global route of the step is therefore followed by three
 # incremental ones. The signal nets with an M6 route within 1.2 um of the
-# clock line, between the trunk's first and last buffer, and the clock
-# nets are taken off their pins but one (a clock net keeps its driver), so
-# their routes go. The clock nets are then connected again and routed on
+# clock lines (clock.tcl), between the trunk's first and last buffer, and
+# the clock nets are taken off their pins but one (a clock net keeps its
+# driver), so their routes go. The clock nets are then connected again and routed on
 # the freed capacity, and last the signal nets, around the clock. The
 # router routes again only a net whose pins changed, so a net must lose
 # and regain its pins to be routed again. The later incremental routes of
@@ -92,24 +92,26 @@ proc clock_route_first {} {
             lappend clock_nets $net
         }
     }
-    # the clock line: the trunk's and H-tree's buffers on the middle channel
+    # the clock lines: the trunk's and H-tree's buffers on the middle channel
     set xs {}
-    set line_y {}
+    set ys {}
     foreach inst [$block getInsts] {
         if {[regexp {^clk_(trunk_[0-9]+|htree_.*)$} [$inst getName]]} {
             lassign [$inst getLocation] x y
             lappend xs $x
-            if {[string match clk_htree_root [$inst getName]]} {
-                set line_y $y
+            if {[string match clk_htree_* [$inst getName]]} {
+                lappend ys $y
             }
         }
     }
-    if {[llength $clock_nets] == 0 || $line_y eq {}} {
+    if {[llength $clock_nets] == 0 || [llength $ys] == 0} {
         utl::error FLW 997 "clock_route: no trunk or H-tree in the database"
     }
     set x0 [tcl::mathfunc::min {*}$xs]
     set x1 [tcl::mathfunc::max {*}$xs]
     set band [expr {round(1.2 * $dbu)}]
+    set y0 [expr {[tcl::mathfunc::min {*}$ys] - $band}]
+    set y1 [expr {[tcl::mathfunc::max {*}$ys] + $band}]
 
     set blocking {}
     foreach net [$block getNets] {
@@ -121,7 +123,7 @@ proc clock_route_first {} {
                 continue
             }
             set box [$guide getBox]
-            if {[$box yMax] > $line_y - $band && [$box yMin] < $line_y + $band &&
+            if {[$box yMax] > $y0 && [$box yMin] < $y1 &&
                 [$box xMax] > $x0 && [$box xMin] < $x1} {
                 lappend blocking $net
                 break
@@ -145,7 +147,7 @@ proc clock_route_first {} {
     ::global_route_all_nets -start_incremental
     attach_pins $signal_pins
     ::global_route_all_nets -end_incremental
-    utl::info FLW 998 [format "clock_route: %d clock nets (%d pins) routed again before %d signal nets (%d pins) with M6 within %.1f um of y %.3f um" \
+    utl::info FLW 998 [format "clock_route: %d clock nets (%d pins) routed again before %d signal nets (%d pins) with M6 between y %.3f and %.3f um" \
         [llength $clock_nets] [llength $clock_pins] [llength $blocking] [llength $signal_pins] \
-        [expr {double($band) / $dbu}] [expr {double($line_y) / $dbu}]]
+        [expr {double($y0) / $dbu}] [expr {double($y1) / $dbu}]]
 }
