@@ -400,9 +400,26 @@ every partition sees the same path. On top-21 the trunk has three buffers
 over 124.1 um up and 278.1 um east, and the eight partition pins are
 reached within 2.7 ps of each other.
 
+The trunk's and H-tree's buffers stand on three lines along the middle
+channel, in the gap between two pairs of the power grid's M6 straps: the
+partition pins' line itself, y 131.2 um, lies on a VSS and VDD strap pair,
+which leaves no M6 over buffer pins there in the global route. The trunk
+and the root buffer stand on the lowest line (y 127.285 um), the half
+buffers on the middle one (128.685 um), and the column buffers, risers
+and middle-channel taps on the highest (130.085 um). Each of these nets
+then runs along one line with a single jog at its driver, and no two of
+them run side by side. On one line, the coupling between the trunk's
+last net, the root's arms and the half buffers' nets made up 32 of the
+root net's 55 fF, and the same extraction without those couplings timed
+the partition pins 88 to 124 ps earlier at SS (run top-29).
+
 The clock nets above the leaves (trunk, H-tree, risers, taps and the upper
 levels of the taps' trees) are routed on M6 and M7, whose resistance is
-about 60% of that of M4 and M5.
+about 60% of that of M4 and M5. The middle channel's signal nets fill
+nearly all its M6, and the global router gives a clock net no priority
+over them, so the routing step routes the trunk, H-tree and riser nets
+again after its first global route, before the signal nets that had M6
+within 1.2 um of their lines, and then those signal nets around them.
 
 The top's own registers hang on taps, each the root of a short tree that
 spans about one column. A column buffer feeds a tap in the middle channel,
