@@ -292,7 +292,7 @@ buffer that the mixed halves name.
 ========================
 
 The figures below are those of main's layout, with the configuration
-barrier: run top-28 and the partition part-16 of the same build. Release
+barrier: run top-30 and the partition part-16 of the same build. Release
 1.2's, of top-26 and part-15, stand in this document at commit 956677a
 (Release 1.2). Only this table follows the layout from run to run.
 ``python3 scripts/report/layout_figures.py BUILD`` prints each of them
@@ -305,43 +305,39 @@ run (with ``--eco``, at commit 956677a, for the build folder of its
    ========================================  ==========================================  ==========================
    Figure                                    Value                                       Run
    ========================================  ==========================================  ==========================
-   Mean ``clk`` arrival at port registers    529.5, 439.8 and 392.1 ps at SS, TT         top-28, sign-off
+   Mean ``clk`` arrival at port registers    480.7, 394.3 and 348.0 ps at SS, TT         top-30, sign-off
                                              and FF
-   Mean ``reg_clk`` arrival at the same      528.7, 387.2 and 307.4 ps at SS, TT         top-28, sign-off
+   Mean ``reg_clk`` arrival at the same      479.2, 360.2 and 292.1 ps at SS, TT         top-30, sign-off
                                              and FF
-   Port registers about the mean, ``clk``    22.1, 22.2 and 25.8 ps at SS, TT and FF     top-28, sign-off, pass
+   Port registers about the mean, ``clk``    28.1, 23.3 and 26.8 ps at SS, TT and FF     top-30, sign-off, pass
                                              (limit 50), none of 1,428 over
-   The same, ``reg_clk``                     70.2, 56.5 and 49.6 ps at SS, TT and FF     top-28, sign-off, pass
+   The same, ``reg_clk``                     70.5, 56.5 and 49.5 ps at SS, TT and FF     top-30, sign-off, pass
                                              (limit 100), none of 104 over
-   Insertion from the corner pin             613.0 ps at SS at the latest register, an   top-28 with part-16, own
-                                             SRAM write clock in u_part6 (limit 595      check, **fail**
+   Insertion from the corner pin             558.8 ps at SS at the latest register, an   top-30 with part-16, own
+                                             SRAM write clock in u_part2 (limit 595      check, pass
                                              ps)
-   Skew over both levels                     83.0 ps at SS (limit 100 ps)                top-28 with part-16, own
+   Skew over both levels                     80.9 ps at SS (limit 100 ps)                top-30 with part-16, own
                                                                                          check, pass
    Partition's mean register latency         183.9 ps at SS without derate, as its       part-16, views
                                              views record it
-   Static drop, top                          VSS 0.87%, VDD 0.77% (limit 2.0%), at the   top-28, sign-off, pass
+   Static drop, top                          VSS 0.87%, VDD 0.77% (limit 2.0%), at the   top-30, sign-off, pass
                                              sign-off's power
    Static drop, partition                    VSS 0.86%, VDD 0.80% (limit 1.0%), at the   part-16, sign-off, pass
                                              sign-off's power
-   Power, sustained workload at TT           167.9 mW with each SRAM at 1.0 mW, of       top-28 with part-16,
+   Power, sustained workload at TT           168.0 mW with each SRAM at 1.0 mW, of       top-30 with part-16,
                                              which 152.8 mW in the partitions (64 mW     sign-off, estimate
-                                             in the SRAMs) and 15.1 mW in the top's
-                                             own cells; sign-off's 521.0 mW counts
+                                             in the SRAMs) and 15.2 mW in the top's
+                                             own cells; sign-off's 521.2 mW counts
                                              each SRAM at 6.5 mW, its Liberty's 5.5
                                              mW and 1.0 mW
-   Scan chains 0 to 7                        6,653 (chain 0, inverting), 6,652           top-28 with part-16, own
+   Scan chains 0 to 7                        6,653 (chain 0, inverting), 6,652           top-30 with part-16, own
                                              (chains 1 to 3) and 6,644 (chains 4 to      check
                                              7) flip-flops, chains 1 to 7
                                              non-inverting
-   Scan chain 8                              463 flip-flops, inverting                   top-28, own check
+   Scan chain 8                              463 flip-flops, inverting                   top-30, own check
    Scan chains of one partition              749 (chains 0 to 3, inverting), 748         part-16, own check
                                              (chains 4 to 7, non-inverting)
    ========================================  ==========================================  ==========================
-
-The insertion misses its limit on this layout: the H-tree's west arm was
-routed partly on M4 and came about 25 ps late, and the clock balance
-then delayed the east arm to match (``runs/top-28.rst``, section 4).
 
 10. Views
 =========

@@ -396,9 +396,10 @@ H-tree has three levels. The root buffer sits at the centre, a half buffer
 sits midway between each pair of columns, and a column buffer (BUFx12f)
 sits between each column's two partition pins and drives both across the
 channel. Each partition's clock pin is at the middle of its pin edge, so
-every partition sees the same path. On top-21 the trunk has three buffers
-over 124.1 um up and 278.1 um east, and the eight partition pins are
-reached within 2.7 ps of each other.
+every partition sees the same path. On top-30 the trunk has three buffers
+over 119.6 um up and 278.1 um east, and after the closure ECO the eight
+partition pins are reached within 5.5 ps of each other at SS (314.0 to
+319.5 ps).
 
 The trunk's and H-tree's buffers stand on three lines along the middle
 channel, in the gap between two pairs of the power grid's M6 straps: the

@@ -19,18 +19,18 @@ rast_top,bench_cycles,19387
 rast_top,bench_points_per_kcycle,422
 rast_top,bench_window_end_ns,19523
 rast_top,bench_window_start_ns,136
-rast_top,cell_area_um2,6246.82
+rast_top,cell_area_um2,6253.8
 rast_top,core_area_um2,158164
 rast_top,die_area_um2,159984
 rast_top,excepted_endpoints,0
 rast_top,exceptions,2
-rast_top,hold_slack_ns,0.003426
+rast_top,hold_slack_ns,0.004507
 rast_top,period_ns,1
-rast_top,power_mw,521.025
-rast_top,setup_slack_ns,0.005027
+rast_top,power_mw,521.157
+rast_top,setup_slack_ns,0.02015
 rast_top,synth_cells,28873
 rast_top,timed_endpoints,30208
-rast_top,wire_length_um,961026
+rast_top,wire_length_um,961811
 rast_top_eco,bench_cycles,19387
 rast_top_eco,bench_points_per_kcycle,422
 rast_top_eco,bench_window_end_ns,19523

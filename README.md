@@ -11,9 +11,9 @@ target is ASAP7 with the restricted cell list at 1.0 GHz, slow corner
 (0.63 V, 100 C), built as a top level `rast_top` with eight placed copies of
 one hardened partition `rast_part`.
 
-![Routed top level](runs/top-28.png)
+![Routed top level](runs/top-30.png)
 
-The picture shows the routed top of run top-28 with its flops coloured by
+The picture shows the routed top of run top-30 with its flops coloured by
 unit: the eight partitions in two rows, the top row mirrored, the west
 strip with link, setup, binner and register file, the AXI4 master, the
 column load slices and the counters in the north strip, and the broadcast
@@ -29,72 +29,70 @@ partitions only once every partition's write-backs under the old base and
 screen have their responses, so a new frame buffer may overlap the old
 one (interface document, section 4.3). The point-drop interrupt, which
 release 1.2 added by an ECO on release 1.1's top, is now part of the
-sources. The sign-off command passes both levels. The project's own
-checks do not: the top's clock insertion is 613.0 ps against 595, and
-flat timing misses by 0.2 ps in setup and 1.7 ps in hold. Release 1.2
-remains the last release.
+sources. The sign-off command passes both levels, and so do the
+project's own checks. Release 1.2 remains the last release.
 
 The partition (part-16) comes from one `make signoff
 SIGNOFF_ARGS=--record` in a fresh clone of commit d051d8c, with `build/`
 empty at the start (record in `runs/top-27.rst`). The top of that run,
-top-27, failed sign-off on clock slew at TT on three register clock pins
-of one west-strip leaf (62.7 ps against 60). The tree step now hangs a
-register more than 120 um from its clock driver on a branch of its own
-from its tap, and mends every register clock pin over 45 ps of estimated
-slew at SS (commit 428ae8d). The top was then built again from that step
-on, on top-27's placement, by `make signoff SIGNOFF_ARGS=--record` in a
-clone of 428ae8d, from 17:56:20 to 20:56:47 UTC on 2026-12-26 at 8
-threads (run top-28, record in `runs/top-28.rst`). The run also signed
-off the partition again, after its ECO had run again and given part-16's
-netlist byte for byte.
+top-27, failed sign-off on clock slew at TT, and the next, top-28, with
+the tree step's slew rules (commit 428ae8d), missed the clock insertion
+(613.0 ps against 595), since the router ran the H-tree root's net 160 um
+on M4 (`runs/top-28.rst`). The trunk and H-tree buffers now stand on
+three lines in the gap between two pairs of the power grid's M6 straps in
+the middle channel, and the routing step routes their nets before the
+channel's signal nets (commits d0e4acd, f2ae128 and 177ade4;
+specification, section 7.1). Run top-29 had all these nets on M6 but on
+one line, where their coupling to each other made the clock later still;
+it was stopped after its base route (`runs/top-29.rst`). The top was then
+built again from the tree step on, on top-27's placement, by `make
+top-cts` and `make signoff SIGNOFF_ARGS=--record` in a clone of 177ade4,
+from 00:23:47 to 03:40:22 UTC on 2026-12-27 at 8 threads (run top-30,
+record in `runs/top-30.rst`). The run also signed off the partition again, after
+its ECO had given part-16's netlist byte for byte.
 
 | Level or step | Verdict |
 |---|---|
 | `rast_part` (part-16) | SIGNOFF PASS, 28 passed, record written |
-| `rast_top` (top-28) | SIGNOFF PASS, 30 passed, record written |
-| Own checks | fail: clock tree (insertion 613.0 ps, limit 595) and flat timing (func setup -0.2 ps at SS, shift hold -1.7 ps at FF); floorplan figures, cell count, scan shift and four-state reset pass |
-| `make handoff` | passed on these databases in the same clone, 220 s, every view read back ("check_views: failed: none") |
+| `rast_top` (top-30) | SIGNOFF PASS, 30 passed, record written |
+| Own checks | pass ("own-checks: failed: none"): flat timing, clock tree (insertion 558.8 ps, limit 595; skew 80.9 ps, limit 100), floorplan figures, cell count, scan shift and four-state reset |
+| `make handoff` | passed on these databases in the same clone, 247 s, every view read back ("check_views: failed: none") |
 
-The clock slew at TT is now 46.7 ps at most, and the port skew of `clk`
-at SS 22.1 ps (top-27: 49.8 ps at `u_rst_corner`). But the whole clock
-came about 25 ps later than on top-27. The router ran the H-tree root's
-net, which feeds both half buffers, 160 um on M4 and 110 um on M6
-(top-27: 113 and 159 um), although the flow gives clock nets M6 and M7,
-and the west half buffer's output came 24 ps later on the routed base. The closure ECO's clock balance
-then slowed the east half to match, and the top's registers followed the
-partitions. The latest register is now an SRAM clock in `u_part6`. The
-two flat misses are port paths whose budgets count from the clock's mean
-arrival at a reference register. The sign-off command, which times the
-partitions by their views, has the same setup path at +5.0 ps.
+On the routed base every trunk and H-tree net ran on M6, and the
+partition pins came at 334.3 to 363.7 ps at SS (top-28: 384.6 to 413.9
+ps on the pins that its record lists); after the closure ECO's clock
+balance they read 314.0 to 319.5 ps. The latest register is an SRAM write
+clock in `u_part2` at 558.8 ps, 36.2 ps inside the limit (top-28: 613.0
+ps), and flat timing passes with +12.4 ps setup at SS and +2.6 ps hold at
+FF (top-28: -0.2 and -1.7 ps).
 
 `signoff/pending` is empty.
 
 Closed: the configuration change across partitions in RTL, bench
 (`config_alias`, `config_overlap`, deliberate fault `cfg_apply_early`)
 and proof (`make barrier-proof`); the interface and specification
-statements of the last review of the documents; the sign-off of both
-levels with the change; the top's clock slew.
+statements of the last two reviews of the documents; the sign-off of
+both levels with the change; the top's clock slew; the top's clock
+insertion and flat timing.
 
 Open:
 
-- The clock insertion and the flat timing, above. A global-route probe
-  with only the trunk, H-tree and riser nets routed still put the trunk's
-  last net and half of the root's net on M4, along the middle channel
-  between x 149 and 288 um (`runs/top-28.rst`, section 4), so the cause
-  there is not congestion. The buffers stand on the line of the partition
-  clock pins, y 131.2 um, whose global-route cells the power grid's M6
-  strap pair at y 131.05 to 131.72 um fills. Moved 2.7 um down in a
-  probe, the line took all 15 clock nets onto M6 when they were routed
-  alone, but with every net routed the root's net still had 80 um on M4.
-  A repair has to move the line and keep M6 for the clock nets in that
-  stretch, and then rebuild the top from the tree step. It was not tried.
+- The top was built from top-27's placement and run with `--record`,
+  not from an empty build folder with `--release`.
+- The clock-first global route (`flow/rast_top/clock_route.tcl`) takes
+  the band's signal nets and the clock nets off their pins and connects
+  them again, because the router routes a net again only when its pins
+  change. It depends on that behaviour of this OpenROAD version.
+- The root net's west arm still has 12.3 fF of coupling to one signal
+  net, `slice0_item[12]`, on the routed base, and comes 10 ps after the
+  east arm there (`runs/top-30.rst`, section 3).
 - The closure ECO of the top routes the whole top again, because routing
   only its changed nets stopped on pins without an access point (DRT-1231)
   at nets that it had not touched (run top-18).
-- The partition's timed endpoints fell by 78 against part-15. Gate clones
-  Had each gate's enable counted once, 46 fewer gate clones, placed
-  differently, and 3 more flops would account for 43; the other 35 were
-  not traced (`runs/top-28.rst`, section 5).
+- The partition's timed endpoints fell by 78 against part-15. Had each
+  gate's enable counted once, 46 fewer gate clones, placed differently,
+  and 3 more flops would account for 43; the other 35 were not traced
+  (`runs/top-28.rst`, section 5).
 - Release 1.2's ECO scripts and patches (`eco/point_drop_irq`,
   `flow/eco`, `signoff/rast_top_eco.toml`, `designs/rast_top_eco.json`)
   are kept for commit 956677a (Release 1.2), where they run. They are outside
@@ -123,7 +121,7 @@ The table lists the releases and their verdicts.
 ## Targets
 
 The table gives each target of the specification against the measured
-figure of main's build (part-16 and top-28) and of release 1.2 (part-15,
+figure of main's build (part-16 and top-30) and of release 1.2 (part-15,
 and top-26 after its ECO).
 
 | Target | Limit | Main | Release 1.2 | Source |
@@ -131,16 +129,16 @@ and top-26 after its ECO).
 | Sustained point rate | 350 points per 1,000 cycles | 422 | 422 | bench `test=workload` |
 | Partition setup at SS, routed | >= 0 | +21.1 ps | +14.9 ps | sign-off |
 | Partition hold, routed | >= 0 | +2.6 ps | +1.8 ps | sign-off |
-| Top setup at SS, routed | >= 0 | +5.0 ps | +17.7 ps | sign-off |
-| Top hold, routed | >= 0 | +3.4 ps at FF, +12.4 ps at SS | +5.2 ps at FF | sign-off |
-| Clock slew at TT | at most 60 ps | partition 45.2 ps, top 46.7 ps | partition 45.0 ps, top 47.5 ps | sign-off |
-| Flat setup and hold across the hierarchy | >= 0 | func setup -0.2 ps at SS, **missed**; hold +12.4 ps at SS and +2.6 ps at FF in func, -1.7 ps at FF in shift, **missed** | setup +11.7 ps, hold +2.5 ps | own check |
+| Top setup at SS, routed | >= 0 | +20.2 ps | +17.7 ps | sign-off |
+| Top hold, routed | >= 0 | +4.5 ps at FF, +10.1 ps at SS | +5.2 ps at FF | sign-off |
+| Clock slew at TT | at most 60 ps | partition 45.2 ps, top 53.9 ps | partition 45.0 ps, top 47.5 ps | sign-off |
+| Flat setup and hold across the hierarchy | >= 0 | func setup +12.4 ps at SS; hold +10.1 ps at SS and +2.6 ps at FF in func and in shift | setup +11.7 ps, hold +2.5 ps | own check |
 | Partition utilization | 53% | 51.5% | 51.5% | own check |
 | Channels between partitions | at most 12 um | widest 11.88 um | 11.88 um | own check |
 | SLVT share | at most 25% per level | partition 9.5%, top 17.0% | 10.0%, 18.0% | own check |
 | Withdrawn cells | 0 | 0 in every netlist and database of both levels | 0 | own check |
-| Core clock insertion from the corner pin | at most 595 ps | 613.0 ps, **missed** | 576.9 ps | own check |
-| Clock skew, top and partitions | at most 100 ps | 83.0 ps | 87.5 ps | own check |
+| Core clock insertion from the corner pin | at most 595 ps | 558.8 ps | 576.9 ps | own check |
+| Clock skew, top and partitions | at most 100 ps | 80.9 ps | 87.5 ps | own check |
 | Static IR drop | 1.0% partition, 2.0% top | partition 0.86% VSS, 0.80% VDD; top 0.87% VSS, 0.77% VDD | 0.83%/0.76%, 0.83%/0.74% | sign-off |
 | Line and branch coverage | 90% | partition 99.7% and 99.0%, top 99.2% and 98.2% | the same | sign-off |
 | Mutants caught | 85% (70% control) | partition 96.7% (control 85.0%), top 93.3% (control 100%) | the same | sign-off |
