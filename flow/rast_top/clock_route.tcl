@@ -3,13 +3,14 @@
 # ==========================================================================
 # Sourced by route_layers.tcl before the routing step's global route.
 #
-# The trunk, H-tree and riser nets run along the middle channel, whose M6
-# the top's signal nets between the partitions and the strips fill to about
-# 4.5 of its tracks in every global-route row. The router gives these nets
-# no priority over the signals, so with every net routed together the
+# The trunk, H-tree and riser nets run along the middle channel, where the
+# top's signal nets between the partitions and the strips have about 4.5
+# M6 routes side by side in every global-route row. The router gives the
+# clock nets no priority over them, so with every net routed together the
 # H-tree root net took 80 um of M4 and clk_trunk_2_out 95 um, although
-# routed alone all 15 nets run on M6 (global-route probes on top-28's tree
-# database with the line of clock.tcl). M4 has about 1.7 times M6's
+# routed alone all 15 nets ran on M6 (global-route probes on a tree of
+# top-27's placement with the buffers 2.7 um below the partition pins'
+# line, runs/top-28.rst and runs/top-29.rst). M4 has about 1.7 times M6's
 # resistance per micron, and the H-tree root's M4 made the whole clock
 # 25 ps later in top-28.
 #
@@ -17,8 +18,9 @@
 # incremental ones. The signal nets with an M6 route within 1.2 um of the
 # clock lines (clock.tcl), between the trunk's first and last buffer, and
 # the clock nets are taken off their pins but one (a clock net keeps its
-# driver), so their routes go. The clock nets are then connected again and routed on
-# the freed capacity, and last the signal nets, around the clock. The
+# driver), so their routes go. The clock nets are then connected again
+# and routed on the freed capacity, and last the signal nets, around the
+# clock. The
 # router routes again only a net whose pins changed, so a net must lose
 # and regain its pins to be routed again. The later incremental routes of
 # the step (after the repair) and of the closure ECO are left as they are.
