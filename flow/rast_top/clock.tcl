@@ -89,25 +89,15 @@ if {[llength $column_x] != 4} {
 }
 set centre_x [expr {([lindex $column_x 1] + [lindex $column_x 2]) / 2}]
 
-# The trunk and H-tree buffers stand on three lines along the middle
-# channel, in the gap between two of the power grid's M6 strap pairs.
-#
-# On the partition pins' line itself (y 131.2 um) a strap pair fills the
-# global-route row of the buffers' pins, and the router ran the H-tree
-# root net 160 um on M4 there (top-28). The lines therefore lie in the gap
-# between that strap pair and the one below it.
-#
-# With trunk and H-tree on one line, routed on M6 side by side, the root
-# net's west arm ran beside the trunk's last net over their whole 136 um,
-# and the half buffers' nets beside the root's arms: 32 of the root net's
-# 55 fF were coupling to other clock nets of the trunk and H-tree, and the
-# partition pins came at 382 to 430 ps at SS on the routed base. Without
-# those couplings (the same extraction less them) they came at 294 to 306
-# ps (run top-29, stopped after its base route). So the trunk and the root buffer take the
-# lowest line, the half buffers the middle one, and the column buffers,
-# risers and middle-channel taps the highest, 1.4 um (about 17 M6 tracks)
-# apart. Each net's shortest route then keeps to one line with a single
-# jog at its driver, and no two of these nets share a line over a stretch.
+# The trunk and H-tree buffers stand on three lines 1.4 um (about 17 M6
+# tracks) apart, in the gap between two of the power grid's M6 strap pairs
+# below the partition pins' line (y 131.2 um). A strap pair covers that
+# line's global-route row, and the router left M6 over buffer pins there.
+# On a single line the clock nets ran side by side on M6 and coupled to
+# each other (32 of the root net's 55 fF in run top-29), so the trunk and
+# the root buffer take the lowest line, the half buffers the middle one,
+# and the column buffers, risers and middle-channel taps the highest. Each
+# net then keeps to one line with a single jog at its driver.
 set strap_y {}
 foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND}} {

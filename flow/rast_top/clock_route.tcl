@@ -3,27 +3,21 @@
 # ==========================================================================
 # Sourced by route_layers.tcl before the routing step's global route.
 #
-# The trunk, H-tree and riser nets run along the middle channel, where the
-# top's signal nets between the partitions and the strips have about 4.5
-# M6 routes side by side in every global-route row. The router gives the
-# clock nets no priority over them, so with every net routed together the
-# H-tree root net took 80 um of M4 and clk_trunk_2_out 95 um, although
-# routed alone all 15 nets ran on M6 (global-route probes on a tree of
-# top-27's placement with the buffers 2.7 um below the partition pins'
-# line, runs/top-28.rst and runs/top-29.rst). M4 has about 1.7 times M6's
-# resistance per micron, and the H-tree root's M4 made the whole clock
-# 25 ps later in top-28.
+# The middle channel's signal nets fill nearly all its M6, and the global
+# router gives a clock net no priority over them. Routed together with them,
+# the H-tree root net took up to 171 um of M4, which has about 1.7 times
+# M6's resistance per micron (run top-28, section 4).
 #
 # The first global route of the step is therefore followed by three
 # incremental ones. The signal nets with an M6 route within 1.2 um of the
 # clock lines (clock.tcl), between the trunk's first and last buffer, and
-# the clock nets are taken off their pins but one (a clock net keeps its
-# driver), so their routes go. The clock nets are then connected again
-# and routed on the freed capacity, and last the signal nets, around the
-# clock. The
-# router routes again only a net whose pins changed, so a net must lose
-# and regain its pins to be routed again. The later incremental routes of
-# the step (after the repair) and of the closure ECO are left as they are.
+# the 15 trunk, H-tree and riser nets are taken off all their pins but one
+# (a clock net keeps its driver), so that their routes go. The clock nets
+# are then connected again and routed, and last the signal nets, around
+# them. The router routes again only a net whose pins changed, so a net
+# must lose and regain its pins to be routed again. The later incremental
+# routes of the step (after the repair) and of the closure ECO are left as
+# they are.
 
 if {[llength [info commands ::global_route_all_nets]] == 0} {
     rename ::global_route ::global_route_all_nets
