@@ -43,3 +43,5 @@ top-27,2026-12-26,rast_top,d051d8c (clean checkout; benches at 7f88ff6),6_final 
 top-28,2026-12-26,rast_top,428ae8d (clone; tree step on top-27's placement),6_final (eco),+5.0 (sign-off SS),0,+3.4 (sign-off FF),0,0,42073,6512.3,top-28.rst
 top-29,2026-12-26,rast_top,f2ae128 (clone; tree step on top-27's placement; stopped in the closure ECO),6_final (base),-119.1 (final report),-4829.3,-91.5 (final report),0,0,41460,6379.0,top-29.rst
 top-30,2026-12-27,rast_top,177ade4 (clone; tree step on top-27's placement),6_final (eco),+20.2 (sign-off SS),0,+4.5 (sign-off FF),0,0,42272,6519.0,top-30.rst
+part-17,2026-12-27,rast_part,08335f6 (clean checkout; --release),6_final (eco),+21.1 (sign-off SS),0,+2.6 (sign-off),0,0,39310,5793.8,top-31.rst
+top-31,2026-12-27,rast_top,08335f6 (clean checkout; --release; stopped in the closure ECO),6_final (base),-57.4 (final report),-1700.1,-31.1 (final report),0,0,41421,6374.1,top-31.rst
