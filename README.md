@@ -23,90 +23,70 @@ also gathered. The partition of the same build is drawn in
 
 ## Status
 
-The design on main is release 1.2's with two changes in the RTL, and both
-levels were laid out again. A configuration change now applies in the
-partitions only once every partition's write-backs under the old base and
-screen have their responses, so a new frame buffer may overlap the old
-one (interface document, section 4.3). The point-drop interrupt, which
-release 1.2 added by an ECO on release 1.1's top, is now part of the
-sources. The sign-off command passes both levels, and so do the
-project's own checks. Release 1.2 remains the last release.
+The design on main is release 1.2's with two changes in the RTL. A
+configuration change applies in the partitions only once every
+partition's write-backs under the old base and screen have their
+responses, so a new frame buffer may overlap the old one (interface
+document, section 4.3). The point-drop interrupt, which release 1.2 added
+by an ECO on release 1.1's top, is part of the sources. Release 1.2
+remains the last release.
 
-The partition (part-16) comes from one `make signoff
-SIGNOFF_ARGS=--record` in a fresh clone of commit d051d8c, with `build/`
-empty at the start (record in `runs/top-27.rst`). The top of that run,
-top-27, failed sign-off on clock slew at TT, and the next, top-28, with
-the tree step's slew rules (commit 428ae8d), missed the clock insertion
-(613.0 ps against 595), since the router ran the H-tree root's net 160 um
-on M4 (`runs/top-28.rst`). The trunk and H-tree buffers now stand on
-three lines in the gap between two pairs of the power grid's M6 straps in
-the middle channel, and the routing step routes their nets before the
-channel's signal nets (commits d0e4acd, f2ae128 and 177ade4;
-specification, section 7.1). Run top-29 had all these nets on M6 but on
-one line, where their coupling to each other made the clock later still;
-it was stopped after its base route (`runs/top-29.rst`). The top was then
-built again from the tree step on, on top-27's placement, by `make
-top-cts` and `make signoff SIGNOFF_ARGS=--record` in a clone of 177ade4,
-from 00:23:47 to 03:40:22 UTC on 2026-12-27 at 8 threads (run top-30,
-record in `runs/top-30.rst`). The run also signed off the partition again, after
-its ECO had given part-16's netlist byte for byte.
+The table gives the verdicts of the layouts on main.
 
 | Level or step | Verdict |
 |---|---|
-| `rast_part` (part-16) | SIGNOFF PASS, 28 passed, record written |
-| `rast_top` (top-30) | SIGNOFF PASS, 30 passed, record written |
-| Own checks | pass ("own-checks: failed: none"): flat timing, clock tree (insertion 558.8 ps, limit 595; skew 80.9 ps, limit 100), floorplan figures, cell count, scan shift and four-state reset |
-| `make handoff` | passed on these databases in the same clone, 247 s, every view read back ("check_views: failed: none") |
+| `rast_part` (part-17) | SIGNOFF PASS with `--release`, 29 passed, built from an empty build folder (`runs/top-31.rst`) |
+| `rast_top` (top-30) | SIGNOFF PASS, 30 passed, record written; built from the tree step on, on top-27's placement (`runs/top-30.rst`) |
+| Own checks (top-30 with part-16) | pass ("own-checks: failed: none"): flat timing, clock tree (insertion 558.8 ps, limit 595; skew 80.9 ps, limit 100), floorplan figures, cell count, scan shift and four-state reset |
+| `make handoff` (top-30 with part-16) | passed, 247 s, every view read back ("check_views: failed: none") |
 
-On the routed base every trunk and H-tree net ran on M6, and the
-partition pins came at 334.3 to 363.7 ps at SS (top-28: 384.6 to 413.9
-ps on the pins that its record lists); after the closure ECO's clock
-balance they read 314.0 to 319.5 ps. The latest register is an SRAM write
-clock in `u_part2` at 558.8 ps, 36.2 ps inside the limit (top-28: 613.0
-ps), and flat timing passes with +12.4 ps setup at SS and +2.6 ps hold at
-FF (top-28: -0.2 and -1.7 ps).
+Part-17 is the first step of one `make signoff SIGNOFF_ARGS=--release`
+at 8 threads in a fresh clone of commit 08335f6, with `build/` empty at
+the start. Its figures are part-16's to the digit. The top of that run,
+top-31, logged top-30's figures through its tree step, global route and
+the routed base's partition clock pins, and was stopped five minutes into
+its closure ECO, before its sign-off, because it could not end in the
+time left for the run. The commits since top-30's (177ade4) change documents, run
+records (`runs/signoff.csv` among them) and comments only.
 
 `signoff/pending` is empty.
 
-Closed: the configuration change across partitions in RTL, bench
-(`config_alias`, `config_overlap`, deliberate fault `cfg_apply_early`)
-and proof (`make barrier-proof`); the interface and specification
-statements of the last two reviews of the documents; the sign-off of
-both levels with the change; the top's clock slew; the top's clock
-insertion and flat timing.
+The trunk and H-tree buffers stand on three lines in the middle channel,
+in the gap between two pairs of the power grid's M6 straps, and the
+routing step routes their nets before the channel's signal nets
+(specification, section 7.1). After top-30's closure ECO the eight
+partition clock pins were reached at 314.0 to 319.5 ps at SS.
 
 Open:
 
-- The top was built from top-27's placement and run with `--record`,
-  not from an empty build folder with `--release`.
+- The top has not been signed off from an empty build folder with
+  `--release`. Top-31 reached its closure ECO and was stopped there; its
+  closure ECO, its sign-off, the own checks and `make handoff` remain to
+  be run.
 - The clock-first global route (`flow/rast_top/clock_route.tcl`) takes
   the band's signal nets and the clock nets off their pins and connects
   them again, because the router routes a net again only when its pins
   change. It depends on that behaviour of this OpenROAD version.
-- The root net's west arm still has 12.3 fF of coupling to one signal
-  net, `slice0_item[12]`, on the routed base, and comes 10 ps after the
+- The root net's west arm has 12.3 fF of coupling to one signal net,
+  `slice0_item[12]`, on top-30's routed base, and comes 10 ps after the
   east arm there (`runs/top-30.rst`, section 3).
 - The closure ECO of the top routes the whole top again, because routing
   only its changed nets stopped on pins without an access point (DRT-1231)
   at nets that it had not touched (run top-18).
-- The partition's timed endpoints fell by 78 against part-15. Had each
-  gate's enable counted once, 46 fewer gate clones, placed differently,
-  and 3 more flops would account for 43; the other 35 were not traced
-  (`runs/top-28.rst`, section 5).
 - Release 1.2's ECO scripts and patches (`eco/point_drop_irq`,
   `flow/eco`, `signoff/rast_top_eco.toml`, `designs/rast_top_eco.json`)
-  are kept for commit 956677a (Release 1.2), where they run. They are outside
-  the build and CI, since their patches are now part of the sources.
+  are kept for commit 956677a (Release 1.2), where they run. They are
+  outside the build and CI, since their patches are part of the sources.
+
+The partition's 78 fewer timed endpoints against part-15 are traced in
+`runs/top-31.rst`, section 4: 46 fewer gate clones, and three new flops
+and one new output of the configuration barrier.
 
 RTL freeze: the RTL of both levels is frozen since the commit titled "RTL
-freeze". Four changes to the top came after it, each with its report in
-the commit message (runs top-10 to top-12). The point-drop interrupt came
-next, as release 1.2's ECO, and its patches are now in the sources. The
-configuration barrier followed, for a failing case in which a
-configuration change let one partition load a tile that another still
-had to write back (bench case `config_alias`). A later change to `rtl/`
-needs a reason from a report, a review or a failing test, given in its
-commit message.
+freeze". Each later change to `rtl/` gives its reason from a report, a
+review or a failing test in its commit message: four changes to the top
+(runs top-10 to top-12), the point-drop interrupt of release 1.2, and the
+configuration barrier (bench case `config_alias`).
 
 ## Releases
 
@@ -193,8 +173,7 @@ included, macros and fill left out) from the run's final report. It reads
 
 `make handoff` writes the views for chip integration into `build/handoff`
 from the two ECO databases that sign-off reads, and then reads every view
-back. On the databases of release 1.1, in the clone of its release run,
-the target took 225 s. The integration notes (doc/integration.rst)
+back. On the databases of top-30 and part-16 the target took 247 s. The integration notes (doc/integration.rst)
 describe each view and the figures that depend on the layout.
 
 The following table lists the views.
