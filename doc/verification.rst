@@ -83,6 +83,8 @@ a 24-bit argument and 128 bits of data. The operations are listed below.
                      model has seen with the model's totals
    chain             check a chain of blends into one sample against
                      ``LAT_REBLEND`` (section 2)
+   first             check ``LAT_FIRST`` against ``LAST_WRITE`` minus
+                     ``FIRST_ACCEPT`` after one sample (section 2)
    end               check that no transfer is open, then print the verdict
    ================  =========================================================
 
@@ -166,6 +168,12 @@ back to back. The writes after the first (at ``FIRST_ACCEPT`` plus
 ``LAT_FIRST``) therefore span at least N - 1 and at most
 (N - 1) x ``LAT_REBLEND`` cycles, with 2 cycles allowed for the counting of
 the stamps, and ``LAT_REBLEND`` lies from 1 to 4.
+
+For a point of one sample accepted from idle after ``PERF_CLEAR``, the one
+sample write is both the first after the acceptance and the latest, and
+``FIRST_ACCEPT``, ``LAST_WRITE`` and ``LAT_FIRST`` count the same cycles
+(interface document, sections 6.4 and 6.5). ``LAT_FIRST`` must then equal
+``LAST_WRITE`` minus ``FIRST_ACCEPT`` exactly.
 
 3. Runs
 =======
@@ -255,10 +263,15 @@ finding it covers (R for the first review, S for the second).
                           ``LAT_FIRST`` from 1 to 28, also after a busy
                           stream, and ``LAT_REBLEND`` from 1 to 4. A point
                           onto a tile behind a 300-cycle load: ``STATUS``
-                          busy and ``LAT_FIRST`` from 428 to 600. Points that
-                          never meet on a sample leave ``LAT_REBLEND`` at 0.
-                          A chain of 12 blends into one pixel of each
-                          partition's tile (section 2).
+                          busy and ``LAT_FIRST`` from 428 to 600. One sample
+                          onto a resident tile from idle, then at once one
+                          onto a tile behind a 300-cycle load: ``LAT_FIRST``
+                          from 1 to 28. Points that never meet on a sample
+                          leave ``LAT_REBLEND`` at 0. A chain of 12 blends
+                          into one pixel of each partition's tile, and one
+                          sample from idle in each partition's tile, with
+                          ``LAT_FIRST`` from 1 to 28 and equal to
+                          ``LAST_WRITE`` minus ``FIRST_ACCEPT`` (section 2).
    ``+test=review``       Frames of three groups. Frame one ends with a marker   S1, S2,
                           whose next group opens frame two, and the flush        S3, S5
                           (``STATUS`` read while it runs) arrives while that
@@ -325,13 +338,24 @@ the check reports, given in parentheses. Every other run passed.
    ``cfg_apply_early``             none   commands,               L2 model, write-back of 0x44000 while a load
                                           config_alias; review,   of it is open (``config_alias``)
                                           config_overlap
+   ``lat_start_inverted``          none   latency                 ``LAT_FIRST`` read 440, expected 1 to 28
    ==============================  =====  ======================  =================================================
 
-The last two patches protect no review finding (sections 10 and 11
-describe them), and their rows come from the faults check of top-27, which
-reports only the first run that failed. Both runs named for
-``cfg_apply_early`` failed in a faults check run while the cases were
-written.
+The last three patches protect no review finding. Sections 10 and 11
+describe ``drop_late_lost`` and ``cfg_apply_early``, whose rows come from
+the faults check of top-27, which reports only the first run that failed.
+Both runs named for ``cfg_apply_early`` failed in a faults check run while
+the cases were written. ``lat_start_inverted`` inverts the start condition
+of the first-sample latency measurement in the counter block, so that a
+measurement starts in every cycle without a point accepted while idle and
+not at such a point. ``LAT_FIRST`` then also times the gaps between sample
+writes while the block is busy, and counts one cycle less from a point
+accepted while idle. Its row comes from a faults check
+(``--only lock,design,bench,faults``) on the sources that added the patch.
+There the ``latency`` run reported nine errors: the one in the table, after
+a busy point behind a 300-cycle load, and ``LAT_FIRST`` 23 against 24
+cycles between ``FIRST_ACCEPT`` and ``LAST_WRITE`` after each of the eight
+single samples (section 2). Every other run passed.
 
 6. Mutants and coverage
 =======================
@@ -534,9 +558,10 @@ the bench.
    cycles after the first      sample of each partition's tile, and a busy stream      chain spread (section 2)
                                of overlapping points; ``test=uncovered``: chains
                                into one pixel and into both halves of a word
-   First sample written at     ``test=latency``: points accepted while idle onto       ``LAT_FIRST`` from 1 to 28
-   most 28 cycles after        resident tiles, also after a busy stream
-   acceptance
+   First sample written at     ``test=latency``: points accepted while idle onto       ``LAT_FIRST`` from 1 to 28;
+   most 28 cycles after        resident tiles, also after a busy stream and before a   after one sample, equal to
+   acceptance                  busy point behind a tile load; one sample from idle     ``LAST_WRITE`` minus
+                               in each partition's tile                                ``FIRST_ACCEPT`` (section 2)
    ``rst_n`` alone in          ``test=core_reset``: at read beat 64 of a load with     port checks (section 2),
    mid-traffic                 demand swaps open, and at write beat 40 of a            ``STATUS`` 4, OKAY and SLVERR
                                write-back                                              answers, ``pt_ready`` low for
@@ -596,8 +621,8 @@ The following are not covered, or only in part:
 - The two latency bounds are checked through ``LAT_FIRST`` and
   ``LAT_REBLEND``, which the block measures itself. A sample write is not
   visible at the ports, so the bench has no measurement of its own. The
-  chain check compares the registers with ``FIRST_ACCEPT`` and
-  ``LAST_WRITE``, which the block also keeps.
+  chain and one-sample checks compare the registers with ``FIRST_ACCEPT``
+  and ``LAST_WRITE``, which the block also keeps.
 - The bench does not fail on the sustained rate. Only the sign-off goals
   check of the top compares the figure with the specification's minimum.
 - The bound of 28 cycles is checked only onto resident tiles, because the
@@ -633,7 +658,8 @@ The following are outside the bench:
   depends on the cycle of the reset
 - the order of a command against a point accepted between the command's
   address handshake and its response, which the interface leaves free
-- exact values of ``LINK_STALLS``, ``LAT_FIRST`` and ``LAT_REBLEND``, and
+- exact values of ``LINK_STALLS`` and ``LAT_REBLEND``, and of ``LAT_FIRST``
+  other than after one sample from idle (section 2), and
   ``STATUS`` while the block is busy
 - the release latency of ``pt_ready`` beyond its lower bound, and of the AXI4
   ready outputs after ``rst_n``

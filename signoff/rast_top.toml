@@ -100,7 +100,8 @@ reason = "the registers are 32-bit words at word-aligned addresses"
 # --------------------------------------------------------------------------
 # Deliberate faults the bench must catch
 # --------------------------------------------------------------------------
-# Each patch removes the protection of one review finding from the RTL.
+# Each patch but the last removes the protection of one review finding from
+# the RTL; the last breaks the first-sample latency register.
 [[fault]]
 patch = "tests/faults/r2_mask_without_coverage.patch"
 fails = "bench"
@@ -135,4 +136,12 @@ fails = "bench"
 # their write-backs answered.
 [[fault]]
 patch = "tests/faults/cfg_apply_early.patch"
+fails = "bench"
+
+# The first-sample latency measurement started in every cycle without a
+# point accepted while idle. The latency case catches it by LAT_FIRST after
+# a busy point that waits for a tile load, and by LAT_FIRST against
+# LAST_WRITE minus FIRST_ACCEPT after one sample from idle.
+[[fault]]
+patch = "tests/faults/lat_start_inverted.patch"
 fails = "bench"

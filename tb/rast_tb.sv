@@ -33,6 +33,7 @@ module rast_tb;
   localparam logic [7:0] OP_ALIGN        = 8'h17;
   localparam logic [7:0] OP_SPAN         = 8'h18;
   localparam logic [7:0] OP_IRQ_AT       = 8'h19;
+  localparam logic [7:0] OP_FIRST        = 8'h1A;
 
   // Cases, read from the project's root
   localparam string CASE_ROOT = "tests/cases/";
@@ -672,6 +673,25 @@ module rast_tb;
                      blends, spread, reblend));
   endtask
 
+  // A point of one sample, accepted from idle after a clear: its one sample
+  // write is the first after the acceptance and the latest, and FIRST_ACCEPT,
+  // LAST_WRITE and LAT_FIRST count the same cycles (interface, sections 6.4
+  // and 6.5), so LAT_FIRST is LAST_WRITE minus FIRST_ACCEPT exactly
+  task automatic check_first();
+    logic [31:0] first;
+    logic [31:0] last;
+    logic [31:0] latency;
+    logic [1:0]  resp;
+    read_now(12'h0B4, first, resp);
+    read_now(12'h0B8, last, resp);
+    read_now(12'h0A4, latency, resp);
+    $display("bench: one sample written %0d cycles after its acceptance, LAT_FIRST %0d",
+             longint'(last) - longint'(first), latency);
+    if (longint'(latency) != longint'(last) - longint'(first))
+      fail($sformatf("LAT_FIRST %0d, but FIRST_ACCEPT %0d and LAST_WRITE %0d are %0d cycles apart",
+                     latency, first, last, longint'(last) - longint'(first)));
+  endtask
+
   task automatic run_op(input logic [159:0] op);
     logic [7:0]   code;
     logic [23:0]  arg;
@@ -874,6 +894,9 @@ module rast_tb;
 
       OP_CHAIN:
         check_chain(int'(data[31:0]));
+
+      OP_FIRST:
+        check_first();
 
       OP_IRQ_LEVEL: begin
         @(posedge clk);

@@ -86,6 +86,7 @@ OP_CHAIN        = 0x16
 OP_ALIGN        = 0x17
 OP_SPAN         = 0x18
 OP_IRQ_AT       = 0x19
+OP_FIRST        = 0x1A
 
 READ_COMPARE, READ_SAVE, READ_DELTA, READ_RANGE, READ_SHOW = range(5)
 
@@ -380,6 +381,9 @@ class Case:
 
     def check_chain(self, blends):
         self.op(OP_CHAIN, 0, blends)
+
+    def check_first(self):
+        self.op(OP_FIRST)
 
     def fill(self, addr, beats, value):
         self.image.fill(addr, beats, value)
@@ -1229,6 +1233,16 @@ def case_latency():
     case.read(STATUS, 1, 0x1)
     case.wait_idle()
     case.read_range(LAT_FIRST, 300 + 128, 600)
+
+    # A point accepted while the core is busy is not measured, also when its
+    # first sample waits for a tile load: one sample onto a resident tile from
+    # idle, then one onto a tile still to be loaded, back to back
+    case.write(PERF_CLEAR, 1)
+    case.idle(20)
+    case.point(16.5, 16.5, 1.0)
+    case.point(112.5, 16.5, 1.0)
+    case.wait_idle()
+    case.read_range(LAT_FIRST, 1, 28)
     case.l2(rd_lat=20, b_lat=10)
 
     # Points that never meet on a sample leave LAT_REBLEND at 0
@@ -1249,6 +1263,16 @@ def case_latency():
             case.point(32 * (part % 4) + 16.5, 32 * (part // 4) + 16.5, 1.0)
         case.wait_idle()
         case.check_chain(12)
+
+    # One sample from idle in each partition's tile: its write is the first
+    # and the latest, so LAT_FIRST equals LAST_WRITE minus FIRST_ACCEPT
+    for part in range(8):
+        case.write(PERF_CLEAR, 1)
+        case.idle(20)
+        case.point(32 * (part % 4) + 8.5, 32 * (part // 4) + 24.5, 1.0)
+        case.wait_idle()
+        case.check_first()
+        case.read_range(LAT_FIRST, 1, 28)
 
     # Busy points are not measured, and re-blends stay within 4 cycles
     case.write(PERF_CLEAR, 1)
