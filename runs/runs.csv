@@ -45,3 +45,5 @@ top-29,2026-12-26,rast_top,f2ae128 (clone; tree step on top-27's placement; stop
 top-30,2026-12-27,rast_top,177ade4 (clone; tree step on top-27's placement),6_final (eco),+20.2 (sign-off SS),0,+4.5 (sign-off FF),0,0,42272,6519.0,top-30.rst
 part-17,2026-12-27,rast_part,08335f6 (clean checkout; --release),6_final (eco),+21.1 (sign-off SS),0,+2.6 (sign-off),0,0,39310,5793.8,top-31.rst
 top-31,2026-12-27,rast_top,08335f6 (clean checkout; --release; stopped in the closure ECO),6_final (base),-57.4 (final report),-1700.1,-31.1 (final report),0,0,41421,6374.1,top-31.rst
+part-18,2026-12-28,rast_part,043ca27 (clean checkout; --release),6_final (eco),+21.1 (sign-off SS),0,+2.6 (sign-off),0,0,39310,5793.8,top-32.rst
+top-32,2026-12-28,rast_top,043ca27 (clean checkout; --release),6_final (eco),+20.2 (sign-off SS),0,+4.5 (sign-off FF),0,0,42272,6519.2,top-32.rst

@@ -31,23 +31,25 @@ document, section 4.3). The point-drop interrupt, which release 1.2 added
 by an ECO on release 1.1's top, is part of the sources. Release 1.2
 remains the last release.
 
-The table gives the verdicts of the layouts on main.
+The table gives the verdicts of the layouts on main. Both levels ran on
+the sources of commit 043ca27, and RTL, constraints, flow and tests are
+unchanged since.
 
 | Level or step | Verdict |
 |---|---|
-| `rast_part` (part-17) | SIGNOFF PASS with `--release`, 29 passed, built from an empty build folder (`runs/top-31.rst`) |
-| `rast_top` (top-30) | SIGNOFF PASS, 30 passed, record written; built from the tree step on, on top-27's placement (`runs/top-30.rst`) |
-| Own checks (top-30 with part-16) | pass ("own-checks: failed: none"): flat timing, clock tree (insertion 558.8 ps, limit 595; skew 80.9 ps, limit 100), floorplan figures, cell count, scan shift and four-state reset |
-| `make handoff` (top-30 with part-16) | passed, 247 s, every view read back ("check_views: failed: none") |
+| `rast_part` (part-18) | SIGNOFF PASS with `--release`, 28 passed, built from an empty build folder; lock passed in a run of its own (`runs/top-32.rst`) |
+| `rast_top` (top-32) | SIGNOFF PASS with `--release`, 31 passed, built from an empty build folder (`runs/top-32.rst`) |
+| Own checks (top-32 with part-18) | pass ("own-checks: failed: none"): flat timing, clock tree (insertion 558.8 ps, limit 595; skew 80.9 ps, limit 100), floorplan figures, cell count, scan shift and four-state reset |
+| `make handoff` (top-30 with part-16) | passed, 247 s, every view read back ("check_views: failed: none"); not run on top-32's databases |
 
-Part-17 is the first step of one `make signoff SIGNOFF_ARGS=--release`
-at 8 threads in a fresh clone of commit 08335f6, with `build/` empty at
-the start. Its figures are part-16's to the digit. The top of that run,
-top-31, logged top-30's figures through its tree step, global route and
-the routed base's partition clock pins, and was stopped five minutes into
-its closure ECO, before its sign-off, because it could not end in the
-time left for the run. The commits since top-30's (177ade4) change documents, run
-records (`runs/signoff.csv` among them) and comments only.
+Part-18 and top-32 are one `make signoff SIGNOFF_ARGS=--release` at 8
+threads in a fresh clone of 043ca27, with `build/` empty at the start.
+Both pass the record check, so their sign-off figures lie within 2% of
+part-16's and top-30's; setup and hold are theirs (top +20.2 ps at SS,
++4.5 ps at FF), and the own checks give top-30's figures. The bench and
+gate-level simulation of both sign-offs ran the `latency` case with the
+bench operation `first`, and the top's faults check caught all nine
+patches.
 
 `signoff/pending` is empty.
 
@@ -59,10 +61,6 @@ partition clock pins were reached at 314.0 to 319.5 ps at SS.
 
 Open:
 
-- The top has not been signed off from an empty build folder with
-  `--release`. Top-31 reached its closure ECO and was stopped there; its
-  closure ECO, its sign-off, the own checks and `make handoff` remain to
-  be run.
 - The clock-first global route (`flow/rast_top/clock_route.tcl`) takes
   the band's signal nets and the clock nets off their pins and connects
   them again, because the router routes a net again only when its pins
@@ -101,8 +99,9 @@ The table lists the releases and their verdicts.
 ## Targets
 
 The table gives each target of the specification against the measured
-figure of main's build (part-16 and top-30) and of release 1.2 (part-15,
-and top-26 after its ECO).
+figure of part-16 and top-30, which part-18 and top-32 repeat within
+the record check's 2%, and of release 1.2 (part-15, and top-26 after its
+ECO).
 
 | Target | Limit | Main | Release 1.2 | Source |
 |---|---|---|---|---|
