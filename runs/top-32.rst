@@ -147,6 +147,5 @@ gate-level simulation ran the ``latency`` case with the operation
 ==============
 
 No layout picture was drawn from this run: the README shows top-30's,
-whose wire length differs from this run's by 1 um. ``make handoff`` was
-started in the same clone after the sign-off; its result is given only
-where the README says so.
+whose wire length differs from this run's by 1 um. ``make handoff`` ran in the same clone on these
+databases after the sign-off: 223 s, "check_views: failed: none".

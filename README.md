@@ -40,7 +40,7 @@ unchanged since.
 | `rast_part` (part-18) | SIGNOFF PASS with `--release`, 28 passed, built from an empty build folder; lock passed in a run of its own (`runs/top-32.rst`) |
 | `rast_top` (top-32) | SIGNOFF PASS with `--release`, 31 passed, built from an empty build folder (`runs/top-32.rst`) |
 | Own checks (top-32 with part-18) | pass ("own-checks: failed: none"): flat timing, clock tree (insertion 558.8 ps, limit 595; skew 80.9 ps, limit 100), floorplan figures, cell count, scan shift and four-state reset |
-| `make handoff` (top-30 with part-16) | passed, 247 s, every view read back ("check_views: failed: none"); not run on top-32's databases |
+| `make handoff` (top-32 with part-18) | passed, 223 s, every view read back ("check_views: failed: none") |
 
 Part-18 and top-32 are one `make signoff SIGNOFF_ARGS=--release` at 8
 threads in a fresh clone of 043ca27, with `build/` empty at the start.
@@ -172,7 +172,7 @@ included, macros and fill left out) from the run's final report. It reads
 
 `make handoff` writes the views for chip integration into `build/handoff`
 from the two ECO databases that sign-off reads, and then reads every view
-back. On the databases of top-30 and part-16 the target took 247 s. The integration notes (doc/integration.rst)
+back. On the databases of top-32 and part-18 the target took 223 s. The integration notes (doc/integration.rst)
 describe each view and the figures that depend on the layout.
 
 The following table lists the views.
